@@ -1,0 +1,295 @@
+Fafe-DPD interface
+==================
+
+This is what is seen at the ports of ``dpd_top`` and at the pins of ``dpd_partition``, and
+the register map of the AXI4-Lite slave. The arithmetic behind the sample ports is in the
+design plan (``doc/plan.rst``).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     -
+     - core reset, active low, asynchronous to ``clk``
+   * - ``axi_clk``
+     - in
+     -
+     - AXI clock, ``clk`` divided by 2, rising edges aligned with ``clk``
+   * - ``axi_rst_n``
+     - in
+     -
+     - AXI reset, active low, asynchronous to ``axi_clk``
+   * - ``din_valid``
+     - in
+     - clk
+     - a sample is present this cycle
+   * - ``din_i[15:0]``, ``din_q[15:0]``
+     - in
+     - clk
+     - sample, two's complement
+   * - ``dout_valid``
+     - out
+     - clk
+     - a result is present this cycle
+   * - ``dout_i[15:0]``, ``dout_q[15:0]``
+     - out
+     - clk
+     - result, two's complement; zero while ``dout_valid`` is low
+   * - ``frame_swap``
+     - in
+     - clk
+     - frame-timer strobe; a rising edge requests a bank swap
+   * - ``frame_pa_state[2:0]``
+     - in
+     - clk
+     - PA operating state; selects the weight set of the sample taken in the same cycle
+   * - ``s_axi_awaddr[7:0]``, ``s_axi_awvalid``, ``s_axi_awready``
+     - in, in, out
+     - axi_clk
+     - write address channel (byte address, bits 1:0 ignored)
+   * - ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``
+     - in, in, in, out
+     - axi_clk
+     - write data channel
+   * - ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``
+     - out, out, in
+     - axi_clk
+     - write response channel (OKAY 0, SLVERR 2)
+   * - ``s_axi_araddr[7:0]``, ``s_axi_arvalid``, ``s_axi_arready``
+     - in, in, out
+     - axi_clk
+     - read address channel
+   * - ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``, ``s_axi_rready``
+     - out, out, out, in
+     - axi_clk
+     - read data channel
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable; 0 in mode ``func``
+   * - ``scan_in[27:0]``, ``scan_out[27:0]``
+     - in, out
+     -
+     - scan chains; outputs are low in the RTL
+
+The AXI4-Lite slave has no ``AWPROT`` or ``ARPROT``; an interconnect may leave them
+unconnected.
+
+Sample ports
+------------
+
+A sample is taken at every rising ``clk`` edge outside core reset. With ``din_valid`` high, and
+once an armed swap has made a loaded bank active since the last core reset, its result appears
+on ``dout`` exactly 30 cycles later with ``dout_valid`` high. Every other cycle gives
+``dout_valid`` low and zero data, 30 cycles later. ``frame_pa_state`` is taken with the sample
+and may change between any two samples.
+
+Partition pins
+--------------
+
+All pins are on the south edge of the partition's own frame. Inputs are registered at the
+pins; outputs come from registers at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - pin
+     - dir
+     - function
+   * - ``clk``
+     - in
+     - core clock
+   * - ``rst_n``
+     - in
+     - synchronous reset, active low, from a register of the top
+   * - ``smp_load``
+     - in
+     - one cycle high: the vector bus holds this partition's next sample
+   * - ``smp_valid``, ``smp_bank``, ``smp_set[2:0]``
+     - in
+     - tags of that sample
+   * - ``smp_vec[95:0]``
+     - in
+     - x[0..11], x[k] in bits 8k+7:8k
+   * - ``wgt_we``
+     - in
+     - one cycle high: write ``wgt_data`` at ``wgt_addr`` of bank ``wgt_bank``
+   * - ``wgt_bank``, ``wgt_addr[5:0]``, ``wgt_data[255:0]``
+     - in
+     - bank, word address ``{set, pass}`` and word
+   * - ``res_valid``
+     - out
+     - one cycle high, 20 cycles after the ``smp_load`` of a valid sample
+   * - ``res_i[15:0]``, ``res_q[15:0]``
+     - out
+     - result; zero while ``res_valid`` is low
+   * - ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
+     - in, in, out
+     - three scan chains
+
+A write and a read of the same bank in one cycle does not occur, because the bank control
+refuses writes while a sample in flight reads the shadow bank. Should it occur, the write is
+done and the read data of that pass is undefined.
+
+Register map
+------------
+
+Byte addresses; bits 1:0 of the address are ignored. Reads of unlisted offsets return zero
+with SLVERR, and writes to them or to read-only registers do nothing and return SLVERR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 68
+
+   * - offset
+     - name
+     - access
+     - content
+   * - 0x00
+     - ID
+     - RO
+     - 0x4450_4401
+   * - 0x04
+     - CTRL
+     - RW, request
+     - [2:0] shadow input shift; other bits read 0
+   * - 0x08
+     - ADDR
+     - RW
+     - [5:0] word address ``{set, pass}`` of the next commit; other bits read 0
+   * - 0x0C
+     - ARM
+     - RW, request
+     - [0] armed; write 1 to arm, 0 to disarm
+   * - 0x10
+     - STATUS
+     - RO, clear by request
+     - see below
+   * - 0x20 to 0x3C
+     - STAGE0 to STAGE7
+     - RW
+     - word bits 32i+31:32i in STAGEi; a write to STAGE7 also commits the word (a request)
+
+STATUS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - 0
+     - armed
+     - the shadow bank is armed for the next strobe
+   * - 1
+     - window
+     - swap window open; commits and shift writes are refused
+   * - 2
+     - bank
+     - bank tag given to new samples (the active bank)
+   * - 3
+     - loaded
+     - an armed swap has happened since the last core reset; ``dout_valid`` can rise
+   * - 4
+     - overrun
+     - sticky: a strobe came inside the swap window; write 1 to clear
+   * - 5
+     -
+     - write 1 to clear the ignored-strobe count; reads 0
+   * - 15:8
+     - ignored
+     - count of strobes ignored while not armed, mod 256
+   * - 18:16
+     - shift
+     - active input shift
+   * - others
+     -
+     - read 0
+
+STAGEi and ADDR honour ``WSTRB`` byte by byte. CTRL, ARM and STATUS writes take the data as
+given and ignore ``WSTRB``. A write to STAGE7 updates the enabled bytes of STAGE7 and then
+commits all eight staging registers.
+
+Transfers
+---------
+
+The slave handles one write and one read at a time; a write and a read proceed independently.
+
+- ``AWREADY`` is high while no write address is held and no write is in progress, and neither
+  reset is active. ``WREADY`` likewise for write data. Address and data may arrive in either
+  order or in the same cycle; the write is performed once both are held.
+- A write to ADDR or STAGE0 to STAGE6 takes effect at the ``axi_clk`` edge after the later of the
+  two handshakes, and ``BVALID`` rises with it.
+- A request (CTRL, ARM, STATUS, STAGE7) is sent at that edge and executed by the core side
+  within two core cycles; ``BVALID`` rises at the first ``axi_clk`` edge after the answer, with
+  OKAY or SLVERR. The next write is accepted only after the ``BREADY`` handshake.
+- ``ARREADY`` is high while no read is pending and neither reset is active. Read data is taken
+  at the edge of the ``AR`` handshake, and ``RVALID`` stays high until ``RREADY``.
+- Responses stay valid, with unchanged content, until accepted.
+
+Ordering rules
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
+   * - AW before W, W before AW, both in one cycle
+     - the same write; the order is free
+   * - read and write of one register, read handshake at or before the edge at which the write
+       takes effect
+     - the read returns the value before the write
+   * - read after the write response
+     - the read returns the written value
+   * - commit or shift write while armed
+     - SLVERR; address and staging unchanged
+   * - commit or shift write in the swap window
+     - SLVERR; address and staging unchanged
+   * - strobe during a commit
+     - if armed, the commit is refused; if not armed, the strobe is ignored and counted, and the
+       commit proceeds
+   * - strobe while not armed
+     - ignored, counted in STATUS[15:8]
+   * - two strobes within 32 cycles of a swap
+     - the second is ignored and sets overrun
+   * - ``frame_pa_state`` change between two samples
+     - each sample uses the set sampled with it
+   * - arm written while already armed, disarm while not armed
+     - no change, OKAY
+   * - core reset alone during a load
+     - every request sent before or during the reset is answered (SLVERR if not executed);
+       staging and address registers kept; bank 0 active, ``loaded`` clear, so the host must
+       reload and swap; SRAM contents kept but never used before that swap
+   * - AXI reset alone during a load
+     - staging, address and handshakes cleared, no word written; core side unchanged, samples
+       flow on
+   * - access in the first cycle after a reset ends
+     - accepted and performed normally
+   * - sample in the first cycle after core reset ends
+     - taken; gives ``dout_valid`` low, because no swap has happened yet
+
+Integration
+-----------
+
+- ``axi_clk`` must be ``clk`` divided by two, with rising edges aligned at the ports within the
+  clock budget; the paths between them are timed as synchronous.
+- Both resets may assert and release at any time. Each domain needs its clock running for two
+  cycles for a reset to take effect.
+- After a core reset the host must load both shadow words and the input shift, arm, and wait
+  for a strobe before ``dout_valid`` rises.

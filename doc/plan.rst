@@ -1,0 +1,585 @@
+Fafe-DPD design plan
+====================
+
+Fafe-DPD is an eight-phase neural-network digital predistortion engine. It takes one complex
+sample per core cycle from the crest-factor stage (16-bit I and Q with a valid) and returns one
+predistorted sample per cycle to the DAC interpolator, so it sustains 1 GS/s at the 1.0 GHz core
+clock. The network is evaluated by eight identical hardened partitions (``dpd_partition``,
+instances ``u_partition_0`` to ``u_partition_7``) under one top level (``dpd_top``). Each
+partition takes a new sample every eight cycles, computes it on a 24-lane INT8 MAC array from
+weights held in two 64x256 SRAMs, and hands its result back to a merge stage that restores
+sample order.
+
+This document is the specification. The register map and the behaviour seen at the ports are in
+the interface specification (``doc/interface.rst``); where the two overlap, this document
+defines the arithmetic and the interface specification defines the bus protocol.
+
+Data flow
+---------
+
+.. code-block:: none
+
+   din --> input stage --> vector bus --> repeater --> 8 partitions --> result repeaters --> merge --> dout
+            (envelope,       (phase p to                (MAC array,                          (AND-OR by
+             taps, scale)     partition p)               2 SRAMs)                             res_valid)
+
+   AXI4-Lite --> loader (staging, request handshake) --> weight bus --> repeater --> 8 partitions
+   frame_swap --> bank control (arm, window, bank tag) --> tags on every vector
+
+We use these terms below:
+
+- *sample n* is the din value sampled at rising ``clk`` edge n (whether ``din_valid`` is high
+  or not); every edge carries one slot.
+- A *set* is one of eight weight sets, chosen per sample by ``frame_pa_state``.
+- A *bank* is one of the two SRAMs of a partition. The *active* bank is read by new samples;
+  the *shadow* bank is written by the loader.
+- A *word* is one 256-bit SRAM word. Word address ``{set[2:0], pass[2:0]}``.
+
+Number format
+-------------
+
+The network follows *Neural Transmitter with Co-Optimized Digital Front End Functions*, section
+4.3.1: a real-valued fully connected network with ReLU activations and a weighted skip
+connection from the input layer to the output layer, with the real part, imaginary part and
+envelope of the current sample and of M delayed samples as inputs. We use M = 3, hidden layers
+of 8 and 6 neurons, and a clipped ReLU (0 to 127 in INT8).
+
+Weights are INT8 with power-of-two steps, following the quantization of section 4.3.2 of the
+same document, where the step of a weight matrix is 2^(floor(log2(max|W|)) - 6). Because every
+step is a power of two, every rescaling in the datapath is a rounding shift with saturation,
+and the host states each shift as a field of the weight set.
+
+All arithmetic below is on integers. ``rshift(a, s)`` is a rounding right shift:
+``a`` for ``s`` = 0, otherwise ``floor((a + 2^(s-1)) / 2^s)`` computed without overflow.
+``sat(a, lo, hi)`` clamps ``a`` to ``[lo, hi]``.
+
+Input stage
+-----------
+
+Envelope
+~~~~~~~~
+
+The envelope is computed by CORDIC vectoring with 8 iterations and a constant gain
+correction. All values are two's complement. For sample (I, Q):
+
+1. ``X0 = |I| * 4`` and ``Y0 = Q * 4`` (two guard bits; ``|-32768|`` is 32768).
+2. For k = 0 to 7: if ``Yk >= 0``, ``X(k+1) = Xk + (Yk >> k)`` and ``Y(k+1) = Yk - (Xk >> k)``;
+   otherwise ``X(k+1) = Xk - (Yk >> k)`` and ``Y(k+1) = Yk + (Xk >> k)``. ``>>`` is an
+   arithmetic shift (floor). ``X8`` is below 2^19, so 20-bit signed registers hold every step.
+3. ``E = min(floor((X8 * 19898 + 2^16) / 2^17), 65535)``. 19898 / 2^15 is 1/K for the
+   8-iteration CORDIC gain K = 1.64676, and the further 2^2 removes the guard bits.
+
+E is a 16-bit unsigned value. Its error against ``sqrt(I^2 + Q^2)`` is within 2 LSB plus
+3 x 10^-5 of the magnitude; the reference model uses the integer procedure above, not the
+square root.
+
+Taps and scaling
+~~~~~~~~~~~~~~~~
+
+The tap line holds I, Q and E of the three samples before the current one, unscaled. A sample
+with ``din_valid`` low enters as I = Q = E = 0. The 12-input vector of sample n is
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - value
+   * - x[3m + 0], m = 0..3
+     - ``sat(floor((I(n-m) * 2^s + 128) / 256), -128, 127)``
+   * - x[3m + 1]
+     - ``sat(floor((Q(n-m) * 2^s + 128) / 256), -128, 127)``
+   * - x[3m + 2]
+     - ``sat(floor((E(n-m) * 2^s + 128) / 256), 0, 127)``
+
+where s (0 to 7) is the active input shift attached to sample n. All four taps of a vector are
+scaled with the newest sample's shift, so that a swap that changes the shift never mixes two
+scalings in one vector. On the vector bus, x[k] is ``smp_vec[8k+7:8k]``.
+
+Tags and phase
+~~~~~~~~~~~~~~
+
+Each sample is tagged when it is sampled with
+
+- its set, ``frame_pa_state`` sampled at the same edge;
+- its bank, the active bank tag at that edge;
+- its shift, the active input shift at that edge;
+- its valid, ``din_valid`` and the *loaded* flag (a swap has made a loaded bank active since
+  the last core reset). A sample taken while loaded is 0 gives no output.
+
+A 3-bit phase counter runs every core cycle from the end of core reset. The vector of the
+sample taken at phase p goes to partition p, whose ``smp_load`` is high for that one cycle. So
+every partition starts a sample exactly every eight cycles, valid or not, and a bubble never
+shifts the schedule.
+
+Partition network
+-----------------
+
+Arithmetic
+~~~~~~~~~~
+
+For a sample with vector x, set k and bank b, let ``W(p)`` be the word at address ``{k, p}`` of
+bank b, ``w(p, l)`` its signed byte ``W(p)[8l+7:8l]`` (lane l = 0..23) and ``f(p, i)`` its signed
+16-bit field ``W(p)[192+16i+15 : 192+16i]`` (i = 0..3). Then
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - quantity
+     - definition
+   * - layer 1, j = 0..7
+     - ``a1[j] = b1[j] + sum(k=0..11) w(j/2, 12*(j%2) + k) * x[k]``;
+       ``h1[j] = sat(rshift(a1[j], sh1), 0, 127)``
+   * - layer 2, j = 0..5
+     - ``a2[j] = b2[j] + sum(k=0..3) w(5, 4j+k) * h1[k] + sum(k=0..3) w(7, 4j+k) * h1[4+k]``;
+       ``h2[j] = sat(rshift(a2[j], sh2), 0, 127)``
+   * - skip sum, o = 0, 1
+     - ``S[o] = sum(k=0..11) w(6, 12o+k) * x[k]``
+   * - layer-3 sum
+     - ``T[o] = sum(k=0..5) w(4, 12o+k) * h2[k]``
+   * - output
+     - ``a3[o] = b3[o] + (S[o] << as) + (T[o] << at)``, taken modulo 2^24 as a signed value;
+       ``y[o] = sat(rshift(a3[o], sh3), -32768, 32767)``
+
+``res_i`` is y[0] and ``res_q`` is y[1]. Biases are sign-extended. With ``align_sel`` = 0 the skip
+sum is the coarser one: ``as = align``, ``at = 0``. With ``align_sel`` = 1, ``as = 0`` and
+``at = align``. ``align`` is 0 to 5. With that bound every sum fits the 24-bit accumulators
+(the largest is 12 x 2^14 x 2^5 + 6 x 127 x 128 + 2^15, below 2^23), so the modulo never
+acts on weights within the format. Values 6 and 7 are not supported; the hardware shifts by
+them and wraps at 24 bits, and the model does the same.
+
+Word layout
+~~~~~~~~~~~
+
+Word ``pass`` of a set holds the 24 lane weights of that pass in bits 191:0, lane l in bits
+8l+7:8l. The four 16-bit fields above them carry the set's 16 biases and its control field:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word (pass)
+     - lanes 0..11
+     - lanes 12..23
+     - f0 [207:192]
+     - f1 [223:208]
+     - f2 [239:224]
+     - f3 [255:240]
+   * - 0 (L1a)
+     - neuron 0, x[0..11]
+     - neuron 1, x[0..11]
+     - b1[0]
+     - b1[1]
+     - control
+     - b2[4]
+   * - 1 (L1b)
+     - neuron 2
+     - neuron 3
+     - b1[2]
+     - b1[3]
+     - b2[5]
+     - unused
+   * - 2 (L1c)
+     - neuron 4
+     - neuron 5
+     - b1[4]
+     - b1[5]
+     - unused
+     - unused
+   * - 3 (L1d)
+     - neuron 6
+     - neuron 7
+     - b1[6]
+     - b1[7]
+     - unused
+     - unused
+   * - 4 (L3)
+     - lanes 0..5: out 0, h2[0..5]; 6..11 unused
+     - lanes 12..17: out 1, h2[0..5]; 18..23 unused
+     - unused
+     - unused
+     - unused
+     - unused
+   * - 5 (L2a)
+     - lanes 4j..4j+3: neuron j, h1[0..3], j = 0..5
+     -
+     - b2[0]
+     - b2[1]
+     - b2[2]
+     - b2[3]
+   * - 6 (skip)
+     - out 0, x[0..11]
+     - out 1, x[0..11]
+     - b3[0]
+     - b3[1]
+     - unused
+     - unused
+   * - 7 (L2b)
+     - lanes 4j..4j+3: neuron j, h1[4..7], j = 0..5
+     -
+     - unused
+     - unused
+     - unused
+     - unused
+
+The control field (word 0, bits 239:224) is ``{align_sel, align[2:0], sh3[3:0], sh2[3:0],
+sh1[3:0]}`` from bit 15 down to bit 0. Unused bits and lanes are ignored by the hardware; the
+operand of an unused lane is zero.
+
+L2a starts all six layer-2 neurons and its word has room for four biases, so b2[4] and b2[5]
+come from words 0 and 1, read earlier for the same sample and held in a register.
+
+Pass schedule
+~~~~~~~~~~~~~
+
+Each partition has an eight-slot sequencer aligned to ``smp_load``. In every slot it reads one
+word from the bank of the sample that the pass belongs to and issues one pass of 24
+multiplies. The turnaround T from a pass to the first pass that can read its results is four
+slots (operand and weight register, multiply, reduce and accumulate, requantize).
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - pass (word)
+     - sample
+     - work
+     - needs
+   * - 0 to 3
+     - L1a to L1d (0 to 3)
+     - current
+     - two layer-1 neurons x 12 inputs each
+     - x
+   * - 4
+     - L3 (4)
+     - previous
+     - both outputs x 6 inputs, onto the skip sums
+     - L2b, slot 7 of the previous frame
+   * - 5
+     - L2a (5)
+     - current
+     - six neurons x h1[0..3]
+     - L1a, L1b
+   * - 6
+     - skip (6)
+     - current
+     - both outputs x 12 inputs
+     - x
+   * - 7
+     - L2b (7)
+     - current
+     - six neurons x h1[4..7]
+     - L1c, L1d
+
+So two samples are in flight in a partition. The sequencer keeps the bank and set of both. 180
+of the 192 MAC slots carry work. Each 12-lane half of the array forms three 4-lane sums that
+are added (L1, skip, L3) or kept apart (L2). One pair of output accumulators serves: the skip
+pass loads them with the output bias at slot 6, L3 adds at slot 4 of the next frame, and the
+result is requantized before the next sample's skip pass reloads them.
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` = 24. The requirements accept 24 to 28 after trial synthesis. A count above 24 only
+pays if the schedule folds the skip products into the L1 and L2 passes, which changes the word
+layout; the record of the first synthesis gives the count that decided it.
+
+Merge and latency
+-----------------
+
+Partition p presents the result of its sample with ``res_valid`` high for one cycle, and the
+eight partitions run one cycle apart, so at most one ``res_valid`` is high in any cycle. The
+merge is an AND-OR by ``res_valid`` into the output register. ``dout_i`` and ``dout_q`` are
+zero in a cycle where ``dout_valid`` is low.
+
+The latency is exactly 30 core cycles for every sample: a sample taken at edge n appears on
+``dout`` from edge n + 30 (``dout_valid`` high during the cycle after that edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register edges after the input register
+     - cycles
+   * - input register (edge n)
+     - 0
+     - 1
+   * - CORDIC, two iterations a stage
+     - 1 to 4
+     - 4
+   * - gain correction, two stages
+     - 5, 6
+     - 2
+   * - scaling into the vector register
+     - 7
+     - 1
+   * - vector repeater register
+     - 8
+     - 1
+   * - partition input register (slot 0 is the cycle after it)
+     - 9
+     - 1
+   * - partition: result register at its pins
+     - 28 (slot 0 + 19)
+     - 19
+   * - result repeater register
+     - 29
+     - 1
+   * - merge and output register
+     - 30
+     - 1
+
+Within a partition the result register is loaded 19 edges after the input register that takes
+the sample: ``smp_load`` high in cycle c gives ``res_valid`` high in cycle c + 20. The total of
+30 leaves 14 cycles against the limit of 44.
+
+Weight loading and bank control
+-------------------------------
+
+The host writes a word into eight staging registers over AXI4-Lite, and the write of the last
+one commits it. A commit, like every other write that changes core-side state (input shift,
+arm, status clear), is a *request*: the AXI side holds the request and toggles a request bit,
+the core side compares that bit with its own copy every cycle, executes the request in one
+cycle, and answers with an acknowledge toggle and a result (OKAY or SLVERR). The AXI side then
+gives the write response. A word commit puts the word, its address and the shadow bank on the
+weight bus for one cycle; the bus passes one repeater register and is registered at every
+partition's pins, so the word reaches all eight shadow banks at once.
+
+The host loads all 64 words (or the sets it changes), writes the shadow input shift, and sets
+the arm bit. A rising edge of ``frame_swap`` with the bank armed then swaps:
+
+- the bank tag flips, the shadow input shift becomes the active one, *loaded* is set and arm
+  is cleared, all for the sample taken two edges after the edge that first sees
+  ``frame_swap`` high (D = 2);
+- the swap window opens for 32 core cycles, which covers the last read of every sample tagged
+  with the old bank (at most 24 cycles after the swap) and the broadcast pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - word commit or shift write, not armed, outside the window
+     - executed, OKAY; the word address advances by one (mod 64) after a word
+   * - word commit or shift write while armed or in the window
+     - refused with SLVERR; address and staging registers unchanged, so repeating the last
+       staging write retries the same word
+   * - strobe, armed, outside the window
+     - swap
+   * - strobe, not armed, outside the window
+     - ignored; the ignored-strobe count increments (mod 256)
+   * - strobe in the window
+     - ignored; the sticky overrun bit is set
+   * - strobe held high for several cycles
+     - one rising edge, one event
+   * - arm or disarm write, status clear
+     - executed, OKAY, at any time outside core reset
+
+Writes go to the bank that the current bank tag does not name. Because commits are refused
+while armed and within the window, a word never lands in a bank that a sample in flight still
+reads, and a bank never goes active half loaded.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - reaches
+   * - ``clk``
+     - 1.000 ns
+     - 10 ns
+     - all but the AXI front end, all partitions
+   * - ``axi_clk``
+     - 2.000 ns, generated from ``clk`` divided by 2
+     - 10 ns, own clock
+     - AXI4-Lite slave, staging and address registers
+
+The chip divides ``axi_clk`` from ``clk`` and delivers both with aligned rising edges. Paths
+between the two are synchronous and timed at one core period, with no synchronizer and no
+exception. Signals from the core side to the AXI side are toggles or levels held for at least
+two core cycles, never one-cycle pulses, so that the AXI side sees each of them at its next
+edge.
+
+Each domain has an active-low reset port (``rst_n``, ``axi_rst_n``) that may assert and release
+at any time. A reset synchronizer in each domain (``dpd_reset_sync``) synchronizes both
+assertion and release through two plain flops, and every flop of the domain takes a synchronous
+reset from its output. No flop sees a reset that changes between clock edges, so a reset that
+asserts close to an edge cannot leave part of a register set updated. The handshake outputs
+of the AXI slave and the acceptance of ``din_valid`` and ``frame_swap`` are gated by the same
+synchronized reset, so no port accepts a transfer while the logic behind it is in reset. A
+transfer may still complete normally in the two cycles between the reset port falling and the
+synchronized reset asserting. The partitions take the core reset as a registered signal and
+leave reset two cycles after the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - core reset alone
+     - sample pipeline, phase counter, bank tag (bank 0 active), loaded, arm, window, active and
+       shadow input shift, overrun and ignored-strobe count cleared; SRAM contents kept;
+       ``dout_valid`` low until an armed swap after the reset; the AXI slave accepts nothing;
+       a request that was sent but not executed is answered SLVERR
+   * - AXI reset alone
+     - AXI handshake, staging and address registers cleared; no request is executed; all
+       core-side state kept; the sample path runs on
+
+The core side's copy of the request toggle follows the AXI side's toggle while either reset is
+active, and the AXI side's copy of the acknowledge follows likewise. So a reset on one side
+never makes a request appear that was not sent, nor loses an answer.
+
+Clock gates are ``dpd_clock_gate`` wrappers around the kit's integrated clock gate with its test
+enable on ``scan_en``. Each ORs its domain's reset into the enable, so every gated flop sees
+reset.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+Square, 53% starting utilization (synthesized standard-cell area plus both SRAMs over the core
+area). With 26,000 cells at about 0.13 um^2 and two SRAMs of 33.25 x 46.8 um (1,556 um^2
+each), the core is about (3,380 + 3,112) / 0.53 = 12,250 um^2, so about 111 um a side; the
+first synthesis fixes the exact size. Signal routing M1 to M5, supply pins on M5.
+
+- All signal pins on the south edge of the partition's own frame, inputs and outputs
+  interleaved by function so that the vector and weight buses enter at the middle.
+- Both SRAMs along the north edge, their pin edges (west side of the macro, M4) facing a
+  central spine that holds the bank mux and the 256-bit weight register. The west SRAM is
+  mirrored so that both pin edges face the spine.
+- The MAC lanes fill the southern half, nearer the pins; weights flow south from the spine and
+  results leave from registers at the pins.
+
+Top
+~~~
+
+About 546 x 240 um (2.3:1), set by four partitions and the 60 um keep-out in a row. M1 to M7
+for signals, M8 and M9 for power only.
+
+.. code-block:: none
+
+       +---------+---------+---------+---------+--------+
+       |   P4    |   P5    |   P6    |   P7    |keep-out|  60 x 60 um, NE corner
+       |   R0    |   R0    |   R0    |   R0    +--------+
+       |         |         |         |         | merge  |--> dout
+       +---------+---------+---------+---------+--------+
+       |====== middle channel, 12 um: buses on M6/M7 ====|
+       +--------+---------+---------+---------+---------+
+   din-->| input  |   P0    |   P1    |   P2    |   P3    |
+       | stage  |   MX    |   MX    |   MX    |   MX    |
+       | loader |         |         |         |         |
+       +--------+---------+---------+---------+---------+
+          ^ AXI, frame_*, scan
+
+The north row is shifted 60 um west of the south row, so the keep-out at the northeast corner
+needs no partition moved elsewhere. Channels between partitions are 12 um. North-row copies are
+placed R0 and south-row copies MX, so every pin edge faces the middle channel. The keep-out
+carries a placement blockage and routing blockages on M1 to M7.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+Setup at SS (0.63 V, 100 C), hold at FF, each with 5% OCV on cells and nets and 10% on the
+SRAMs, whose view is typical only. Setup uncertainty 30 ps, hold uncertainty 8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - clock
+     - edge
+     - input delay (max)
+     - output delay (max)
+   * - ``din_*``
+     - clk
+     - west
+     - 400 ps
+     -
+   * - ``dout_*``
+     - clk
+     - east
+     -
+     - 450 ps
+   * - ``s_axi_*``
+     - axi_clk
+     - south
+     - 1.0 ns
+     - 1.0 ns
+   * - ``frame_*``
+     - clk
+     - south
+     - 500 ps
+     -
+
+Port budgets count from the mean clock arrival at the port registers. Minimum delays are 0.
+External drivers are BUFx4 of the kit, external loads 10 fF.
+
+The ``dout`` register's clock arrives after the clock port's insertion delay. Of the 1,000 ps
+period, 450 ps output delay and 30 ps uncertainty leave 520 ps for clock-to-output and the
+output buffer plus any insertion delay that the budget does not remove. Because the budget is
+counted from the mean arrival at the port registers, insertion delay itself is removed; what
+remains is the spread between the ``dout`` registers and the mean, held to 30 ps by the clocks
+check. The merge and output registers sit in the northeast pocket next to the ``dout`` pins,
+and their clock comes from the trunk's east end. The partition tree must stay within 150 ps of
+insertion at SS so that the top's trunk, balanced to it, stays below 450 ps.
+
+Partition pins are registered on both sides. The partition constraints give 600 ps of input
+delay and 600 ps of output delay, so the top owns 600 ps of each cross-channel hop and the
+partition keeps 370 ps for its pin register.
+
+Latency
+~~~~~~~
+
+30 cycles against the limit of 44 (table above).
+
+IR drop
+~~~~~~~
+
+Static drop within 3% per rail in all, shared as 0.5% inside a partition and 2.5% at the top,
+because the two add. The analysis takes 4 mW for each SRAM and feeds the top's mesh at bump
+sites on M9 at most 50 um apart for each rail, each bump as a set of points under its pad.
+
+Area and cell list
+~~~~~~~~~~~~~~~~~~
+
+About 26,000 cells per partition and 12,000 at the top. The restricted cell list is generated
+at build time from the installed kit and bans fractional-drive cells (drive suffix matching
+``x[0-9]*p[0-9]+``), AND-OR and OR-AND gates with more than six inputs, latches other than the
+integrated clock gates, and every SLVT sequential cell. ``FILLERxp5`` is a filler, not a
+fractional-drive cell. Every final netlist holds no banned instance, and SLVT cells are at most
+28% of its instances.
+
+Scan
+----
+
+Full scan with SDFH flops, shifted at 100 MHz in mode ``shift`` (``scan_en`` = 1). Chains hold at
+most 1,000 flops, one clock per chain, because the cell list bans lockup latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - ports
+   * - partition (about 2,000 flops)
+     - 3
+     - ``scan_in[2:0]``, ``scan_out[2:0]``
+   * - top, ``clk`` flops
+     - 3
+     - ``scan_in[26:24]``, ``scan_out[26:24]``
+   * - top, ``axi_clk`` flops
+     - 1
+     - ``scan_in[27]``, ``scan_out[27]``
+
+Partition k's chains use top ports ``scan_in[3k+2:3k]`` and ``scan_out[3k+2:3k]``. The scan
+ports stand in the RTL with outputs tied low, and the chains are stitched by location after
+global placement. The reset synchronizer flops stay out of the chains, so that no chain starts
+or ends on a synchronizer stage.

@@ -1,0 +1,818 @@
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dpd_model as m
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, 'tests', 'cases')
+MASK32 = 0xFFFFFFFF
+FULL_SCALE = np.array([32767, -32767, -32768])
+
+
+# TRAFFIC
+
+def gaussian(rng, count, dbfs):
+    sigma = 32768 * 10 ** (dbfs / 20) / np.sqrt(2)
+    i = np.clip(np.round(rng.normal(0, sigma, count)), -32768, 32767).astype(int)
+    q = np.clip(np.round(rng.normal(0, sigma, count)), -32768, 32767).astype(int)
+    return i, q
+
+
+def held_states(rng, count, sets, shortest=150, longest=400):
+    states = np.empty(count, dtype=int)
+    position = 0
+    while position < count:
+        length = int(rng.integers(shortest, longest + 1))
+        states[position:position + length] = rng.choice(sets)
+        position += length
+    return states
+
+
+def continuous(rng, count, dbfs, sets):
+    i, q = gaussian(rng, count, dbfs)
+    return np.ones(count, dtype=int), i, q, held_states(rng, count, sets)
+
+
+def bursty(rng, count, dbfs, sets):
+    valid = np.zeros(count, dtype=int)
+    position = 0
+    while position < count:
+        burst = int(rng.geometric(1 / 24))
+        valid[position:position + burst] = 1
+        position += burst + int(rng.geometric(1 / 3)) - 1
+    i, q = gaussian(rng, count, dbfs)
+    # Invalid slots carry live-looking data, which must not reach the tap line.
+    junk = rng.integers(-32768, 32768, (2, count))
+    i = np.where(valid == 1, i, junk[0])
+    q = np.where(valid == 1, q, junk[1])
+    return valid, i, q, rng.choice(sets, count)
+
+
+def bursty_mostly(rng, count, dbfs, sets):
+    valid = (rng.random(count) >= 0.05).astype(int)
+    i, q = gaussian(rng, count, dbfs)
+    return valid, i, q, rng.choice(sets, count)
+
+
+def extreme_inputs(rng, count, sets, bubbles=0.08):
+    i = rng.choice(FULL_SCALE, count)
+    q = rng.choice(FULL_SCALE, count)
+    kind = rng.random(count)
+    uniform = rng.integers(-32768, 32768, (2, count))
+    small = rng.integers(-300, 301, (2, count))
+    i = np.where((kind >= 0.6) & (kind < 0.8), uniform[0], i)
+    q = np.where((kind >= 0.6) & (kind < 0.8), uniform[1], q)
+    i = np.where((kind >= 0.8) & (kind < 0.85), 0, i)
+    q = np.where((kind >= 0.85) & (kind < 0.9), 0, q)
+    i = np.where(kind >= 0.9, small[0], i)
+    q = np.where(kind >= 0.9, small[1], q)
+    valid = (rng.random(count) >= bubbles).astype(int)
+    return valid, i, q, rng.choice(sets, count)
+
+
+def constant(count, i, q, state):
+    return (np.ones(count, dtype=int), np.full(count, i), np.full(count, q), np.full(count, state))
+
+
+def feature_rows(i, q, shift):
+    rows, taps = [], []
+    for value_i, value_q in zip(i.tolist(), q.tolist()):
+        taps = [(value_i, value_q, m.envelope(value_i, value_q))] + taps[:3]
+        rows.append(m.vector(taps + [(0, 0, 0)] * (4 - len(taps)), shift))
+    return np.array(rows, dtype=np.int64)
+
+
+# WEIGHT SETS
+
+def rshift_array(values, shift):
+    values = np.asarray(values, dtype=np.int64)
+    return values if shift == 0 else (values + (1 << (shift - 1))) >> shift
+
+
+def quantize(matrix):
+    exponent = int(np.floor(np.log2(np.max(np.abs(matrix))))) - 6
+    return np.clip(np.round(matrix / 2.0 ** exponent), -128, 127).astype(np.int64), exponent
+
+
+def to_int16(values):
+    return np.clip(np.round(values), -32768, 32767).astype(np.int64)
+
+
+def layer_shift(acc, percentile=99.5):
+    top = max(float(np.percentile(acc, percentile)), 1.0)
+    shift = 0
+    while shift < 15 and rshift_array(int(top), shift) > 127:
+        shift += 1
+    return shift
+
+
+def outputs_of(rows, weight_set):
+    w1, w2, w3 = np.array(weight_set.w1), np.array(weight_set.w2), np.array(weight_set.w3)
+    h1 = np.clip(rshift_array(rows @ w1.T + np.array(weight_set.b1), weight_set.sh1), 0, 127)
+    h2 = np.clip(rshift_array(h1 @ w2.T + np.array(weight_set.b2), weight_set.sh2), 0, 127)
+    skip = rows @ np.array(weight_set.skip).T
+    layer3 = h2 @ w3.T
+    skip_shift, layer3_shift = (0, weight_set.align) if weight_set.align_sel else (weight_set.align, 0)
+    a3 = np.array(weight_set.b3) + (skip << skip_shift) + (layer3 << layer3_shift)
+    return np.clip(rshift_array(a3, weight_set.sh3), -32768, 32767)
+
+
+def trained_set(rng, shift, rows):
+    """Quantized network with power-of-two steps, shifts derived from the activation range."""
+    x_exponent = -7 - shift
+
+    w1_real = rng.normal(0, 0.35, (8, 12))
+    w1_real[:, 2::3] *= 0.5
+    w1, e1 = quantize(w1_real)
+    a1_exponent = e1 + x_exponent
+    b1 = to_int16(rng.normal(0.15, 0.1, 8) / 2.0 ** a1_exponent)
+    acc1 = rows @ w1.T + b1
+    sh1 = layer_shift(acc1)
+    h1 = np.clip(rshift_array(acc1, sh1), 0, 127)
+
+    w2, e2 = quantize(rng.normal(0, 0.4, (6, 8)))
+    a2_exponent = e2 + a1_exponent + sh1
+    b2 = to_int16(rng.normal(0.1, 0.1, 6) / 2.0 ** a2_exponent)
+    acc2 = h1 @ w2.T + b2
+    sh2 = layer_shift(acc2)
+    h2_exponent = a2_exponent + sh2
+
+    skip_real = rng.normal(0, 0.02, (2, 12))
+    skip_real[0, 0] = 1 + rng.normal(0, 0.04)
+    skip_real[1, 1] = 1 + rng.normal(0, 0.04)
+    skip_real *= rng.uniform(0.6, 1.0)
+    skip, es = quantize(skip_real)
+    skip_exponent = es + x_exponent
+
+    w3_real = rng.normal(0, 0.08, (2, 6))
+    _, e3 = quantize(w3_real)
+    layer3_exponent = e3 + h2_exponent
+    wanted = min(max(layer3_exponent, skip_exponent - 5), skip_exponent + 5)
+    w3, e3 = quantize(w3_real * 2.0 ** (wanted - layer3_exponent))
+    layer3_exponent = e3 + h2_exponent
+
+    align_sel = int(layer3_exponent > skip_exponent)
+    align = abs(layer3_exponent - skip_exponent)
+    finer = min(layer3_exponent, skip_exponent)
+    b3 = to_int16(rng.normal(0, 0.004, 2) / 2.0 ** finer)
+    weight_set = m.WeightSet(
+        w1=w1.tolist(), b1=b1.tolist(), w2=w2.tolist(), b2=b2.tolist(), w3=w3.tolist(),
+        skip=skip.tolist(), b3=b3.tolist(), sh1=sh1, sh2=sh2, sh3=int(np.clip(-15 - finer, 0, 15)),
+        align=align, align_sel=align_sel,
+        spare_lanes=rng.integers(-128, 128, 12).tolist(), spare_fields=rng.integers(-32768, 32768, 15).tolist())
+    while weight_set.sh3 < 15 and np.mean(np.abs(outputs_of(rows, weight_set)) >= 32767) > 0.002:
+        weight_set.sh3 += 1
+    return weight_set
+
+
+def extreme_bytes(rng, count, spread=1.0):
+    pool = np.array([127, -128, -127, 126, 64, -64, 1, -1])
+    values = np.where(rng.random(count) < 0.4, rng.choice(pool, count), rng.integers(-128, 128, count))
+    return np.clip(np.round(values * spread), -128, 127).astype(int)
+
+
+def set_from_lanes(lanes, fields, control):
+    """WeightSet whose words carry exactly the given lane images and field values."""
+    w1 = [lanes[j // 2][12 * (j % 2):12 * (j % 2) + 12] for j in range(8)]
+    w2 = [lanes[5][4 * j:4 * j + 4] + lanes[7][4 * j:4 * j + 4] for j in range(6)]
+    weight_set = m.WeightSet(
+        w1=w1, b1=[fields[j // 2][j % 2] for j in range(8)],
+        w2=w2, b2=[fields[5][0], fields[5][1], fields[5][2], fields[5][3], fields[0][3], fields[1][2]],
+        w3=[lanes[4][0:6], lanes[4][12:18]], skip=[lanes[6][0:12], lanes[6][12:24]],
+        b3=[fields[6][0], fields[6][1]], **control,
+        spare_lanes=lanes[4][6:12] + lanes[4][18:24],
+        spare_fields=[fields[1][3], fields[2][2], fields[2][3], fields[3][2], fields[3][3]] + fields[4]
+        + [fields[6][2], fields[6][3]] + fields[7])
+    words = weight_set.words()
+    for p in range(8):
+        assert [m.lane(words[p], l) for l in range(24)] == lanes[p]
+    return weight_set
+
+
+def directed_set(rng, biases, control, skip_spread=1.0, layer3_spread=1.0):
+    """Extreme-heavy lanes that keep most staging registers from one word to the next."""
+    image = extreme_bytes(rng, 24).tolist()
+    lanes = []
+    for p in range(8):
+        if p == 4:
+            fresh, spread = list(range(0, 6)) + list(range(12, 18)), layer3_spread
+        elif p == 6 and skip_spread != 1.0:
+            fresh, spread = list(range(24)), skip_spread
+        elif p == 6:
+            fresh, spread = list(range(0, 4)) + list(range(12, 16)), 1.0
+        else:
+            fresh, spread = list(range(4 * (p % 6), 4 * (p % 6) + 4)), 1.0
+        image = list(image)
+        for index, value in zip(fresh, extreme_bytes(rng, len(fresh), spread).tolist()):
+            image[index] = value
+        lanes.append(image)
+
+    junk = rng.integers(-32768, 32768, 15).tolist()
+    b = list(biases)
+    fields = [
+        [b[0], b[1], None, b[12]],                  # control field comes from the set
+        [b[2], b[3], b[13], junk[0]],
+        [b[4], b[5], junk[1], junk[2]],
+        [b[6], b[7], junk[3], junk[4]],
+        junk[5:9],
+        [b[8], b[9], b[10], b[11]],
+        [b[14], b[15], junk[9], junk[10]],
+        junk[11:15],
+    ]
+    return set_from_lanes(lanes, fields, control)
+
+
+def distinct_biases(rng, sets):
+    """16 distinct non-zero biases per set, none repeated across sets."""
+    forced = [32767, -32768, 1, -1]
+    pool = np.setdiff1d(np.arange(-32768, 32768), forced + [0])
+    values = np.concatenate([rng.choice(pool, 16 * sets - len(forced), replace=False), forced])
+    rng.shuffle(values)
+    return values.reshape(sets, 16).tolist()
+
+
+def status(armed=0, window=0, bank=0, loaded=0, overrun=0, ignored=0, shift=0):
+    return armed | window << 1 | bank << 2 | loaded << 3 | overrun << 4 | ignored << 8 | shift << 16
+
+
+def even(t):
+    return t + (t & 1)
+
+
+def odd(t):
+    return t | 1
+
+
+# CASE BUILDER
+
+class Case:
+    def __init__(self, name, seed, purpose):
+        self.name = name
+        self.purpose = purpose
+        self.rng = np.random.default_rng(seed)
+        self.lines = [m.Line(rst_n=0, axi_rst_n=0) for _ in range(8)]
+        self.resets = [m.Reset(True, 0, 8), m.Reset(False, 0, 8)]
+        self.actions = []
+        self.staging = [0] * 8
+        self.strobes = []
+        self.next_start = 0
+
+    def grow(self, count):
+        self.lines.extend(m.Line() for _ in range(count - len(self.lines)))
+
+    @property
+    def done(self):
+        return max([a.deadline for a in self.actions] + [16])
+
+    def quiet(self, gap=8):
+        return max([self.done] + [t + gap for t in self.strobes])
+
+    # BUS ACTIONS
+
+    def add(self, action):
+        if self.next_start:
+            action.start = max(action.start, self.next_start)
+            self.next_start = 0
+        self.actions.append(action)
+        m.schedule(self.actions, sorted(self.resets, key=lambda r: r.start))
+        return action.deadline
+
+    def write(self, addr, data, start=0, **options):
+        return self.add(m.Action('write', addr, data & MASK32, start=start, **options))
+
+    def read(self, addr, start=0, **options):
+        return self.add(m.Action('read', addr, start=start, **options))
+
+    def write_with_read(self, addr, data, read_addr, value=None, note=''):
+        self.add(m.Action('write', addr, data, paired=True, expect=m.OKAY, note=note))
+        return self.read(read_addr, value=value, note=note)
+
+    def mode(self, mixed):
+        if not mixed:
+            return 0
+        return int(self.rng.choice([0, 0, 1, 2]))
+
+    def stage(self, word, mixed=False):
+        for index in range(7):
+            value = (word >> 32 * index) & MASK32
+            if value != self.staging[index]:
+                self.write(m.REG_STAGE + 4 * index, value, mode=self.mode(mixed))
+                self.staging[index] = value
+
+    def commit(self, word, expect=m.OKAY, start=0, mixed=False, **options):
+        value = word >> 224
+        deadline = self.write(m.REG_COMMIT, value, start=start, expect=expect, mode=self.mode(mixed), **options)
+        if expect == m.OKAY:
+            self.staging[7] = value
+        return deadline
+
+    def load(self, words, address=None, start=0, mixed=False):
+        self.next_start = start
+        if address is not None:
+            self.write(m.REG_ADDR, address, note='load address')
+        for word in words:
+            self.stage(word, mixed)
+            self.commit(word, mixed=mixed, note='load')
+        return self.done
+
+    # PORTS
+
+    def strobe(self, t, width=1):
+        self.grow(t + width + 1)
+        assert not self.lines[t - 1].swap and not self.lines[t + width].swap
+        for k in range(width):
+            self.lines[t + k].swap = 1
+        self.strobes.append(t)
+        return t
+
+    def swap(self, shift, start=0, parity=None, width=1):
+        self.write(m.REG_CTRL, shift, start=start, expect=m.OKAY, note='shift')
+        ready = self.write(m.REG_ARM, 1, expect=m.OKAY, note='arm')
+        t = ready + 4
+        if parity is not None and t % 2 != parity:
+            t += 1
+        return self.strobe(t, width)
+
+    def core_reset(self, t, length):
+        self.grow(t + length + 1)
+        for k in range(length):
+            self.lines[t + k].rst_n = 0
+        self.resets.append(m.Reset(True, t, t + length))
+        return t + length
+
+    def axi_reset(self, t, length):
+        self.grow(t + length + 1)
+        for k in range(length):
+            self.lines[t + k].axi_rst_n = 0
+        self.resets.append(m.Reset(False, t, t + length))
+        self.staging = [0] * 8
+        return t + length
+
+    def traffic(self, start, samples):
+        valid, i, q, states = samples
+        self.grow(start + len(valid))
+        for k in range(len(valid)):
+            line = self.lines[start + k]
+            line.valid, line.i, line.q, line.pa_state = int(valid[k]), int(i[k]), int(q[k]), int(states[k])
+
+    # MODEL RUN AND FILES
+
+    def finish(self, length, trace=False):
+        self.grow(max(length, self.done + 8))
+        count = len(self.lines)
+        traced = range(count) if trace else ()
+        self.result = m.Engine(trace_samples=traced).run(self.lines, self.actions)
+        return self
+
+    def write_files(self, folder):
+        base = os.path.join(folder, self.name)
+        with open(base + '.len.hex', 'w') as out:
+            out.write(f'{len(self.lines):08x}\n')
+        with open(base + '.stim.hex', 'w') as out:
+            out.writelines(f'{line.pack():010x}\n' for line in self.lines)
+        with open(base + '.expect.hex', 'w') as out:
+            for check, (valid, yi, yq) in zip(self.result.checks, self.result.outputs):
+                value = check << 40 | valid << 32 | (yi & 0xFFFF) << 16 | yq & 0xFFFF
+                out.write(f'{value:012x}\n')
+        with open(base + '.axi.hex', 'w') as out:
+            out.writelines(f'{action.pack():048x}\n' for action in self.actions)
+            out.write('0' * 48 + '\n')
+
+
+def words_of(sets):
+    return [word for weight_set in sets for word in weight_set.words()]
+
+
+def edit_word(rng, word):
+    lane0 = int(rng.integers(-128, 128))
+    bias = int(rng.integers(-32768, 32768))
+    word &= ~0xFF & ~(0xFFFF << 192)
+    return word | (lane0 & 0xFF) | (bias & 0xFFFF) << 192
+
+
+# SCENARIOS
+
+def workload():
+    case = Case('workload', 101,
+                'throughput and the 30-cycle latency on back-to-back samples, all 64 words, set changes')
+    rng = case.rng
+    rows = feature_rows(*gaussian(rng, 1500, -12), 0)
+    sets = [trained_set(rng, 0, rows) for _ in range(8)]
+
+    case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
+    case.load(words_of(sets), 0)
+    case.read(m.REG_ADDR, value=0, note='address wrapped after 64 words')
+    e = case.swap(0)
+
+    count = 2200
+    case.traffic(e + m.SWAP_DELAY, continuous(rng, count, -12, list(range(8))))
+    case.read(m.REG_STATUS, start=e + 40, value=status(bank=1, loaded=1), note='status after swap')
+    return case.finish(e + m.SWAP_DELAY + count + m.LATENCY + 8)
+
+
+def bubbles():
+    case = Case('bubbles', 202,
+                'invalid slots enter the taps as zero, set change on every sample, mixed AW/W order')
+    rng = case.rng
+    sets = [0, 3, 5, 6]
+    rows = feature_rows(*gaussian(rng, 1500, -18), 1)
+    image = {k: trained_set(rng, 1, rows) for k in sets}
+
+    case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
+    for k in sets:
+        case.load(image[k].words(), 8 * k, mixed=True)
+    case.read(m.REG_ADDR, value=56, note='address after set 6')
+    e = case.swap(1, parity=1)
+
+    end = e + 3000
+    case.traffic(20, bursty(rng, end - 20, -18, sets))
+    return case.finish(end + m.LATENCY + 8)
+
+
+def swaps():
+    case = Case('swaps', 303,
+                'swap on the exact sample at both parities, refusals, overrun, ignored count and its '
+                'wrap, wide strobe, address and STAGE7 after refusal, commit across a swap, arm in the '
+                'window')
+    rng = case.rng
+    sets = [2, 5]
+    rows = feature_rows(*gaussian(rng, 1500, -24), 2)
+    a = {k: trained_set(rng, 2, rows).words() for k in sets}
+    b = {k: trained_set(rng, 2, rows).words() for k in sets}
+
+    # image A, ignored strobes meanwhile
+    case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
+    first = case.done
+    case.load(a[2], 16)
+    case.load(a[5], 40)
+    t = even(first + 60)
+    case.strobe(t)
+    case.strobe(t + 151)
+    case.strobe(t + 300, width=2)
+    case.read(m.REG_STATUS, start=case.quiet(), value=status(ignored=3), note='three ignored strobes')
+
+    # swap to A, even overrun
+    e1 = case.swap(2, parity=0)
+    case.strobe(e1 + 12)
+    case.read(m.REG_STATUS, start=e1 + 44, value=status(bank=1, loaded=1, overrun=1, ignored=3, shift=2),
+              note='overrun and count')
+    case.write(m.REG_STATUS, 0x30, expect=m.OKAY, note='clear overrun and count')
+    case.read(m.REG_STATUS, value=status(bank=1, loaded=1, shift=2), note='cleared')
+
+    # image B, refusals while armed
+    case.load(b[2], 16)
+    case.load(b[5][:5], 40)
+    case.write(m.REG_ARM, 1, expect=m.OKAY, note='arm mid-load')
+    case.stage(b[5][5])
+    assert b[5][5] >> 224 != b[5][4] >> 224
+    case.commit(b[5][5], expect=m.SLVERR, note='commit while armed')
+    case.read(m.REG_ADDR, value=45, note='address kept after refusal')
+    case.read(m.REG_COMMIT, value=b[5][4] >> 224, note='STAGE7 kept after refusal')
+    case.write(m.REG_CTRL, 6, expect=m.SLVERR, note='shift write while armed')
+    case.read(m.REG_CTRL, value=2, note='shadow shift kept')
+    case.write_with_read(m.REG_ARM, 0, m.REG_ARM, value=1, note='disarm with a read in the same cycle')
+    case.read(m.REG_ARM, value=0, note='disarmed')
+    case.commit(b[5][5], note='retried commit')
+    case.read(m.REG_ADDR, value=46, note='address after retry')
+    case.load(b[5][6:])
+
+    # wide strobe across a commit
+    edited = edit_word(rng, a[2][1])
+    case.write(m.REG_CTRL, 3, expect=m.OKAY, note='shift')
+    case.write(m.REG_ARM, 1, expect=m.OKAY, note='arm')
+    case.write(m.REG_ADDR, 17, note='address of the edited word')
+    case.stage(edited)
+    sent = case.done
+    case.commit(edited, expect=m.SLVERR, start=sent, note='commit across the swap')
+    e2 = case.strobe(odd(sent + 5), width=2)
+    case.commit(edited, start=e2 + 40, note='commit after the window')
+    case.read(m.REG_ADDR, value=18, note='address after the edited word')
+    case.read(m.REG_STATUS, value=status(bank=0, loaded=1, shift=3), note='wide strobe, no overrun')
+
+    # refusal in the window, odd overrun
+    edited = edit_word(rng, b[2][2])
+    case.stage(edited)
+    e3 = case.swap(1, start=case.quiet(), parity=0)
+    case.commit(edited, expect=m.SLVERR, start=e3 + 4, note='commit in the window')
+    case.strobe(e3 + 13)
+    case.commit(edited, start=e3 + 40, note='commit after the window')
+    case.read(m.REG_ADDR, value=19, note='address after the edited word')
+    case.read(m.REG_STATUS, value=status(bank=1, loaded=1, overrun=1, shift=1), note='odd overrun')
+    case.write(m.REG_STATUS, 0x10, expect=m.OKAY, note='clear overrun')
+
+    # arm inside the window
+    e4 = case.swap(2, start=case.quiet(), parity=1)
+    case.write(m.REG_ARM, 1, start=e4 + 4, expect=m.OKAY, note='arm in the window')
+    case.strobe(e4 + 28)
+    case.read(m.REG_STATUS, start=e4 + 44, value=status(armed=1, bank=0, loaded=1, overrun=1, shift=2),
+              note='armed overrun')
+    e5 = case.strobe(case.done + 6)
+    case.write(m.REG_CTRL, 7, start=e5 + 4, expect=m.SLVERR, note='shift write in the window')
+    case.read(m.REG_CTRL, start=e5 + 40, value=2, note='shadow shift kept through two swaps')
+    case.read(m.REG_STATUS, value=status(bank=1, loaded=1, overrun=1, shift=2), note='swap on the kept shift')
+    case.write(m.REG_STATUS, 0x10, expect=m.OKAY, note='clear overrun')
+
+    # ignored count wrap
+    t = case.done + 8
+    for k in range(258):
+        case.strobe(t + 2 * k)
+    case.read(m.REG_STATUS, start=case.quiet(), value=status(bank=1, loaded=1, ignored=2, shift=2),
+              note='count wrapped')
+    case.write(m.REG_STATUS, 0x20, expect=m.OKAY, note='clear count')
+    case.read(m.REG_STATUS, value=status(bank=1, loaded=1, shift=2), note='count cleared')
+
+    end = case.done + 200
+    case.traffic(20, bursty_mostly(rng, end - 20, -24, sets))
+    return case.finish(end + m.LATENCY + 8)
+
+
+def shift_swap():
+    case = Case('shift_swap', 404,
+                'all four taps scaled with the newest shift at every swap (2 to 1, then 1 to 7 and '
+                'others)')
+    rng = case.rng
+    rows = feature_rows(*gaussian(rng, 1500, -24), 2)
+    words = trained_set(rng, 2, rows).words()
+
+    case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
+    case.load(words, 48)
+    edges = [case.swap(2, parity=0)]
+    case.load(words, 48, start=edges[-1] + 40)
+    edges.append(case.swap(1, parity=1))
+    shifts = [2, 1, 7, 0, 5, 3, 6, 4, 1, 2]
+    for shift in shifts[2:]:
+        edges.append(case.swap(shift, start=edges[-1] + 110))
+    end = edges[-1] + 300
+
+    # constant, then random input
+    case.traffic(20, constant(edges[1] + 100 - 20, 4096, 0, 6))
+    starts = [edges[1] + 100] + [t + 12 for t in edges[2:]]
+    stops = [t - 12 for t in edges[2:]] + [end]
+    for k, (start, stop) in enumerate(zip(starts, stops)):
+        shift = shifts[k + 1]
+        i, q = gaussian(rng, stop - start, -12 - 6 * shift)
+        case.traffic(start, (np.ones(stop - start, dtype=int), i, q, np.full(stop - start, 6)))
+    for k, edge in enumerate(edges[2:], 2):
+        level = int(rng.integers(-32768, 32768)) >> shifts[k - 1]
+        case.traffic(edge - 12, constant(24, level, -level // 2, 6))
+    return case.finish(end + m.LATENCY + 8)
+
+
+def core_reset():
+    case = Case('core_reset', 505,
+                'core reset in traffic and after 5 and 6 words, bank 0 after reset, dout_valid low until '
+                'the next swap, requests cut by the reset, first cycle after release')
+    rng = case.rng
+    sets = [0, 1]
+    rows = feature_rows(*gaussian(rng, 1500, -15), 1)
+    image = {name: [trained_set(rng, 1, rows).words() for _ in sets] for name in 'ABCDE'}
+
+    case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
+    case.load(image['A'][0] + image['A'][1], 0)
+    e1 = case.swap(1, parity=0)
+
+    # reset in traffic, odd cycle
+    r1 = odd(e1 + 300)
+    q1 = case.core_reset(r1, 10)
+    case.write(m.REG_CTRL, 5, start=r1 - 4, expect=m.EITHER, in_flight=True, note='shift write cut by reset')
+    case.read(m.REG_STATUS, start=q1, value=0, note='first cycle after core reset')
+    case.read(m.REG_CTRL, value=0, note='shadow shift cleared')
+    case.read(m.REG_ADDR, value=16, note='address kept')
+    case.write(m.REG_ARM, 1, expect=m.OKAY, note='arm without reload')
+    e2 = case.strobe(case.done + 4)
+
+    # reset after five words, even cycle
+    case.load(image['B'][0][:5], 0, start=e2 + 40)
+    r2 = even(case.done + 4)
+    q2 = case.core_reset(r2, 12)
+    case.read(m.REG_ADDR, start=q2, value=5, note='first cycle after core reset, address kept')
+    case.read(m.REG_STAGE, value=image['B'][0][4] & MASK32, note='staging kept')
+    case.read(m.REG_STATUS, value=0, note='bank 0 after core reset')
+    case.load(image['C'][1], 8)
+    e3 = case.swap(3, parity=1)
+
+    # reset after six words, odd cycle
+    case.load(image['D'][0][:6], 0, start=e3 + 40)
+    case.stage(image['D'][0][6])
+    sent = case.done
+    r3 = odd(sent + 6)
+    q3 = case.core_reset(r3, 9)
+    case.commit(image['D'][0][6], start=sent, expect=m.EITHER, in_flight=True, note='commit cut by reset')
+    case.write(m.REG_ADDR, 0, start=q3, note='first cycle after core reset')
+    case.load(image['E'][0] + image['E'][1])
+    e4 = case.swap(6, parity=1)
+
+    end = e4 + 400
+    case.traffic(20, bursty_mostly(rng, end - 20, -15, sets))
+    for release in (q1, q2, q3):
+        case.lines[release].valid = 1
+    return case.finish(end + m.LATENCY + 8)
+
+
+def axi_reset():
+    case = Case('axi_reset', 606,
+                'AXI reset after 3 and 4 words and while armed, samples and core state kept, first cycle '
+                'after release')
+    rng = case.rng
+    sets = [0, 1]
+    rows = feature_rows(*gaussian(rng, 1500, -18), 2)
+    image = {name: [trained_set(rng, 2, rows).words() for _ in sets] for name in 'ABCD'}
+
+    case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
+    case.load(image['A'][0] + image['A'][1], 0)
+    e1 = case.swap(2, parity=0)
+    case.load(image['B'][0] + image['B'][1], 0, start=e1 + 40)
+    e2 = case.swap(4, parity=1)
+
+    # reset after three words, odd cycle
+    case.load(image['C'][1][:3], 8, start=e2 + 40)
+    r1 = odd(case.done + 4)
+    q1 = case.axi_reset(r1, 9)
+    case.strobe(r1 + 4)
+    case.read(m.REG_ADDR, start=q1, value=0, note='first cycle after AXI reset')
+    case.read(m.REG_STAGE, value=0, note='staging cleared')
+    case.read(m.REG_STATUS, start=case.quiet(), value=status(bank=0, loaded=1, ignored=1, shift=4),
+              note='core side kept')
+    case.load(image['C'][1], 8)
+    e3 = case.swap(5, parity=0)
+
+    # reset after four words, even cycle
+    case.load(image['D'][1][:4], 8, start=e3 + 40)
+    r2 = even(case.done + 4)
+    q2 = case.axi_reset(r2, 8)
+    case.read(m.REG_ADDR, start=q2, value=0, note='first cycle after AXI reset')
+    case.load(image['D'][1], 8)
+    case.write(m.REG_CTRL, 1, expect=m.OKAY, note='shift')
+    case.write(m.REG_ARM, 1, expect=m.OKAY, note='arm')
+
+    # reset while armed, odd cycle
+    r3 = odd(case.done + 4)
+    q3 = case.axi_reset(r3, 7)
+    case.read(m.REG_ARM, start=q3, value=1, note='first cycle after AXI reset, still armed')
+    e4 = case.strobe(case.done + 6)
+    case.read(m.REG_STATUS, start=e4 + 40, value=status(bank=0, loaded=1, ignored=1, shift=1),
+              note='after the swap')
+
+    end = e4 + 400
+    case.traffic(20, bursty_mostly(rng, end - 20, -18, sets))
+    return case.finish(end + m.LATENCY + 8)
+
+
+def alternate_swaps(case, first_bank, second_bank, sets, hold):
+    """Swap 16 times so that each bank runs with every input shift."""
+    rng = case.rng
+    case.load(words_of(first_bank), 0)
+    shifts = [rng.permutation(8).tolist(), rng.permutation(8).tolist()]
+    edges = [case.swap(shifts[0][0])]
+    case.load(words_of(second_bank), 0, start=edges[-1] + 40)
+    edges.append(case.swap(shifts[1][0]))
+    for k in range(1, 8):
+        for bank in (0, 1):
+            edges.append(case.swap(shifts[bank][k], start=edges[-1] + hold, parity=len(edges) % 2))
+    end = edges[-1] + hold + 100
+    case.traffic(20, extreme_inputs(rng, end - 20, sets))
+    return end
+
+
+def extremes():
+    case = Case('extremes', 707,
+                'output saturation, hidden clipping, every sh1/sh2/sh3 value, every input shift on both '
+                'banks, distinct biases, ignored lanes and fields')
+    rng = case.rng
+    biases = distinct_biases(rng, 16)
+    order = [rng.permutation(16).tolist() for _ in range(3)]
+    sets = []
+    for k in range(16):
+        control = dict(sh1=order[0][k], sh2=order[1][k], sh3=order[2][k], align=k % 6, align_sel=(k // 6) % 2)
+        sets.append(directed_set(rng, biases[k], control))
+
+    case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
+    end = alternate_swaps(case, sets[:8], sets[8:], list(range(8)), 100)
+    case.finish(end + m.LATENCY + 8, trace=True)
+
+    seen = coverage(case, {1: sets[:8], 0: sets[8:]})
+    assert seen['sh1'] == seen['sh2'] == seen['sh3'] == set(range(16))
+    assert seen['align'] == {(sel, amount) for sel in (0, 1) for amount in range(6)}
+    assert seen['input shift', 0] == seen['input shift', 1] == set(range(8))
+    assert seen['y'] == {32767, -32768} and seen['h1'] == seen['h2'] == {0, 127}
+    assert seen['full scale'] == {(i, q) for i in FULL_SCALE.tolist() for q in FULL_SCALE.tolist()}
+    return case
+
+
+def coverage(case, loaded):
+    seen = {name: set() for name in ('sh1', 'sh2', 'sh3', 'align', 'y', 'h1', 'h2', 'full scale')}
+    for bank in (0, 1):
+        seen['input shift', bank] = set()
+    for n, record in case.result.trace.items():
+        weight_set = loaded[record['bank']][record['set']]
+        seen['input shift', record['bank']].add(record['shift'])
+        seen['sh1'].add(weight_set.sh1)
+        seen['sh2'].add(weight_set.sh2)
+        seen['sh3'].add(weight_set.sh3)
+        seen['align'].add((weight_set.align_sel, weight_set.align))
+        seen['y'].update(v for v in record['y'] if v in (32767, -32768))
+        seen['h1'].update(v for v in record['h1'] if v in (0, 127))
+        seen['h2'].update(v for v in record['h2'] if v in (0, 127))
+        seen['full scale'].add((case.lines[n].i, case.lines[n].q))
+    seen['full scale'] &= {(i, q) for i in FULL_SCALE.tolist() for q in FULL_SCALE.tolist()}
+    return seen
+
+
+def align():
+    case = Case('align', 808,
+                'alignment 0 to 5 towards either sum, distinct biases, every input shift on both banks')
+    rng = case.rng
+    combos = [(0, 0), (1, 1), (0, 2), (1, 3), (0, 4), (1, 5), (1, 0), (0, 1), (1, 2), (0, 3), (1, 4), (0, 5)]
+    biases = distinct_biases(rng, len(combos))
+    samples = extreme_inputs(rng, 1200, [0])
+    rows = np.concatenate([feature_rows(samples[1][k::4], samples[2][k::4], 2 * k) for k in range(4)])
+
+    # the shifted sum gets weights smaller by the alignment so that both sums weigh alike
+    sets = []
+    for k, (align_sel, amount) in enumerate(combos):
+        spread = 2.0 ** -amount
+        control = dict(sh1=0, sh2=0, sh3=0, align=amount, align_sel=align_sel)
+        weight_set = directed_set(rng, biases[k], control, skip_spread=1.0 if align_sel else spread,
+                                  layer3_spread=spread if align_sel else 1.0)
+        calibrate(weight_set, rows)
+        sets.append(weight_set)
+
+    case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
+    end = alternate_swaps(case, sets[:6], sets[6:], list(range(6)), 120)
+    case.finish(end + m.LATENCY + 8, trace=True)
+
+    seen = coverage(case, {1: sets[:6], 0: sets[6:]})
+    assert seen['align'] == {(sel, amount) for sel in (0, 1) for amount in range(6)}
+    assert seen['input shift', 0] == seen['input shift', 1] == set(range(8))
+    return case
+
+
+def calibrate(weight_set, rows):
+    acc1 = rows @ np.array(weight_set.w1).T + np.array(weight_set.b1)
+    weight_set.sh1 = layer_shift(acc1, 90)
+    h1 = np.clip(rshift_array(acc1, weight_set.sh1), 0, 127)
+    acc2 = h1 @ np.array(weight_set.w2).T + np.array(weight_set.b2)
+    weight_set.sh2 = layer_shift(acc2, 90)
+    weight_set.sh3 = 0
+    while weight_set.sh3 < 15 and np.mean(np.abs(outputs_of(rows, weight_set)) >= 32767) > 0.02:
+        weight_set.sh3 += 1
+
+
+CASES_BUILT = [workload, bubbles, swaps, shift_swap, core_reset, axi_reset, extremes, align]
+
+
+# FILES
+
+def readme(cases):
+    rows = [('Case', 'Cycles', 'Valid outputs', 'Swaps', 'AXI actions', 'Checks')]
+    for case in cases:
+        summary = case.result.summary
+        rows.append((f'``{case.name}``', f'{summary["cycles"]:,}', f'{summary["valid outputs"]:,}',
+                     str(summary['swaps']), str(summary['actions']), case.purpose))
+    lines = [
+        'Test cases',
+        '==========',
+        '',
+        'The case files here are generated by ``model/gen_cases.py`` from the bit-exact model with fixed',
+        'seeds (``python3 model/gen_cases.py``), so they are regenerated rather than edited. Each case has',
+        'a length, port stimulus, bus actions with deadlines and expected responses, and the expected',
+        '``dout`` of every core cycle. The deadlines assume that a write takes at most 20 core cycles and',
+        'a read at most 12. Only the output in the cycle where ``rst_n`` falls and the two cycles after',
+        'it is left unchecked.',
+        '',
+        '.. list-table::',
+        '   :header-rows: 1',
+        '   :widths: 12 8 8 6 8 58',
+        '',
+    ]
+    for row in rows:
+        lines.append(f'   * - {row[0]}')
+        lines += [f'     - {cell}' for cell in row[1:]]
+    return '\n'.join(lines) + '\n'
+
+
+def main():
+    names = sys.argv[1:]
+    os.makedirs(CASES, exist_ok=True)
+    cases = []
+    for build in CASES_BUILT:
+        if names and build.__name__ not in names:
+            continue
+        case = build()
+        case.write_files(CASES)
+        cases.append(case)
+        summary = case.result.summary
+        print(f'{case.name:12s} {summary["cycles"]:6d} cycles {summary["valid outputs"]:5d} valid outputs '
+              f'{summary["swaps"]:2d} swaps {summary["actions"]:4d} actions {summary["refused"]:2d} refused')
+    if not names:
+        with open(os.path.join(CASES, 'README.rst'), 'w') as out:
+            out.write(readme(cases))
+    print(f'total {sum(len(c.lines) for c in cases)} cycles')
+
+
+if __name__ == '__main__':
+    main()

@@ -222,7 +222,8 @@ STATUS:
 
 STAGEi and ADDR honour ``WSTRB`` byte by byte. CTRL, ARM and STATUS writes take the data as
 given and ignore ``WSTRB``. A write to STAGE7 updates the enabled bytes of STAGE7 and then
-commits all eight staging registers.
+commits all eight staging registers. A refused commit leaves STAGE7 as it was before the
+write, so repeating the write retries the same word.
 
 Transfers
 ---------
@@ -291,5 +292,7 @@ Integration
   clock budget; the paths between them are timed as synchronous.
 - Both resets may assert and release at any time. Each domain needs its clock running for two
   cycles for a reset to take effect.
-- After a core reset the host must load both shadow words and the input shift, arm, and wait
-  for a strobe before ``dout_valid`` rises.
+- After a core reset the host must load the weights and the input shift into the shadow bank,
+  arm, and wait for a strobe before ``dout_valid`` rises.
+- A word committed in the first cycles after a core reset ends still reaches every partition,
+  because the partitions leave reset before the weight bus can carry it.

@@ -70,14 +70,15 @@ correction. All values are two's complement. For sample (I, Q):
    8-iteration CORDIC gain K = 1.64676, and the further 2^2 removes the guard bits.
 
 E is a 16-bit unsigned value. Its error against ``sqrt(I^2 + Q^2)`` is within 2 LSB plus
-3 x 10^-5 of the magnitude; the reference model uses the integer procedure above, not the
-square root.
+4.1 x 10^-5 of the magnitude over every input pair (worst 3.84 LSB at I = 31568,
+Q = -32613). The reference model uses the integer procedure above, not the square root.
 
 Taps and scaling
 ~~~~~~~~~~~~~~~~
 
 The tap line holds I, Q and E of the three samples before the current one, unscaled. A sample
-with ``din_valid`` low enters as I = Q = E = 0. The 12-input vector of sample n is
+with ``din_valid`` low enters as I = Q = E = 0. A sample with ``din_valid`` high enters with its
+values whether or not a bank has been loaded yet. The 12-input vector of sample n is
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +320,7 @@ The latency is exactly 30 core cycles for every sample: a sample taken at edge n
      - 9
      - 1
    * - partition: result register at its pins
-     - 28 (slot 0 + 19)
+     - 28 (partition input register + 19)
      - 19
    * - result repeater register
      - 29
@@ -347,11 +348,16 @@ partition's pins, so the word reaches all eight shadow banks at once.
 The host loads all 64 words (or the sets it changes), writes the shadow input shift, and sets
 the arm bit. A rising edge of ``frame_swap`` with the bank armed then swaps:
 
-- the bank tag flips, the shadow input shift becomes the active one, *loaded* is set and arm
-  is cleared, all for the sample taken two edges after the edge that first sees
-  ``frame_swap`` high (D = 2);
-- the swap window opens for 32 core cycles, which covers the last read of every sample tagged
-  with the old bank (at most 24 cycles after the swap) and the broadcast pipeline.
+- the bank tag flips, the shadow input shift is copied to the active one (the shadow keeps its
+  value), *loaded* is set and arm is cleared, all for the sample taken two edges after the edge
+  that first sees ``frame_swap`` high (D = 2);
+- the swap window opens at that same edge and stays open for 32 core cycles, which covers the
+  last read of every sample tagged with the old bank (at most 24 cycles after the swap) and the
+  broadcast pipeline.
+
+``frame_swap`` is ignored while the core reset is active, and a strobe held high across the end
+of a core reset is not a rising edge. An arm written inside the window arms the bank, so a
+strobe still inside the window is an overrun and the first strobe after it swaps.
 
 .. list-table::
    :header-rows: 1

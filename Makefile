@@ -1,0 +1,125 @@
+THREADS := 8
+PYTHON ?= python3
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE celllist check-celllist synth-partition floorplan-partition place-partition \
+        check-timing-partition check-layout-partition early-partition ci-flow ci
+
+# KIT
+KIT := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(KIT)/lib/NLDM
+STD_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+              $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+SRAM_LIBS := $(LIB_DIR)/fakeram7_64x256.lib
+CELL_LEFS := $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_COUNT = $(PYTHON) scripts/cell_count.py $(addprefix --lib ,$(STD_LIBS) $(SRAM_LIBS)) \
+             $(addprefix --lef ,$(CELL_LEFS))
+
+# A stage reruns when the hash of its inputs changes, not when a date does. The hash file is
+# rewritten only if its content differs, so make sees a new date only then.
+define input_hash
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run a step into its log, and show the end of the log if it fails.
+define logged
+	@mkdir -p $(dir $(2))
+	@echo "$(notdir $(2:.log=)): log in $(2)"
+	@start=$$(date +%s); $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }; \
+	  echo "$(notdir $(2:.log=)): $$(( $$(date +%s) - start )) s"
+endef
+
+# CELL LIST
+CELLLIST := build/celllist
+
+celllist: $(CELLLIST)/dont_use.txt
+
+$(CELLLIST)/inputs.hash: FORCE
+	$(call input_hash,scripts/cell_list.py $(STD_LIBS))
+
+$(CELLLIST)/dont_use.txt: $(CELLLIST)/inputs.hash
+	$(PYTHON) scripts/cell_list.py --out $(CELLLIST) $(STD_LIBS)
+
+check-celllist: $(CELLLIST)/dont_use.txt
+	@for cell in NAND2x1p5_ASAP7_75t_R HAxp5_ASAP7_75t_R ICGx2p67DC_ASAP7_75t_R CKINVDCx5p33_ASAP7_75t_L \
+	    AO333x2_ASAP7_75t_R OAI322xp33_ASAP7_75t_R DLLx1_ASAP7_75t_R DHLx2_ASAP7_75t_L \
+	    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL ICGx1_ASAP7_75t_SL; do \
+	  grep -qx $$cell $< || { echo "check-celllist: $$cell is not banned"; exit 1; }; done
+	@for cell in ICGx1_ASAP7_75t_R ICGx4DC_ASAP7_75t_L AO222x2_ASAP7_75t_R OA33x2_ASAP7_75t_SL \
+	    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R BUFx12f_ASAP7_75t_R NAND2x1_ASAP7_75t_SL; do \
+	  ! grep -qx $$cell $< || { echo "check-celllist: $$cell is banned"; exit 1; }; done
+	@! grep -q '^\(FILLER\|TAPCELL\|DECAP\)' $< || { echo "check-celllist: a physical cell is banned"; exit 1; }
+	@$(CELL_COUNT) tests/cases/celllist_bad.v > $(CELLLIST)/celllist_bad.rpt 2>&1; \
+	  status=$$?; cat $(CELLLIST)/celllist_bad.rpt; \
+	  test $$status -eq 1 || { echo "check-celllist: the bad netlist gave status $$status, not 1"; exit 1; }
+	@grep -q 'HAxp5_ASAP7_75t_R' $(CELLLIST)/celllist_bad.rpt && grep -q 'NAND2x1p5_ASAP7_75t_R' $(CELLLIST)/celllist_bad.rpt
+	@echo "check-celllist: passed"
+
+# PARTITION
+PART := build/dpd_partition
+PART_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/dpd_partition.json"))["files"]))')
+PART_SDC := constraints/dpd_partition.func.sdc
+PART_FLOW := flow/partition/setup.tcl $(wildcard flow/lib/*.tcl) $(PART_SDC) $(CELLLIST)/dont_use.patterns
+
+synth-partition: $(PART)/reports/synth_count.rpt
+floorplan-partition: $(PART)/floorplan.odb
+place-partition: $(PART)/place.odb
+
+$(PART)/synth.hash: $(CELLLIST)/dont_use.txt FORCE
+	$(call input_hash,$(PART_RTL) $(PART_SDC) $(CELLLIST)/dont_use.patterns tools/synth.tcl,\
+	  '$(SYNTH_VERSION)' $(THREADS) $(STD_LIBS) $(SRAM_LIBS))
+
+$(PART)/synth.v: export DESIGN_TOP := dpd_partition
+$(PART)/synth.v: export RTL_FILES := $(PART_RTL)
+$(PART)/synth.v: export SDC_FILE := $(PART_SDC)
+$(PART)/synth.v: export SDC_DIR := /opt/signoff
+$(PART)/synth.v: export LIB_FILES := $(STD_LIBS)
+$(PART)/synth.v: export MACRO_LIB_FILES := $(SRAM_LIBS)
+$(PART)/synth.v: export DONT_USE_FILE := $(CELLLIST)/dont_use.patterns
+$(PART)/synth.v: export RESULTS_DIR := $(PART)
+$(PART)/synth.v: export REPORTS_DIR := $(PART)/reports
+$(PART)/synth.v: export THREADS := $(THREADS)
+$(PART)/synth.v: $(PART)/synth.hash
+	$(call logged,$(synthesize),$(PART)/logs/synth.log)
+
+$(PART)/reports/synth_count.rpt: $(PART)/synth.v
+	@$(CELL_COUNT) --top dpd_partition $< > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+$(PART)/floorplan.hash: $(PART)/reports/synth_count.rpt FORCE
+	$(call input_hash,$(PART)/synth.v flow/partition/floorplan.tcl $(PART_FLOW),'$(PNR_VERSION)' $(THREADS))
+
+$(PART)/floorplan.odb: $(PART)/floorplan.hash
+	$(call logged,$(call place_and_route,flow/partition/floorplan.tcl),$(PART)/logs/floorplan.log)
+
+$(PART)/place.hash: $(PART)/floorplan.odb FORCE
+	$(call input_hash,$(PART)/floorplan.def flow/partition/place.tcl $(PART_FLOW),'$(PNR_VERSION)' $(THREADS))
+
+$(PART)/place.odb: $(PART)/place.hash
+	$(call logged,$(call place_and_route,flow/partition/place.tcl),$(PART)/logs/place.log)
+
+# CHECKS
+check-timing-partition: $(PART)/place.odb
+	@cat $(PART)/reports/place_summary.txt
+	@awk '$$1 == "unconstrained" { found = 1; if ($$2 != 0) { print "check-timing: " $$2 " unconstrained endpoints"; bad = 1 } } \
+	      END { if (!found) print "check-timing: no count of unconstrained endpoints"; exit bad || !found }' \
+	  $(PART)/reports/place_summary.txt
+
+check-layout-partition: export CHECK_STAGE := place
+check-layout-partition: $(PART)/place.odb
+	$(call logged,$(call place_and_route,scripts/check_layout.tcl),$(PART)/logs/check_layout.log)
+	@grep '^check_layout' $(PART)/logs/check_layout.log
+
+early-partition: $(PART)/place.odb
+	signoff run signoff/dpd_partition.toml --early $(PART)/place.def
+
+ci-flow: check-celllist synth-partition floorplan-partition place-partition \
+         check-timing-partition check-layout-partition
+
+ci: ci-flow

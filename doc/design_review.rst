@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed twice before RTL by readers who had only the requirements and the plan.
+Each finding below came with a failing case. The table gives the fix now in the specification
+and the testbench run, assertion, script or sign-off run that covers it. Bench runs are the
+``+test=`` runs of ``tb/dpd_tb.sv``; their cases are listed in ``tests/cases/README.rst``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Skip and layer-3 sums have different LSBs (steps 2^-7 and 2^-5): 2048 + 512 is wrong at
+       either scale, so every output is wrong.
+     - serious
+     - Per-set alignment shift (0 to 5) with a select bit on the output accumulators' adder;
+       output bias at the finer scale.
+     - bench ``align`` (skip coarser, equal, finer); model self-test of the example
+   * - R2
+     - A repeater stage on only the far partitions makes two results leave in one cycle and
+       moves the latency.
+     - serious
+     - One repeater register on the vector bus and on each result bus, in the RTL, equal for
+       all eight.
+     - assertion in ``dpd_merge`` (one ``res_valid`` per cycle); every bench run checks the
+       30-cycle latency on every sample
+   * - R3
+     - L2a starts six neurons and needs 96 bias bits; its word has 64.
+     - serious
+     - b2[4] and b2[5] live in words 0 and 1 and are held until L2a; layout given bit by bit.
+     - bench ``extremes`` (distinct non-zero biases on every neuron of every layer and set)
+   * - R4
+     - Core reset alone resets the core copy of the commit toggle: a phantom word after an odd
+       count, a lost word after an even one.
+     - serious
+     - The copy follows the toggle while either reset is active; an unexecuted request is
+       answered SLVERR.
+     - bench ``core_reset`` (odd and even word counts), ``protocol``
+   * - R5
+     - AXI reset alone clears the toggle, broadcasts a zero word and resets the shadow shift.
+     - serious
+     - As R4 on the AXI side; the shadow shift lives on the core side behind the request
+       handshake.
+     - bench ``axi_reset`` (odd and even word counts, then a swap and a frame of samples)
+   * - R6
+     - The AXI slave completes handshakes for up to 6 ns after its reset asserts.
+     - serious
+     - Superseded by case S3: both assertion and release are synchronized, and the handshake
+       outputs are gated by the same synchronized reset that clears the slave, so no port
+       accepts a transfer while the logic behind it is in reset.
+     - bench ``protocol`` (resets at both phases of ``axi_clk``), ``axi_reset``
+   * - R7
+     - One-cycle core events are missed by the AXI side about half the time.
+     - serious
+     - Core-to-AXI signals are toggles or levels held two cycles; sticky status stays on the
+       core side.
+     - bench ``swaps`` (overruns and ignored strobes on even and odd core cycles)
+   * - R8
+     - A strobe in mid-load makes a half-written bank active.
+     - serious
+     - Arm bit written after the last word; only an armed strobe swaps; commits refused while
+       armed.
+     - bench ``swaps`` (strobe in mid-load, commit while armed)
+   * - R9
+     - One chain per partition holds about 1,900 flops against the 1,000 limit.
+     - serious
+     - Three chains per partition, 28 scan ports at the top.
+     - ``scripts/check_layout.tcl`` (chain count and length on the placed partition)
+   * - R10
+     - A cell list that bans only ``xp`` keeps NAND2x1p5 and the x2p67DC clock gates, and the
+       stock adder map places HAxp5 past the list.
+     - serious
+     - Pattern ``x[0-9]*p[0-9]+``, no stock adder map, FILLERxp5 stated as a filler.
+     - ``make check-celllist`` (seen to fail on ``tests/cases/celllist_bad.v``); count on every
+       synthesized netlist
+   * - R11
+     - A 2.0% top share of the IR budget fails against a measured 2.7% top drop.
+     - serious
+     - 0.5% partition and 2.5% top; bumps at most 50 um apart per rail, each a set of points.
+     - ``signoff`` ir at both levels (not yet run: no routed database)
+   * - R12
+     - A small ``axi_clk`` tree leaves about 100 ps of skew at FF on the AXI-to-core paths.
+     - minor
+     - ``axi_clk`` tree built to the ``clk`` insertion, skew at most 30 ps at SS and FF.
+     - own skew script (not yet built: no clock tree)
+   * - R13
+     - The T = 5 fallback costs two cycles, and the T = 4 schedule can be two cycles shorter.
+     - minor
+     - Both schedules corrected in the plan.
+     - assertions in ``dpd_sequencer``
+   * - R14
+     - A two-cycle strobe falls inside its own window and raises a false overrun.
+     - minor
+     - Act on the rising edge.
+     - bench ``swaps`` (two-cycle strobe)
+   * - R15
+     - A gated flop with its enable low never sees the synchronous reset.
+     - minor
+     - The clock-gate wrapper ORs the domain's reset into the enable.
+     - sign-off gate-level runs from random starts (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After a core reset bank 0 becomes active with old, partial or never-written contents,
+       and valid outputs are produced from it.
+     - serious
+     - A *loaded* flag, cleared by core reset and set by an armed swap, masks the sample valid;
+       STATUS[3] shows it.
+     - bench ``core_reset``
+   * - S2
+     - The tap line stores scaled values, so the three vectors after a shift change mix two
+       scalings (shift 2 to 1 on I = 4096 gives 32, 64, 64, 64).
+     - serious
+     - The tap line stores I, Q and E unscaled; all four taps are scaled with the newest
+       sample's shift.
+     - bench ``shift_swap``; model self-test
+   * - S3
+     - An asynchronously asserted reset used as a synchronous reset reaches some flops of a
+       register set in one cycle and others in the next, so a write can land in the kept bank.
+     - serious
+     - Two plain flops synchronize assertion and release in each domain; every synchronous
+       reset, stall and port gate comes from their output.
+     - RTL has no asynchronous flop; sign-off crossings (reset scheme) on the final netlist
+       (not yet run)
+   * - S4
+     - Whether a refused commit advances the word address is open, so retries can shift a
+       whole load by two words.
+     - serious
+     - The address advances only after a written word; a refused request leaves address and
+       staging unchanged.
+     - bench ``swaps`` and ``protocol`` (commit while armed and in the window, then retry)
+   * - S5
+     - Insertion delay has no budget and can use up the ``dout`` output time once the top tree
+       is built.
+     - serious
+     - Budget derived in the plan (port budgets from the mean arrival; 30 ps spread at the
+       port registers; partition tree at most 150 ps); merge and output registers in the
+       northeast pocket on the trunk's east end.
+     - top clock tree and sign-off clocks check (not yet built)

@@ -1,0 +1,45 @@
+include = "signoff/dpd_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dpd_top/synth.v"
+def = "build/dpd_top/final.def"
+gds = "build/dpd_top/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "dpd_partition"
+lef = "build/dpd_partition/views/dpd_partition.lef"
+gds = "build/dpd_partition/final.gds"
+lib = { slow = "build/dpd_partition/views/dpd_partition_SS.lib", typical = "build/dpd_partition/views/dpd_partition_TT.lib", fast = "build/dpd_partition/views/dpd_partition_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_top.shift.sdc"]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "reset ports are asynchronous; each is synchronized in assertion and release by two plain flops of its own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after global placement"
+
+[power]
+workload = "test=workload"

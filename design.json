@@ -21,24 +21,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "axi_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dpd_tb",
-    "files": ["tb/dpd_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/dpd_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bubbles",
+      "+test=swaps",
+      "+test=shift_swap",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=extremes",
+      "+test=align",
+      "+test=protocol"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dpd_model.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256",
+    "dpd_partition"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/setup.tcl", "sdc": ["constraints/dpd_top.func.sdc"]},
-  "goal": {"figure": "bench_gsps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Neural Transmitter with Co-Optimized Digital Front End Functions"]}
+  "flow": {
+    "config": "flow/top/setup.tcl",
+    "sdc": [
+      "constraints/dpd_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gsps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Neural Transmitter with Co-Optimized Digital Front End Functions"
+    ]
+  }
 }

@@ -11,8 +11,18 @@
     "rtl/dpd_partition.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "dpd_tb",
     "files": [
@@ -27,17 +37,46 @@
       "rtl/dpd_top.v",
       "tb/dpd_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_partition_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bubbles",
+      "+test=swaps",
+      "+test=shift_swap",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=extremes",
+      "+test=align",
+      "+test=protocol"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dpd_model.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/partition/setup.tcl", "sdc": ["constraints/dpd_partition.func.sdc"]},
-  "goal": {"figure": "bench_gsps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Neural Transmitter with Co-Optimized Digital Front End Functions"]}
+  "flow": {
+    "config": "flow/partition/setup.tcl",
+    "sdc": [
+      "constraints/dpd_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gsps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Neural Transmitter with Co-Optimized Digital Front End Functions"
+    ]
+  }
 }

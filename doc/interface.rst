@@ -174,10 +174,10 @@ with SLVERR, and writes to them or to read-only registers do nothing and return 
    * - 0x0C
      - ARM
      - RW, request
-     - [0] armed; write 1 to arm, 0 to disarm
+     - [0] armed; write 1 to arm, 0 to disarm; other bits read 0
    * - 0x10
      - STATUS
-     - RO, clear by request
+     - read; write 1 to clear, by request
      - see below
    * - 0x20 to 0x3C
      - STAGE0 to STAGE7
@@ -230,15 +230,19 @@ Transfers
 
 The slave handles one write and one read at a time; a write and a read proceed independently.
 
-- ``AWREADY`` is high while no write address is held and no write is in progress, and neither
-  reset is active. ``WREADY`` likewise for write data. Address and data may arrive in either
+- ``AWREADY`` is high while no write address is held, no write is in progress, the AXI reset is
+  not active, and the core reset was not active at the last ``axi_clk`` edge. ``WREADY``
+  likewise for write data. The slave sees the core reset through one ``axi_clk`` register, so
+  that its ready outputs come from ``axi_clk`` flops and fit the output budget. It therefore
+  stalls up to one AXI cycle after the core side enters reset and resumes one AXI cycle after it
+  leaves. A request that reaches the core side while it is in reset is answered SLVERR. Address and data may arrive in either
   order or in the same cycle; the write is performed once both are held.
 - A write to ADDR or STAGE0 to STAGE6 takes effect at the ``axi_clk`` edge after the later of the
   two handshakes, and ``BVALID`` rises with it.
 - A request (CTRL, ARM, STATUS, STAGE7) is sent at that edge and executed by the core side
   within two core cycles; ``BVALID`` rises at the first ``axi_clk`` edge after the answer, with
   OKAY or SLVERR. The next write is accepted only after the ``BREADY`` handshake.
-- ``ARREADY`` is high while no read is pending and neither reset is active. Read data is taken
+- ``ARREADY`` is high while no read is pending, under the same reset conditions as ``AWREADY``. Read data is taken
   at the edge of the ``AR`` handshake, and ``RVALID`` stays high until ``RREADY``.
 - Responses stay valid, with unchanged content, until accepted.
 
@@ -273,10 +277,16 @@ Ordering rules
      - each sample uses the set sampled with it
    * - arm written while already armed, disarm while not armed
      - no change, OKAY
+   * - arm write executed in the same cycle as a swap
+     - the swap wins; the bank is left disarmed
+   * - ignored or overrun strobe in the same cycle as the clear of its status field
+     - the event wins: overrun stays set, or the count restarts at 1
    * - core reset alone during a load
      - every request sent before or during the reset is answered (SLVERR if not executed);
        staging and address registers kept; bank 0 active, ``loaded`` clear, so the host must
-       reload and swap; SRAM contents kept but never used before that swap
+       reload and swap; SRAM contents kept but never used before that swap. A word answered
+       OKAY in the last two cycles before the reset may not have been written, which the reload
+       covers.
    * - AXI reset alone during a load
      - staging, address and handshakes cleared, no word written; core side unchanged, samples
        flow on

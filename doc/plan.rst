@@ -413,9 +413,12 @@ Each domain has an active-low reset port (``rst_n``, ``axi_rst_n``) that may ass
 at any time. A reset synchronizer in each domain (``dpd_reset_sync``) synchronizes both
 assertion and release through two plain flops, and every flop of the domain takes a synchronous
 reset from its output. No flop sees a reset that changes between clock edges, so a reset that
-asserts close to an edge cannot leave part of a register set updated. The handshake outputs
-of the AXI slave and the acceptance of ``din_valid`` and ``frame_swap`` are gated by the same
-synchronized reset, so no port accepts a transfer while the logic behind it is in reset. A
+asserts close to an edge cannot leave part of a register set updated. The acceptance of
+``din_valid`` and ``frame_swap`` is gated by the same synchronized reset, and the AXI slave's
+ready outputs by its own domain's synchronized reset, so no port accepts a transfer while the
+logic behind it is in reset. The slave also stalls while the core side is in reset. It sees the
+core reset one ``axi_clk`` register later, so that its outputs fit the AXI output budget, and a
+request that slips through in that cycle is refused by the core side. A
 transfer may still complete normally in the two cycles between the reset port falling and the
 synchronized reset asserting. The partitions take the core reset as a registered signal and
 leave reset two cycles after the top.

@@ -57,10 +57,17 @@ module dpd_axi_slave (
 
   // READY GATING
 
-  // The ready outputs drop with the core reset from the core synchronizer
-  // itself, which can change one core cycle before an AXI edge. This port path
-  // is launched by clk and has half an AXI period before the output budget.
-  wire accepting_reset = reset_n & core_reset_n;
+  // The core reset is seen through an axi_clk register, so the ready outputs
+  // come from axi_clk flops and fit the 1.0 ns output budget. A request that
+  // slips in during the one-cycle lag reaches a core side in reset and is
+  // answered SLVERR there.
+  reg core_reset_seen_n;
+
+  always @(posedge axi_clk) begin
+    core_reset_seen_n <= core_reset_n;
+  end
+
+  wire accepting_reset = reset_n & core_reset_seen_n;
 
   // WRITE ADDRESS AND DATA
   reg        address_held;

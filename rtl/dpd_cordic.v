@@ -8,7 +8,7 @@ module dpd_cordic (
 
   localparam [14:0] GAIN = 15'd19898;   // 2^15 / K for eight iterations
 
-  // One micro-rotation of iteration k: {X(k+1), Y(k+1)}
+  // Micro-rotation k, giving {X(k+1), Y(k+1)}
   function [39:0] rotate;
     input signed [19:0] x;
     input signed [19:0] y;
@@ -26,7 +26,7 @@ module dpd_cordic (
     end
   endfunction
 
-  // STAGE 1: OPERANDS AND ITERATIONS 0, 1
+  // STAGE 1, ITERATIONS 0 AND 1
 
   // Iteration 0 is merged into the set-up. With X0 = 4|I| and Y0 = 4Q it gives
   // X1 = 4(|I| + |Q|) and Y1 = 4(Q - |I|) or 4(Q + |I|), so each needs a single
@@ -53,7 +53,7 @@ module dpd_cordic (
     y_2 <= step_1[19:0];
   end
 
-  // STAGE 2: ITERATIONS 2, 3
+  // STAGE 2, ITERATIONS 2 AND 3
   wire [39:0] step_2 = rotate(x_2, y_2, 3'd2);
   wire [39:0] step_3 = rotate(step_2[39:20], step_2[19:0], 3'd3);
 
@@ -65,7 +65,7 @@ module dpd_cordic (
     y_4 <= step_3[19:0];
   end
 
-  // STAGE 3: ITERATIONS 4, 5
+  // STAGE 3, ITERATIONS 4 AND 5
   wire [39:0] step_4 = rotate(x_4, y_4, 3'd4);
   wire [39:0] step_5 = rotate(step_4[39:20], step_4[19:0], 3'd5);
 
@@ -77,7 +77,7 @@ module dpd_cordic (
     y_6 <= step_5[19:0];
   end
 
-  // STAGE 4: ITERATIONS 6, 7
+  // STAGE 4, ITERATIONS 6 AND 7
   wire [39:0] step_6 = rotate(x_6, y_6, 3'd6);
   wire [19:0] x_7 = step_6[39:20];
   wire [19:0] y_7 = step_6[19:0];
@@ -94,7 +94,7 @@ module dpd_cordic (
     end
   end
 
-  // GAIN STAGE 1: PARTIAL PRODUCTS AND CLAMP
+  // GAIN STAGE 1, PARTIAL PRODUCTS AND CLAMP
   localparam [19:0] CLAMP_FROM = 20'd431696;   // smallest X8 whose E exceeds 65535
 
   reg  [24:0] product_high;   // x_8[19:10] * GAIN
@@ -107,7 +107,7 @@ module dpd_cordic (
     clamp <= x_8 >= CLAMP_FROM;
   end
 
-  // GAIN STAGE 2: ROUND AND CLAMP
+  // GAIN STAGE 2, ROUNDING AND CLAMP
   wire [34:0] product = {product_high, 10'd0} + {10'd0, product_low} + 35'h10000;
 
   always @(posedge clk) begin

@@ -16,7 +16,7 @@ module dpd_input_stage (
   output reg  [7:0]  vector_load
 );
 
-  // Scaled signed input: sat(floor((value * 2^shift + 128) / 256), -128, 127)
+  // Signed element, sat(floor((value * 2^shift + 128) / 256), -128, 127)
   function [7:0] scale_signed;
     input [15:0] value;
     input [2:0]  shift;
@@ -33,7 +33,7 @@ module dpd_input_stage (
     end
   endfunction
 
-  // Scaled envelope: sat(floor((value * 2^shift + 128) / 256), 0, 127)
+  // Envelope element, sat(floor((value * 2^shift + 128) / 256), 0, 127)
   function [7:0] scale_unsigned;
     input [15:0] value;
     input [2:0]  shift;
@@ -91,7 +91,7 @@ module dpd_input_stage (
   reg [5:0]  delay_valid;
   reg [5:0]  delay_bank;
   reg [17:0] delay_set;
-  reg [17:0] delay_shift;
+  reg [14:0] delay_shift;   // five stages, the last copied into tap_shift
 
   always @(posedge clk) begin
     delay_i <= {delay_i[79:0], input_i};
@@ -103,12 +103,12 @@ module dpd_input_stage (
       delay_valid <= 6'd0;
       delay_bank <= 6'd0;
       delay_set <= 18'd0;
-      delay_shift <= 18'd0;
+      delay_shift <= 15'd0;
     end else begin
       delay_valid <= {delay_valid[4:0], input_valid};
       delay_bank <= {delay_bank[4:0], input_bank};
       delay_set <= {delay_set[14:0], input_set};
-      delay_shift <= {delay_shift[14:0], input_shift};
+      delay_shift <= {delay_shift[11:0], input_shift};
     end
   end
 

@@ -1,4 +1,4 @@
-// Top level of the predistortion engine: input stage, eight partitions, merge and weight loader.
+// Top level of the predistortion engine with its eight partitions and the weight loader.
 module dpd_top (
   input  wire        clk,
   input  wire        rst_n,

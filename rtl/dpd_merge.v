@@ -38,6 +38,16 @@ module dpd_merge (
   end
 
   // CHECKS
-  single_result: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (result_valid & (result_valid - 8'd1)) == 8'd0);
+  // Armed once the reset has acted; the initial value keeps a random start
+  // state in simulation from arming it, and synthesis drops the register.
+  reg check_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  single_result: assert property (@(posedge clk) disable iff (!check_armed || reset_n !== 1'b1) (result_valid & (result_valid - 8'd1)) == 8'd0);
 
 endmodule

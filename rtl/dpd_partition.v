@@ -245,9 +245,19 @@ module dpd_partition #(
   assign scan_out = 3'b000;
 
   // ASSERTIONS
-  // Judged only once both the reset pin and its register are released, so
-  // that no power-up state is taken for a fault.
-  wire check_enable = rst_n & rst_n_pin;
+  // Judged only after the reset has acted and while it is released, so that
+  // no power-up state is taken for a fault. The initial value keeps a random
+  // start state in simulation from arming the checks; synthesis drops the
+  // register because only assertions read it.
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n_pin) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  wire check_enable = checks_armed & rst_n & rst_n_pin;
 
   always @(posedge clk) begin
     if (check_enable) begin

@@ -1,6 +1,9 @@
 include = "signoff/dpd_top.limits.toml"
 design = "design.json"
 
+[vars]
+partition_views = "build/dpd_partition/views"
+
 [files]
 synth = "build/dpd_top/synth.v"
 def = "build/dpd_top/final.def"
@@ -12,9 +15,9 @@ model = ["sim/fakeram7_64x256.v"]
 
 [[macro]]
 name = "dpd_partition"
-lef = "build/dpd_partition/views/dpd_partition.lef"
+lef = "$partition_views/dpd_partition.lef"
 gds = "build/dpd_partition/final.gds"
-lib = { slow = "build/dpd_partition/views/dpd_partition_SS.lib", typical = "build/dpd_partition/views/dpd_partition_TT.lib", fast = "build/dpd_partition/views/dpd_partition_FF.lib" }
+lib = { slow = "$partition_views/dpd_partition_SS.lib", typical = "$partition_views/dpd_partition_TT.lib", fast = "$partition_views/dpd_partition_FF.lib" }
 
 [[mode]]
 name = "func"
@@ -24,8 +27,12 @@ sdc = ["constraints/dpd_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/dpd_top.shift.sdc"]
 
+# Scan ports and the shift mode have no locked budget; they take the tightest
+# sample-port budgets.
 [[timing.port]]
 name = "*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -452,9 +452,10 @@ Partition
 ~~~~~~~~~
 
 Square, 53% starting utilization (synthesized standard-cell area plus both SRAMs over the core
-area). With 26,000 cells at about 0.13 um^2 and two SRAMs of 33.25 x 46.8 um (1,556 um^2
-each), the core is about (3,380 + 3,112) / 0.53 = 12,250 um^2, so about 111 um a side; the
-first synthesis fixes the exact size. Signal routing M1 to M5, supply pins on M5.
+area). The requirements estimated 26,000 cells. The first synthesis gave 10,824 cells and
+1,513 um^2, with every unit at full width, so the core is (1,513 + 2 x 1,517) / 0.53 =
+8,580 um^2, a 93.42 um square in a 97.74 um die. The floorplan script derives the size from the
+synthesized area. Signal routing M1 to M5, supply pins on M5.
 
 - All signal pins on the south edge of the partition's own frame, inputs and outputs
   interleaved by function so that the vector and weight buses enter at the middle.
@@ -467,8 +468,29 @@ first synthesis fixes the exact size. Signal routing M1 to M5, supply pins on M5
 Top
 ~~~
 
-About 546 x 240 um (2.3:1), set by four partitions and the 60 um keep-out in a row. M1 to M7
-for signals, M8 and M9 for power only.
+About 491 x 212 um (2.3:1), set by four partitions and the 60 um keep-out in a row. The
+floorplan script reads the partition size from its abstract and places everything on a
+0.432 um grid, which is a whole number of sites and of M5 tracks, so that partition pins land
+on the top's tracks. M1 to M7 for signals, M8 and M9 for power only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core margin
+     - 2.16 um
+   * - south-row shift (keep-out width on the grid)
+     - 60.048 um
+   * - partition pitch in a row
+     - 109.728 um (channels of 11.988 um)
+   * - middle channel
+     - 11.88 um (44 rows)
+   * - die
+     - 2.16 + 60.048 + 3 x 109.728 + 97.74 + 2.16 = 491.292 um wide,
+       2.16 + 2 x 97.74 + 11.88 + 2.16 = 211.68 um high
+   * - keep-out
+     - x 431.292 to 491.292, y 151.68 to 211.68
 
 .. code-block:: none
 
@@ -479,7 +501,7 @@ for signals, M8 and M9 for power only.
        +---------+---------+---------+---------+--------+
        |====== middle channel, 12 um: buses on M6/M7 ====|
        +--------+---------+---------+---------+---------+
-   din-->| input  |   P0    |   P1    |   P2    |   P3    |
+din -->| input  |   P0    |   P1    |   P2    |   P3    |
        | stage  |   MX    |   MX    |   MX    |   MX    |
        | loader |         |         |         |         |
        +--------+---------+---------+---------+---------+

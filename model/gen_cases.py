@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dpd_model as m
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CASES = os.path.join(ROOT, 'tests', 'cases')
+CASES = os.environ.get('CASES_DIR', os.path.join(ROOT, 'tests', 'cases'))
 MASK32 = 0xFFFFFFFF
 FULL_SCALE = np.array([32767, -32767, -32768])
 
@@ -421,6 +421,10 @@ def bubbles():
     sets = [0, 3, 5, 6]
     rows = feature_rows(*gaussian(rng, 1500, -18), 1)
     image = {k: trained_set(rng, 1, rows) for k in sets}
+    # Each set gets its own layer-2 shift, so a sample whose layer-2 requantize took
+    # the shift of the sample after it in the same partition shows in the outputs.
+    for offset, k in zip((0, 1, 2, -1), sets):
+        image[k].sh2 = int(np.clip(image[k].sh2 + offset, 0, 15))
 
     case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
     for k in sets:

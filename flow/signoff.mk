@@ -1,0 +1,112 @@
+.PHONY: signoff own-checks flat-timing scan-shift xprop clock-skew final-counts check-own-checks
+
+CHECKS ?= build/checks
+SIGNOFF_OUT := build/signoff
+CHECK_SIMULATOR := tools/simulate.sh
+CELL_MODELS := $(KIT)/verilog/stdcell
+SIM_MODELS := sim/ICGx1_ASAP7_75t_R.v sim/fakeram7_64x256.v
+
+# SIGN-OFF
+# The top is rebuilt on the final partition views. Only a SIGNOFF PASS verdict counts, and a
+# failing step does not stop the later ones, so that one run reports all of them.
+# SIGNOFF_ARGS=--record writes the figures of a new layout to the record.
+SIGNOFF_ARGS ?=
+
+signoff:
+	$(MAKE) $(PART)/final.gds views-partition
+	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(TOP)/final.gds
+	@mkdir -p $(CHECKS)/logs; failed=; \
+	for level in dpd_partition dpd_top; do \
+	  echo "signoff: $$level, log in $(CHECKS)/logs/signoff_$$level.log"; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_ARGS) \
+	    > $(CHECKS)/logs/signoff_$$level.log 2>&1; \
+	  tail -n 40 $(CHECKS)/logs/signoff_$$level.log; \
+	  tail -n 1 $(CHECKS)/logs/signoff_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) -k check-own-checks own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and the own checks passed"
+
+own-checks: flat-timing scan-shift xprop clock-skew final-counts
+
+# FLAT TIMING
+# Both levels are read from the sign-off runs' netlists and parasitics, so that every name in a
+# SPEF matches its netlist. Each mode and corner runs in a session of its own, because with
+# several corners loaded the latency of the generated axi_clk mixes them.
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
+
+flat-timing: $(FLAT_RUNS)
+
+.PHONY: $(FLAT_RUNS)
+$(FLAT_RUNS): flat-timing-%:
+	$(call logged,FLAT_TOP=dpd_top FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	  FLAT_NETLISTS="$(SIGNOFF_OUT)/dpd_top/layout/final.v $(SIGNOFF_OUT)/dpd_partition/layout/final.v" \
+	  FLAT_SPEF=$(SIGNOFF_OUT)/dpd_top/parasitics/$(word 2,$(subst -, ,$*)).spef \
+	  FLAT_BLOCK_SPEFS="dpd_partition $(SIGNOFF_OUT)/dpd_partition/parasitics/$(word 2,$(subst -, ,$*)).spef" \
+	  FLAT_REPORTS=$(CHECKS)/timing $(call place_and_route,scripts/flat_timing.tcl),$(CHECKS)/logs/flat_$(subst -,_,$*).log)
+	@cat $(CHECKS)/timing/flat_$(subst -,_,$*).txt
+	@grep -h '^flat_timing' $(CHECKS)/logs/flat_$(subst -,_,$*).log
+
+# SCAN SHIFT
+scan-shift: scan-shift-partition scan-shift-top
+
+.PHONY: scan-shift-partition scan-shift-top
+scan-shift-partition:
+	$(call logged,scripts/scan_shift --design designs/dpd_partition.json --netlist $(PART)/final.v \
+	  --model sim/fakeram7_64x256.v --cells $(CELL_MODELS) --simulator $(CHECK_SIMULATOR) \
+	  --out $(CHECKS)/scan_partition,$(CHECKS)/logs/scan_partition.log)
+	@grep -h '^scan_shift' $(CHECKS)/logs/scan_partition.log
+
+scan-shift-top:
+	$(call logged,scripts/scan_shift --design design.json --netlist $(TOP)/final.v --netlist $(PART)/final.v \
+	  --model sim/fakeram7_64x256.v --cells $(CELL_MODELS) --simulator $(CHECK_SIMULATOR) \
+	  --out $(CHECKS)/scan_top,$(CHECKS)/logs/scan_top.log)
+	@grep -h '^scan_shift' $(CHECKS)/logs/scan_top.log
+
+# RESET IN FOUR STATES
+xprop:
+	$(call logged,scripts/xprop --design design.json $(addprefix --model ,$(SIM_MODELS)) \
+	  --bench tests/xprop_tb.sv --simulator $(CHECK_SIMULATOR) --out $(CHECKS)/xprop,$(CHECKS)/logs/xprop.log)
+	@grep -h '^XPROP' $(CHECKS)/logs/xprop.log
+
+# CLOCK SKEW AT THE PORT AND CROSSING REGISTERS
+SKEW_RUNS := clock-skew-SS clock-skew-FF
+
+clock-skew: $(SKEW_RUNS)
+
+.PHONY: $(SKEW_RUNS)
+$(SKEW_RUNS): clock-skew-%:
+	$(call logged,PARTITION_VIEWS=$(VIEWS) SKEW_CORNER=$* SKEW_DB=$(SIGNOFF_OUT)/dpd_top/layout/final.v \
+	  SKEW_SPEF=$(SIGNOFF_OUT)/dpd_top/parasitics/$*.spef SKEW_REPORTS=$(CHECKS)/timing \
+	  $(call place_and_route,scripts/clock_skew.tcl),$(CHECKS)/logs/skew_$*.log)
+	@cat $(CHECKS)/timing/skew_$*.txt
+	@grep -h '^clock_skew' $(CHECKS)/logs/skew_$*.log
+
+# CELL COUNTS OF THE FINAL NETLISTS
+final-counts:
+	$(CELL_COUNT) --top dpd_partition $(PART)/final.v
+	$(CELL_COUNT) --lib $(VIEWS)/dpd_partition_SS.lib --top dpd_top $(TOP)/final.v
+
+# BAD INPUTS
+# Each check must fail on its own small case in tests/cases, and give the expected number of
+# failure lines that match the pattern.
+define expect_failure
+	@mkdir -p $(CHECKS)/bad
+	@$(1) > $(CHECKS)/bad/$(2).log 2>&1; status=$$?; \
+	  grep -h '$(3)' $(CHECKS)/bad/$(2).log; \
+	  if [ $$status -eq 0 ] || [ $$(grep -c '$(3)' $(CHECKS)/bad/$(2).log) -ne $(4) ]; then \
+	    tail -n 20 $(CHECKS)/bad/$(2).log; echo "check-own-checks: $(2) did not fail as expected"; exit 1; fi
+endef
+
+check-own-checks:
+	$(call expect_failure,FLAT_TOP=dpd_top FLAT_MODE=func FLAT_CORNER=SS FLAT_NETLISTS=tests/cases/timing_bad_top.v \
+	  FLAT_SPEF=tests/cases/timing_bad_top.spef FLAT_REPORTS=$(CHECKS)/bad \
+	  $(call place_and_route,scripts/flat_timing.tcl),flat_timing,^flat_timing FAIL .*drivers without parasitics,1)
+	$(call expect_failure,PARTITION_VIEWS=$(VIEWS) SKEW_CORNER=SS SKEW_DB=tests/cases/timing_bad_top.v \
+	  SKEW_SPEF=tests/cases/timing_bad_top.spef SKEW_REPORTS=$(CHECKS)/bad \
+	  $(call place_and_route,scripts/clock_skew.tcl),clock_skew,^clock_skew FAIL .*no dout registers.*axi_clk to clk skew,1)
+	$(call expect_failure,scripts/scan_shift --design designs/dpd_partition.json --netlist tests/cases/scan_shift_bad.v \
+	  --cells $(CELL_MODELS) --simulator $(CHECK_SIMULATOR) --out $(CHECKS)/bad/scan_shift,scan_shift,^scan_shift FAIL chain,2)
+	$(call expect_failure,scripts/xprop --design design.json --rtl tests/cases/xprop_bad_top.v \
+	  --bench tests/xprop_tb.sv --simulator $(CHECK_SIMULATOR) --out $(CHECKS)/bad/xprop,xprop,^xprop FAIL,1)
+	@echo "check-own-checks: every check failed on its bad input"

@@ -122,4 +122,34 @@ early-partition: $(PART)/place.odb
 ci-flow: check-celllist synth-partition floorplan-partition place-partition \
          check-timing-partition check-layout-partition
 
-ci: ci-flow
+include flow/top/rules.mk
+include flow/partition/backend.mk
+
+# CONTINUOUS INTEGRATION
+# The model and its self-checks run on the system Python, which carries NumPy and pytest.
+SYSTEM_PYTHON ?= /usr/bin/python3
+CI_OUT := build/ci
+
+.PHONY: check-model check-cases function-partition function-top
+
+check-model:
+	$(SYSTEM_PYTHON) -m pytest -q -p no:cacheprovider model
+
+# The committed cases must be exactly what the generator writes.
+check-cases:
+	@rm -rf $(CI_OUT)/cases && mkdir -p $(CI_OUT)/cases
+	CASES_DIR=$(CI_OUT)/cases $(SYSTEM_PYTHON) model/gen_cases.py
+	diff -r -q tests/cases $(CI_OUT)/cases -x '*_bad*'
+	@echo "check-cases: committed cases match the generator"
+
+function-partition:
+	signoff run signoff/dpd_partition.toml --only lock,design,bench,coverage,mutants \
+	  --out $(CI_OUT)/function_partition -j $(THREADS)
+
+function-top:
+	signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants \
+	  --out $(CI_OUT)/function_top -j $(THREADS)
+
+ci: check-model check-cases check-celllist function-partition function-top ci-flow \
+    eqcheck-partition early-partition place-top check-timing-top check-layout-top early-top
+include flow/signoff.mk

@@ -1,0 +1,118 @@
+Verification
+============
+
+The design is verified at the ports of ``dpd_top`` by one self-checking testbench
+(``tb/dpd_tb.sv``) against a bit-exact reference model (``model/dpd_model.py``). Both were
+written from the specification, not from the RTL. The partitions are tested where they stand,
+through the top's ports, and the sign-off command runs the same bench on the RTL, on the
+synthesized netlists and on the final netlists.
+
+Reference model and cases
+-------------------------
+
+The model follows the plan step by step in integers: CORDIC envelope, unscaled taps scaled with
+the newest sample's shift, the network of each weight set, requantize, merge order, the 30-cycle
+latency, bank control and the outcome of every AXI request. ``model/gen_cases.py`` turns eight
+scenarios into case files under ``tests/cases/`` with fixed seeds, and CI checks that the
+committed files are exactly its output. Each case holds the port stimulus of every core cycle,
+the AXI actions with deadlines and expected responses, and the expected ``dout`` of every cycle.
+``model/test_model.py`` checks the model itself (envelope bound, saturation, a hand-computed
+network, the alignment example of review finding R1, the shift-swap case S2, address after a
+refused commit).
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - what it checks
+     - review findings
+   * - ``workload``
+     - all 64 words loaded, one swap, then 2,200 back-to-back samples with set changes;
+       prints ``FIGURE gsps`` and ``FIGURE latency_cycles``
+     - R2
+   * - ``bubbles``
+     - random bursts and gaps with junk in invalid slots, a set change on every sample, a
+       distinct layer-2 shift per set, mixed AW/W order
+     - R2
+   * - ``swaps``
+     - armed swaps on the exact sample, strobes during a load, commit and shift write while
+       armed and in the window, retries, overruns and ignored strobes on both cycle parities,
+       two-cycle strobes, the ignored count wrapping
+     - R7, R8, R14, S4
+   * - ``shift_swap``
+     - constant I = 4096 across a shift change from 2 to 1, then nine more shift changes
+     - S2
+   * - ``core_reset``
+     - core reset alone in traffic and in mid-load after odd and even word counts, outputs low
+       until the next armed swap, an access and a sample in the first cycle after release
+     - R4, S1
+   * - ``axi_reset``
+     - AXI reset alone after odd and even word counts and while armed, at both ``axi_clk``
+       phases; samples flow on the old weights; first access after release
+     - R5, R6
+   * - ``extremes``
+     - 16 directed sets: every layer shift 0 to 15, saturation of the outputs, clipping of the
+       hidden layers, all full-scale input pairs, distinct biases everywhere, junk in unused
+       lanes and fields, every input shift on both banks
+     - R3
+   * - ``align``
+     - alignment 0 to 5 in both directions with both sums weighted alike
+     - R1
+   * - ``protocol``
+     - the bench's own directed AXI run: ID, strobes, write orders, same-cycle read and write,
+       held responses, unmapped and read-only addresses, arm and commit rules, core and AXI
+       resets cutting a write, first access after each reset
+     - R4, R5, R6, S4
+
+Every run also checks the AXI protocol (valid held until ready with a stable payload, one
+response per request, ready gating by the resets) and that ``dout`` is zero while
+``dout_valid`` is low. The RTL carries assertions on the partition's schedule (one pass per
+stage, no accumulator shared, every operand written four slots before it is read) and on the
+merge (at most one result per cycle).
+
+Coverage and mutants
+--------------------
+
+CI runs the sign-off command's coverage and mutant checks on both levels. Both pass: coverage
+reaches the bars at both levels, and the mutant draws were caught 30 of 30 and 20 of 20 at the
+partition. At the top, the draw has two survivors, both in the partition sequencer. We reasoned
+them through and found no test that can reach them, because each changes behaviour only in a
+state that the top never produces:
+
+- ``dpd_sequencer.v`` line 158, the enable of ``previous_shift2`` inverted. The copy then
+  follows ``current_shift2`` in every cycle but the one that loads it. Because ``smp_load``
+  comes exactly every eight cycles, the value read at the layer-2 requantize is the same in
+  both versions. It would differ only with loads closer or further apart than eight cycles,
+  which the free-running phase counter never gives.
+- ``dpd_sequencer.v`` line 39, the reset of ``load_delay`` stuck off. Passes in flight at a
+  core reset then finish after it, but every sample after a core reset is invalid until an
+  armed swap, which takes far longer than the 13 cycles of the slot history, so no port shows
+  the difference.
+
+Own checks
+----------
+
+These cover what the sign-off command does not measure. Each was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - bad input it failed on
+   * - cell list and counts
+     - ``make check-celllist``; ``scripts/cell_count.py`` on every netlist
+     - ``tests/cases/celllist_bad.v`` (HAxp5, NAND2x1p5)
+   * - floorplan, pins, keep-out, macros, layers, scan chains
+     - ``scripts/check_layout.tcl``
+     - doctored databases (a pin moved, an SRAM unmirrored, a chain cut, a partition moved)
+   * - unconstrained endpoints after placement
+     - ``make check-timing-partition``, ``make check-timing-top``
+     - an SDC without output delays
+   * - equivalence of the placed partition with its RTL
+     - ``make eqcheck-partition``
+     - a netlist with one gate changed

@@ -1,0 +1,38 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at SS (setup) and FF (hold) in mode
+``func`` unless a record says otherwise; placement-stage figures use placement parasitics and an
+ideal clock. Area is standard-cell area without the SRAMs. Records are in this folder, one file
+a run, named by date and subject.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells / area (um^2)
+   * - `2026-12-21-partition-trial <2026-12-21-partition-trial.rst>`_
+     - partition
+     - global and detailed placement
+     - +24.6
+     - 0
+     - +21 (ideal clock)
+     - not routed
+     - not routed
+     - 10,824 / 1,513 (synthesis)
+   * - `2026-12-21-partition-signoff <2026-12-21-partition-signoff.rst>`_
+     - partition
+     - GDS, full sign-off: SIGNOFF PASS
+     - +36.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 12,260 / 1,795 (final)

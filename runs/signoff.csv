@@ -1,0 +1,15 @@
+name,figure,value
+dpd_partition,bench_gsps,1
+dpd_partition,bench_latency_cycles,30
+dpd_partition,cell_area_um2,1795.08
+dpd_partition,core_area_um2,8727.3
+dpd_partition,die_area_um2,9553.11
+dpd_partition,excepted_endpoints,0
+dpd_partition,exceptions,2
+dpd_partition,hold_slack_ns,0.008882
+dpd_partition,period_ns,1
+dpd_partition,power_mw,17.4924
+dpd_partition,setup_slack_ns,0.036251
+dpd_partition,synth_cells,10824
+dpd_partition,timed_endpoints,8912
+dpd_partition,wire_length_um,83214.5

@@ -153,3 +153,4 @@ function-top:
 ci: check-model check-cases check-celllist function-partition function-top ci-flow \
     eqcheck-partition early-partition place-top check-timing-top check-layout-top early-top
 include flow/signoff.mk
+include flow/handoff.mk

@@ -86,12 +86,12 @@ First review
      - A 2.0% top share of the IR budget fails against a measured 2.7% top drop.
      - serious
      - 0.5% partition and 2.5% top; bumps at most 50 um apart per rail, each a set of points.
-     - ``signoff`` ir at both levels (not yet run: no routed database)
+     - sign-off ir at both levels: 0.451% in the partition, 2.071% at the top
    * - R12
      - A small ``axi_clk`` tree leaves about 100 ps of skew at FF on the AXI-to-core paths.
      - minor
      - ``axi_clk`` tree built to the ``clk`` insertion, skew at most 30 ps at SS and FF.
-     - own skew script (not yet built: no clock tree)
+     - ``scripts/clock_skew.tcl`` on the routed top; hold-buffer count in the top's run record
    * - R13
      - The T = 5 fallback costs two cycles, and the T = 4 schedule can be two cycles shorter.
      - minor
@@ -106,7 +106,7 @@ First review
      - A gated flop with its enable low never sees the synchronous reset.
      - minor
      - The clock-gate wrapper ORs the domain's reset into the enable.
-     - sign-off gate-level runs from random starts (not yet run)
+     - sign-off gate-level runs from three random starts and all ones, both levels
 
 Second review
 -------------
@@ -140,8 +140,7 @@ Second review
      - serious
      - Two plain flops synchronize assertion and release in each domain; every synchronous
        reset, stall and port gate comes from their output.
-     - RTL has no asynchronous flop; sign-off crossings (reset scheme) on the final netlist
-       (not yet run)
+     - RTL has no asynchronous flop; sign-off crossings (reset scheme) on the final netlists
    * - S4
      - Whether a refused commit advances the word address is open, so retries can shift a
        whole load by two words.
@@ -156,4 +155,43 @@ Second review
      - Budget derived in the plan (port budgets from the mean arrival; 30 ps spread at the
        port registers; partition tree at most 150 ps); merge and output registers in the
        northeast pocket on the trunk's east end.
-     - top clock tree and sign-off clocks check (not yet built)
+     - sign-off clocks and slack checks on the routed top (port skew 11 ps, ``dout`` budget
+       met)
+
+Found during implementation
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - Gating the AXI ready outputs directly by the core reset synchronizer puts a path launched
+       on an odd ``clk`` edge into the 1.0 ns AXI output budget, which it misses by about 210 ps.
+     - serious
+     - The slave sees the core reset through one ``axi_clk`` register; a request that slips
+       through in that cycle is answered SLVERR by the core side.
+     - bench ``protocol`` and ``core_reset``; sign-off slack at the top
+   * - I2
+     - The skip pass of a sample reads x after the next sample has overwritten the partition's
+       pin register.
+     - serious
+     - The activation buffer keeps its own copy of x, loaded before the next sample arrives.
+     - bench ``workload`` (every sample checked)
+   * - I3
+     - The next sample's word 0 overwrites the layer-2 shift before the layer-2 requantize of
+       the current one.
+     - serious
+     - A second copy of the shift for the sample before, as for the output controls.
+     - bench ``bubbles`` (a distinct layer-2 shift per set, a set change every sample)
+   * - I4
+     - The assertions fire from a random start state before the reset has acted, which fails
+       the gate-level runs.
+     - minor
+     - The checks are armed by a flag that only the reset sets.
+     - sign-off gate-level runs

@@ -1,4 +1,4 @@
-source flow/partition/setup.tcl
+source [expr {[info exists ::env(PICTURE_SETUP)] ? $::env(PICTURE_SETUP) : "flow/partition/setup.tcl"}]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {

@@ -50,3 +50,13 @@ reason = "scan flops are swapped in and chains stitched by location after global
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words and the interface ignores the byte offset in address bits 1:0"

@@ -90,3 +90,86 @@ check-layout-top: $(TOP)/place.odb
 
 early-top: $(TOP)/place.odb $(foreach corner,SS TT FF,$(PARTITION_VIEWS)/dpd_partition_$(corner).lib)
 	signoff run signoff/dpd_top.toml --early $(TOP)/place.def -D partition_views=$(PARTITION_VIEWS)
+
+# BACK END
+# The clock trees are balanced to the clock latency inside the partitions, which only the final
+# views carry. The sign-off target runs the back end with PARTITION_VIEWS=$(PART)/views.
+.PHONY: clock-top route-top eco-top finish-top gds-top check-final-top backend-top signoff-top
+
+TOP_SHIFT_SDC := constraints/dpd_top.shift.sdc
+TOP_BACK := $(TOP_FLOW) $(PARTITION_VIEWS)/dpd_partition_FF.lib
+TOP_SUMMARY := $(TOP)/reports/final_summary.txt
+
+clock-top: $(TOP)/cts.odb
+route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb
+finish-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
+backend-top: check-final-top gds-top
+
+$(TOP)/cts.hash: $(TOP)/place.odb FORCE
+	@test "$(PARTITION_VIEWS)" != "$(TOP)/early_views" || \
+	  { echo "cts: the early partition views have no clock latency; set PARTITION_VIEWS=$(PART)/views"; exit 1; }
+	$(call input_hash,$(TOP)/place.def flow/top/clock.tcl $(TOP_BACK),'$(PNR_VERSION)' $(THREADS))
+
+$(TOP)/cts.odb: $(TOP)/cts.hash
+	$(call logged,$(call place_and_route,flow/top/clock.tcl),$(TOP)/logs/cts.log)
+	@cat $(TOP)/reports/cts_summary.txt
+	@grep '^hold_buffers' $(TOP)/reports/cts_clock.rpt
+
+# The tool layer may name a file of settings that the router has beyond OpenROAD's.
+$(TOP)/route.odb $(TOP)/eco.odb: export PNR_SETTINGS := $(PNR_SETTINGS)
+
+$(TOP)/route.hash: $(TOP)/cts.odb FORCE
+	$(call input_hash,$(TOP)/cts.def flow/top/route.tcl $(TOP_BACK) $(PNR_SETTINGS),'$(PNR_VERSION)' $(THREADS))
+
+$(TOP)/route.odb: $(TOP)/route.hash
+	$(call logged,$(call place_and_route,flow/top/route.tcl),$(TOP)/logs/route.log)
+	@grep '^route ' $(TOP)/logs/route.log
+
+# The ECO balances the two clock trees and repairs hold on extracted wires.
+$(TOP)/eco.hash: $(TOP)/route.odb FORCE
+	$(call input_hash,$(TOP)/route.def flow/top/eco.tcl $(TOP_BACK) $(PNR_SETTINGS),'$(PNR_VERSION)' $(THREADS))
+
+$(TOP)/eco.odb: $(TOP)/eco.hash
+	$(call logged,$(call place_and_route,flow/top/eco.tcl),$(TOP)/logs/eco.log)
+	@grep '^eco' $(TOP)/logs/eco.log
+
+$(TOP)/final.hash: $(TOP)/eco.odb FORCE
+	$(call input_hash,$(TOP)/eco.def flow/top/finish.tcl $(TOP_BACK) $(TOP_SHIFT_SDC),'$(PNR_VERSION)' $(THREADS))
+
+$(TOP)/final.odb: $(TOP)/final.hash
+	$(call logged,$(call place_and_route,flow/top/finish.tcl),$(TOP)/logs/final.log)
+	@cat $(TOP_SUMMARY)
+
+$(TOP)/reports/final_count.rpt: $(TOP)/final.odb
+	@$(CELL_COUNT) --lib $(PARTITION_LIB) --top dpd_top $(TOP)/final.v > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+check-final-top: $(TOP)/reports/final_count.rpt
+	@awk '$$2 == "wns" { seen++; if ($$3 < 0) { print "check-final: " $$0; bad = 1 } } \
+	      END { if (seen != 8) { print "check-final: " seen " of 8 mode and corner checks found"; bad = 1 } exit bad }' \
+	  $(TOP_SUMMARY)
+	@echo "check-final: setup and hold met in both modes at both corners"
+
+# GDS
+# The partition layout holds its own copies of the kit's cells. They are gathered into one
+# library first, so that each cell is placed once, under its own name. The cells stay instances.
+TOP_GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(KIT)/lef/fakeram7_64x256.lef $(PARTITION_LEF)
+KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP)/gds.hash: $(TOP)/final.odb $(PART)/final.gds FORCE
+	$(call input_hash,$(TOP)/final.def $(PART)/final.gds scripts/gds_cells.py scripts/gds_merge.py \
+	  $(KIT_GDS) $(TOP_GDS_LEFS) $(KIT)/KLayout/asap7.lyt)
+
+$(TOP)/final.gds: $(TOP)/gds.hash
+	$(call logged,$(PYTHON) scripts/gds_cells.py --require dpd_partition --out $(TOP)/cells.gds \
+	  $(PART)/final.gds $(KIT_GDS),$(TOP)/logs/gds_cells.log)
+	$(call logged,$(PYTHON) scripts/gds_merge.py --def $(TOP)/final.def --tech $(KIT)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TOP_GDS_LEFS)) --gds $(TOP)/cells.gds --top dpd_top --out $@,$(TOP)/logs/gds.log)
+	@grep -h '^gds_' $(TOP)/logs/gds_cells.log $(TOP)/logs/gds.log
+
+# SIGN-OFF OF THE TOP
+signoff-top: $(TOP)/final.gds
+	signoff run signoff/dpd_top.toml -j $(THREADS) --out build/signoff/dpd_top

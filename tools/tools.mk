@@ -8,6 +8,9 @@ PNR_TOOL := laypnr
 PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null)
 place_and_route = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1)
 
+# Settings of the place-and-route tool's own, sourced by the routing stages.
+export PNR_SETTINGS := tools/pnr_settings.tcl
+
 # SIMULATION
 SIM_TOOL := poppy
 SIM_VERSION := $(shell $(SIM_TOOL) --version 2>/dev/null)

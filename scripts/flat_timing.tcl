@@ -97,7 +97,7 @@ foreach driver [split [string trim $drivers] "\n"] {
     set net [expr {$object eq "" ? "" : [get_nets -quiet -of_objects $object]}]
     set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
                                       + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
-    if {$loads == 0 && $net ne ""} {
+    if {$loads == 0} {
         incr unloaded
     } else {
         lappend unannotated $driver

@@ -86,7 +86,8 @@ First review
      - A 2.0% top share of the IR budget fails against a measured 2.7% top drop.
      - serious
      - 0.5% partition and 2.5% top; bumps at most 50 um apart per rail, each a set of points.
-     - sign-off ir at both levels: 0.451% in the partition, 2.071% at the top
+     - sign-off ir at both levels: 0.451% in the partition, 2.071% at the top fed over the
+       M9 supply pins; the bump sources are still open (listed as pending)
    * - R12
      - A small ``axi_clk`` tree leaves about 100 ps of skew at FF on the AXI-to-core paths.
      - minor

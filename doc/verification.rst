@@ -116,3 +116,17 @@ These cover what the sign-off command does not measure. Each was seen to fail on
    * - equivalence of the placed partition with its RTL
      - ``make eqcheck-partition``
      - a netlist with one gate changed
+   * - flat timing across both levels, each mode and corner
+     - ``make flat-timing``
+     - ``tests/cases/timing_bad_top.v`` and its SPEF (unannotated drivers, a hold miss)
+   * - scan shift through every chain of the final netlists
+     - ``make scan-shift``
+     - ``tests/cases/scan_shift_bad.v`` (a broken chain, a flop with its scan enable tied low)
+   * - no unknown control output after reset, four-state
+     - ``make xprop``
+     - ``tests/cases/xprop_bad_top.v`` (an output register without reset)
+   * - port-register insertion and clk to axi_clk skew at crossing registers
+     - ``make clock-skew``
+     - a netlist without ``dout`` registers and with 94.8 ps of crossing skew
+
+``make check-own-checks`` runs each of these on its bad input and requires the failure.

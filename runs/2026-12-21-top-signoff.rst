@@ -58,9 +58,53 @@ the interface ignores address bits 1:0; both are listed under ``[[allow]]`` with
 The slew misses were on long nets from the south-edge AXI pins into the pocket, and the ECO
 stage now repairs slew on the routed database as well.
 
-RESULT_TABLE
+The second full run, with ``--record``, on the layout after the ECO stage's slew repair:
 
-Not run here: the flat timing and clock-skew scripts on the final databases (their results are
-in the README's table where run).
+.. code-block:: none
+
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS dpd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first full run
+     - recorded run
+   * - setup, func, SS
+     - +71.2 ps
+     - +58.1 ps
+   * - hold, func, FF
+     - +5.0 ps
+     - +5.8 ps
+   * - slew misses (SS)
+     - 6 pins
+     - 0
+   * - flat timing across both levels (own script), setup SS / hold FF
+     - not run
+     - +35.9 ps / +5.8 ps
+   * - clk to axi_clk skew at crossing registers (own script), SS / FF
+     - not run
+     - 15.8 ps / 20.7 ps
+   * - IR drop (fed over the M9 supply pins)
+     - 2.071%
+     - 2.071%
+   * - power on the workload, with the partitions
+     - 143.7 mW
+     - 143.7 mW
+   * - cells / area, SLVT share, banned
+     - 13,282 / 1,825 um^2
+     - 13,066 / 1,822 um^2, 10.3%, 0
+   * - scan chains shifted (own script)
+     - not run
+     - 28 of 28
+
+Left open: the IR figure is fed over the M9 supply pins, not over bump sites at most 50 um
+apart as the plan asks (listed in ``signoff/pending``). Placement piles the pocket's cells at
+its north and east edges while its lower part stays empty, which is the congestion at the
+pocket's mouth that makes the ECO's detailed route slow (about 700 s).
 
 .. image:: pictures/top_route.png

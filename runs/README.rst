@@ -1,6 +1,10 @@
 Runs
 ====
 
+RTL freeze is declared at commit ``cf2a2c3``. From then on an RTL change needs a reason from a
+sign-off report, a review finding or a failing test, and goes into the record of the run that
+shows it.
+
 One row for each run that decided something. Slacks are at SS (setup) and FF (hold) in mode
 ``func`` unless a record says otherwise; placement-stage figures use placement parasitics and an
 ideal clock. Area is standard-cell area without the SRAMs. Records are in this folder, one file
@@ -36,3 +40,21 @@ a run, named by date and subject.
      - 0
      - 0
      - 12,260 / 1,795 (final)
+   * - `2026-12-21-top-signoff <2026-12-21-top-signoff.rst>`_
+     - top
+     - placement on early partition views
+     - +33.1 (clk), +429.2 (axi_clk)
+     - 0
+     - not timed (ideal clock)
+     - not routed
+     - not routed
+     - 12,631 placed / 7,541 synthesized
+   * - `2026-12-21-top-signoff <2026-12-21-top-signoff.rst>`_
+     - top
+     - GDS, full sign-off: SIGNOFF PASS
+     - +58.1
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 13,066 / 1,822 (final)

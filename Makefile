@@ -151,6 +151,6 @@ function-top:
 	  --out $(CI_OUT)/function_top -j $(THREADS)
 
 ci: check-model check-cases check-celllist function-partition function-top ci-flow \
-    eqcheck-partition early-partition place-top check-timing-top check-layout-top early-top
+    equivalence-partition early-partition place-top check-timing-top check-layout-top early-top
 include flow/signoff.mk
 include flow/handoff.mk

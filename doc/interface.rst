@@ -3,7 +3,7 @@ Fafe-DPD interface
 
 This is what is seen at the ports of ``dpd_top`` and at the pins of ``dpd_partition``, and
 the register map of the AXI4-Lite slave. The arithmetic behind the sample ports is in the
-design plan (``doc/plan.rst``).
+design plan (*Fafe-DPD design plan*).
 
 Top-level ports
 ---------------

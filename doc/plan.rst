@@ -11,8 +11,8 @@ weights held in two 64x256 SRAMs, and hands its result back to a merge stage tha
 sample order.
 
 This document is the specification. The register map and the behaviour seen at the ports are in
-the interface specification (``doc/interface.rst``); where the two overlap, this document
-defines the arithmetic and the interface specification defines the bus protocol.
+the interface specification (*Fafe-DPD interface*); where the two overlap, this document defines
+the arithmetic and the interface specification defines the bus protocol.
 
 Data flow
 ---------

@@ -114,7 +114,7 @@ These cover what the sign-off command does not measure. Each was seen to fail on
      - ``make check-timing-partition``, ``make check-timing-top``
      - an SDC without output delays
    * - equivalence of the placed partition with its RTL
-     - ``make eqcheck-partition``
+     - ``make equivalence-partition``
      - a netlist with one gate changed
    * - flat timing across both levels, each mode and corner
      - ``make flat-timing``

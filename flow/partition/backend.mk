@@ -1,5 +1,5 @@
 .PHONY: clock-partition route-partition finish-partition check-final-partition gds-partition \
-        views-partition picture-partition eqcheck-partition backend-partition \
+        views-partition picture-partition equivalence-partition backend-partition \
         signoff-partition signoff-slack-partition
 
 # CLOCK TREE
@@ -108,7 +108,7 @@ backend-partition: check-final-partition gds-partition views-partition picture-p
 # after placement, so they leave both sides of the comparison.
 EQUIV := $(PART)/equivalence
 
-eqcheck-partition: $(EQUIV)/passed
+equivalence-partition: $(EQUIV)/passed
 
 $(EQUIV)/inputs.hash: $(PART)/place.odb FORCE
 	$(call input_hash,$(PART)/place.def $(PART)/synth.v $(PART_RTL) tools/equivalence.sh flow/partition/views.tcl,\

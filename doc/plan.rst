@@ -581,7 +581,14 @@ sites on M9 at most 50 um apart for each rail, each bump as a set of points unde
 Area and cell list
 ~~~~~~~~~~~~~~~~~~
 
-About 26,000 cells per partition and 12,000 at the top. The restricted cell list is generated
+The requirements estimated about 26,000 cells per partition and 12,000 at the top. The first
+synthesis, with every unit at full width and ``LANES`` = 24, gave 10,824 and 7,541, so the
+planned size is about 11,000 cells per partition and 7,500 at the top. The limit files state
+``cells`` as twice the planned size (22,000 and 15,000), so that a synthesis setting that moves
+the count by half never trips the size check. The outlines are limits too: at most 9,650 um^2
+for the partition (the 97.74 um square) and 105,000 um^2 for the top (491.3 x 211.7 um).
+
+The restricted cell list is generated
 at build time from the installed kit and bans fractional-drive cells (drive suffix matching
 ``x[0-9]*p[0-9]+``), AND-OR and OR-AND gates with more than six inputs, latches other than the
 integrated clock gates, and every SLVT sequential cell. ``FILLERxp5`` is a filler, not a

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 15000
 
 [limits]
 ir_drop_pct = 2.5
@@ -55,3 +55,7 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 44
+
+[[goal]]
+figure = "die_area_um2"
+max = 105000

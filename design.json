@@ -65,7 +65,8 @@
       "+test=axi_reset",
       "+test=extremes",
       "+test=align",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=reset_swap"
     ]
   },
   "spec": "doc/plan.rst",

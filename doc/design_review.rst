@@ -196,3 +196,11 @@ Found during implementation
      - minor
      - The checks are armed by a flag that only the reset sets.
      - sign-off gate-level runs
+   * - I5
+     - A core reset held low for two ``clk`` cycles lets one result from before it reach
+       ``dout`` five cycles after ``rst_n`` falls, because the top's result registers leave
+       reset at the edge where the partitions enter it.
+     - serious
+     - The interface requires the core reset to stay low for at least three ``clk`` cycles, so
+       that both reset windows overlap. The RTL is unchanged.
+     - bench ``reset_swap`` (fourteen three-cycle resets in full traffic)

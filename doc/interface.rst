@@ -300,8 +300,10 @@ Integration
 
 - ``axi_clk`` must be ``clk`` divided by two, with rising edges aligned at the ports within the
   clock budget; the paths between them are timed as synchronous.
-- Both resets may assert and release at any time. Each domain needs its clock running for two
-  cycles for a reset to take effect.
+- Both resets may assert and release at any time, with their clocks running. The core reset
+  must stay low for at least three ``clk`` cycles and the AXI reset for at least two
+  ``axi_clk`` cycles. A two-cycle core reset can let one result from before it reach
+  ``dout``, because the partitions enter reset one cycle after the top's result registers.
 - After a core reset the host must load the weights and the input shift into the shadow bank,
   arm, and wait for a strobe before ``dout_valid`` rises.
 - A word committed in the first cycles after a core reset ends still reaches every partition,

@@ -67,6 +67,11 @@ Bench runs
        held responses, unmapped and read-only addresses, arm and commit rules, core and AXI
        resets cutting a write, first access after each reset
      - R4, R5, R6, S4
+   * - ``reset_swap``
+     - fourteen three-cycle core resets in full traffic, each followed by an ARM write at the
+       first edge that accepts it and a strobe 1 to 6 cycles later; STATUS after each strobe,
+       and every output against the workload's expected values
+     - R4, S1, I5
 
 Every run also checks the AXI protocol (valid held until ready with a stable payload, one
 response per request, ready gating by the resets) and that ``dout`` is zero while
@@ -79,9 +84,8 @@ Coverage and mutants
 
 CI runs the sign-off command's coverage and mutant checks on both levels. Both pass: coverage
 reaches the bars at both levels, and the mutant draws were caught 30 of 30 and 20 of 20 at the
-partition. At the top, the draw has two survivors, both in the partition sequencer. We reasoned
-them through and found no test that can reach them, because each changes behaviour only in a
-state that the top never produces:
+partition and 30 of 30 and 18 of 20 at the top. The two survivors at the top are both in the
+partition sequencer, and each changes behaviour only in a state that the top never produces:
 
 - ``dpd_sequencer.v`` line 158, the enable of ``previous_shift2`` inverted. The copy then
   follows ``current_shift2`` in every cycle but the one that loads it. Because ``smp_load``
@@ -89,9 +93,57 @@ state that the top never produces:
   both versions. It would differ only with loads closer or further apart than eight cycles,
   which the free-running phase counter never gives.
 - ``dpd_sequencer.v`` line 39, the reset of ``load_delay`` stuck off. Passes in flight at a
-  core reset then finish after it, but every sample after a core reset is invalid until an
-  armed swap, which takes far longer than the 13 cycles of the slot history, so no port shows
-  the difference.
+  core reset then finish after it. Even in the ``reset_swap`` run the first loaded sample is
+  taken 10 cycles after the release and enters its partition's slot history 9 cycles later,
+  while no pass from before the reset is left in the 13-cycle history more than 12 cycles
+  after the release. The leftover passes only meet samples taken with *loaded* clear, whose
+  reads are disabled and whose results are never marked valid, so no port shows the
+  difference.
+
+The ``reset_swap`` run was written to give the ``load_delay`` mutant its best chance. It plays the
+workload case up to its last bus action, which leaves all 64 words in bank 1 with an input
+shift of 0, and then applies 14 core resets in full traffic:
+
+- ``rst_n`` is low for three cycles, and the distance between resets grows by one cycle each
+  round, so that the restarted phase counter meets every old phase.
+- The ARM write is presented while the slave still stalls, and its handshake completes at the
+  first edge that accepts it.
+- In the first six rounds the strobe comes 1 to 6 cycles after that handshake. Strobes up to
+  3 cycles after it are ignored, as STATUS shows, and the earliest swap comes at 4. The other
+  eight rounds use that offset.
+- A core reset clears both shifts and keeps the SRAMs, so every swap restores the workload's
+  settings. Each output is compared with the workload's expected output of the same line, and
+  ``dout_valid`` must stay low until the result of the first loaded sample.
+
+The run prints these counts, from the first ``clk`` edge that samples ``rst_n`` high. The
+spread of one cycle follows the ``axi_clk`` phase at the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - core cycles after the release
+   * - ARM write handshake
+     - 4 or 5
+   * - strobe that swaps
+     - 8 or 9
+   * - first sample taken with *loaded* set
+     - 10 or 11
+   * - its ``dout_valid``
+     - 40 or 41
+
+The figures inside the partitions come from a simulation of the mutant with a probe on every
+partition's slot history, which the bench cannot see. In that simulation the partition's
+schedule assertions fire, because leftover slots overlap the new invalid ones. The mutant
+check builds its mutants without assertions, so this does not count as a catch.
+
+The run passes in the simulator and in the sign-off command's bench and mutant checks on the
+RTL. With ``rst_n`` low for only two cycles it fails: one result of a sample taken before the
+reset reaches ``dout`` five cycles after ``rst_n`` falls, because the result repeaters leave
+reset at the edge at which the partitions enter it and take the last result that a partition
+presents. The interface specification (*Fafe-DPD interface*, Integration) therefore requires
+the core reset to stay low for at least three ``clk`` cycles (design review I5), and the run
+keeps three.
 
 Own checks
 ----------

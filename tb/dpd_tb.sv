@@ -17,6 +17,7 @@ module dpd_tb;
   localparam logic [7:0] STATUS_ADDR = 8'h10;
   localparam logic [7:0] STAGE_ADDR  = 8'h20;
   localparam logic [31:0] ID_VALUE   = 32'h4450_4401;
+  localparam int          LATENCY    = 30;   // core cycles from din to dout
 
   localparam logic [1:0] OKAY   = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -439,11 +440,11 @@ module dpd_tb;
   int           mismatches;
   int           compared, valid_compared;
 
-  task automatic load_case();
+  task automatic load_case(input string name);
     string prefix;
     int    line;
 
-    prefix = {case_dir, "/", test_name};
+    prefix = {case_dir, "/", name};
     case_length[0] = 32'hFFFF_FFFF;
     for (line = 0; line < MAX_CYCLES; line++) begin
       stimulus[line] = '1;
@@ -484,7 +485,7 @@ module dpd_tb;
     end
     if (action_count < 0)
       fail($sformatf("%s.axi.hex has no end line", prefix));
-    $display("case %s: %0d cycles, %0d AXI actions", test_name, cycles, action_count);
+    $display("case %s: %0d cycles, %0d AXI actions", name, cycles, action_count);
   endtask
 
   task automatic apply_stimulus(input int line);
@@ -599,7 +600,7 @@ module dpd_tb;
     int  first_output, last_output, output_count;
     real rate;
 
-    load_case();
+    load_case(test_name);
     watchdog_cycles = cycles + 100;
 
     last_reset_line = -1;
@@ -986,6 +987,257 @@ module dpd_tb;
       fail("a request is still unanswered");
   endtask
 
+  // CORE RESET WITH THE EARLIEST SWAP
+
+  // The run plays the workload case until its last AXI action, which leaves all 64 words in bank 1
+  // and an input shift of 0. A core reset keeps the SRAMs and clears both shifts to 0, so an arm
+  // right after the reset swaps bank 1 back in with the workload's own settings, and each valid
+  // output can be compared with the workload's expected output of the same line.
+  // The reset is held for three cycles. With two, the RTL lets one result from before the reset
+  // reach dout, which the interface does not allow.
+  localparam int RESET_CYCLES = 3;    // rst_n low at this many clk edges
+  localparam int FIRST_RESET  = 40;   // core cycles after the last workload action
+  localparam int ROUND_CYCLES = 88;   // plus the round's number, so the phase between resets moves
+  localparam int SWEEP_ROUNDS = 6;    // strobe 1 to 6 cycles after the ARM handshake
+  localparam int ROUNDS       = 14;
+
+  bit reset_low     [0:MAX_CYCLES-1];
+  bit swap_high     [0:MAX_CYCLES-1];
+  bit blind_cycle   [0:MAX_CYCLES-1];
+  bit loaded_sample [0:MAX_CYCLES-1];   // sample taken with the loaded flag set
+  int watch_from;
+  int first_valid_seen;
+  bit rounds_finished;
+
+  // Consecutive resets are 88 + n cycles apart, so the phase counter meets every old phase.
+  function automatic int round_start(input int first_reset, input int round);
+    return first_reset + round * ROUND_CYCLES + round * (round - 1) / 2;
+  endfunction
+
+  task automatic apply_replay(input int line);
+    apply_stimulus(line);
+    rst_n = !reset_low[line];
+    axi_rst_n = 1'b1;
+    frame_swap = swap_high[line];
+  endtask
+
+  task automatic check_replay(input int line);
+    logic [47:0] wanted;
+    int          sample;
+
+    sample = line - LATENCY;
+    if (line >= watch_from && dout_valid && first_valid_seen < 0)
+      first_valid_seen = line;
+    if (blind_cycle[line])
+      return;
+
+    compared++;
+    if (sample >= 0 && loaded_sample[sample]) begin
+      wanted = expected[line];
+      if (wanted[41:40] !== 2'b01 || wanted[32] !== 1'b1)
+        fail($sformatf("workload case has no valid output at line %0d to compare with", line));
+      valid_compared++;
+    end else begin
+      wanted = 48'd0;
+    end
+
+    if ({dout_valid, dout_i, dout_q} !== {wanted[32], wanted[31:16], wanted[15:0]}) begin
+      mismatches++;
+      $display("cycle %0d: expected valid %b i %0d q %0d, got valid %b i %0d q %0d",
+               line, wanted[32], $signed(wanted[31:16]), $signed(wanted[15:0]),
+               dout_valid, $signed(dout_i), $signed(dout_q));
+      if (mismatches >= MISMATCH_LIMIT)
+        fail($sformatf("%0d output mismatches", mismatches));
+    end
+  endtask
+
+  task automatic watch_write_handshake(output int handshake_edge);
+    bit address_seen, data_seen;
+
+    address_seen = 0;
+    data_seen = 0;
+    while (!(address_seen && data_seen)) begin
+      to_sample_point();
+      address_seen |= s_axi_awvalid && s_axi_awready;
+      data_seen |= s_axi_wvalid && s_axi_wready;
+    end
+    handshake_edge = cycle + 1;
+  endtask
+
+  task automatic wait_until(input int line);
+    to_drive_point();
+    while (cycle < line) to_drive_point();
+  endtask
+
+  // One round: a core reset in traffic, the ARM write accepted at the first edge after it, and a
+  // strobe a given number of cycles after that handshake. The request is sent two cycles after the
+  // handshake and executed within two more, so a strobe up to the sending edge must be ignored and
+  // one after the latest execution must swap.
+  task automatic reset_round(input int reset_start, input int next_reset, input int loaded_end,
+                             input int offset, output bit swapped, output int timing [4]);
+    int          release_edge, handshake_edge, strobe_edge, accept_edge, response_edge;
+    logic [31:0] data, wanted;
+    logic [1:0]  response;
+    bit          lost;
+
+    wait_until(reset_start - 8);
+    for (int line = reset_start; line < reset_start + RESET_CYCLES; line++)
+      reset_low[line] = 1'b1;
+    for (int line = reset_start; line < reset_start + 3; line++)
+      blind_cycle[line] = 1'b1;
+    release_edge = reset_start + RESET_CYCLES;
+    watch_from = release_edge;
+    first_valid_seen = -1;
+
+    // ARM while the AXI side still holds off
+    to_drive_point();
+    while (!core_lag) to_drive_point();
+    fork
+      write_after_reset(ARM_ADDR, 32'd1);
+      begin
+        watch_write_handshake(handshake_edge);
+        strobe_edge = handshake_edge + offset;
+        swap_high[strobe_edge] = 1'b1;
+      end
+    join
+
+    // STATUS well inside the window
+    wait_until(strobe_edge + 4);
+    axi_read(STATUS_ADDR, 0, 0, data, response, accept_edge, response_edge, lost);
+    swapped = data[3];
+    if (swapped)
+      wanted = 32'h0000_000E;
+    else
+      wanted = 32'h0000_0101;
+    if (lost || response != OKAY || accept_edge > strobe_edge + 24 || data !== wanted)
+      fail($sformatf("STATUS %h at edge %0d after a strobe %0d cycles behind the ARM handshake",
+                     data, accept_edge, offset));
+    if (offset <= 2 && swapped)
+      fail($sformatf("strobe %0d cycles after the ARM handshake swapped before the request was sent", offset));
+    if (offset >= 5 && !swapped)
+      fail($sformatf("strobe %0d cycles after the ARM handshake was ignored", offset));
+
+    if (swapped)
+      for (int sample = strobe_edge + 2; sample < loaded_end; sample++)
+        loaded_sample[sample] = 1'b1;
+
+    // first output after the release
+    wait_until(next_reset - 8);
+    if (swapped && first_valid_seen != strobe_edge + 2 + LATENCY)
+      fail($sformatf("first dout_valid after the reset at line %0d, expected %0d",
+                     first_valid_seen, strobe_edge + 2 + LATENCY));
+    if (!swapped && first_valid_seen >= 0)
+      fail($sformatf("dout_valid at line %0d with no swap since the reset", first_valid_seen));
+
+    timing[0] = handshake_edge - release_edge;
+    timing[1] = strobe_edge - release_edge;
+    timing[2] = strobe_edge + 2 - release_edge;
+    timing[3] = first_valid_seen - release_edge;
+    if (swapped)
+      $display("cycle %0d: reset released at edge %0d, ARM handshake +%0d, strobe +%0d, first loaded sample +%0d, dout_valid +%0d",
+               cycle, release_edge, timing[0], timing[1], timing[2], timing[3]);
+    else
+      $display("cycle %0d: reset released at edge %0d, ARM handshake +%0d, strobe +%0d ignored",
+               cycle, release_edge, timing[0], timing[1]);
+  endtask
+
+  task automatic run_reset_swap();
+    int line, last_deadline, replay_from, first_reset, next_reset, total;
+    int offset, earliest;
+    int timing [4];
+    int fastest [4];
+    int slowest [4];
+    bit swapped;
+
+    load_case("workload");
+    last_deadline = 0;
+    for (int index = 0; index < action_count; index++)
+      if (int'(actions[index][159:128]) > last_deadline) last_deadline = int'(actions[index][159:128]);
+    replay_from = last_deadline + 8;
+    first_reset = replay_from + FIRST_RESET;
+    total = round_start(first_reset, ROUNDS) + LATENCY + 8;
+    if (total > cycles)
+      fail($sformatf("reset rounds need %0d lines, the workload case has %0d", total, cycles));
+    watchdog_cycles = total + 100;
+
+    for (line = 0; line < MAX_CYCLES; line++) begin
+      reset_low[line] = 1'b0;
+      swap_high[line] = 1'b0;
+      blind_cycle[line] = 1'b0;
+      loaded_sample[line] = 1'b0;
+    end
+    watch_from = MAX_CYCLES;
+    rounds_finished = 0;
+    mismatches = 0;
+    compared = 0;
+    valid_compared = 0;
+    actions_finished = 0;
+    actions_done = 0;
+
+    // WORKLOAD UP TO ITS LAST ACTION
+    apply_stimulus(0);
+    fork
+      play_actions();
+    join_none
+    for (line = 0; line < replay_from; line++) begin
+      @(negedge clk);
+      if (cycle != line)
+        fail("player out of step with the clock");
+      check_output(line);
+      apply_stimulus(line + 1);
+    end
+    if (!actions_finished)
+      fail($sformatf("%0d of %0d AXI actions done before the reset rounds", actions_done, action_count));
+
+    // RESET ROUNDS
+    fork
+      begin
+        earliest = -1;
+        for (int round = 0; round < ROUNDS; round++) begin
+          offset = round < SWEEP_ROUNDS ? round + 1 : earliest;
+          next_reset = round_start(first_reset, round + 1);
+          reset_round(round_start(first_reset, round), next_reset,
+                      round == ROUNDS - 1 ? total : next_reset - LATENCY, offset, swapped, timing);
+          if (round < SWEEP_ROUNDS && swapped && earliest < 0)
+            earliest = offset;
+          if (!swapped && earliest >= 0)
+            fail($sformatf("strobe %0d cycles after the ARM handshake ignored, %0d swapped", offset, earliest));
+          if (round == SWEEP_ROUNDS - 1 && earliest < 0)
+            fail("no strobe swapped");
+          if (round >= SWEEP_ROUNDS) begin
+            for (int index = 0; index < 4; index++) begin
+              if (round == SWEEP_ROUNDS || timing[index] < fastest[index]) fastest[index] = timing[index];
+              if (round == SWEEP_ROUNDS || timing[index] > slowest[index]) slowest[index] = timing[index];
+            end
+          end
+        end
+        rounds_finished = 1;
+      end
+    join_none
+
+    for (line = replay_from; line < total; line++) begin
+      @(negedge clk);
+      if (cycle != line)
+        fail("player out of step with the clock");
+      if (line < first_reset)
+        check_output(line);
+      else
+        check_replay(line);
+      apply_replay(line + 1);
+    end
+
+    if (!rounds_finished)
+      fail("reset rounds still running when the replay ended");
+    if (aw_count != b_count || w_count != b_count || ar_count != r_count)
+      fail("a request is still unanswered");
+    if (mismatches > 0)
+      fail($sformatf("%0d output mismatches", mismatches));
+    $display("%0d cycles compared, %0d with a valid output, %0d core resets", compared, valid_compared, ROUNDS);
+    $display("earliest swap: strobe %0d cycles after the ARM handshake", earliest);
+    $display("from reset release: ARM handshake %0d to %0d, strobe %0d to %0d, first loaded sample %0d to %0d, its dout_valid %0d to %0d cycles",
+             fastest[0], slowest[0], fastest[1], slowest[1], fastest[2], slowest[2], fastest[3], slowest[3]);
+  endtask
+
   // MAIN
 
   initial begin
@@ -1007,6 +1259,8 @@ module dpd_tb;
       fail("no +test given");
     else if (protocol_run)
       run_protocol();
+    else if (test_name == "reset_swap")
+      run_reset_swap();
     else
       run_case();
 

@@ -33,7 +33,11 @@ read_db $build_dir/final.odb
 # The constraints leave out set_driving_cell, which the model would count into every arc
 # from the clock ports.
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
+with_output_to_variable messages { read_sdc $::env(VIEW_SDC) }
+puts -nonewline $messages
+if {[regexp -line {^\[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)} $messages]} {
+    error "$::env(VIEW_SDC) names objects that do not exist"
+}
 source $rc_file
 read_spef $build_dir/final.spef
 write_timing_model -library_name ${design}_$view $views_dir/${design}_$view.lib

@@ -154,3 +154,4 @@ ci: check-model check-cases check-celllist function-partition function-top ci-fl
     equivalence-partition early-partition place-top check-timing-top check-layout-top early-top
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/pictures.mk

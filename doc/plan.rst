@@ -512,6 +512,35 @@ needs no partition moved elsewhere. Channels between partitions are 12 um. North
 placed R0 and south-row copies MX, so every pin edge faces the middle channel. The keep-out
 carries a placement blockage and routing blockages on M1 to M7.
 
+Pins and the input pocket
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input stage, the loader, the AXI slave and the bank control sit in the SW pocket (60 x 98
+um), and every one of their outputs leaves it at its NE corner, into the middle channel. The
+pocket holds about 510 um^2 of cells, a tenth of its area.
+
+- ``din_valid``, ``din_i`` and ``din_q`` are placed on the west edge over 40 um about the
+  pocket's middle height, I and Q of each bit side by side from the MSB down. ``clk``,
+  ``rst_n``, ``axi_clk`` and ``axi_rst_n`` sit above them, 6 to 12 um below the channel.
+- The AXI channels follow one another along the pocket's south edge (AW, W, B, AR, R), then
+  ``frame_swap`` and ``frame_pa_state``.
+- ``dout`` pins and the scan ports are placed by the tool on their edges (east by the merge,
+  south under the partitions).
+- Placement pads the pocket's cells, 16 sites on each side for the input stage and 4 for the
+  loader, the AXI slave and the bank control. Without padding the placer packs them into the
+  NE corner at the full density of 0.6, and the routes out of that corner overflow. The AXI
+  slave and the loader get less padding because their registers form the crossing between
+  ``clk`` and ``axi_clk``, and the skew between the two trees grows as those registers spread.
+
+Power grid
+~~~~~~~~~~
+
+The top's mesh runs M1 and M2 rails, M7 straps over rows and partitions (0.288 um at 5.4 um),
+M6 straps over the partitions only, which pick up the partition's M5 supply pins, and M8 and
+M9 straps of 2.0 um, the widest that the kit allows, at a 12 um pitch for each rail. The kit's
+M8 and M9 have 0.4 ohm a square, so with bumps up to 24 um from any point of the mesh the two
+layers must be wide and dense. The supply pins of the top are the M9 straps.
+
 Budgets
 -------
 
@@ -577,6 +606,14 @@ IR drop
 Static drop within 3% per rail in all, shared as 0.5% inside a partition and 2.5% at the top,
 because the two add. The analysis takes 4 mW for each SRAM and feeds the top's mesh at bump
 sites on M9 at most 50 um apart for each rail, each bump as a set of points under its pad.
+
+The bump model is a 48 um array for each rail, VDD and VSS offset by 18 um in x and 24 um in
+y, so that each bump lands on an M9 strap of its own rail. Each bump is a 16 um pad, and the
+analysis feeds it at points every 4 um along the M9 strap under the pad (about 5 points). The
+array is written from the final DEF into the sign-off configuration by
+``scripts/bump_sources.py`` (``make bump-sources``), which stops if a pad has no strap of its
+rail under it. The partition's own drop is fed over its M5 supply pins, since the top's mesh
+reaches them at every M6 strap.
 
 Area and cell list
 ~~~~~~~~~~~~~~~~~~

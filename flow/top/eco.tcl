@@ -83,8 +83,11 @@ global_route -start_incremental
 # AXI CLOCK BALANCE
 # The clk trunk reaches the SW pocket over some 400 um of wire and the axi_clk tree by a chain
 # of buffers beside its port, so routing moves the two apart and the two corners scale them
-# apart. The chain gets as many more of its own buffers as bring the worst skew between the
-# domains lowest over both corners.
+# apart. The first buffer of the chain may take another size, and the chain may get up to three
+# more buffers of one kind, whichever brings the worst skew between the domains lowest over
+# both corners. Each size and kind is tried once in place and undone, to measure its step at
+# each corner, because the kinds differ in how their delay scales from FF to SS, and that ratio
+# decides how well both corners can be met at once.
 set skews {}
 foreach scene {slow fast} {
     dict set skews $scene [crossing_skews $scene]
@@ -95,36 +98,64 @@ set loads [lmap iterm [[[$root findITerm Y] getNet] getITerms] {
     $iterm getInst
 }]
 set chain [lindex $loads 0]
-set chain_net [[$chain findITerm Y] getNet]
-if {[llength $loads] != 1 || ![string match BUF* [[$chain getMaster] getName]] || [llength [$chain_net getITerms]] != 2} {
+if {[llength $loads] != 1 || ![string match BUF* [[$chain getMaster] getName]]
+    || [llength [[[$chain findITerm Y] getNet] getITerms]] != 2} {
     error "axi_clk: [$root getName] drives no chain of single buffers"
 }
-set step {}
+set chain_master [[$chain getMaster] getName]
+set location [lmap value [$chain getLocation] { expr {double($value) / [$block getDbUnitsPerMicron]} }]
+set probe [get_pins [$chain getName]/Y]
+set base {}
 foreach scene {slow fast} {
-    dict set step $scene [expr {[latency [get_pins [$chain getName]/Y] $scene] - [latency [get_pins [$chain getName]/A] $scene]}]
+    dict set base $scene [latency $probe $scene]
 }
-set best_count 0
+
+# Steps of each size of the first buffer and of each kind of added buffer
+set sizes {}
+foreach master [lsort -unique [concat $chain_master $balance_buffers]] {
+    replace_cell $chain $master
+    dict set sizes $master [lmap scene {slow fast} { expr {[latency $probe $scene] - [dict get $base $scene]} }]
+}
+replace_cell $chain $chain_master
+set kinds {}
+foreach master $balance_buffers {
+    insert_buffer -buffer_cell $master -net [[[$chain findITerm Y] getNet] getName] -location $location \
+        -buffer_name axi_clk_trial -net_name axi_clk_trial
+    set trial [get_cells axi_clk_trial*]
+    dict set kinds $master [lmap scene {slow fast} {
+        expr {[latency [get_pins [get_full_name $trial]/Y] $scene] - [dict get $base $scene]}
+    }]
+    remove_buffers $trial
+}
+
+set best {}
 set best_worst inf
-for {set count 0} {$count <= 4} {incr count} {
-    set worst 0.0
-    foreach scene {slow fast} {
-        foreach skew [dict get $skews $scene] {
-            set worst [expr {max($worst, abs($skew - $count * [dict get $step $scene]))}]
+dict for {size size_step} $sizes {
+    dict for {kind kind_step} $kinds {
+        for {set count 0} {$count <= 3} {incr count} {
+            set worst 0.0
+            foreach scene {slow fast} index {0 1} {
+                set shift [expr {[lindex $size_step $index] + $count * [lindex $kind_step $index]}]
+                foreach skew [dict get $skews $scene] {
+                    set worst [expr {max($worst, abs($skew - $shift))}]
+                }
+            }
+            if {$worst < $best_worst} {
+                set best [list $size $kind $count]
+                set best_worst $worst
+            }
         }
     }
-    puts [format "eco: %d more axi_clk buffers leave a worst crossing skew of %.1f ps" $count $worst]
-    if {$worst < $best_worst} {
-        set best_count $count
-        set best_worst $worst
-    }
 }
-set master [[$chain getMaster] getName]
-set location [lmap value [$chain getLocation] { expr {double($value) / [$block getDbUnitsPerMicron]} }]
-for {set count 0} {$count < $best_count} {incr count} {
-    insert_buffer -buffer_cell $master -net [$chain_net getName] -location $location \
+lassign $best size kind count
+puts [format "eco: first axi_clk buffer %s, %d more %s, worst crossing skew %.1f ps expected" \
+          $size $count $kind $best_worst]
+replace_cell $chain $size
+for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $kind -net [[[$chain findITerm Y] getNet] getName] -location $location \
         -buffer_name axi_clk_balance -net_name axi_clk_balance
 }
-puts "eco: axi_clk chain [$chain getName] ($master) lengthened by $best_count"
+set best_count $count
 
 # REPAIR ON EXTRACTED WIRES
 # Some nets come out of the detailed route longer than their global routes, so the limits are

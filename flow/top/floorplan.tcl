@@ -136,15 +136,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 crosses the rows and the partitions, and M8 and M9 carry power alone and bring the
-# supply pins of the top. The M6 straps lie over the partitions only, where they pick up the
+# supply pins of the top. The bumps stand up to 24 um from a point of the mesh, and the
+# kit's M8 and M9 have 0.4 ohm a square, so both layers get straps of the largest width
+# that the kit allows at half the pitch of the first grid. The M6 straps lie over the partitions only, where they pick up the
 # partition supply pins (M5 straps), so that they never stand in the way of the stacked vias
 # from the rails to M7.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.4 -pitch 24.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.4 -pitch 24.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -spacing $upper_strap_spacing \
+    -pitch $upper_strap_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing $upper_strap_spacing \
+    -pitch $upper_strap_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
@@ -162,12 +166,63 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
 # PINS
-set_io_pin_constraint -pin_names {clk rst_n axi_clk axi_rst_n din_valid din_i[*] din_q[*]} \
-    -region [format "left:%.2f-%.2f" $south_y $south_top]
+# The sample and AXI pins are placed by hand along the pocket, so that the input stage and the
+# loader spread from their pins to the mouth of the channel rather than gather at that corner.
+# The sample bits alternate I and Q around the pocket's middle height, and the AXI channels
+# follow one another along the pocket's south edge. Fixed pins stay where they are when the
+# remaining pins are placed.
+proc track_position {layer direction value} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {$direction eq "y"} {
+        set origin [lindex [$grid getGridPatternY 0] 0]
+        set step [lindex [$grid getGridPatternY 0] 2]
+    } else {
+        set origin [lindex [$grid getGridPatternX 0] 0]
+        set step [lindex [$grid getGridPatternX 0] 2]
+    }
+    set position [expr {round($value * $dbu)}]
+    return [expr {double($origin + round(double($position - $origin) / $step) * $step) / $dbu}]
+}
+
+proc place_pin_row {names layer edge first last} {
+    set count [llength $names]
+    set spacing [expr {$count > 1 ? ($last - $first) / ($count - 1) : 0}]
+    set index 0
+    foreach name $names {
+        set along [expr {$first + $index * $spacing}]
+        if {$edge eq "left"} {
+            set location [list 0 [track_position $layer y $along]]
+        } else {
+            set location [list [track_position $layer x $along] 0]
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+set sample_pins {din_valid}
+for {set bit 15} {$bit >= 0} {incr bit -1} {
+    lappend sample_pins "din_i\[$bit\]" "din_q\[$bit\]"
+}
+set pocket_middle [expr {($south_y + $south_top) / 2}]
+place_pin_row $sample_pins $pin_layer_hor left [expr {$pocket_middle - $sample_pin_span / 2}] \
+    [expr {$pocket_middle + $sample_pin_span / 2}]
+place_pin_row {axi_rst_n axi_clk rst_n clk} $pin_layer_hor left [expr {$south_top - 12.0}] [expr {$south_top - 6.0}]
+
+set axi_order {}
+foreach pattern {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* frame_swap frame_pa_state*} {
+    foreach name [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]] {
+        if {$name ni $axi_order} {
+            lappend axi_order $name
+        }
+    }
+}
+place_pin_row $axi_order $pin_layer_ver bottom \
+    [expr {$core_margin + 2.0}] [expr {$pocket_east - $macro_halo - 2.0}]
+
 set_io_pin_constraint -pin_names {dout_valid dout_i[*] dout_q[*]} \
     -region [format "right:%.2f-%.2f" $north_y [expr {$die_height - $keepout_side}]]
-set_io_pin_constraint -pin_names {s_axi_* frame_swap frame_pa_state[*]} \
-    -region [format "bottom:%.2f-%.2f" $core_margin $pocket_east]
 set_io_pin_constraint -pin_names {scan_en scan_in[*] scan_out[*]} \
     -region [format "bottom:%.2f-%.2f" $pocket_east [expr {$die_width - $core_margin}]]
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance 2

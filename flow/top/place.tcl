@@ -27,6 +27,21 @@ foreach {name patterns} $region_cells {
     puts "region $name: $members cells"
 }
 
+# POCKET PADDING
+# The pocket holds a tenth of its area in cells, and all of its outputs leave at the mouth of
+# the channel, so unpadded its cells gather at that corner at full density and crowd the
+# routes there. Padding spreads them down the pocket towards their pins. The AXI slave and the
+# loader get less, because their registers form the crossing between the two clocks, and the
+# skew between the two trees grows as those registers spread.
+foreach {pattern sites} $pocket_padding {
+    set cells [lmap inst [[$block findGroup pocket] getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        set inst
+    }]
+    set_placement_padding -instances $cells -left $sites -right $sites
+    puts "pocket padding: [llength $cells] cells of $pattern get $sites sites"
+}
+
 # FIRST PLACEMENT
 global_placement -density $place_density -random_seed $place_seed
 

@@ -48,11 +48,28 @@ set region_cells {
 set pin_layer_ver M5
 set pin_layer_hor M4
 set supply_pin_layer M9
+set upper_strap_width 2.0            ;# M8 and M9, the MAXWIDTH of the technology LEF
+set upper_strap_spacing 4.0
+set upper_strap_pitch 12.0
+set sample_pin_span 40.0             ;# din pins about the middle of the pocket
 
 # PLACEMENT
 set place_density 0.60
+set pocket_padding {
+    u_input_stage.* 16
+    u_loader.* 4
+    u_axi_slave.* 4
+    u_bank_ctrl.* 4
+}                                    ;# sites each side of a pocket cell, by unit
 set place_seed 1
 set max_fanout 32
+
+# ECO
+# Sizes and kinds for balancing the axi_clk chain; the R and L kinds scale more from FF to SS.
+set balance_buffers {
+    BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+    BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
+}
 
 # SCAN
 set scan_first_port 24

@@ -9,12 +9,13 @@ SIM_MODELS := sim/ICGx1_ASAP7_75t_R.v sim/fakeram7_64x256.v
 # SIGN-OFF
 # The top is rebuilt on the final partition views. Only a SIGNOFF PASS verdict counts, and a
 # failing step does not stop the later ones, so that one run reports all of them.
-# SIGNOFF_ARGS=--record writes the figures of a new layout to the record.
-SIGNOFF_ARGS ?=
+# Each run writes its figures to the record (runs/signoff.csv), which is committed with the
+# run's record.
+SIGNOFF_ARGS ?= --record
 
 signoff:
 	$(MAKE) $(PART)/final.gds views-partition
-	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(TOP)/final.gds
+	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(TOP)/final.gds check-bump-sources
 	@mkdir -p $(CHECKS)/logs; failed=; \
 	for level in dpd_partition dpd_top; do \
 	  echo "signoff: $$level, log in $(CHECKS)/logs/signoff_$$level.log"; \

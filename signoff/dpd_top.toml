@@ -1,4 +1,4 @@
-include = "signoff/dpd_top.limits.toml"
+include = ["signoff/dpd_top.limits.toml", "signoff/dpd_top.bumps.toml"]
 design = "design.json"
 
 [vars]

@@ -173,3 +173,19 @@ $(TOP)/final.gds: $(TOP)/gds.hash
 # SIGN-OFF OF THE TOP
 signoff-top: $(TOP)/final.gds
 	signoff run signoff/dpd_top.toml -j $(THREADS) --out build/signoff/dpd_top
+
+# BUMP SOURCES
+# The top's drop is judged at the plan's bumps on the M9 straps. The committed list is written
+# from the final DEF and must match the grid that sign-off reads.
+BUMP_SOURCES := signoff/dpd_top.bumps.toml
+BUMP_ARGS := --pitch 48 --pad 16 --step 4 --bump VDD:24.16:105.84 --bump VSS:42.16:81.84
+.PHONY: bump-sources check-bump-sources
+
+bump-sources: $(TOP)/final.odb
+	$(PYTHON) scripts/bump_sources.py --def $(TOP)/final.def $(BUMP_ARGS) --out $(BUMP_SOURCES)
+
+check-bump-sources: $(TOP)/final.odb
+	@$(PYTHON) scripts/bump_sources.py --def $(TOP)/final.def $(BUMP_ARGS) --out $(TOP)/bumps.toml
+	@cmp -s $(TOP)/bumps.toml $(BUMP_SOURCES) || \
+	  { echo "bump-sources: $(BUMP_SOURCES) does not match the final grid; run make bump-sources"; exit 1; }
+	@echo "bump-sources: $(BUMP_SOURCES) matches the final grid"

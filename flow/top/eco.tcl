@@ -159,8 +159,12 @@ set best_count $count
 
 # REPAIR ON EXTRACTED WIRES
 # Some nets come out of the detailed route longer than their global routes, so the limits are
-# repaired once more. The scan enable is free for hold, as in the earlier stages.
+# repaired once more. Repair leaves a net under case analysis alone, so the scan enable is
+# freed for the slew and capacitance repair too: its tree crosses the die, and the detailed
+# route can stretch one of its nets past the slew limit.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5

@@ -215,6 +215,6 @@ picture-top: $(TOP)/images/route.png
 
 $(TOP)/images/route.png: $(TOP)/final.odb scripts/layout_picture.tcl
 	@mkdir -p $(@D)
-	$(call logged,QT_QPA_PLATFORM=offscreen PICTURE_SETUP=flow/top/setup.tcl PICTURE_DEF=$(TOP)/final.def \
+	$(call logged,QT_QPA_PLATFORM=offscreen PARTITION_VIEWS=$(VIEWS) PICTURE_SETUP=flow/top/setup.tcl PICTURE_DEF=$(TOP)/final.def \
 	  PICTURE_WIDTH=560 PICTURE_PNG=$@ openroad -exit -no_init -no_splash -threads 1 scripts/layout_picture.tcl,$(TOP)/logs/picture.log)
 	@size=$$(stat -c %s $@); test $$size -lt 200000 || { echo "picture: $@ has $$size bytes"; rm $@; exit 1; }

@@ -14,7 +14,7 @@ unit-pictures: $(PICTURES)/top_units.png $(PICTURES)/partition_units.png
 
 $(PICTURES)/top_units.png: build/dpd_top/final.def scripts/unit_picture.tcl flow/top/setup.tcl
 	@mkdir -p $(PICTURES)/logs
-	QT_QPA_PLATFORM=offscreen PICTURE_SETUP=flow/top/setup.tcl PICTURE_DEF=$< \
+	QT_QPA_PLATFORM=offscreen PARTITION_VIEWS=$(VIEWS) PICTURE_SETUP=flow/top/setup.tcl PICTURE_DEF=$< \
 	  PICTURE_WIDTH=$(PICTURES_WIDTH) PICTURE_PNG=$@ timeout 900 \
 	  openroad -exit -no_init -no_splash -threads 4 scripts/unit_picture.tcl > $(PICTURES)/logs/top_units.log 2>&1 \
 	  || { tail -n 20 $(PICTURES)/logs/top_units.log; exit 1; }
@@ -61,9 +61,9 @@ check-drop-map:
 
 # PICTURES OF THE RECORDS
 # The unit pictures and drop maps in runs/pictures are generated here and copied there by
-# runs-pictures, so they are never edited by hand. The top's drop maps stay out while its IR
-# run is fed over the supply pins and not over the bumps.
-RUNS_PICTURES := top_units.png partition_units.png partition_drop_VDD.png partition_drop_VSS.png
+# runs-pictures, so they are never edited by hand. The top takes the partition views of the
+# final run, not the early ones.
+RUNS_PICTURES := top_units.png partition_units.png $(notdir $(DROP_MAPS))
 
 runs-pictures: $(addprefix $(PICTURES)/,$(RUNS_PICTURES))
 	@mkdir -p runs/pictures

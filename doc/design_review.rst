@@ -86,13 +86,14 @@ First review
      - A 2.0% top share of the IR budget fails against a measured 2.7% top drop.
      - serious
      - 0.5% partition and 2.5% top; bumps at most 50 um apart per rail, each a set of points.
-     - sign-off ir at both levels: 0.451% in the partition, 2.071% at the top fed over the
-       M9 supply pins; the bump sources are still open (listed as pending)
+     - sign-off ir at both levels: 0.451% in the partition, 1.905% at the top fed at the
+       plan's bumps (run record *Closure*)
    * - R12
      - A small ``axi_clk`` tree leaves about 100 ps of skew at FF on the AXI-to-core paths.
      - minor
      - ``axi_clk`` tree built to the ``clk`` insertion, skew at most 30 ps at SS and FF.
-     - ``scripts/clock_skew.tcl`` on the routed top; hold-buffer count in the top's run record
+     - ``scripts/clock_skew.tcl`` on the routed top (22.3 ps at SS, 20.0 ps at FF in the
+       closure run); hold-buffer count in the run records
    * - R13
      - The T = 5 fallback costs two cycles, and the T = 4 schedule can be two cycles shorter.
      - minor
@@ -204,3 +205,19 @@ Found during implementation
      - The interface requires the core reset to stay low for at least three ``clk`` cycles, so
        that both reset windows overlap. The RTL is unchanged.
      - bench ``reset_swap`` (fourteen three-cycle resets in full traffic)
+   * - I6
+     - The input pocket's cells gather at its NE corner at full density, the routes out of the
+       corner detour, six input-stage paths miss setup by up to 63 ps after routing, and the
+       ECO's detailed route takes 752 s.
+     - serious
+     - Sample, clock and AXI pins placed by hand along the pocket; the pocket's cells padded
+       (16 sites for the input stage, 4 for the loader and AXI slave, whose registers form the
+       clock crossing); the ECO balances ``axi_clk`` by buffer size and kind.
+     - run record *Closure*: no setup miss before the ECO, ECO in 12 s, crossing skew within
+       30 ps at SS and FF
+   * - I7
+     - Fed at the plan's bumps, the top's mesh (M8 and M9 straps of 1.6 um at a 24 um pitch)
+       drops 3.06% on VDD and 2.63% on VSS, over the top's 2.5% share.
+     - serious
+     - M8 and M9 straps of 2.0 um, the kit's widest, at a 12 um pitch for each rail.
+     - sign-off ir of the top at the bumps (run record *Closure*)

@@ -9,11 +9,11 @@ pocket at the southwest corner and the merge stage in a pocket at the northeast 
 of the interface specification (*Fafe-DPD interface*), which stays the reference for behaviour
 at the ports.
 
-Both levels gave SIGNOFF PASS in their recorded sign-off runs (run records *Partition back end
-and first sign-off runs* and *Top placement, back end and sign-off*). The block is not yet
-declared signed off. The top's IR drop has not yet been analysed with the bump model below, and
-the clean rebuild of both levels in one run has not been made. The views for the chip are
-collected by ``make handoff``.
+Both levels were rebuilt from an empty build and taken through sign-off in one clean
+``make signoff`` run at commit ``8680333`` (run record *Closure: the input pocket, the top's drop
+at the bumps, and a clean sign-off*). Both gave SIGNOFF PASS, and every own check passed, so the
+block is signed off. Release 1.0 repeats that run at the release commit (run record *Release
+1.0*). The views for the chip are collected by ``make handoff``.
 
 Floorplan
 ---------
@@ -64,8 +64,10 @@ Registers are shaded by instance name, since synthesis keeps the hierarchy in re
 only. Each anonymous cell takes the colour of the nearest register whose input it feeds, or of
 the register that drives it where it feeds only ports or partition pins. The grey areas are the
 placement regions of the two pockets, and the pale square at the northeast corner is the
-keep-out. The pocket logic sits at the north edge of its region, next to the channel, and leaves
-the lower part empty.
+keep-out. The pocket's registers are padded during placement, by 16 sites on each side for the
+input stage and 4 for the loader, the AXI slave and the bank control. The pocket logic therefore
+spreads from the channel down the pocket to about y = 53 um, towards its pins on the west and
+south edges, and the lower half of the pocket stays empty.
 
 Partitions
 ~~~~~~~~~~
@@ -91,8 +93,9 @@ the keep-out width, which frees the northeast corner without moving a partition 
      - 2.16, 111.888, 221.616, 331.344 at y = 111.78
 
 The partition pitch is 109.728 um, so the channels in a row are 11.988 um wide, and the middle
-channel is 11.88 um. The top's layout check confirmed these positions, the orientations and that
-no partition pin lies off the channel edge.
+channel is 11.88 um. The positions and orientations above were read from the top's final
+database of the clean run. The top's layout check, which also found no partition pin off the
+channel edge, was not part of the clean run.
 
 .. figure:: ../runs/pictures/partition_units.png
 
@@ -127,8 +130,10 @@ The partition's timing views include this wire, and its sign-off met timing with
 Pins
 ----
 
-The pin positions below are taken from the top's final database. All signal pins are on M4
-(west and east edges) and M5 (south edge), and the north edge carries no pin.
+The sample, clock, reset, AXI and frame-timer pins are placed by hand along the input pocket.
+The ``dout`` and scan pins are placed by the tool on their edges. The positions below are pin
+centres read from the top's final database of the clean run. All signal pins are on M4 (west and
+east edges) and M5 (south edge), and the north edge carries no pin.
 
 .. list-table::
    :header-rows: 1
@@ -142,12 +147,12 @@ The pin positions below are taken from the top's final database. All signal pins
      - ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``
      - west
      - M4
-     - y 78.8 to 96.3
+     - y 87.9 to 93.9
    * - sample input
      - ``din_valid``, ``din_i``, ``din_q``
      - west
      - M4
-     - y 96.8 to 99.9
+     - y 31.0 to 71.1
    * - sample output
      - ``dout_valid``, ``dout_i``, ``dout_q``
      - east
@@ -157,12 +162,12 @@ The pin positions below are taken from the top's final database. All signal pins
      - ``s_axi_*`` (98 pins)
      - south
      - M5
-     - x 2.2 to 62.1
+     - x 4.1 to 56.9
    * - frame timer
      - ``frame_swap``, ``frame_pa_state``
      - south
      - M5
-     - x 21.7 to 41.5
+     - x 57.5 to 59.1
    * - scan
      - ``scan_en``, ``scan_in``, ``scan_out``
      - south
@@ -174,6 +179,11 @@ The pin positions below are taken from the top's final database. All signal pins
      - M9
      - see Supply
 
+From south to north the west edge carries ``din_valid`` at y = 31.0 um, then I and Q of each
+bit side by side from bit 15 up to bit 0, and then ``axi_rst_n``, ``axi_clk``, ``rst_n`` and
+``clk`` 6 to 12 um below the middle channel. Along the south edge the AXI channels follow one
+another from west to east (AW, W, B, AR, R), then the frame-timer pins.
+
 The port budgets of the plan (*Fafe-DPD design plan*, Budgets) hold at these pins. They count
 from the mean clock arrival at the port registers, and external drivers and loads are taken as
 BUFx4 and 10 fF.
@@ -183,14 +193,19 @@ Keep-out
 
 The keep-out covers x 431.292 to 491.292 um and y 151.68 to 211.68 um and is reserved for the
 process and temperature monitor. It carries a placement blockage and routing blockages on M1 to
-M7, and the top's layout check found no cell in it. The chip may route over it on M8 and M9
-only.
+M7, and the final database of the clean run has no cell in it. The chip may route over it on
+M8 and M9 only.
 
-The block's own power grid crosses the keep-out on those two layers. Inside it lie the M9
-stripes of ``VDD`` at x = 450.16 and 474.16 um and of ``VSS`` at x = 438.16, 462.16 and 486.16 um,
-and the M8 stripes of ``VDD`` at y = 162.16 and 186.16 um and of ``VSS`` at y = 174.16 and
-198.16 um, all 1.6 um wide. Chip wires over the keep-out must keep clear of these stripes, which
-the abstract shows.
+The block's own power grid crosses the keep-out on those two layers, and no other shape of the
+block does. Inside it lie these stripes, all 2.0 um wide:
+
+- M9 ``VDD`` at x = 432.16, 444.16, 456.16, 468.16 and 480.16 um. The stripe at 432.16 um
+  straddles the west edge of the keep-out.
+- M9 ``VSS`` at x = 438.16, 450.16, 462.16, 474.16 and 486.16 um.
+- M8 ``VDD`` at y = 156.16, 168.16, 180.16, 192.16 and 204.16 um, ending at x = 481.16 um.
+- M8 ``VSS`` at y = 162.16, 174.16, 186.16 and 198.16 um.
+
+Chip wires over the keep-out must keep clear of these stripes, which the abstract shows.
 
 Supply
 ------
@@ -198,29 +213,41 @@ Supply
 The top has one supply and one ground. M8 and M9 carry power only. M9 stripes run north to south
 over the whole die and are the supply pins, M8 stripes run east to west, and M7 straps
 (0.288 um at a 5.4 um pitch) bring the supply down to the rows and the partitions. Over each
-partition, M6 straps pick up the partition's M5 supply pins.
+partition, M6 straps pick up the partition's M5 supply pins. On M8 and M9 each rail has 2.0 um
+stripes at a 12 um pitch, and the stripes of the two rails alternate 6 um apart.
 
 .. list-table::
    :header-rows: 1
 
    * - net
-     - pin layer
+     - layer
      - stripes
      - stripe centres (um)
      - width, extent (um)
    * - ``VDD``
-     - M9
-     - 20
-     - x = 18.16 + 24k, k = 0 to 19
-     - 1.6, y 2.151 to 209.529
+     - M9 (pins)
+     - 40
+     - x = 12.16 + 12k, k = 0 to 39
+     - 2.0, y 2.151 to 209.529
    * - ``VSS``
-     - M9
-     - 21
-     - x = 6.16 + 24k, k = 0 to 20
-     - 1.6, y 2.151 to 209.529
+     - M9 (pins)
+     - 41
+     - x = 6.16 + 12k, k = 0 to 40
+     - 2.0, y 2.151 to 209.529
+   * - ``VDD``
+     - M8
+     - 17
+     - y = 12.16 + 12k, k = 0 to 16
+     - 2.0, x 5.916 to 486.804 (to 481.16 for the five stripes over the keep-out)
+   * - ``VSS``
+     - M8
+     - 17
+     - y = 6.16 + 12k, k = 0 to 16
+     - 2.0, x 3.216 to 487.16
 
-The stripes of the two nets alternate 12 um apart, so a 16 um pad centred on a stripe of one
-net stays 3.2 um clear of the stripes of the other.
+Note that a 16 um pad centred on an M9 stripe of one rail also lies over the two neighbouring
+stripes of the other rail, which run 5 to 7 um from its centre. The chip's bump must therefore
+connect down to M9 on the stripe of its own rail only.
 
 IR drop budget
 ~~~~~~~~~~~~~~
@@ -229,10 +256,31 @@ The static drop limit is 3% of the 0.7 V supply per rail (21 mV). A cell inside 
 the top's drop at the partition pins plus the partition's own, so the budget is split between
 the levels, with 0.5% (3.5 mV) inside a partition and 2.5% (17.5 mV) in the top's grid.
 
-The top's share assumes the chip's bumps. The analysis feeds each rail at bump sites on M9 at
-most 50 um apart, and each bump enters as a set of points on the M9 stripes under a 16 um pad.
-The bump array for this analysis is being configured now, so its pitch and the top's drop are
-placeholders below.
+The top's share is judged at the bump model of the plan (*Fafe-DPD design plan*, Budgets, IR
+drop). Each rail has a 48 um array of 16 um pads on its own M9 stripes, and the ``VSS`` array is
+offset from the ``VDD`` array by 18 um in x and 24 um in y. The analysis feeds each pad at points
+every 4 um along the M9 stripe under it, about 5 points a bump.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - pad centres (um)
+     - feed points
+   * - ``VDD``
+     - 50 (10 x 5)
+     - x = 24.16 + 48i, i = 0 to 9, and y = 9.84 + 48j, j = 0 to 4
+     - 230
+   * - ``VSS``
+     - 40 (10 x 4)
+     - x = 42.16 + 48i, i = 0 to 9, and y = 33.84 + 48j, j = 0 to 3
+     - 200
+
+The pads of the lowest and highest ``VDD`` rows reach past the ends of the stripes and get 4
+points each. Three pads lie over the keep-out, ``VDD`` at (456.16, 153.84) and
+(456.16, 201.84) um and ``VSS`` at (474.16, 177.84) um. A chip bump map with another pitch or
+offset, or without bumps over the keep-out, needs the top's drop analysed again.
 
 .. list-table::
    :header-rows: 1
@@ -255,26 +303,31 @@ placeholders below.
    * - top
      - ``VDD``
      - 2.5% (17.5 mV)
-     - **TBD** (closure run)
-     - top sign-off with bumps at a pitch of **TBD** um
+     - 1.769% (12.4 mV)
+     - top sign-off, fed at the bumps (48 um pitch)
    * - top
      - ``VSS``
      - 2.5% (17.5 mV)
-     - **TBD** (closure run)
-     - top sign-off with bumps at a pitch of **TBD** um
+     - 1.905% (13.3 mV)
+     - top sign-off, fed at the bumps (48 um pitch)
    * - both
-     - each
+     - ``VDD``
      - 3% (21 mV)
-     - **TBD** (sum of the two levels)
-     -
+     - 2.166% (15.2 mV)
+     - sum of the two levels
+   * - both
+     - ``VSS``
+     - 3% (21 mV)
+     - 2.356% (16.5 mV)
+     - sum of the two levels
 
-The recorded top sign-off, fed over the M9 supply stripes and not over bumps, gave 2.071% on
-``VDD`` and 2.047% on ``VSS``. It does not stand for the top's share and will be replaced. In
-that run each partition enters as one point, and the worst drop lies on those points.
+In the top's analysis each partition enters as one point near its centre, and the worst drop of
+both rails lies on those points, on ``VDD`` at ``u_partition_5`` (159.1, 160.7 um) and on ``VSS``
+at ``u_partition_3`` (440.9, 51.0 um).
 
 All drop figures are estimates, because the SRAM model is typical only. The power check of the
 partition sign-off adds 4 mW to each SRAM on top of the 2.8 mW that its Liberty view gives, so
-each SRAM counts about 6.8 mW. On the workload the partition draws 17.5 mW and the top 143.7 mW
+each SRAM counts about 6.8 mW. On the workload the partition draws 17.5 mW and the top 143.8 mW
 with its eight partitions, both at TT.
 
 .. figure:: ../runs/pictures/partition_drop_VSS.png
@@ -282,8 +335,16 @@ with its eight partitions, both at TT.
    Static drop on the partition's ``VSS``, worst per bin, with the worst point marked. The grey
    areas under the SRAMs hold no cell pin.
 
-The drop maps are made by ``make drop-maps`` from the sign-off voltage files. The top's map
-follows from the closure run.
+.. figure:: ../runs/pictures/top_drop_VSS.png
+
+   Static drop on the top's ``VSS`` at the bumps, worst per bin, with the worst point marked. The
+   partitions are grey, and the dot in each is its supply point.
+
+.. figure:: ../runs/pictures/top_drop_VDD.png
+
+   Static drop on the top's ``VDD`` at the bumps, drawn in the same way.
+
+The drop maps are made by ``make drop-maps`` from the sign-off voltage files of the clean run.
 
 Clocks
 ------
@@ -295,8 +356,10 @@ synchronizer and no exception, so the alignment is part of the block's timing.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The figures below are from the recorded top sign-off (clocks check), the clock skew check on the
-routed top (*Verification*, Own checks) and, for the last row, the recorded partition sign-off.
+The figures below are from the clean run, from the clock skew check on the routed top
+(*Verification*, Own checks) and, for the last row, from the partition sign-off. The means are
+taken over all port registers of each clock (84 for ``clk``, 83 for ``axi_clk``), as the clocks
+check of the top sign-off takes them, so they need not lie inside the ranges of the rows above.
 
 .. list-table::
    :header-rows: 1
@@ -307,34 +370,34 @@ routed top (*Verification*, Own checks) and, for the last row, the recorded part
      - FF (ps)
    * - ``clk``
      - ``din`` port registers
-     - 323.5 to 326.2
-     - 218.3 to 221.4
+     - 322.1 to 325.5
+     - 216.8 to 220.4
    * - ``clk``
      - ``dout`` port registers
-     - 336.5 to 340.5
-     - 229.9 to 232.5
+     - 321.3 to 325.6
+     - 219.9 to 222.1
    * - ``clk``
      - mean over the top's port registers
-     - 329.4
-     - 225.3
+     - 328.2
+     - 222.8
    * - ``axi_clk``
      - AXI port registers
-     - 331.9 to 340.0
-     - 209.9 to 215.5
+     - 338.8 to 346.3
+     - 214.7 to 220.0
    * - ``axi_clk``
      - mean over the AXI port registers
-     - 337.3
-     - 217.6
+     - 346.9
+     - 222.4
    * - ``clk``
      - partition port registers, from the partition clock pin (mean)
      - 136.0
      - 92.2
 
-The top's clock-tree stage report, before routing, gave 182.1 to 193.5 ps at SS and 127.4 to
-137.7 ps at FF from ``clk`` to the partition clock pins. Because the port budgets count from the
+The top's clock-tree stage report, before routing, gave 183.7 to 191.8 ps at SS and 128.7 to
+136.6 ps at FF from ``clk`` to the partition clock pins. Because the port budgets count from the
 mean arrival, the insertion itself is removed from the port timing. What remains is the spread
-of the port registers around the mean, at most 11.1 ps for ``clk`` and 5.5 ps for ``axi_clk`` at
-SS.
+of the port registers around the mean, at most 15.4 ps for ``clk`` and 8.1 ps for ``axi_clk`` at
+SS (clocks check of the top sign-off).
 
 Skew between the clock ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,11 +409,11 @@ chip's share from two figures:
 
 - The crossing paths carry 30 ps of setup and 8 ps of hold uncertainty.
 - The clock skew check holds the crossing register pairs within 30 ps. It measured at most
-  15.8 ps at SS and 20.7 ps at FF (455 pairs from ``axi_clk`` to ``clk``, 37 the other way),
-  which leaves 9.3 ps.
+  22.3 ps at SS and 20.0 ps at FF (455 pairs from ``axi_clk`` to ``clk``, 37 the other way),
+  which leaves 7.7 ps.
 
 We give the chip the smaller of the two, so it must hold the rising edges of ``clk`` and
-``axi_clk`` within 8 ps of each other at the ports, at both corners. A larger skew needs the
+``axi_clk`` within 7.7 ps of each other at the ports, at both corners. A larger skew needs the
 block timed again with that skew entered as latency on ``axi_clk``.
 
 Scan shift
@@ -483,54 +546,52 @@ What was checked
    * - item
      - result
      - from
+   * - sign-off verdict
+     - SIGNOFF PASS at both levels
+     - clean sign-off run of each level
    * - setup at SS, hold at FF, mode ``func``
-     - top +58.1 ps and +5.8 ps, partition +36.3 ps and +8.9 ps
-     - recorded sign-off of each level
+     - top +54.2 ps and +7.3 ps, partition +36.3 ps and +8.9 ps
+     - clean sign-off run of each level
    * - flat timing across both levels
-     - setup +35.9 ps (SS), hold +5.8 ps (FF)
+     - setup +35.9 ps (SS), hold +7.2 ps (FF)
      - flat timing check
    * - port register spread around the mean (SS)
-     - ``clk`` 11.1 ps, ``axi_clk`` 5.5 ps (limits 50 and 100 ps)
-     - recorded top sign-off, clocks check
+     - ``clk`` 15.4 ps, ``axi_clk`` 8.1 ps (limits 50 and 100 ps)
+     - top sign-off, clocks check
    * - skew at the crossing registers
-     - 15.8 ps (SS), 20.7 ps (FF), limit 30 ps
+     - 22.3 ps (SS), 20.0 ps (FF), limit 30 ps
      - clock skew check
    * - latency
      - 30 cycles on every sample
      - bench, RTL and netlists
    * - static IR drop, partition
      - 0.396% ``VDD``, 0.451% ``VSS`` (limit 0.5%)
-     - recorded partition sign-off
+     - partition sign-off
    * - static IR drop, top
-     - **TBD** (closure run)
-     - top sign-off with bumps
+     - 1.769% ``VDD``, 1.905% ``VSS`` (limit 2.5%)
+     - top sign-off, fed at the bumps
+   * - static IR drop, both levels
+     - 2.166% ``VDD``, 2.356% ``VSS`` (limit 3%)
+     - sum of the two sign-offs
    * - scan
      - 28 chains shift, none longer than 649 flops
-     - layout check, scan shift check
-   * - keep-out, pin edges, partition placement
+     - scan shift check
+   * - keep-out, pin positions, partition placement
      - as given above
-     - top's layout check
+     - read from the top's final database
    * - DRC, LVS
      - pass at both levels
-     - recorded sign-off of each level
+     - clean sign-off run of each level
 
 The following were not checked:
 
-- The top's IR drop with the bump model. The present figure is fed over the supply stripes.
-- Any skew between the ``clk`` and ``axi_clk`` ports. The 8 ps above is derived from the
+- The top's layout check on the final database. CI runs it on the placed top (floorplan, pins,
+  keep-out, scan chains), and the figures above for the final layout were read from its
+  database.
+- The drop with the chip's own bump map. The figures above rest on the plan's bump array.
+- Any skew between the ``clk`` and ``axi_clk`` ports. The 7.7 ps above is derived from the
   constraints and the skew check, not timed.
 - Timing, power and drop with a characterized SRAM. Every figure that involves the SRAMs rests on
   their typical-only model and is an estimate: paths through the SRAMs (timed with a 10% derate),
   power and IR drop.
 - Glitch power, dynamic drop and electromigration limits.
-- The clean rebuild of both levels and every check in one run.
-
-Placeholders
-~~~~~~~~~~~~
-
-These figures are filled in from the closure run of the top with bumps:
-
-- the bump pitch of each rail
-- the top's drop on ``VDD`` and on ``VSS``
-- the total drop of each rail, partition and top together
-- the drop map of the top

@@ -58,3 +58,42 @@ a run, named by date and subject.
      - 0
      - 0
      - 13,066 / 1,822 (final)
+   * - `2026-12-21-closure <2026-12-21-closure.rst>`_
+     - both, clean ``make signoff`` at ``7126809``
+     - GDS, full sign-off: SIGNOFF PASS at both
+     - +58.1 (top), +36.3 (partition)
+     - 0
+     - +5.8 (top), +8.9 (partition)
+     - 0
+     - 0
+     - 13,066 / 1,822 (top)
+
+   * - `2026-12-21-closure <2026-12-21-closure.rst>`_
+     - top, trials of the pocket and the mesh
+     - placement and global route, back end at four and eight threads
+     - -294.7 to -95 at global route; +46.4 before the ECO
+     - see record
+     - see record
+     - 1,804 to 6,070 gcell edges over the adjusted capacity, all with free tracks
+     - 0
+     - see record
+
+   * - `2026-12-21-closure <2026-12-21-closure.rst>`_
+     - both, clean ``make signoff`` at ``c495a1a``
+     - GDS, full sign-off: partition PASS, top FAIL (electrical, slew of one scan enable net)
+     - +54.1 (top)
+     - 0
+     - +7.3 (top)
+     - 0
+     - 0
+     - 13,694 / 1,832 (top)
+
+   * - `2026-12-21-closure <2026-12-21-closure.rst>`_
+     - both, clean ``make signoff`` at ``8680333``
+     - GDS, full sign-off: SIGNOFF PASS at both, own checks pass
+     - +54.2 (top), +36.3 (partition)
+     - 0
+     - +7.3 (top), +8.9 (partition)
+     - 0
+     - 0
+     - 13,697 / 1,832 (top); 12,260 / 1,795 (partition)

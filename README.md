@@ -19,50 +19,59 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and register map ar
 
 ## Status
 
-Both levels have reached GDS and been through the full sign-off command, and each gave
-**SIGNOFF PASS** on the layouts built from the scripts of commit `f546f54` (records in [runs/](runs/README.rst),
-figures in `runs/signoff.csv`). The project's own checks (flat timing across the hierarchy,
-scan shift through all 28 chains, the four-state reset check, clock skew at the crossing
-registers, cell counts) passed on the same layouts. The design is **not yet declared signed
-off**, for two reasons that stand in [signoff/pending](signoff/pending):
+**Signed off.** One clean `make signoff` from a fresh clone (empty `build/`, empty `HOME`)
+rebuilt both levels to GDS, ECO included, and gave **SIGNOFF PASS** at the partition (28 checks)
+and at the top (29 checks), and every own check passed: flat timing across the hierarchy in
+both modes at SS and FF, scan shift through all 28 chains, the four-state reset check, clock
+skew at the port and crossing registers, and the cell counts of the final netlists. The run
+took 36 minutes on eight threads. Release 1.0 is tagged `v1.0`; its record is
+[2026-12-21-release-1.0](runs/2026-12-21-release-1.0.rst).
 
-- `make signoff`, which rebuilds both levels from a clean checkout and runs everything in one
-  go, has not been run end to end yet. The runs above were made stage by stage from the same
-  scripts.
-- The top's IR figure (2.071% of its 2.5% share) is fed over the M9 supply pins, not over the
-  bump sites that the plan asks for.
+Still open, and listed in [signoff/pending](signoff/pending) or the run records:
 
-RTL freeze is declared at commit `cf2a2c3`. The table below gives the targets of the
-requirements against the measured figures; the last column names the check that measured them.
-The project's own checks are described in [doc/verification.rst](doc/verification.rst).
+- Power and IR drop rest on the SRAM's typical-only view (estimates). The sign-off adds 4 mW to
+  each SRAM on top of the 2.8 mW of its view, so each counts about 6.8 mW.
+- Two mutants of the top's control draw survive, both reasoned unreachable in
+  [doc/verification.rst](doc/verification.rst).
+- The rtl check rests 458 of 6,398 partition compare points (the accumulators) on random
+  cycles, not on a proof.
+- The chip must hold the `clk` and `axi_clk` port edges within about 7.6 ps
+  ([doc/integration.rst](doc/integration.rst)); the block was not timed with a port skew.
 
-The design is smaller than the requirements estimated: a partition synthesizes to 10,824 cells
-(12,260 after layout) against the estimate of about 26,000, and the top to 7,541 (13,066 after
-layout) against about 12,000. Every unit is at full width, and the requirements forbid logic
-added to reach a size, so `LANES` stays at 24 (see the first run record).
+RTL freeze is declared at commit `cf2a2c3`; the RTL has not changed since. The table gives the
+targets of the requirements against the figures of the clean run at commit `8680333`
+(run record [2026-12-21-closure](runs/2026-12-21-closure.rst), figures in `runs/signoff.csv`).
+The last column names the check that measured each figure; the project's own checks are
+described in [doc/verification.rst](doc/verification.rst). Power and IR drop rest on the SRAM's
+typical-only view and are estimates.
+
+The design is smaller than the requirements estimated. A partition synthesizes to 10,824 cells
+(12,260 after layout) and the top to 7,541 (13,697 after layout). Every unit is at full
+width, and the requirements forbid logic added to reach a size, so `LANES` stays at 24 and the
+planned sizes are 11,000 and 7,500 (*Fafe-DPD design plan*, Area and cell list).
 
 | target | required | partition | top | run |
 |---|---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | +36.3 ps | +58.1 ps | signoff |
-| hold at FF | slack >= 0 | +8.9 ps | +5.8 ps | signoff |
-| flat timing across both levels | slack >= 0 | | setup +35.9 ps (SS), hold +5.8 ps (FF) | `scripts/flat_timing.tcl` |
-| clk to axi_clk skew at crossing registers | <= 30 ps | | 15.8 ps (SS), 20.7 ps (FF) | `scripts/clock_skew.tcl` |
-| AXI clock | 500 MHz, divided from `clk` | | met (in the setup figure) | signoff |
-| scan shift | 100 MHz, chains <= 1,000 flops | 3 chains of 648 to 649 | 4 chains of 346 to 568; all 28 shift | signoff shift mode, `scripts/check_layout.tcl`, `scripts/scan_shift` |
+| core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | +36.3 ps | +54.2 ps | signoff slack |
+| hold at FF | slack >= 0 | +8.9 ps | +7.3 ps | signoff slack |
+| flat timing across both levels | slack >= 0 | | setup +35.9 ps (SS), hold +7.2 ps (FF) | `scripts/flat_timing.tcl` |
+| clk to axi_clk skew at crossing registers | <= 30 ps (plan) | | 22.3 ps (SS), 20.0 ps (FF) | `scripts/clock_skew.tcl` |
+| AXI clock | 500 MHz, divided from `clk` | | met (in the setup figure) | signoff slack |
+| scan shift | 100 MHz, chains <= 1,000 flops | 3 chains of 648 to 649 | 4 chains of 346 to 568; all 28 shift | signoff shift mode, `scripts/scan_shift` |
 | port budgets | din 400, dout 450, AXI 1,000, frame 500 ps | 600 ps own budget | met | signoff sdc, slack |
 | throughput | 1 GS/s | | 1.0 GS/s | bench `workload` |
 | latency | <= 44 cycles | 20 (pin to pin) | 30 | bench, every sample |
-| outline | square / about 2:1 | 97.74 um square | 491.3 x 211.7 um (2.32:1) | `scripts/check_layout.tcl` |
+| outline | square / about 2:1 | 97.74 um square (9,553 um^2) | 491.3 x 211.7 um (2.32:1, 103,997 um^2) | signoff goals |
 | utilization | 53% at start | 53.0% start, 56.5% final | | signoff placement |
 | routing layers | M1-M5 / M1-M7, M8-M9 power | M2-M5 signals, M5 pins | M2-M7 signals, M9 pins | signoff routing |
-| channels | <= 12 um | | 11.988 um | `scripts/check_layout.tcl` |
-| NE keep-out | 60 x 60 um, no cells, no M1-M7 | | blockages in place, empty | `scripts/check_layout.tcl` |
-| static IR drop | 3% in all (0.5% + 2.5%) | 0.451% | 2.071% over the M9 pins (bump model open) | signoff ir (SRAM power 4 mW each, an estimate) |
+| channels | <= 12 um | | 11.988 um | `scripts/check_layout.tcl` (CI) |
+| NE keep-out | 60 x 60 um, no cells, no M1-M7 | | blockages in place, empty | `scripts/check_layout.tcl` (CI) |
+| static IR drop | 3% in all (0.5% + 2.5%) | 0.396% VDD, 0.451% VSS | 1.77% VDD, 1.905% VSS at the plan's bumps | signoff ir (estimates) |
 | banned cells | 0 in every final netlist | 0 | 0 | `scripts/cell_count.py` |
-| SLVT share | <= 28% | 14.4% | 10.3% | `scripts/cell_count.py` |
+| SLVT share | <= 28% | 14.4% | 8.9% | `scripts/cell_count.py` |
 | DRC, LVS | no error beyond a stock block's | pass | pass | signoff drc, lvs |
-| coverage, mutants | 90% lines and branches | 100%, 100% | 99.6%, 99.5%; mutants 100% and 90% | signoff |
-| power on the workload | | 17.5 mW | 143.7 mW with the partitions | signoff power (SRAM model typical only: an estimate) |
+| coverage, mutants | 90% lines and branches | 100%, 100%; mutants all caught | 99.6%, 99.5%; two reasoned survivors | signoff |
+| power on the workload | | 17.5 mW | 143.8 mW with the partitions | signoff power (estimate) |
 
 ## Using it
 
@@ -78,7 +87,9 @@ verdict is the project's sign-off.
 | `make place-partition`, `make place-top` | each level from RTL through placement, into `build/` |
 | `make backend-partition` | partition clock tree, routing, fill, GDS and timing views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
-| `make handoff` | the top's GDS, LEF, Liberty, netlists, SPEF and SDC in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and a stand-alone SDC per mode of both levels, their timing, IR and cell-list reports, and a fresh-session timing of the views, in `build/handoff/` (after `make signoff`) |
+| `make pictures`, `make runs-pictures` | layout pictures shaded by unit and drop maps, and their copies in `runs/pictures/` |
+| `make bump-sources` | the bump array of the top's IR analysis, written from the final grid into `signoff/dpd_top.bumps.toml` |
 
 `make ci` runs the model's self-checks, checks that the committed cases are the generator's
 output, checks the restricted cell list, runs `signoff run --only

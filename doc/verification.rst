@@ -180,5 +180,12 @@ These cover what the sign-off command does not measure. Each was seen to fail on
    * - port-register insertion and clk to axi_clk skew at crossing registers
      - ``make clock-skew``
      - a netlist without ``dout`` registers and with 94.8 ps of crossing skew
+   * - hand-off SDC stands alone; fresh-session timing of the hand-off views
+     - ``make check-handoff-checks``
+     - ``tests/cases/handoff_sdc_bad.sdc`` (a port budget left to a procedure),
+       ``tests/cases/view_timing_bad.sdc`` and ``view_timing_bad.spef``
+   * - drop maps read every line of a voltage file
+     - ``make check-drop-map``
+     - ``tests/cases/drop_map_bad.csv`` (a row cut short), a missing file, a table without rows
 
 ``make check-own-checks`` runs each of these on its bad input and requires the failure.

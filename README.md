@@ -27,7 +27,7 @@ skew at the port and crossing registers, and the cell counts of the final netlis
 took 36 minutes on eight threads. Release 1.0 is tagged `v1.0`; its record is
 [2026-12-21-release-1.0](runs/2026-12-21-release-1.0.rst).
 
-Still open, and listed in [signoff/pending](signoff/pending) or the run records:
+Still open, as the run records list them ([signoff/pending](signoff/pending) is empty):
 
 - Power and IR drop rest on the SRAM's typical-only view (estimates). The sign-off adds 4 mW to
   each SRAM on top of the 2.8 mW of its view, so each counts about 6.8 mW.

@@ -526,7 +526,10 @@ pocket holds about 510 um^2 of cells, a tenth of its area.
   ``frame_swap`` and ``frame_pa_state``.
 - ``dout`` pins and the scan ports are placed by the tool on their edges (east by the merge,
   south under the partitions).
-- Placement pads the pocket's cells, 16 sites on each side for the input stage and 4 for the
+- The pocket's group holds its named registers and also every unnamed cell whose loads all lie
+  in the group, so the gates in front of the pocket's registers stay in the pocket and leave
+  the channel at its mouth to the buses.
+- Placement pads the pocket's cells, 8 sites on each side for the input stage and 4 for the
   loader, the AXI slave and the bank control. Without padding the placer packs them into the
   NE corner at the full density of 0.6, and the routes out of that corner overflow. The AXI
   slave and the loader get less padding because their registers form the crossing between

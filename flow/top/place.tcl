@@ -27,6 +27,39 @@ foreach {name patterns} $region_cells {
     puts "region $name: $members cells"
 }
 
+# The logic that synthesis left unnamed joins the pocket's group when all it drives is in the
+# group, so that the gates in front of the pocket's registers cannot wander into the channels.
+set pocket [$block findGroup pocket]
+set added 0
+for {set pass 0} {$pass < 20} {incr pass} {
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        set loads 0
+        set outside 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isOutputSignal]} continue
+                incr loads
+                if {[[$load getInst] getGroup] ne $pocket} {
+                    incr outside
+                }
+            }
+            if {[llength [[$iterm getNet] getBTerms]] > 0} {
+                incr outside
+            }
+        }
+        if {$loads > 0 && $outside == 0} {
+            $pocket addInst $inst
+            incr joined
+        }
+    }
+    incr added $joined
+    if {$joined == 0} break
+}
+puts "region pocket: $added unnamed cells joined"
+
 # POCKET PADDING
 # The pocket holds a tenth of its area in cells, and all of its outputs leave at the mouth of
 # the channel, so unpadded its cells gather at that corner at full density and crowd the

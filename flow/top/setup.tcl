@@ -56,7 +56,7 @@ set sample_pin_span 40.0             ;# din pins about the middle of the pocket
 # PLACEMENT
 set place_density 0.60
 set pocket_padding {
-    u_input_stage.* 16
+    u_input_stage.* 8
     u_loader.* 4
     u_axi_slave.* 4
     u_bank_ctrl.* 4

@@ -31,8 +31,9 @@ east end of the south edge until the pins were placed again after stitching.
 Back end
 --------
 
-- The ``clk`` tree reaches the partition pins and the top flops with 337 ps of mean latency at
-  SS and 18.9 ps of skew at the top's own registers; port skew 11 ps. The first repair after
+- The ``clk`` tree reaches the top's port registers with 329.4 ps of mean latency at SS (the
+  sign-off's clocks check; 337.3 ps is ``axi_clk``'s) and 18.9 ps of skew at the top's own
+  registers; port skew 11 ps. The first repair after
   the tree added 200 hold buffers.
 - ``axi_clk`` is built to the ``clk`` insertion. The ECO stage measures the skew between the two
   at the registers of every crossing path and tries longer ``axi_clk`` chains; none improved on

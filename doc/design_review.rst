@@ -92,7 +92,7 @@ First review
      - A small ``axi_clk`` tree leaves about 100 ps of skew at FF on the AXI-to-core paths.
      - minor
      - ``axi_clk`` tree built to the ``clk`` insertion, skew at most 30 ps at SS and FF.
-     - ``scripts/clock_skew.tcl`` on the routed top (22.3 ps at SS, 20.0 ps at FF in the
+     - ``scripts/clock_skew.tcl`` on the routed top (21.2 ps at SS, 23.2 ps at FF in the
        closure run); hold-buffer count in the run records
    * - R13
      - The T = 5 fallback costs two cycles, and the T = 4 schedule can be two cycles shorter.
@@ -210,11 +210,12 @@ Found during implementation
        corner detour, six input-stage paths miss setup by up to 63 ps after routing, and the
        ECO's detailed route takes 752 s.
      - serious
-     - Sample, clock and AXI pins placed by hand along the pocket; the pocket's cells padded
-       (16 sites for the input stage, 4 for the loader and AXI slave, whose registers form the
-       clock crossing); the ECO balances ``axi_clk`` by buffer size and kind.
-     - run record *Closure*: no setup miss before the ECO, ECO in 12 s, crossing skew within
-       30 ps at SS and FF
+     - Sample, clock and AXI pins placed by hand along the pocket; the pocket's unnamed gates
+       held in its group; its cells padded (8 sites for the input stage, 4 for the loader and
+       AXI slave, whose registers form the clock crossing); the ECO balances ``axi_clk`` by
+       buffer size and kind.
+     - run record *Closure*: route in 30 s, no setup miss before the ECO, ECO in 8 s, crossing
+       skew within 30 ps at SS and FF
    * - I7
      - Fed at the plan's bumps, the top's mesh (M8 and M9 straps of 1.6 um at a 24 um pitch)
        drops 3.06% on VDD and 2.63% on VSS, over the top's 2.5% share.

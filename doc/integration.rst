@@ -10,7 +10,7 @@ of the interface specification (*Fafe-DPD interface*), which stays the reference
 at the ports.
 
 Both levels were rebuilt from an empty build and taken through sign-off in one clean
-``make signoff`` run at commit ``8680333`` (run record *Closure: the input pocket, the top's drop
+``make signoff`` run at commit ``24a2e28`` (run record *Closure: the input pocket, the top's drop
 at the bumps, and a clean sign-off*). Both gave SIGNOFF PASS, and every own check passed, so the
 block is signed off. Release 1.0 repeats that run at the release commit (run record *Release
 1.0*). The views for the chip are collected by ``make handoff``.
@@ -64,10 +64,11 @@ Registers are shaded by instance name, since synthesis keeps the hierarchy in re
 only. Each anonymous cell takes the colour of the nearest register whose input it feeds, or of
 the register that drives it where it feeds only ports or partition pins. The grey areas are the
 placement regions of the two pockets, and the pale square at the northeast corner is the
-keep-out. The pocket's registers are padded during placement, by 16 sites on each side for the
-input stage and 4 for the loader, the AXI slave and the bank control. The pocket logic therefore
-spreads from the channel down the pocket to about y = 53 um, towards its pins on the west and
-south edges, and the lower half of the pocket stays empty.
+keep-out. The pocket's cells are padded during placement, by 8 sites on each side for the
+input stage and 4 for the loader, the AXI slave and the bank control, and the unnamed gates in
+front of the pocket's registers are held in the pocket with them. The pocket logic therefore
+spreads from the channel down the pocket to about y = 51 um, towards its pins on the west and
+south edges, and the channel above the pocket carries only the buses and their repeaters.
 
 Partitions
 ~~~~~~~~~~
@@ -327,7 +328,7 @@ at ``u_partition_3`` (440.9, 51.0 um).
 
 All drop figures are estimates, because the SRAM model is typical only. The power check of the
 partition sign-off adds 4 mW to each SRAM on top of the 2.8 mW that its Liberty view gives, so
-each SRAM counts about 6.8 mW. On the workload the partition draws 17.5 mW and the top 143.8 mW
+each SRAM counts about 6.8 mW. On the workload the partition draws 17.5 mW and the top 143.6 mW
 with its eight partitions, both at TT.
 
 .. figure:: ../runs/pictures/partition_drop_VSS.png
@@ -358,7 +359,7 @@ Insertion delay
 
 The figures below are from the clean run, from the clock skew check on the routed top
 (*Verification*, Own checks) and, for the last row, from the partition sign-off. The means are
-taken over all port registers of each clock (84 for ``clk``, 83 for ``axi_clk``), as the clocks
+taken over all port registers of each clock (83 for ``clk``, 84 for ``axi_clk``), as the clocks
 check of the top sign-off takes them, so they need not lie inside the ranges of the rows above.
 
 .. list-table::
@@ -370,33 +371,33 @@ check of the top sign-off takes them, so they need not lie inside the ranges of 
      - FF (ps)
    * - ``clk``
      - ``din`` port registers
-     - 322.1 to 325.5
-     - 216.8 to 220.4
+     - 312.0 to 329.0
+     - 212.5 to 228.0
    * - ``clk``
      - ``dout`` port registers
-     - 321.3 to 325.6
-     - 219.9 to 222.1
+     - 337.3 to 343.3
+     - 232.4 to 235.9
    * - ``clk``
      - mean over the top's port registers
-     - 328.2
-     - 222.8
+     - 330.5
+     - 226.2
    * - ``axi_clk``
      - AXI port registers
-     - 338.8 to 346.3
-     - 214.7 to 220.0
+     - 328.9 to 337.0
+     - 206.4 to 212.7
    * - ``axi_clk``
      - mean over the AXI port registers
-     - 346.9
-     - 222.4
+     - 343.4
+     - 218.4
    * - ``clk``
      - partition port registers, from the partition clock pin (mean)
      - 136.0
      - 92.2
 
-The top's clock-tree stage report, before routing, gave 183.7 to 191.8 ps at SS and 128.7 to
-136.6 ps at FF from ``clk`` to the partition clock pins. Because the port budgets count from the
+The top's clock-tree stage report, before routing, gave 188.2 to 193.7 ps at SS and 132.1 to
+137.3 ps at FF from ``clk`` to the partition clock pins. Because the port budgets count from the
 mean arrival, the insertion itself is removed from the port timing. What remains is the spread
-of the port registers around the mean, at most 15.4 ps for ``clk`` and 8.1 ps for ``axi_clk`` at
+of the port registers around the mean, at most 18.5 ps for ``clk`` and 14.5 ps for ``axi_clk`` at
 SS (clocks check of the top sign-off).
 
 Skew between the clock ports
@@ -409,11 +410,11 @@ chip's share from two figures:
 
 - The crossing paths carry 30 ps of setup and 8 ps of hold uncertainty.
 - The clock skew check holds the crossing register pairs within 30 ps. It measured at most
-  22.3 ps at SS and 20.0 ps at FF (455 pairs from ``axi_clk`` to ``clk``, 37 the other way),
-  which leaves 7.7 ps.
+  21.2 ps at SS and 23.2 ps at FF (455 pairs from ``axi_clk`` to ``clk``, 37 the other way),
+  which leaves 6.8 ps.
 
 We give the chip the smaller of the two, so it must hold the rising edges of ``clk`` and
-``axi_clk`` within 7.7 ps of each other at the ports, at both corners. A larger skew needs the
+``axi_clk`` within 6.8 ps of each other at the ports, at both corners. A larger skew needs the
 block timed again with that skew entered as latency on ``axi_clk``.
 
 Scan shift
@@ -532,9 +533,37 @@ generated from the final netlists, because some chains invert.
      - none
 
 The four reset-synchronizer flops are not scanned. ``scan_en`` must be 0 in mission mode. The
-``scan_out`` ports follow the last flop of their chain in mission mode too, and ``scan_out[26]``
-is driven by the ``dout_q[9]`` output register. The scan shift check shifted patterns through
+``scan_out`` ports follow the last flop of their chain in mission mode too, and the last flop of
+chain 26 is one of the ``dout`` output registers, so ``scan_out[26]`` follows a ``dout`` bit. The scan shift check shifted patterns through
 all 28 chains of the final netlist in simulation.
+
+Views
+-----
+
+``make handoff`` collects the views after ``make signoff``, from the databases that the sign-off
+runs read, and refuses to copy a file whose hash differs from those runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``build/handoff/dpd_top/``
+     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and one SDC for each mode
+   * - ``build/handoff/dpd_partition/``
+     - the same set for the partition, which the top's netlist instantiates eight times
+   * - ``build/handoff/reports/``
+     - each level's setup report at SS and hold report at FF in both modes, IR report, drop map
+       and cell-list report, and the worst slacks of a fresh timing session of the views
+
+The SDC of each mode stands alone: every port delay is a plain value at its reference clock
+(``-max`` resolved at SS and ``-min`` at FF, the corners at which setup and hold are signed
+off), with the clocks, derates, uncertainties, driving cells, loads, case analysis and each
+timing exception with its reason. Port budgets count from the mean arrival at the port
+registers in the project's constraints, which a plain number cannot follow, so the output ports
+read up to 30.5 ps worse at SS under the hand-off SDC. The SPEF is the flow's own extraction;
+timed flat with it, the views give 29.6 ps of setup slack at SS against the flat check's 35.9 ps
+on the sign-off's extraction (run record *Release 1.0*).
 
 What was checked
 ----------------
@@ -550,16 +579,16 @@ What was checked
      - SIGNOFF PASS at both levels
      - clean sign-off run of each level
    * - setup at SS, hold at FF, mode ``func``
-     - top +54.2 ps and +7.3 ps, partition +36.3 ps and +8.9 ps
+     - top +117.5 ps and +3.5 ps, partition +36.3 ps and +8.9 ps
      - clean sign-off run of each level
    * - flat timing across both levels
-     - setup +35.9 ps (SS), hold +7.2 ps (FF)
+     - setup +35.9 ps (SS), hold +3.5 ps (FF)
      - flat timing check
    * - port register spread around the mean (SS)
-     - ``clk`` 15.4 ps, ``axi_clk`` 8.1 ps (limits 50 and 100 ps)
+     - ``clk`` 18.5 ps, ``axi_clk`` 14.5 ps (limits 50 and 100 ps)
      - top sign-off, clocks check
    * - skew at the crossing registers
-     - 22.3 ps (SS), 20.0 ps (FF), limit 30 ps
+     - 21.2 ps (SS), 23.2 ps (FF), limit 30 ps
      - clock skew check
    * - latency
      - 30 cycles on every sample
@@ -589,7 +618,7 @@ The following were not checked:
   keep-out, scan chains), and the figures above for the final layout were read from its
   database.
 - The drop with the chip's own bump map. The figures above rest on the plan's bump array.
-- Any skew between the ``clk`` and ``axi_clk`` ports. The 7.7 ps above is derived from the
+- Any skew between the ``clk`` and ``axi_clk`` ports. The 6.8 ps above is derived from the
   constraints and the skew check, not timed.
 - Timing, power and drop with a characterized SRAM. Every figure that involves the SRAMs rests on
   their typical-only model and is an estimate: paths through the SRAMs (timed with a 10% derate),

@@ -1,13 +1,14 @@
 Closure: the input pocket, the top's drop at the bumps, and a clean sign-off
 ============================================================================
 
-Three clean ``make signoff`` runs were made, each from a fresh clone with an empty ``build/``
+Four clean ``make signoff`` runs were made, each from a fresh clone with an empty ``build/``
 and an empty ``HOME``, at eight threads. The first, at commit ``7126809``, rebuilt the layouts
 of the earlier records and gave SIGNOFF PASS at both levels with every own check passing. It
 showed the two faults that this record is about: the ECO's detailed route at the top took
 752 s, and the top's drop was judged over its M9 supply pins, not at the plan's bumps. The
 second, at ``c495a1a``, carried the fixes below and failed one check at the top, which the third,
-at ``8680333``, passed.
+at ``8680333``, passed. CI then failed on that layout's placement with early partition views,
+and the fourth run, at ``24a2e28``, carries the fix for that as well.
 
 Input pocket
 ------------
@@ -53,7 +54,11 @@ ones that passed there through the back end:
    * - pins by hand, input stage 16 sites, loader and AXI slave 8
      - routes in 169 s, but the crossing skew after the ECO was 33.0 ps at FF
    * - pins by hand, input stage 16 sites, loader and AXI slave 4, ECO balancing by size and kind
-     - routes in 145 s, no setup miss before the ECO, crossing skew 28.9 ps; taken
+     - routes in 151 s, no setup miss before the ECO, crossing skew 28.9 ps; signed off at
+       ``8680333``, but CI's placement check on early partition views failed (below)
+   * - as above, and the pocket's unnamed logic joins its group; input stage 8 sites
+     - routes in 30 s, +110.5 ps before the ECO, crossing skew 20.8 ps, placement check on early
+       views -24.6 ps; taken
 
 The crossing skew limit (review R12) decided the padding of the loader and the AXI slave, whose
 registers form the crossing between ``clk`` and ``axi_clk``. As they spread, the local arrivals
@@ -63,40 +68,69 @@ a fixed ratio between SS and FF (19.4 and 12.6 ps for BUFx8 SLVT, 30.8 and 16.5 
 RVT), so the ECO now tries each size of the first chain buffer and each kind of added buffer in
 place, undoes them, and keeps the one that brings the worst skew lowest over both corners.
 
+CI at ``c8403d5``, the commit after the sign-off at ``8680333``, failed the top's placement check
+on early partition views:
+
+.. code-block:: none
+
+   -123.8 Startpoint: frame_pa_state[0] (input port clocked by clk)
+          Endpoint: u_input_stage.input_set[0]$_DFF_P_
+   check-timing: worst_slack_clk -123.8 ps is below -50 ps
+
+The path ran from the pin at (58, 0) um up to the pocket's mouth, east along the channel and
+down the channel between P0 and P1 to an AND gate at (161, 51) um, and back to its register at
+(59, 52) um. Only the named registers belonged to the pocket's group; the 4,017 cells that
+synthesis leaves unnamed (the gates in front of the registers) were free, so the placer put
+many of them in the channel above the pocket's mouth, where the buses must pass, and some much
+further. Every unnamed cell whose loads all lie in the group now joins it. That also cleared the
+mouth: the overflow of the pocket and its mouth went from 1,401 tracks to none. With the input
+stage padded by 16 sites its multiplier paths then stood at -60.7 ps on early views, so its
+padding was halved to 8 sites.
+
 .. list-table::
    :header-rows: 1
 
    * - top, at eight threads
      - ``7126809``
      - ``8680333``
-   * - global route overflow (tracks over the adjusted capacity)
-     - 2,245
-     - 2,220
+     - ``cd324f7``
+   * - global route overflow (tracks over the adjusted capacity), of which pocket and mouth
+     - 2,245, 1,427
+     - 2,220, 1,401
+     - 1,643, 0
    * - WNS at global route after placement, ideal clock
      - -294.7 ps
      - -109.1 ps
+     - -42.8 ps
    * - hold buffers after the tree
      - 200
      - 33
+     - 173
    * - route stage
      - 248 s
      - 151 s
+     - 30 s
    * - WNS after the detailed route, before the ECO
      - -63.2 ps (6 endpoints)
      - +46.4 ps
+     - +110.5 ps
    * - ECO stage
      - 752 s
      - 34 s
+     - 8 s
    * - WNS after the ECO (flow's extraction)
      - +38.4 ps
      - +46.3 ps
+     - +110.5 ps
    * - crossing skew after the ECO, SS and FF
      - -18.5 to 2.5, -2.1 to 18.4 ps
      - -28.9 to -2.9, -5.1 to 13.9 ps
+     - -19.0 to 1.4, -1.1 to 20.8 ps
 
-The overflow against the adjusted capacity hardly moved, since all of it has free tracks and
-the detailed router uses them. What changed is where the cells stand: they now spread from the
-channel down to y = 51 um at a lower density, and the router finishes the mouth without detours.
+The overflow that remains has free tracks, which the detailed router uses. What changed is
+where the cells stand: the pocket's cells spread from the channel down to y = 51 um at a lower
+density, the channel above the mouth carries only buses and their repeaters, and the router
+finishes without detours.
 
 Top IR drop at the bumps
 ------------------------
@@ -135,7 +169,7 @@ sources stayed at the plan's pitch.
    * - old mesh, at the bumps
      - 3.06%
      - 2.63%
-   * - new mesh, at the bumps (clean run at ``8680333``)
+   * - new mesh, at the bumps (clean runs at ``8680333`` and ``24a2e28``)
      - 1.77%
      - 1.905%
 
@@ -161,7 +195,8 @@ x = 119 um and stretched by the detailed route to loads 150 um away (42 fF of wi
 repairs leave a net under case analysis alone, and ``scan_en`` is held at 0 in mission mode, so
 only the tree's first build in placement had sized it. The ECO now frees ``scan_en`` for its
 slew and capacitance repair as it already did for hold. A sign-off run of the electrical and
-slack checks on the repaired layout passed, and the third clean run followed.
+slack checks on the repaired layout passed, and the third clean run followed. The fourth adds
+the pocket's unnamed logic to its group (above).
 
 .. list-table::
    :header-rows: 1
@@ -170,11 +205,14 @@ slack checks on the repaired layout passed, and the third clean run followed.
      - ``7126809``
      - ``c495a1a``
      - ``8680333``
+     - ``24a2e28``
    * - wall time (both levels, eight threads)
      - 2,775 s
      - 2,189 s
      - 2,150 s
+     - 1,993 s
    * - partition flow to views, sign-off
+     - 40 s, 8 min
      - 40 s, 8 min
      - 40 s, 8 min
      - 40 s, 8 min
@@ -182,11 +220,14 @@ slack checks on the repaired layout passed, and the third clean run followed.
      - 17 min (248 s, 752 s)
      - 4 min (145 s, 12 s)
      - 4 min (151 s, 34 s)
+     - 1.5 min (30 s, 9 s)
    * - top sign-off (its drc check)
      - 21 min (20 min)
      - 23 min (22 min)
      - 22 min (22 min)
+     - 22 min (22 min)
    * - partition verdict
+     - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 28 checks
@@ -194,7 +235,9 @@ slack checks on the repaired layout passed, and the third clean run followed.
      - SIGNOFF PASS, 29 checks
      - SIGNOFF FAIL, electrical
      - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
    * - own checks
+     - pass
      - pass
      - pass
      - pass
@@ -202,22 +245,27 @@ slack checks on the repaired layout passed, and the third clean run followed.
      - +58.1 ps, +5.8 ps
      - +54.1 ps, +7.3 ps
      - +54.2 ps, +7.3 ps
+     - +117.5 ps, +3.5 ps
    * - flat setup at SS, hold at FF
      - +35.9 ps, +5.8 ps
      - +35.9 ps, +7.2 ps
      - +35.9 ps, +7.2 ps
+     - +35.9 ps, +3.5 ps
    * - crossing skew (own check), SS and FF
      - 15.8 ps, 20.7 ps
      - 22.4 ps, 19.7 ps
      - 22.3 ps, 20.0 ps
+     - 21.2 ps, 23.2 ps
    * - top IR drop, VDD and VSS
      - 2.071%, 2.047% (pins)
+     - 1.77%, 1.905% (bumps)
      - 1.77%, 1.905% (bumps)
      - 1.77%, 1.905% (bumps)
    * - top cells after layout, SLVT share
      - 13,066, 10.3%
      - 13,694, 8.9%
      - 13,697, 8.9%
+     - 12,909, 10.7%
 
 The last run's verdict lines:
 
@@ -226,9 +274,11 @@ The last run's verdict lines:
    SIGNOFF PASS dpd_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS dpd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    signoff: both levels and the own checks passed
-   exit 0 after 2150 s
+   exit 0 after 1993 s
 
-So the design is signed off at ``8680333``. Each run writes its figures to ``runs/signoff.csv``
+So the design was signed off at ``8680333`` and again, with the pocket's unnamed logic held in
+the pocket, at ``24a2e28``, whose figures the README and ``runs/signoff.csv`` give. CI passed at
+``24a2e28`` (495 s). Each run writes its figures to ``runs/signoff.csv``
 (``--record``), so the record check is not applicable in these runs; the committed file holds
 the figures of the last one.
 

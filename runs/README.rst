@@ -97,3 +97,13 @@ a run, named by date and subject.
      - 0
      - 0
      - 13,697 / 1,832 (top); 12,260 / 1,795 (partition)
+
+   * - `2026-12-21-closure <2026-12-21-closure.rst>`_
+     - both, clean ``make signoff`` at ``24a2e28``
+     - GDS, full sign-off: SIGNOFF PASS at both, own checks pass; CI pass
+     - +117.5 (top), +36.3 (partition)
+     - 0
+     - +3.5 (top), +8.9 (partition)
+     - 0
+     - 0
+     - 12,909 / 1,823 (top); 12,260 / 1,795 (partition)

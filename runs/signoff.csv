@@ -15,16 +15,16 @@ dpd_partition,timed_endpoints,8912
 dpd_partition,wire_length_um,83214.5
 dpd_top,bench_gsps,1
 dpd_top,bench_latency_cycles,30
-dpd_top,cell_area_um2,1832.43
+dpd_top,cell_area_um2,1822.79
 dpd_top,core_area_um2,100979
 dpd_top,die_area_um2,103997
 dpd_top,excepted_endpoints,8
 dpd_top,exceptions,6
-dpd_top,hold_slack_ns,0.007268
+dpd_top,hold_slack_ns,0.003538
 dpd_top,max_delays_ns,1
 dpd_top,period_ns,1
-dpd_top,power_mw,143.787
-dpd_top,setup_slack_ns,0.054179
+dpd_top,power_mw,143.571
+dpd_top,setup_slack_ns,0.117506
 dpd_top,synth_cells,7541
 dpd_top,timed_endpoints,14332
-dpd_top,wire_length_um,531857
+dpd_top,wire_length_um,442026

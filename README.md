@@ -24,8 +24,9 @@ rebuilt both levels to GDS, ECO included, and gave **SIGNOFF PASS** at the parti
 and at the top (29 checks), and every own check passed: flat timing across the hierarchy in
 both modes at SS and FF, scan shift through all 28 chains, the four-state reset check, clock
 skew at the port and crossing registers, and the cell counts of the final netlists. The run
-took 36 minutes on eight threads. Release 1.0 is tagged `v1.0`; its record is
-[2026-12-21-release-1.0](runs/2026-12-21-release-1.0.rst).
+took 33 minutes on eight threads, at commit `24a2e28`. Release 1.0 (tag `v1.0`) is a later
+commit with the same design inputs, tagged only after it passed the same run, `make handoff`
+and CI; its record is [2026-12-21-release-1.0](runs/2026-12-21-release-1.0.rst).
 
 Still open, as the run records list them ([signoff/pending](signoff/pending) is empty):
 
@@ -35,27 +36,27 @@ Still open, as the run records list them ([signoff/pending](signoff/pending) is 
   [doc/verification.rst](doc/verification.rst).
 - The rtl check rests 458 of 6,398 partition compare points (the accumulators) on random
   cycles, not on a proof.
-- The chip must hold the `clk` and `axi_clk` port edges within about 7.6 ps
+- The chip must hold the `clk` and `axi_clk` port edges within about 6.8 ps
   ([doc/integration.rst](doc/integration.rst)); the block was not timed with a port skew.
 
 RTL freeze is declared at commit `cf2a2c3`; the RTL has not changed since. The table gives the
-targets of the requirements against the figures of the clean run at commit `8680333`
+targets of the requirements against the figures of the clean run at commit `24a2e28`
 (run record [2026-12-21-closure](runs/2026-12-21-closure.rst), figures in `runs/signoff.csv`).
 The last column names the check that measured each figure; the project's own checks are
 described in [doc/verification.rst](doc/verification.rst). Power and IR drop rest on the SRAM's
 typical-only view and are estimates.
 
 The design is smaller than the requirements estimated. A partition synthesizes to 10,824 cells
-(12,260 after layout) and the top to 7,541 (13,697 after layout). Every unit is at full
+(12,260 after layout) and the top to 7,541 (12,909 after layout). Every unit is at full
 width, and the requirements forbid logic added to reach a size, so `LANES` stays at 24 and the
 planned sizes are 11,000 and 7,500 (*Fafe-DPD design plan*, Area and cell list).
 
 | target | required | partition | top | run |
 |---|---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | +36.3 ps | +54.2 ps | signoff slack |
-| hold at FF | slack >= 0 | +8.9 ps | +7.3 ps | signoff slack |
-| flat timing across both levels | slack >= 0 | | setup +35.9 ps (SS), hold +7.2 ps (FF) | `scripts/flat_timing.tcl` |
-| clk to axi_clk skew at crossing registers | <= 30 ps (plan) | | 22.3 ps (SS), 20.0 ps (FF) | `scripts/clock_skew.tcl` |
+| core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | +36.3 ps | +117.5 ps | signoff slack |
+| hold at FF | slack >= 0 | +8.9 ps | +3.5 ps | signoff slack |
+| flat timing across both levels | slack >= 0 | | setup +35.9 ps (SS), hold +3.5 ps (FF) | `scripts/flat_timing.tcl` |
+| clk to axi_clk skew at crossing registers | <= 30 ps (plan) | | 21.2 ps (SS), 23.2 ps (FF) | `scripts/clock_skew.tcl` |
 | AXI clock | 500 MHz, divided from `clk` | | met (in the setup figure) | signoff slack |
 | scan shift | 100 MHz, chains <= 1,000 flops | 3 chains of 648 to 649 | 4 chains of 346 to 568; all 28 shift | signoff shift mode, `scripts/scan_shift` |
 | port budgets | din 400, dout 450, AXI 1,000, frame 500 ps | 600 ps own budget | met | signoff sdc, slack |
@@ -68,10 +69,10 @@ planned sizes are 11,000 and 7,500 (*Fafe-DPD design plan*, Area and cell list).
 | NE keep-out | 60 x 60 um, no cells, no M1-M7 | | blockages in place, empty | `scripts/check_layout.tcl` (CI) |
 | static IR drop | 3% in all (0.5% + 2.5%) | 0.396% VDD, 0.451% VSS | 1.77% VDD, 1.905% VSS at the plan's bumps | signoff ir (estimates) |
 | banned cells | 0 in every final netlist | 0 | 0 | `scripts/cell_count.py` |
-| SLVT share | <= 28% | 14.4% | 8.9% | `scripts/cell_count.py` |
+| SLVT share | <= 28% | 14.4% | 10.7% | `scripts/cell_count.py` |
 | DRC, LVS | no error beyond a stock block's | pass | pass | signoff drc, lvs |
 | coverage, mutants | 90% lines and branches | 100%, 100%; mutants all caught | 99.6%, 99.5%; two reasoned survivors | signoff |
-| power on the workload | | 17.5 mW | 143.8 mW with the partitions | signoff power (estimate) |
+| power on the workload | | 17.5 mW | 143.6 mW with the partitions | signoff power (estimate) |
 
 ## Using it
 

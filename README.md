@@ -97,4 +97,4 @@ output, checks the restricted cell list, runs `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, takes the partition through global
 placement with its timing and layout checks and proves the placed netlist equal to the RTL, takes
 the top through placement on early partition views, and runs `signoff run --early` on both
-levels. It takes about seven minutes on this machine.
+levels. It takes about eight minutes on this machine.

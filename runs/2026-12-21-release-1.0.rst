@@ -133,3 +133,20 @@ What stays open
 - The chip must hold the ``clk`` and ``axi_clk`` port edges within 6.8 ps (*Integration notes*,
   Skew between the clock ports); no timing run entered a port skew.
 - The hand-off SPEF is the flow's extraction, not the sign-off's.
+
+Release run
+-----------
+
+The release commit ``743b4c0`` (tag ``v1.0``) passed the same clean run from a fresh clone with
+an empty ``HOME`` in 1,884 s, and its figures equal those of ``24a2e28`` to the last digit:
+``runs/signoff.csv`` came out unchanged. ``make handoff`` then built every view, and the
+fresh-session timing gave the figures above. CI (``.ci/run`` on a fresh clone with an empty
+``HOME``) passed on the same commit in 475 s.
+
+.. code-block:: none
+
+   SIGNOFF PASS dpd_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dpd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: both levels and the own checks passed
+   exit 0 after 1884 s
+

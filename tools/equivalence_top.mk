@@ -1,0 +1,28 @@
+# EQUIVALENCE OF THE ECO NETLIST
+# The ECO netlist is proved against the patched RTL, with the partitions compared as macros
+# at their pins. The scan outputs are driven by the chains that layout stitched, so they
+# leave both sides. The reference holds x defaults in the AXI slave's if-else chains that no
+# input selects, and they are let through because the job asks for agreement at every value.
+.PHONY: equivalence-result-reset
+
+RESET_EQUIV := $(RESET_BUILD)/equivalence
+
+equivalence-result-reset: $(RESET_EQUIV)/passed
+
+$(RESET_EQUIV)/inputs.hash: $(RESET_BUILD)/final.odb $(RESET_BUILD)/synth.v FORCE
+	$(call input_hash,$(RESET_BUILD)/final.v $(RESET_BUILD)/synth.v $(RESET_BUILD)/design.json \
+	  $(RESET_SRC)/rtl/*.v $(RESET_LIB) tools/equivalence_top.sh,'$(EQUIV_VERSION)' '$(SYNTH_VERSION)' $(STD_LIBS))
+
+$(RESET_EQUIV)/passed: export LIB_FILES := $(STD_LIBS) $(RESET_LIB)
+$(RESET_EQUIV)/passed: export CLOCKS := clk axi_clk
+$(RESET_EQUIV)/passed: export REMOVED_PORTS := scan_out
+$(RESET_EQUIV)/passed: export CONSTANTS := {scan_en: 0}
+$(RESET_EQUIV)/passed: export ALLOWED_FINDINGS := x
+$(RESET_EQUIV)/passed: export THREADS := $(THREADS)
+$(RESET_EQUIV)/passed: export WALL_SECONDS := 600
+$(RESET_EQUIV)/passed: $(RESET_EQUIV)/inputs.hash
+	@rm -f $@
+	$(call logged,RTL_FILES="$(RESET_RTL)" tools/equivalence_top.sh $(RESET_EQUIV)/run dpd_top \
+	  $(RESET_BUILD)/final.v $(RESET_BUILD)/synth_stages,$(RESET_BUILD)/logs/equivalence.log)
+	@tail -n 1 $(RESET_BUILD)/logs/equivalence.log
+	@touch $@

@@ -16,8 +16,9 @@ SIGNOFF_ARGS ?= --record
 signoff:
 	$(MAKE) $(PART)/final.gds views-partition
 	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(TOP)/final.gds check-bump-sources
+	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(RESET_BUILD)/final.gds synth-result-reset equivalence-result-reset
 	@mkdir -p $(CHECKS)/logs; failed=; \
-	for level in dpd_partition dpd_top; do \
+	for level in dpd_partition dpd_top dpd_top_result_reset; do \
 	  echo "signoff: $$level, log in $(CHECKS)/logs/signoff_$$level.log"; \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_ARGS) \
 	    > $(CHECKS)/logs/signoff_$$level.log 2>&1; \
@@ -25,8 +26,9 @@ signoff:
 	  tail -n 1 $(CHECKS)/logs/signoff_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) -k check-own-checks own-checks || failed="$$failed own-checks"; \
+	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-eco-checks own-checks-result-reset || failed="$$failed own-checks-result-reset"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels and the own checks passed"
+	echo "signoff: the partition, the 1.0 top, the ECO top and the own checks passed"
 
 own-checks: flat-timing scan-shift xprop clock-skew final-counts
 

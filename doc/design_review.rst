@@ -202,9 +202,14 @@ Found during implementation
        ``dout`` five cycles after ``rst_n`` falls, because the top's result registers leave
        reset at the edge where the partitions enter it.
      - serious
-     - The interface requires the core reset to stay low for at least three ``clk`` cycles, so
-       that both reset windows overlap. The RTL is unchanged.
-     - bench ``reset_swap`` (fourteen three-cycle resets in full traffic)
+     - Release 1.0: the interface requires the core reset to stay low for at least three
+       ``clk`` cycles, so that both reset windows overlap. Release 1.1 (ECO): a copy of the
+       partitions' reset pin register at the top (``partition_pin_reset_n``) holds the result
+       repeaters' valid bits in reset until the partitions have taken the reset, so a reset of
+       one ``clk`` edge clears the result path.
+     - bench ``reset_swap`` (fourteen three-cycle resets in full traffic); in release 1.1 bench
+       ``short_reset`` (one- and two-edge resets in full traffic at both ``axi_clk`` phases,
+       failing on the 1.0 RTL and final netlist) and the four-state check with one-cycle resets
    * - I6
      - The input pocket's cells gather at its NE corner at full density, the routes out of the
        corner detour, six input-stage paths miss setup by up to 63 ps after routing, and the
@@ -222,3 +227,59 @@ Found during implementation
      - serious
      - M8 and M9 straps of 2.0 um, the kit's widest, at a 12 um pitch for each rail.
      - sign-off ir of the top at the bumps (run record *Closure*)
+   * - I8
+     - An AXI reset low across one ``axi_clk`` edge clears the request toggle at the edge at
+       which it ends. In the next ``clk`` cycle the loader sees the toggle differ from its copy
+       with ``axi_reset_n`` already high and executes a request that was never sent. After an
+       odd number of requests the shadow input shift took the cleared staging value.
+     - serious
+     - Release 1.0: the AXI reset must stay low for at least two ``axi_clk`` cycles. Release 1.1
+       (ECO): the loader takes a request only while ``axi_reset_n`` was also high one ``clk``
+       cycle before (``axi_reset_late_n``).
+     - bench ``short_reset`` (two loads cut by one-edge AXI resets, after an even and an odd
+       number of requests, then CTRL, STATUS and the staging registers read back)
+   * - I9
+     - In the four-state check with a one-cycle reset from an unknown start, the merge's
+       assertion fires once, because it arms at the edge at which the reset acts and samples
+       the valid bits from before that edge.
+     - minor
+     - The check runs from the second cycle after a reset (simulation only; the netlist is
+       unchanged).
+     - four-state check with one-cycle resets (``make xprop-result-reset``)
+
+Review of release 1.1
+---------------------
+
+The ECO of release 1.1 (two registers that let a reset of one clock edge act, and the later
+start of the merge's assertion) was reviewed by a reader who had only the
+requirements, the plan, the interface specification and the patch. The reader worked core
+resets of 1, 2, 3 and 10 edges at both ``axi_clk`` phases in full traffic, AXI resets of one
+and two edges after odd and even request counts and overlapping core resets in both orders,
+a request in the cycle after each reset ends, scan and a one-edge reset from an unknown start,
+in simulation and by hand. The patch held in all of them: no result from before a core reset
+reached ``dout`` (the 1.0 RTL let up to two through), no request was executed that was not sent
+(the 1.0 RTL executed one after every one-edge AXI reset that followed an odd request count),
+and latency after a reset stayed 30 cycles. One finding remained:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - After an AXI reset of one edge, a master that presents a transfer at the first
+       ``axi_clk`` edge that samples ``axi_rst_n`` high completes the handshake, and the
+       synchronized reset, which asserts at the next edge, drops the transfer with no
+       response. The ready outputs still follow the reset of two edges before.
+     - serious
+     - The interface states the AXI4 rule that a master raises VALID only after the first edge
+       that samples ARESETn high, and that a handshake completed before the synchronized reset
+       asserts is dropped. Ready gated by the synchronizer's first stage was rejected, because
+       that stage can be metastable.
+     - bench ``short_reset`` (the first write after each one-edge AXI reset is raised after
+       that edge and taken at the first edge that the slave allows)
+

@@ -235,8 +235,10 @@ The slave handles one write and one read at a time; a write and a read proceed i
   likewise for write data. The slave sees the core reset through one ``axi_clk`` register, so
   that its ready outputs come from ``axi_clk`` flops and fit the output budget. It therefore
   stalls up to one AXI cycle after the core side enters reset and resumes one AXI cycle after it
-  leaves. A request that reaches the core side while it is in reset is answered SLVERR. Address and data may arrive in either
-  order or in the same cycle; the write is performed once both are held.
+  leaves. A core reset of one ``clk`` cycle that falls between two ``axi_clk`` edges is not
+  seen by the slave at all. A request that reaches the core side while it is in reset is
+  answered SLVERR. Address and data may arrive in either order or in the same cycle; the write
+  is performed once both are held.
 - A write to ADDR or STAGE0 to STAGE6 takes effect at the ``axi_clk`` edge after the later of the
   two handshakes, and ``BVALID`` rises with it.
 - A request (CTRL, ARM, STATUS, STAGE7) is sent at that edge and executed by the core side
@@ -300,10 +302,20 @@ Integration
 
 - ``axi_clk`` must be ``clk`` divided by two, with rising edges aligned at the ports within the
   clock budget; the paths between them are timed as synchronous.
-- Both resets may assert and release at any time, with their clocks running. The core reset
-  must stay low for at least three ``clk`` cycles and the AXI reset for at least two
-  ``axi_clk`` cycles. A two-cycle core reset can let one result from before it reach
-  ``dout``, because the partitions enter reset one cycle after the top's result registers.
+- Both resets may assert and release at any time, with their clocks running. From release 1.1
+  a reset is taken when its port is low at one rising edge of its domain's clock, so the core
+  reset needs one ``clk`` edge and the AXI reset one ``axi_clk`` edge, and every rule of this
+  document holds for such a reset.
+- The AXI master raises ``AWVALID``, ``WVALID`` or ``ARVALID`` only after the first ``axi_clk``
+  edge that samples ``axi_rst_n`` high, as AXI4 requires of ARESETn. A handshake completed
+  while the synchronized AXI reset has not yet asserted, that is at the two ``axi_clk`` edges
+  after ``axi_rst_n`` is first sampled low, is dropped by that reset without a response. After
+  a reset of one edge this includes the first edge that samples ``axi_rst_n`` high.
+- Release 1.0 needs the core reset low for at least three ``clk`` cycles and the AXI reset for
+  at least two ``axi_clk`` cycles. There a shorter core reset can let one or two results from
+  before it reach ``dout``, because the partitions enter reset two cycles after the top's
+  result registers, and a one-edge AXI reset can make the core side execute a request that was
+  never sent.
 - After a core reset the host must load the weights and the input shift into the shadow bank,
   arm, and wait for a strobe before ``dout_valid`` rises.
 - A word committed in the first cycles after a core reset ends still reaches every partition,

@@ -418,10 +418,28 @@ asserts close to an edge cannot leave part of a register set updated. The accept
 ready outputs by its own domain's synchronized reset, so no port accepts a transfer while the
 logic behind it is in reset. The slave also stalls while the core side is in reset. It sees the
 core reset one ``axi_clk`` register later, so that its outputs fit the AXI output budget, and a
-request that slips through in that cycle is refused by the core side. A
-transfer may still complete normally in the two cycles between the reset port falling and the
-synchronized reset asserting. The partitions take the core reset as a registered signal and
-leave reset two cycles after the top.
+request that slips through in that cycle is refused by the core side. An AXI handshake may
+still complete at the two ``axi_clk`` edges between the AXI reset port falling and the
+synchronized reset asserting, and the reset then drops that transfer without a response. The
+master must therefore raise a VALID only after the first ``axi_clk`` edge that samples
+``axi_rst_n`` high, as AXI4 requires of ARESETn. After an AXI reset of one edge a handshake at
+that first edge itself would be dropped. The partitions take the core reset as a registered signal
+(``partition_reset_n``) and register it once more at their pins, so they enter and leave reset
+two cycles after the top.
+
+A reset is taken when its port is low at one rising edge of its domain's clock. Two registers
+make that hold for the shortest reset (release 1.1):
+
+- A partition keeps sending results until its pin register has taken the reset. The top holds a
+  copy of that register (``partition_pin_reset_n``), and the result repeaters' valid bits stay
+  in reset while the core reset, ``partition_reset_n`` or the copy is low. So no result from
+  before a reset reaches ``dout``, however short the reset.
+- An AXI reset of one ``axi_clk`` edge clears the request toggle at the edge at which it ends.
+  The loader takes a request only while ``axi_reset_n`` was also high one ``clk`` cycle before
+  (``axi_reset_late_n``), so the cleared toggle is never taken for a request.
+
+Release 1.0 lacks both registers and needs the core reset low for at least three ``clk`` cycles
+and the AXI reset for at least two ``axi_clk`` cycles.
 
 .. list-table::
    :header-rows: 1

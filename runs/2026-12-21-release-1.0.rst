@@ -1,12 +1,13 @@
 Release 1.0
 ===========
 
-Release 1.0 is the commit tagged ``v1.0``. Its design inputs (RTL, constraints, flow scripts,
+Release 1.0 is commit ``743b4c0``. Its design inputs (RTL, constraints, flow scripts,
 sign-off configuration) are those of commit ``24a2e28``, at which a clean ``make signoff`` from a
 fresh clone gave SIGNOFF PASS at both levels with every own check passing, ``make handoff``
 built every view, and CI passed (run record *Closure: the input pocket, the top's drop at the
-bumps, and a clean sign-off*). The commits after it change documents and pictures only. The tag is set only after the
-release commit itself has passed the same clean run, ``make handoff`` and CI.
+bumps, and a clean sign-off*). The commits after it change documents and pictures only. A
+release is named by its commit, and the commit is named only after it has itself passed the
+same clean run, ``make handoff`` and CI.
 
 Verdicts
 --------
@@ -137,7 +138,7 @@ What stays open
 Release run
 -----------
 
-The release commit ``743b4c0`` (tag ``v1.0``) passed the same clean run from a fresh clone with
+The release commit ``743b4c0`` passed the same clean run from a fresh clone with
 an empty ``HOME`` in 1,884 s, and its figures equal those of ``24a2e28`` to the last digit:
 ``runs/signoff.csv`` came out unchanged. ``make handoff`` then built every view, and the
 fresh-session timing gave the figures above. CI (``.ci/run`` on a fresh clone with an empty

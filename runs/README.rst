@@ -109,7 +109,7 @@ a run, named by date and subject.
      - 12,909 / 1,823 (top); 12,260 / 1,795 (partition)
 
    * - `2026-12-21-release-1.0 <2026-12-21-release-1.0.rst>`_
-     - both, clean ``make signoff`` at ``743b4c0`` (``v1.0``)
+     - both, clean ``make signoff`` at ``743b4c0`` (release 1.0)
      - GDS, full sign-off: SIGNOFF PASS at both, own checks pass; hand-off built; CI pass
      - +117.5 (top), +36.3 (partition)
      - 0

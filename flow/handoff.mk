@@ -1,21 +1,55 @@
-.PHONY: handoff handoff-views handoff-reports handoff-timing check-handoff-checks picture-top
+.PHONY: handoff handoff-1.0 handoff-views handoff-reports handoff-timing check-handoff-checks picture-top
 
-HANDOFF := build/handoff
-HANDOFF_WORK := build/h_handoff
+# RELEASES
+# The rules default to release 1.0 as a whole, folders included, so that a hand-off target run
+# on its own never mixes the two tops in one folder. The release targets set these variables
+# for their sub-makes through the environment, and a value given on the command line wins.
+HANDOFF ?= build/handoff-1.0
+HANDOFF_WORK ?= build/h_handoff-1.0
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/dpd_top
+HANDOFF_FLAT ?= $(CHECKS)/timing
+HANDOFF_TOP_ALLOW ?= record
+
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_LEVELS := dpd_top dpd_partition
 HANDOFF_MODES := func shift
 
+handoff_database = $(if $(filter dpd_top,$(1)),$(HANDOFF_TOP),$(PART))
+handoff_signoff = $(if $(filter dpd_top,$(1)),$(HANDOFF_TOP_SIGNOFF),$(SIGNOFF_OUT)/$(1))
+
+# The top's scripts read build/dpd_top unless FINAL_DIR names another folder. It is named only
+# for another top, so that the 1.0 commands stay as they were.
+HANDOFF_FINAL_DIR = $(if $(filter-out $(TOP),$(HANDOFF_TOP)),FINAL_DIR=$(HANDOFF_TOP))
+
 # The hand-off takes the final databases as they stand. Its targets run in a make that holds
 # them old (-o), so that no stage of the flow is started from here.
-HANDOFF_FINAL := $(TOP)/final.odb $(PART)/final.odb $(TOP)/final.gds $(PART)/final.gds
+HANDOFF_FINAL = $(HANDOFF_TOP)/final.odb $(PART)/final.odb $(HANDOFF_TOP)/final.gds $(PART)/final.gds
 HANDOFF_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_FINAL)) PARTITION_VIEWS=$(VIEWS)
 
-handoff:
+define handoff_release
 	$(HANDOFF_MAKE) handoff-views
 	$(HANDOFF_MAKE) handoff-timing
 	$(HANDOFF_MAKE) handoff-reports
 	@cd $(HANDOFF) && find . -type f -printf '%12s  %P\n' | sort -k2
+endef
+
+# Release 1.1 is the top after the result_reset ECO, beside the unchanged partition.
+handoff: export HANDOFF := build/handoff
+handoff: export HANDOFF_WORK := build/h_handoff
+handoff: export HANDOFF_TOP := $(RESET_BUILD)
+handoff: export HANDOFF_TOP_SIGNOFF := $(SIGNOFF_OUT)/dpd_top_result_reset
+handoff: export HANDOFF_FLAT := $(CHECKS)/result_reset/timing
+handoff:
+	$(handoff_release)
+
+handoff-1.0: export HANDOFF := build/handoff-1.0
+handoff-1.0: export HANDOFF_WORK := build/h_handoff-1.0
+handoff-1.0: export HANDOFF_TOP := $(TOP)
+handoff-1.0: export HANDOFF_TOP_SIGNOFF := $(SIGNOFF_OUT)/dpd_top
+handoff-1.0: export HANDOFF_FLAT := $(CHECKS)/timing
+handoff-1.0:
+	$(handoff_release)
 
 # FILE LIST
 PARTITION_VIEW_FILES := $(VIEWS)/dpd_partition.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dpd_partition_$(corner).lib)
@@ -42,9 +76,9 @@ $(HANDOFF_WORK)/dpd_partition.sources: FORCE
 	  --signoff $(SIGNOFF_OUT)/dpd_partition --allow record --out $@
 
 $(HANDOFF_WORK)/dpd_top.sources: $(PARTITION_VIEW_FILES) FORCE
-	@$(PYTHON) scripts/handoff_reports.py sources --level dpd_top --database $(TOP) \
-	  --signoff $(SIGNOFF_OUT)/dpd_top $(addprefix --view ,$(PART)/final.gds $(PARTITION_VIEW_FILES)) \
-	  --allow record --out $@
+	@$(PYTHON) scripts/handoff_reports.py sources --level dpd_top --database $(HANDOFF_TOP) \
+	  --signoff $(HANDOFF_TOP_SIGNOFF) $(addprefix --view ,$(PART)/final.gds $(PARTITION_VIEW_FILES)) \
+	  $(addprefix --allow ,$(HANDOFF_TOP_ALLOW)) --out $@
 
 define handoff_copy
 	@mkdir -p $(@D)
@@ -53,13 +87,13 @@ endef
 
 # LAYOUT, NETLIST AND PARASITICS
 $(HANDOFF)/%.gds: $(HANDOFF_SOURCES)
-	$(call handoff_copy,build/$(notdir $*)/final.gds)
+	$(call handoff_copy,$(call handoff_database,$(notdir $*))/final.gds)
 
 $(HANDOFF)/%.v: $(HANDOFF_SOURCES)
-	$(call handoff_copy,build/$(notdir $*)/final.v)
+	$(call handoff_copy,$(call handoff_database,$(notdir $*))/final.v)
 
 $(HANDOFF)/%.spef: $(HANDOFF_SOURCES)
-	$(call handoff_copy,build/$(notdir $*)/final.spef)
+	$(call handoff_copy,$(call handoff_database,$(notdir $*))/final.spef)
 
 # ABSTRACTS AND TIMING MODELS
 # The partition's come from its own views. The top's timing models are written one corner a
@@ -78,11 +112,11 @@ $(HANDOFF_VIEW_SDC): $(TOP_SDC)
 	@! grep -q set_driving_cell $@ || { echo "handoff: set_driving_cell is still in $@"; rm $@; exit 1; }
 
 $(HANDOFF)/dpd_top/dpd_top.lef: $(HANDOFF_SOURCES) flow/top/views.tcl
-	$(call logged,VIEW=lef HANDOFF_DIR=$(@D) $(call place_and_route,flow/top/views.tcl),$(HANDOFF_WORK)/logs/views_lef.log)
+	$(call logged,VIEW=lef HANDOFF_DIR=$(@D) $(HANDOFF_FINAL_DIR) $(call place_and_route,flow/top/views.tcl),$(HANDOFF_WORK)/logs/views_lef.log)
 
 $(HANDOFF)/dpd_top/dpd_top_%.lib: $(HANDOFF_VIEW_SDC) $(HANDOFF_SOURCES) flow/top/views.tcl
 	$(call logged,VIEW=$* VIEW_SDC=$(HANDOFF_VIEW_SDC) HANDOFF_DIR=$(@D) \
-	  $(call place_and_route,flow/top/views.tcl),$(HANDOFF_WORK)/logs/views_$*.log)
+	  $(HANDOFF_FINAL_DIR) $(call place_and_route,flow/top/views.tcl),$(HANDOFF_WORK)/logs/views_$*.log)
 
 # CONSTRAINTS
 # The port budgets are measured on each level's final layout under its committed constraints,
@@ -94,6 +128,14 @@ standalone_sdc = ( grep -nE $(HANDOFF_LEFTOVERS) $(1); status=$$?; \
 
 handoff_part = $(word $(1),$(subst ., ,$*))
 
+# The budgets must be measured on the top that is handed off. The log names the database that
+# was read, and a table measured on another one is removed.
+handoff_ports_final_dir = $(if $(filter dpd_top,$(call handoff_part,1)),$(HANDOFF_FINAL_DIR))
+define handoff_ports_read
+	$(if $(handoff_ports_final_dir),@grep -q '^read $(HANDOFF_TOP)/final.odb ' $(1) || \
+	  { echo "handoff: $(1) shows no read of $(HANDOFF_TOP)/final.odb"; rm -f $@; exit 1; })
+endef
+
 HANDOFF_MEASURES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
     $(HANDOFF_WORK)/sdc/$(level).$(mode).sdc $(foreach corner,SS FF,$(foreach kind,tsv check,\
     $(HANDOFF_WORK)/ports/$(level).$(mode).$(corner).$(kind)))))
@@ -103,7 +145,8 @@ $(HANDOFF_WORK)/ports/%.tsv: scripts/handoff_ports.tcl $(wildcard constraints/*.
 	@mkdir -p $(@D)
 	$(call logged,PORTS_LEVEL=$(call handoff_part,1) PORTS_CORNER=$(call handoff_part,3) \
 	  PORTS_SDC=constraints/$(call handoff_part,1).$(call handoff_part,2).sdc PORTS_OUT=$@ \
-	  $(call place_and_route,scripts/handoff_ports.tcl),$(HANDOFF_WORK)/logs/ports_$*.log)
+	  $(handoff_ports_final_dir) $(call place_and_route,scripts/handoff_ports.tcl),$(HANDOFF_WORK)/logs/ports_$*.log)
+	$(call handoff_ports_read,$(HANDOFF_WORK)/logs/ports_$*.log)
 
 $(HANDOFF_WORK)/sdc/%.sdc: scripts/handoff_sdc.tcl constraints/%.sdc $(HANDOFF_WORK)/ports/%.SS.tsv $(HANDOFF_WORK)/ports/%.FF.tsv
 	@mkdir -p $(@D)
@@ -111,7 +154,8 @@ $(HANDOFF_WORK)/sdc/%.sdc: scripts/handoff_sdc.tcl constraints/%.sdc $(HANDOFF_W
 
 define handoff_ports_check
 	$(call logged,PORTS_LEVEL=$(call handoff_part,1) PORTS_CORNER=$(1) PORTS_SDC=$< PORTS_COMPARE=$(word 2,$^) \
-	  PORTS_OUT=$@ $(call place_and_route,scripts/handoff_ports.tcl),$(HANDOFF_WORK)/logs/ports_$*.$(1).check.log)
+	  PORTS_OUT=$@ $(handoff_ports_final_dir) $(call place_and_route,scripts/handoff_ports.tcl),$(HANDOFF_WORK)/logs/ports_$*.$(1).check.log)
+	$(call handoff_ports_read,$(HANDOFF_WORK)/logs/ports_$*.$(1).check.log)
 	@grep -h '^handoff_ports .*ports' $(HANDOFF_WORK)/logs/ports_$*.$(1).check.log
 endef
 
@@ -141,26 +185,40 @@ define handoff_timing_report
 endef
 
 $(HANDOFF_REPORTS)/%.SS.setup.rpt: $(HANDOFF_SOURCES)
-	$(call handoff_timing_report,$(SIGNOFF_OUT)/$(call handoff_part,1)/timing/$(call handoff_part,2)/SS/setup.rpt)
+	$(call handoff_timing_report,$(call handoff_signoff,$(call handoff_part,1))/timing/$(call handoff_part,2)/SS/setup.rpt)
 
 $(HANDOFF_REPORTS)/%.FF.hold.rpt: $(HANDOFF_SOURCES)
-	$(call handoff_timing_report,$(SIGNOFF_OUT)/$(call handoff_part,1)/timing/$(call handoff_part,2)/FF/hold.rpt)
+	$(call handoff_timing_report,$(call handoff_signoff,$(call handoff_part,1))/timing/$(call handoff_part,2)/FF/hold.rpt)
 
 $(HANDOFF_REPORTS)/%.ir.rpt: $(HANDOFF_SOURCES) scripts/handoff_reports.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/handoff_reports.py ir --level $* --signoff $(SIGNOFF_OUT)/$* --out $@
+	$(PYTHON) scripts/handoff_reports.py ir --level $* --signoff $(call handoff_signoff,$*) --out $@
 
 $(HANDOFF_REPORTS)/%.drop.png: $(HANDOFF_SOURCES) $(wildcard scripts/drop_map.py)
 	@test -f scripts/drop_map.py || { echo "handoff: scripts/drop_map.py is missing, so $@ cannot be drawn"; exit 1; }
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/drop_map.py --voltage $(SIGNOFF_OUT)/$*/ir/VDD.voltage.csv --out $@
+	$(PYTHON) scripts/drop_map.py --voltage $(call handoff_signoff,$*)/ir/VDD.voltage.csv --out $@
 	@test -s $@ || { echo "handoff: $@ is empty"; rm -f $@; exit 1; }
 
 # The cell count must be of the netlist that is handed off.
-$(HANDOFF_REPORTS)/%.cells.rpt: build/%/reports/final_count.rpt $(HANDOFF_SOURCES)
-	@test ! build/$*/final.v -nt $< || { echo "handoff: $< is older than build/$*/final.v"; exit 1; }
+handoff_count = $(call handoff_database,$(1))/reports/final_count.rpt
+
+define handoff_cells
+	@test ! $(call handoff_database,$(1))/final.v -nt $< || { echo "handoff: $< is older than $(call handoff_database,$(1))/final.v"; exit 1; }
 	@grep -q '^banned ' $< && grep -q '^slvt_share ' $< || { echo "handoff: $< lacks the banned count or the SLVT share"; exit 1; }
 	$(call handoff_copy,$<)
+endef
+
+$(HANDOFF_REPORTS)/dpd_top.cells.rpt: $(call handoff_count,dpd_top) $(HANDOFF_SOURCES)
+	$(call handoff_cells,dpd_top)
+
+$(HANDOFF_REPORTS)/dpd_partition.cells.rpt: $(call handoff_count,dpd_partition) $(HANDOFF_SOURCES)
+	$(call handoff_cells,dpd_partition)
+
+$(RESET_BUILD)/reports/final_count.rpt: $(RESET_BUILD)/final.odb
+	@$(CELL_COUNT) --lib $(PARTITION_LIB) --top dpd_top $(RESET_BUILD)/final.v > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
 
 # FRESH-SESSION TIMING
 # The top and its eight partitions, flat, from the hand-off files alone: netlists, parasitics,
@@ -180,10 +238,13 @@ $(HANDOFF_WORK)/timing/%.txt: scripts/view_timing.tcl $(VIEW_TIMING_NETLISTS) $(
 	  $(word 2,$(VIEW_TIMING_SPEFS)),$(HANDOFF)/dpd_top/dpd_top.$(word 1,$(subst _, ,$*)).sdc,$@),$(HANDOFF_WORK)/logs/view_timing_$*.log)
 	@grep -h '^view_timing' $(HANDOFF_WORK)/logs/view_timing_$*.log
 
+# The table finds the top's sign-off run under --signoff unless it is named.
+HANDOFF_TABLE_TOP = $(if $(filter-out $(SIGNOFF_OUT)/dpd_top,$(HANDOFF_TOP_SIGNOFF)),--top-signoff $(HANDOFF_TOP_SIGNOFF))
+
 $(HANDOFF_REPORTS)/view_timing.txt: $(foreach run,$(VIEW_TIMING_RUNS),$(HANDOFF_WORK)/timing/$(run).txt) scripts/handoff_reports.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_reports.py table --sessions $(HANDOFF_WORK)/timing --signoff $(SIGNOFF_OUT) \
-	  --flat $(CHECKS)/timing --out $@
+	  --flat $(HANDOFF_FLAT) $(HANDOFF_TABLE_TOP) --out $@
 
 handoff-timing:
 	$(HANDOFF_MAKE) $(HANDOFF_REPORTS)/view_timing.txt
@@ -207,7 +268,7 @@ check-handoff-checks:
 	$(call expect_failure,$(call view_timing,func,SS,$(word 1,$(VIEW_TIMING_SPEFS)),tests/cases/view_timing_bad.spef,\
 	  $(HANDOFF)/dpd_top/dpd_top.func.sdc,$(HANDOFF_WORK)/bad/view_timing_spef.txt),view_timing_spef,^view_timing FAIL .*drivers without parasitics,1)
 	$(call expect_failure,$(PYTHON) scripts/handoff_reports.py sources --level dpd_partition --database $(PART) \
-	  --signoff $(SIGNOFF_OUT)/dpd_top --allow record --out $(HANDOFF_WORK)/bad/sources,handoff_sources,^handoff_sources FAIL .*does not list,1)
+	  --signoff $(HANDOFF_TOP_SIGNOFF) --allow record --out $(HANDOFF_WORK)/bad/sources,handoff_sources,^handoff_sources FAIL .*does not list,1)
 	@echo "check-handoff-checks: every hand-off check failed on its bad input"
 
 # PICTURE OF THE TOP

@@ -1,5 +1,8 @@
 set level $::env(PORTS_LEVEL)
 source flow/[expr {$level eq "dpd_top" ? "top" : "partition"}]/setup.tcl
+if {[info exists ::env(FINAL_DIR)]} {
+    set build_dir $::env(FINAL_DIR)
+}
 
 proc fail {message} {
     puts "handoff_ports FAIL $message"

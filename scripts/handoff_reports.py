@@ -158,7 +158,9 @@ def read_flat(path):
 def table(args):
     rows = []
     problems = []
-    reports = {level: read_report(f"{args.signoff}/{level}")["figures"] for level in ("dpd_top", "dpd_partition")}
+    folders = {"dpd_top": args.top_signoff or f"{args.signoff}/dpd_top",
+               "dpd_partition": f"{args.signoff}/dpd_partition"}
+    reports = {level: read_report(folder)["figures"] for level, folder in folders.items()}
     for mode in ("func", "shift"):
         for corner, check in (("SS", "setup"), ("FF", "hold")):
             session = Path(args.sessions) / f"{mode}_{corner}.txt"
@@ -225,6 +227,7 @@ def main():
     command = commands.add_parser("table", help="fresh-session slacks beside the sign-off figures")
     command.add_argument("--sessions", required=True)
     command.add_argument("--signoff", required=True)
+    command.add_argument("--top-signoff", help="the top's sign-off run, if not dpd_top under --signoff")
     command.add_argument("--flat", required=True)
     command.add_argument("--out", required=True)
 

@@ -3,12 +3,13 @@ source flow/lib/stage.tcl
 
 set view $::env(VIEW)
 set views_dir $::env(HANDOFF_DIR)
+set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : $build_dir}]
 file mkdir $views_dir
 
 # ABSTRACT
 if {$view eq "lef"} {
     read_libraries
-    read_db $build_dir/final.odb
+    read_db $final_dir/final.odb
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
     exit
 }
@@ -28,7 +29,7 @@ foreach lib $lib_files {
 }
 read_liberty $platform_dir/lib/NLDM/$sram_master.lib
 read_liberty $partition_views/${partition_master}_$view.lib
-read_db $build_dir/final.odb
+read_db $final_dir/final.odb
 
 # The constraints leave out set_driving_cell, which the model would count into every arc
 # from the clock ports.
@@ -39,5 +40,5 @@ if {[regexp -line {^\[WARNING STA-[0-9]+\] .*(not found|does nothing|matches not
     error "$::env(VIEW_SDC) names objects that do not exist"
 }
 source $rc_file
-read_spef $build_dir/final.spef
+read_spef $final_dir/final.spef
 write_timing_model -library_name ${design}_$view $views_dir/${design}_$view.lib

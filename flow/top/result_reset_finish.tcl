@@ -18,8 +18,10 @@ foreach slow $slow_libs fast $fast_libs {
 }
 
 # ROUTED ECO
+# The DEF carries no routing layers of the block, so they are set again for the database.
 read_def $eco_dir/spliced.def
 set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set drc_report $reports_dir/check_drc.rpt
 detailed_route -check_only -output_drc $drc_report -verbose 0
 set handle [open $drc_report]

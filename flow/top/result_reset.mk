@@ -191,3 +191,31 @@ check-eco-patches: $(RESET_BUILD)/design.json
 function-result-reset: check-eco-patches
 	signoff run signoff/dpd_top_result_reset.toml --only lock,design,bench,coverage,mutants \
 	  --out build/ci/function_result_reset -j $(THREADS)
+
+# PICTURES OF THE ECO
+# Close-ups of the two places that the ECO changed, with its cells and nets highlighted, and
+# the routed ECO top. make runs-pictures-result-reset copies them to runs/pictures.
+RESET_PICTURES := build/h_pictures/result_reset
+RESET_WINDOWS := eco_result {278 98 326 118} eco_loader {38 48 56 60}
+
+.PHONY: pictures-result-reset runs-pictures-result-reset
+pictures-result-reset: $(RESET_PICTURES)/eco_result.png $(RESET_PICTURES)/top_route_eco.png
+
+$(RESET_PICTURES)/eco_result.png: $(RESET_BUILD)/final.def scripts/eco_picture.tcl
+	@mkdir -p $(@D)
+	$(call logged,QT_QPA_PLATFORM=offscreen PARTITION_VIEWS=$(VIEWS) PICTURE_DEF=$< PICTURE_START=$(TOP)/final.def \
+	  PICTURE_WIDTH=420 PICTURE_DIR=$(@D) PICTURE_WINDOWS="$(RESET_WINDOWS)" timeout 900 \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/eco_picture.tcl,$(@D)/eco_picture.log)
+	@grep -h '^eco_picture' $(@D)/eco_picture.log
+	@for picture in $(@D)/eco_result.png $(@D)/eco_loader.png; do size=$$(stat -c %s $$picture); \
+	  test $$size -lt 200000 || { echo "picture: $$picture has $$size bytes"; rm $$picture; exit 1; }; done
+
+$(RESET_PICTURES)/top_route_eco.png: $(RESET_BUILD)/final.def scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	$(call logged,QT_QPA_PLATFORM=offscreen PARTITION_VIEWS=$(VIEWS) PICTURE_SETUP=flow/top/setup.tcl PICTURE_DEF=$< \
+	  PICTURE_WIDTH=560 PICTURE_PNG=$@ openroad -exit -no_init -no_splash -threads 1 scripts/layout_picture.tcl,$(@D)/route_picture.log)
+	@size=$$(stat -c %s $@); test $$size -lt 200000 || { echo "picture: $@ has $$size bytes"; rm $@; exit 1; }
+
+runs-pictures-result-reset: pictures-result-reset
+	@mkdir -p runs/pictures
+	cp $(RESET_PICTURES)/eco_result.png $(RESET_PICTURES)/eco_loader.png $(RESET_PICTURES)/top_route_eco.png runs/pictures/

@@ -409,13 +409,15 @@ crossing register pair by the same amount and is not in the block's timing. We d
 chip's share from two figures:
 
 - The crossing paths carry 30 ps of setup and 8 ps of hold uncertainty.
-- The clock skew check holds the crossing register pairs within 30 ps. It measured at most
-  21.2 ps at SS and 23.2 ps at FF (455 pairs from ``axi_clk`` to ``clk``, 37 the other way),
-  which leaves 6.8 ps.
+- The clock skew check holds the crossing register pairs within 30 ps. On the release 1.1 top
+  it measured at most 21.2 ps at SS and 23.4 ps at FF (456 pairs from ``axi_clk`` to ``clk``,
+  37 the other way), which leaves 6.6 ps. On the 1.0 top it measured 21.2 ps and 23.2 ps (455
+  pairs), which left 6.8 ps.
 
 We give the chip the smaller of the two, so it must hold the rising edges of ``clk`` and
-``axi_clk`` within 6.8 ps of each other at the ports, at both corners. A larger skew needs the
-block timed again with that skew entered as latency on ``axi_clk``.
+``axi_clk`` within 6.6 ps of each other at the ports, at both corners (6.8 ps for release
+1.0). A larger skew needs the block timed again with that skew entered as latency on
+``axi_clk``.
 
 Scan shift
 ~~~~~~~~~~
@@ -429,9 +431,10 @@ Resets
 ``rst_n`` and ``axi_rst_n`` are active low and asynchronous. Each may assert and release at any
 time and in any order. Each enters a two-flop synchronizer of its own domain, which adds two edges
 of that domain's clock to both assertion and release, and the partitions leave reset two core
-cycles after the top. With the clocks running, the core reset must stay low for at least three
-``clk`` cycles and the AXI reset for at least two ``axi_clk`` cycles. The rules in detail are in
-*Fafe-DPD interface*, sections Ordering rules and Integration.
+cycles after the top. With the clocks running, a reset is taken when its port is low at one
+rising edge of its domain's clock (release 1.1). Release 1.0 needs the core reset low for at
+least three ``clk`` cycles and the AXI reset for at least two ``axi_clk`` cycles. The rules in
+detail are in *Fafe-DPD interface*, sections Ordering rules and Integration.
 
 .. list-table::
    :header-rows: 1
@@ -524,8 +527,8 @@ generated from the final netlists, because some chains invert.
    * - ``scan_in[26:24]``, ``scan_out[26:24]``
      - 3
      - ``clk``
-     - 568 each
-     - none
+     - 568, 569, 569 (568 each in release 1.0)
+     - chains 25 and 26 (none in release 1.0)
    * - ``scan_in[27]``, ``scan_out[27]``
      - 1
      - ``axi_clk``
@@ -618,7 +621,7 @@ The following were not checked:
   keep-out, scan chains), and the figures above for the final layout were read from its
   database.
 - The drop with the chip's own bump map. The figures above rest on the plan's bump array.
-- Any skew between the ``clk`` and ``axi_clk`` ports. The 6.8 ps above is derived from the
+- Any skew between the ``clk`` and ``axi_clk`` ports. The 6.6 ps above is derived from the
   constraints and the skew check, not timed.
 - Timing, power and drop with a characterized SRAM. Every figure that involves the SRAMs rests on
   their typical-only model and is an estimate: paths through the SRAMs (timed with a 10% derate),

@@ -189,3 +189,66 @@ These cover what the sign-off command does not measure. Each was seen to fail on
      - ``tests/cases/drop_map_bad.csv`` (a row cut short), a missing file, a table without rows
 
 ``make check-own-checks`` runs each of these on its bad input and requires the failure.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the top by a functional ECO (``eco/result_reset``), and its RTL and bench
+changes are patches that make applies to a copy of the frozen files. The sign-off command judges
+the copy under ``signoff/dpd_top_result_reset.toml``, which CI also runs with the checks that need
+only the sources. The patched bench keeps the ten runs above unchanged and adds one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - what it checks
+     - review findings
+   * - ``short_reset``
+     - the workload case up to its last action, then eight core resets in full traffic, low
+       across one and two ``clk`` edges in turn and at both ``axi_clk`` phases, each followed by
+       an ARM write at the first edge that accepts it and a strobe 4 to 6 cycles later; a core
+       reset that no ``axi_clk`` edge sees must not stall the slave. Then two loads into the
+       shadow bank, cut by AXI resets low across one ``axi_clk`` edge after an even and an odd
+       number of requests, each followed by a write and a read at the first edge that accepts
+       them and the staging registers, ADDR, CTRL and STATUS read back. Every output is
+       compared with the workload's expected value of its line throughout.
+     - I5, I8, E1
+
+The run fails on the 1.0 RTL and on the 1.0 final top netlist (with the partitions as RTL),
+at the first one-edge core reset, with the symptom of review finding I5:
+
+.. code-block:: none
+
+   cycle 10448: expected valid 0 i 0 q 0, got valid 1 i 2619 q -4772
+   cycle 10449: expected valid 0 i 0 q 0, got valid 1 i 410 q -1334
+   cycle 10524: first dout_valid after the reset at line 10448, expected 10486
+   BENCH FAIL
+
+Both values are the workload's expected outputs of lines 10448 and 10449, so they are results of
+samples taken before the reset. With only the result repeaters fixed and the loader as in 1.0,
+the run fails at the second cut load, where a request that was never sent set the shadow input
+shift (review finding I8):
+
+.. code-block:: none
+
+   cycle 11496: read of 04: 00000003 response 0, expected 00000000 response 0 under mask ffffffff
+
+The use of each of the two new registers was also taken out of the patched RTL alone, and the run failed
+with the matching symptom each time. The four-state check runs on the patched RTL with the
+frozen bench (both resets low for eight cycles) and with the patched bench (each reset low
+across one edge of its clock). The one-edge variant fails on the 1.0 RTL, where ``dout_valid``
+is unknown for two cycles after the reset, and passes on the patched RTL.
+
+The ECO netlist is proved equal to the patched RTL by the equivalence job of the top
+(``make equivalence-result-reset``), with the partitions compared at their pins, and the
+sign-off command's equiv and rtl checks compare it with a synthesis of the patched RTL and with
+the patched RTL. The mutant draw of the patched copy put no mutant on the new logic. Its one
+survivor is the first of the two 1.0 survivors above (``previous_shift2``), and the second is now
+set aside by the command's rule.
+
+The ECO's own checks fail on bad inputs too (``make check-eco-checks``): the patch check on a
+patch that applies only with an offset (``tests/cases/eco_offset_bad.patch``), the start check on
+a wrong hash (``tests/cases/eco_start_bad.sha256``), the wiring splice on a list of rerouted nets
+without one of the new nets, and the one-edge four-state check on the 1.0 RTL.

@@ -9,11 +9,16 @@ pocket at the southwest corner and the merge stage in a pocket at the northeast 
 of the interface specification (*Fafe-DPD interface*), which stays the reference for behaviour
 at the ports.
 
-Both levels were rebuilt from an empty build and taken through sign-off in one clean
-``make signoff`` run at commit ``24a2e28`` (run record *Closure: the input pocket, the top's drop
-at the bumps, and a clean sign-off*). Both gave SIGNOFF PASS, and every own check passed, so the
-block is signed off. Release 1.0 repeats that run at the release commit (run record *Release
-1.0*). The views for the chip are collected by ``make handoff``.
+Release 1.1 (commit ``0aabca0``) is the block to integrate. It is release 1.0 (commit
+``743b4c0``) with a functional ECO on the routed top, which lets a core or AXI reset of one clock
+edge act (run record *ECO result_reset: a reset of one clock edge on the released top*). Five
+cells were added in free fill sites and 18 nets rerouted, so the outline, pins, placement of
+every other cell and the clock tree are those of 1.0, and views of 1.0 can be exchanged for those
+of 1.1 without a change on the chip's side. One clean ``make signoff`` run from an empty build at
+the release commit gave SIGNOFF PASS for the partition, the 1.0 top and the ECO top, with every own
+check passing (run record *Release 1.1*). The views for the chip are collected by ``make
+handoff``, and those of release 1.0 by ``make handoff-1.0``. The figures below are of release 1.1
+unless they name 1.0.
 
 Floorplan
 ---------
@@ -371,16 +376,16 @@ check of the top sign-off takes them, so they need not lie inside the ranges of 
      - FF (ps)
    * - ``clk``
      - ``din`` port registers
-     - 312.0 to 329.0
-     - 212.5 to 228.0
+     - 312.0 to 329.3
+     - 212.5 to 228.3
    * - ``clk``
      - ``dout`` port registers
      - 337.3 to 343.3
-     - 232.4 to 235.9
+     - 232.4 to 235.8
    * - ``clk``
      - mean over the top's port registers
-     - 330.5
-     - 226.2
+     - 330.7
+     - 226.3
    * - ``axi_clk``
      - AXI port registers
      - 328.9 to 337.0
@@ -397,7 +402,7 @@ check of the top sign-off takes them, so they need not lie inside the ranges of 
 The top's clock-tree stage report, before routing, gave 188.2 to 193.7 ps at SS and 132.1 to
 137.3 ps at FF from ``clk`` to the partition clock pins. Because the port budgets count from the
 mean arrival, the insertion itself is removed from the port timing. What remains is the spread
-of the port registers around the mean, at most 18.5 ps for ``clk`` and 14.5 ps for ``axi_clk`` at
+of the port registers around the mean, at most 18.7 ps for ``clk`` and 14.5 ps for ``axi_clk`` at
 SS (clocks check of the top sign-off).
 
 Skew between the clock ports
@@ -543,8 +548,10 @@ all 28 chains of the final netlist in simulation.
 Views
 -----
 
-``make handoff`` collects the views after ``make signoff``, from the databases that the sign-off
-runs read, and refuses to copy a file whose hash differs from those runs.
+``make handoff`` collects the views of release 1.1 after ``make signoff``, from the databases
+that the sign-off runs read (the ECO top and the partition), and refuses to copy a file whose hash
+differs from those runs. ``make handoff-1.0`` does the same for release 1.0 into
+``build/handoff-1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +573,8 @@ timing exception with its reason. Port budgets count from the mean arrival at th
 registers in the project's constraints, which a plain number cannot follow, so the output ports
 read up to 30.5 ps worse at SS under the hand-off SDC. The SPEF is the flow's own extraction;
 timed flat with it, the views give 29.6 ps of setup slack at SS against the flat check's 35.9 ps
-on the sign-off's extraction (run record *Release 1.0*).
+on the sign-off's extraction, and 5.6 ps of hold slack at FF against 3.8 ps (run record
+*Release 1.1*).
 
 What was checked
 ----------------
@@ -579,20 +587,23 @@ What was checked
      - result
      - from
    * - sign-off verdict
-     - SIGNOFF PASS at both levels
-     - clean sign-off run of each level
+     - SIGNOFF PASS for the partition, the 1.0 top and the ECO top
+     - clean sign-off run of each configuration
    * - setup at SS, hold at FF, mode ``func``
-     - top +117.5 ps and +3.5 ps, partition +36.3 ps and +8.9 ps
-     - clean sign-off run of each level
+     - top +83.1 ps and +3.8 ps (1.0: +117.5 ps and +3.5 ps), partition +36.3 ps and +8.9 ps
+     - clean sign-off run of each configuration
    * - flat timing across both levels
-     - setup +35.9 ps (SS), hold +3.5 ps (FF)
+     - setup +35.9 ps (SS), hold +3.8 ps (FF) (1.0: +35.9 ps and +3.5 ps)
      - flat timing check
    * - port register spread around the mean (SS)
-     - ``clk`` 18.5 ps, ``axi_clk`` 14.5 ps (limits 50 and 100 ps)
+     - ``clk`` 18.7 ps, ``axi_clk`` 14.5 ps (limits 50 and 100 ps)
      - top sign-off, clocks check
    * - skew at the crossing registers
-     - 21.2 ps (SS), 23.2 ps (FF), limit 30 ps
+     - 21.2 ps (SS), 23.4 ps (FF), limit 30 ps (1.0: 21.2 ps and 23.2 ps)
      - clock skew check
+   * - reset
+     - core and AXI resets of one clock edge taken, no result from before a reset on ``dout``
+     - bench ``short_reset`` on RTL and netlists, four-state check with one-edge resets
    * - latency
      - 30 cycles on every sample
      - bench, RTL and netlists
@@ -608,18 +619,17 @@ What was checked
    * - scan
      - 28 chains shift, none longer than 649 flops
      - scan shift check
-   * - keep-out, pin positions, partition placement
+   * - keep-out, pin positions, partition placement, scan chains, routing layers
      - as given above
-     - read from the top's final database
+     - layout check of the ECO top's final database
    * - DRC, LVS
-     - pass at both levels
-     - clean sign-off run of each level
+     - pass at both levels and on the ECO top
+     - clean sign-off run of each configuration
 
 The following were not checked:
 
-- The top's layout check on the final database. CI runs it on the placed top (floorplan, pins,
-  keep-out, scan chains), and the figures above for the final layout were read from its
-  database.
+- The layout check on the final database of the 1.0 top. CI runs it on the placed top, and
+  ``make signoff`` on the final database of the ECO top.
 - The drop with the chip's own bump map. The figures above rest on the plan's bump array.
 - Any skew between the ``clk`` and ``axi_clk`` ports. The 6.6 ps above is derived from the
   constraints and the skew check, not timed.

@@ -512,18 +512,18 @@ on the top's tracks. M1 to M7 for signals, M8 and M9 for power only.
 
 .. code-block:: none
 
-       +---------+---------+---------+---------+--------+
-       |   P4    |   P5    |   P6    |   P7    |keep-out|  60 x 60 um, NE corner
-       |   R0    |   R0    |   R0    |   R0    +--------+
-       |         |         |         |         | merge  |--> dout
-       +---------+---------+---------+---------+--------+
-       |====== middle channel, 12 um: buses on M6/M7 ====|
-       +--------+---------+---------+---------+---------+
-din -->| input  |   P0    |   P1    |   P2    |   P3    |
-       | stage  |   MX    |   MX    |   MX    |   MX    |
-       | loader |         |         |         |         |
-       +--------+---------+---------+---------+---------+
-          ^ AXI, frame_*, scan
+           +---------+---------+---------+---------+--------+
+           |   P4    |   P5    |   P6    |   P7    |keep-out|  60 x 60 um, NE corner
+           |   R0    |   R0    |   R0    |   R0    +--------+
+           |         |         |         |         | merge  |--> dout
+           +---------+---------+---------+---------+--------+
+           |====== middle channel, 12 um: buses on M6/M7 ====|
+           +--------+---------+---------+---------+---------+
+    din -->| input  |   P0    |   P1    |   P2    |   P3    |
+           | stage  |   MX    |   MX    |   MX    |   MX    |
+           | loader |         |         |         |         |
+           +--------+---------+---------+---------+---------+
+              ^ AXI, frame_*, scan
 
 The north row is shifted 60 um west of the south row, so the keep-out at the northeast corner
 needs no partition moved elsewhere. Channels between partitions are 12 um. North-row copies are

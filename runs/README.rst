@@ -117,3 +117,44 @@ a run, named by date and subject.
      - 0
      - 0
      - 12,909 / 1,823 (top); 12,260 / 1,795 (partition)
+
+   * - `2026-12-21-eco-result-reset <2026-12-21-eco-result-reset.rst>`_
+     - top, ECO on the routed 1.0 top, first trial: flop and NOR3 only, nets rerouted whole, no
+       wire held
+     - routed ECO, flow timing only: 46 nets changed where 11 were needed, NOR3 output slew
+       386 ps at SS
+     - +35.1 (flow)
+     - 0
+     - +3.5 (flow)
+     - 0
+     - 0
+     - 2 cells added
+   * - `2026-12-21-eco-result-reset <2026-12-21-eco-result-reset.rst>`_
+     - top, ECO with both registers, nearby wires held, start wiring put back
+     - full sign-off of the ECO top, stopped in DRC: clocks failed (TT slew 60.18 ps, 4 pins),
+       all other checks that ran passed
+     - +71.6 (flow)
+     - 0
+     - +3.5 (flow)
+     - 0
+     - 0
+     - 5 cells added
+   * - `2026-12-21-eco-result-reset <2026-12-21-eco-result-reset.rst>`_
+     - top, ECO as released: nets that only gain pins keep their wires
+     - GDS, full sign-off of the ECO top: every check passes but record (no row yet)
+     - +83.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 12,914 / 1,824
+   * - `2026-12-21-release-1.1 <2026-12-21-release-1.1.rst>`_
+     - all, clean ``make signoff`` at ``0aabca0`` (release 1.1)
+     - GDS, full sign-off: SIGNOFF PASS for the partition, the 1.0 top and the ECO top, own checks
+       pass; hand-off built; CI pass
+     - +83.1 (ECO top), +117.5 (1.0 top), +36.3 (partition)
+     - 0
+     - +3.8 (ECO top), +3.5 (1.0 top), +8.9 (partition)
+     - 0
+     - 0
+     - 12,914 / 1,824 (ECO top); 12,260 / 1,795 (partition)

@@ -28,3 +28,18 @@ dpd_top,setup_slack_ns,0.117506
 dpd_top,synth_cells,7541
 dpd_top,timed_endpoints,14332
 dpd_top,wire_length_um,442026
+dpd_top_result_reset,bench_gsps,1
+dpd_top_result_reset,bench_latency_cycles,30
+dpd_top_result_reset,cell_area_um2,1824.05
+dpd_top_result_reset,core_area_um2,100979
+dpd_top_result_reset,die_area_um2,103997
+dpd_top_result_reset,excepted_endpoints,8
+dpd_top_result_reset,exceptions,6
+dpd_top_result_reset,hold_slack_ns,0.003776
+dpd_top_result_reset,max_delays_ns,1
+dpd_top_result_reset,period_ns,1
+dpd_top_result_reset,power_mw,143.578
+dpd_top_result_reset,setup_slack_ns,0.083054
+dpd_top_result_reset,synth_cells,7552
+dpd_top_result_reset,timed_endpoints,14340
+dpd_top_result_reset,wire_length_um,442295

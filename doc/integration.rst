@@ -459,7 +459,8 @@ detail are in *Fafe-DPD interface*, sections Ordering rules and Integration.
    * - ``axi_rst_n``
      - Clears the AXI handshake, staging and address registers and executes no request. All
        core state is kept, and samples flow on.
-     - An AXI access in the first cycle after release.
+     - An AXI access whose VALID rises after the first ``axi_clk`` edge that samples
+       ``axi_rst_n`` high, as AXI4 requires.
 
 Any release order works. After a core reset the host must load the weights and the input shift
 again, arm, and wait for a strobe before ``dout_valid`` rises.

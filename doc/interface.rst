@@ -293,7 +293,9 @@ Ordering rules
      - staging, address and handshakes cleared, no word written; core side unchanged, samples
        flow on
    * - access in the first cycle after a reset ends
-     - accepted and performed normally
+     - accepted and performed normally, for a reset of any length in release 1.1 and of the
+       minimum lengths of Integration in release 1.0. An AXI access counts from the first
+       ``axi_clk`` edge after the one that samples ``axi_rst_n`` high.
    * - sample in the first cycle after core reset ends
      - taken; gives ``dout_valid`` low, because no swap has happened yet
 

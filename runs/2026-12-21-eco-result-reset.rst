@@ -27,7 +27,9 @@ The patch
 - ``dpd_merge``: its assertion starts one cycle after a reset (finding I9, simulation only).
 
 The bench patch adds the run ``short_reset`` and the four-state check a variant with one-edge
-resets (*Verification*, Release 1.1).
+resets (*Verification*, Release 1.1). The specification says which reset rule holds for which
+release (*Fafe-DPD design plan*, Clocks and resets; *Fafe-DPD interface*, Integration). The
+reference model states no reset length, so it is unchanged.
 
 Failing on 1.0, passing on 1.1
 ------------------------------
@@ -64,7 +66,8 @@ The ECO stage
 -------------
 
 The stage starts only if ``build/dpd_top/final.def`` has the hash recorded with 1.0
-(``eco/result_reset/start.sha256``). It finds the logic by query: the core and AXI reset trees
+(``eco/result_reset/start.sha256``). That is the hash of the 1.0 top's final DEF, which a clean
+rebuild of the 1.0 design inputs reproduced byte for byte before the ECO was written. It finds the logic by query: the core and AXI reset trees
 from their synchronizers, the eight AND gates that feed the repeaters' valid bits (the input on
 the core reset tree is the one that moves), the inverter from ``partition_reset_n`` to the
 partitions, the compare gate of the request toggle and its polarity, and the scan successor of
@@ -144,8 +147,13 @@ Sign-off of the ECO
 the patched copy, and has a ``[frozen]`` table against the 1.0 DEF that keeps ports, pins, pin
 order, outline, placement and clock tree. The two new registers are new sinks of two clock
 leaves, which the clock tree item would count; they are listed under ``except`` with that reason,
-and no tree cell changed. The goals were set before the stage ran: no cell moved or removed, at
-most 5 cells added and 18 nets rerouted, as derived above.
+and no tree cell changed. The goals of no cell moved or removed were set before the first trial.
+Those of at most 5 cells added and 18 nets rerouted were set from the derivation above once the
+patch had its second register and the buffer, before any sign-off run of the ECO.
+
+No timing repair was needed. In the flow's extraction every path through the new cells met at
+both corners: setup through the NOR3 by 72.6 ps at SS, hold into the new registers by 22.6 ps
+and out of them by 18.6 ps at FF.
 
 .. code-block:: none
 

@@ -26,3 +26,29 @@ $(RESET_EQUIV)/passed: $(RESET_EQUIV)/inputs.hash
 	  $(RESET_BUILD)/final.v $(RESET_BUILD)/synth_stages,$(RESET_BUILD)/logs/equivalence.log)
 	@tail -n 1 $(RESET_BUILD)/logs/equivalence.log
 	@touch $@
+
+# The netlist of the port skew ECO adds only delay buffers, and is proved against the same
+# patched RTL with the same job.
+.PHONY: equivalence-port-skew
+
+PORT_EQUIV := $(PORT_BUILD)/equivalence
+
+equivalence-port-skew: $(PORT_EQUIV)/passed
+
+$(PORT_EQUIV)/inputs.hash: $(PORT_BUILD)/final.odb $(RESET_BUILD)/synth.v FORCE
+	$(call input_hash,$(PORT_BUILD)/final.v $(RESET_BUILD)/synth.v $(RESET_BUILD)/design.json \
+	  $(RESET_SRC)/rtl/*.v $(RESET_LIB) tools/equivalence_top.sh,'$(EQUIV_VERSION)' '$(SYNTH_VERSION)' $(STD_LIBS))
+
+$(PORT_EQUIV)/passed: export LIB_FILES := $(STD_LIBS) $(RESET_LIB)
+$(PORT_EQUIV)/passed: export CLOCKS := clk axi_clk
+$(PORT_EQUIV)/passed: export REMOVED_PORTS := scan_out
+$(PORT_EQUIV)/passed: export CONSTANTS := {scan_en: 0}
+$(PORT_EQUIV)/passed: export ALLOWED_FINDINGS := x
+$(PORT_EQUIV)/passed: export THREADS := $(THREADS)
+$(PORT_EQUIV)/passed: export WALL_SECONDS := 600
+$(PORT_EQUIV)/passed: $(PORT_EQUIV)/inputs.hash
+	@rm -f $@
+	$(call logged,RTL_FILES="$(RESET_RTL)" tools/equivalence_top.sh $(PORT_EQUIV)/run dpd_top \
+	  $(PORT_BUILD)/final.v $(RESET_BUILD)/synth_stages,$(PORT_BUILD)/logs/equivalence.log)
+	@tail -n 1 $(PORT_BUILD)/logs/equivalence.log
+	@touch $@

@@ -125,6 +125,7 @@ ci-flow: check-celllist synth-partition floorplan-partition place-partition \
 include flow/top/rules.mk
 include flow/partition/backend.mk
 include flow/top/result_reset.mk
+include flow/top/port_skew.mk
 include tools/equivalence_top.mk
 
 # CONTINUOUS INTEGRATION
@@ -152,7 +153,7 @@ function-top:
 	signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/function_top -j $(THREADS)
 
-ci: check-model check-cases check-celllist function-partition function-top function-result-reset ci-flow \
+ci: check-model check-cases check-celllist function-partition function-top function-result-reset function-port-skew ci-flow \
     equivalence-partition early-partition place-top check-timing-top check-layout-top early-top
 include flow/signoff.mk
 include flow/handoff.mk

@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-1.0 handoff-views handoff-reports handoff-timing check-handoff-checks picture-top
+.PHONY: handoff handoff-1.1 handoff-1.0 handoff-views handoff-reports handoff-timing check-handoff-checks picture-top
 
 # RELEASES
 # The rules default to release 1.0 as a whole, folders included, so that a hand-off target run
@@ -34,13 +34,22 @@ define handoff_release
 	@cd $(HANDOFF) && find . -type f -printf '%12s  %P\n' | sort -k2
 endef
 
-# Release 1.1 is the top after the result_reset ECO, beside the unchanged partition.
+# Release 1.2 is the top after the port_skew ECO, and release 1.1 the top after the
+# result_reset ECO, each beside the unchanged partition.
 handoff: export HANDOFF := build/handoff
 handoff: export HANDOFF_WORK := build/h_handoff
-handoff: export HANDOFF_TOP := $(RESET_BUILD)
-handoff: export HANDOFF_TOP_SIGNOFF := $(SIGNOFF_OUT)/dpd_top_result_reset
-handoff: export HANDOFF_FLAT := $(CHECKS)/result_reset/timing
+handoff: export HANDOFF_TOP := $(PORT_BUILD)
+handoff: export HANDOFF_TOP_SIGNOFF := $(SIGNOFF_OUT)/dpd_top_port_skew
+handoff: export HANDOFF_FLAT := $(CHECKS)/port_skew/timing
 handoff:
+	$(handoff_release)
+
+handoff-1.1: export HANDOFF := build/handoff-1.1
+handoff-1.1: export HANDOFF_WORK := build/h_handoff-1.1
+handoff-1.1: export HANDOFF_TOP := $(RESET_BUILD)
+handoff-1.1: export HANDOFF_TOP_SIGNOFF := $(SIGNOFF_OUT)/dpd_top_result_reset
+handoff-1.1: export HANDOFF_FLAT := $(CHECKS)/result_reset/timing
+handoff-1.1:
 	$(handoff_release)
 
 handoff-1.0: export HANDOFF := build/handoff-1.0
@@ -214,6 +223,11 @@ $(HANDOFF_REPORTS)/dpd_top.cells.rpt: $(call handoff_count,dpd_top) $(HANDOFF_SO
 
 $(HANDOFF_REPORTS)/dpd_partition.cells.rpt: $(call handoff_count,dpd_partition) $(HANDOFF_SOURCES)
 	$(call handoff_cells,dpd_partition)
+
+$(PORT_BUILD)/reports/final_count.rpt: $(PORT_BUILD)/final.odb
+	@$(CELL_COUNT) --lib $(PARTITION_LIB) --top dpd_top $(PORT_BUILD)/final.v > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
 
 $(RESET_BUILD)/reports/final_count.rpt: $(RESET_BUILD)/final.odb
 	@$(CELL_COUNT) --lib $(PARTITION_LIB) --top dpd_top $(RESET_BUILD)/final.v > $@.new || { cat $@.new; exit 1; }

@@ -19,16 +19,21 @@ signoff:
 	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(RESET_BUILD)/final.gds synth-result-reset equivalence-result-reset
 	@mkdir -p $(CHECKS)/logs; failed=; \
 	for level in dpd_partition dpd_top dpd_top_result_reset; do \
-	  echo "signoff: $$level, log in $(CHECKS)/logs/signoff_$$level.log"; \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_ARGS) \
-	    > $(CHECKS)/logs/signoff_$$level.log 2>&1; \
-	  tail -n 40 $(CHECKS)/logs/signoff_$$level.log; \
-	  tail -n 1 $(CHECKS)/logs/signoff_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	  $(call signoff_level,$$level); \
 	done; \
+	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(PORT_BUILD)/final.gds equivalence-port-skew || failed="$$failed port-skew-eco"; \
+	$(call signoff_level,dpd_top_port_skew); \
 	$(MAKE) -k check-own-checks own-checks || failed="$$failed own-checks"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-eco-checks own-checks-result-reset || failed="$$failed own-checks-result-reset"; \
+	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-port-skew-checks own-checks-port-skew || failed="$$failed own-checks-port-skew"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the partition, the 1.0 top, the ECO top and the own checks passed"
+	echo "signoff: the partition, the 1.0 top, the 1.1 and 1.2 ECO tops and the own checks passed"
+
+# One sign-off run, inside the shell loop above, which gathers the levels that did not pass.
+signoff_level = echo "signoff: $(1), log in $(CHECKS)/logs/signoff_$(1).log"; \
+  signoff run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_ARGS) > $(CHECKS)/logs/signoff_$(1).log 2>&1; \
+  tail -n 40 $(CHECKS)/logs/signoff_$(1).log; \
+  tail -n 1 $(CHECKS)/logs/signoff_$(1).log | grep -q '^SIGNOFF PASS' || failed="$$failed $(1)"
 
 own-checks: flat-timing scan-shift xprop clock-skew final-counts
 

@@ -28,6 +28,7 @@ set netlists $::env(FLAT_NETLISTS)
 set top_spef $::env(FLAT_SPEF)
 set block_spefs [expr {[info exists ::env(FLAT_BLOCK_SPEFS)] ? $::env(FLAT_BLOCK_SPEFS) : {}}]
 set sdc constraints/$top.$mode.sdc
+set extra_sdc [expr {[info exists ::env(FLAT_EXTRA_SDC)] ? $::env(FLAT_EXTRA_SDC) : {}}]
 set reports $::env(FLAT_REPORTS)
 set name ${mode}_$corner
 file mkdir $reports
@@ -37,7 +38,7 @@ if {$corner ni {SS FF}} {
     fail "$name: no corner $corner"
 }
 set corner_libs [lmap lib $lib_files { string map [list _SS_ _${corner}_] $lib }]
-foreach path [concat $netlists $top_spef [dict values $block_spefs] $sdc $corner_libs $macro_libs] {
+foreach path [concat $netlists $top_spef [dict values $block_spefs] $sdc $extra_sdc $corner_libs $macro_libs] {
     if {![file readable $path]} {
         fail "$name: $path is missing"
     }
@@ -109,9 +110,12 @@ if {[llength $unannotated] + $unloaded != $count} {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-with_output_to_variable messages { read_sdc $sdc }
-puts -nonewline $messages
-set sdc_misses [regexp -all -line {^\[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)} $messages]
+set sdc_misses 0
+foreach file [concat $sdc $extra_sdc] {
+    with_output_to_variable messages { read_sdc $file }
+    puts -nonewline $messages
+    incr sdc_misses [regexp -all -line {^\[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)} $messages]
+}
 set_propagated_clock [all_clocks]
 
 # SLACK PER CLOCK

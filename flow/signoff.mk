@@ -26,6 +26,7 @@ signoff:
 	$(MAKE) -k check-own-checks own-checks || failed="$$failed own-checks"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-eco-checks own-checks-result-reset || failed="$$failed own-checks-result-reset"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-port-skew-checks own-checks-port-skew || failed="$$failed own-checks-port-skew"; \
+	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) measure-port-skew port-skew-figures || failed="$$failed port-skew-figures"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the partition, the 1.0 top, the 1.1 and 1.2 ECO tops and the own checks passed"
 

@@ -68,3 +68,29 @@ reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of each respo
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words and the interface ignores the byte offset in address bits 1:0"
+
+# ECO TARGETS
+# With 25 ps of port skew, the 1.1 top misses hold at FF on the paths from the AXI slave's
+# staging and address registers into the loader's word registers (measure run, 204 endpoints,
+# worst -16.5 ps). The 247 endpoints under 3 ps of hold slack at FF on the 1.1 sign-off's
+# parasitics take 428 delay buffers, one to three each. Each endpoint's old input net is routed
+# anew, and each buffer adds a net. No cell of the start moves, goes or changes size.
+[[goal]]
+figure = "cells_added"
+max = 428
+
+[[goal]]
+figure = "nets_rerouted"
+max = 675
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

@@ -80,12 +80,21 @@ $(PORT_BUILD)/final.gds: $(PORT_BUILD)/gds.hash
 	@grep -h '^gds_' $(PORT_BUILD)/logs/gds.log
 
 # MEASUREMENT OF RELEASE 1.1 WITH THE SKEW
-# Sign-off timing of the 1.1 top under the 1.2 configuration. It must fail on hold, and its
-# reports are the "before" of the run record.
+# Sign-off timing of the 1.1 top under the 1.2 configuration, which must fail on hold, and the
+# worst crossing hold path at FF with the skew and then without it. These are the "before" of
+# the run record.
 .PHONY: measure-port-skew
-measure-port-skew: $(RESET_BUILD)/final.gds
+measure-port-skew: $(PORT_BUILD)/start/func_FF.endpoints
 	-signoff run signoff/dpd_top_port_skew.toml -D top_dir=$(RESET_BUILD) --only timing -j $(THREADS) \
 	  --out $(PORT_SIGNOFF)_start
+	@pin=$$(sed -n 's/^port_skew_timing crossing_hold \([^ ]*\) .*/\1/p' $(PORT_BUILD)/logs/start_timing_FF.log); \
+	  test -n "$$pin" || { echo "measure: no crossing hold path in $(PORT_BUILD)/logs/start_timing_FF.log"; exit 1; }; \
+	  TIMING_SKEW=0 TIMING_PATH_TO="$$pin" TIMING_CORNER=FF TIMING_MODE=func TIMING_NETLIST=$(RESET_SIGNOFF)/layout/final.v \
+	  TIMING_SPEF=$(RESET_SIGNOFF)/parasitics/FF.spef TIMING_OUT=$(PORT_BUILD)/start/func_FF_without_skew \
+	  $(call place_and_route,flow/top/port_skew_timing.tcl) > $(PORT_BUILD)/logs/start_timing_FF_without_skew.log 2>&1 || \
+	  { tail -n 20 $(PORT_BUILD)/logs/start_timing_FF_without_skew.log; exit 1; }
+	@grep -h '^port_skew_timing crossing_hold' $(PORT_BUILD)/logs/start_timing_FF.log \
+	  $(PORT_BUILD)/logs/start_timing_FF_without_skew.log
 
 # SIGN-OFF OF THE ECO TOP
 PORT_FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-port-skew-$(mode)-$(corner)))
@@ -209,7 +218,7 @@ pictures-port-skew: $(PORT_PICTURES)/eco_port_skew.png $(PORT_PICTURES)/top_rout
 $(PORT_PICTURES)/eco_port_skew.png: $(PORT_BUILD)/final.def scripts/eco_picture.tcl
 	@mkdir -p $(@D)
 	$(call logged,QT_QPA_PLATFORM=offscreen PARTITION_VIEWS=$(VIEWS) PICTURE_DEF=$< PICTURE_START=$(RESET_BUILD)/final.def \
-	  PICTURE_WIDTH=360 PICTURE_DIR=$(@D) PICTURE_WINDOWS="$(PORT_WINDOWS)" timeout 900 \
+	  PICTURE_WIDTH=240 PICTURE_DIR=$(@D) PICTURE_WINDOWS="$(PORT_WINDOWS)" timeout 900 \
 	  openroad -exit -no_init -no_splash -threads 4 scripts/eco_picture.tcl,$(@D)/eco_picture.log)
 	@grep -h '^eco_picture' $(@D)/eco_picture.log
 	@size=$$(stat -c %s $@); test $$size -lt 200000 || { echo "picture: $@ has $$size bytes"; rm $@; exit 1; }

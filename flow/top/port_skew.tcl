@@ -472,9 +472,25 @@ if {$violations > 0} {
 }
 
 # FILL
+# The start database was read from a DEF, which carries no supply connection rules, so they
+# are given again for the buffers and the new fill.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
+
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+if {$unconnected > 0} {
+    error "eco: $unconnected supply pins are on no net"
+}
 
 set row_length {}
 foreach row [$block getRows] {

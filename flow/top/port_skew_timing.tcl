@@ -34,9 +34,13 @@ link_design $design
 read_spef $spef
 
 # CONSTRAINTS
-# The mode's released constraints, then the port skew between the clocks.
+# The mode's released constraints, then the port skew between the clocks unless it is left out
+# for a comparison.
 set ::clock_tree_built 1
-set sdc_files [list constraints/dpd_top.$mode.sdc constraints/dpd_top.port_skew.sdc]
+set sdc_files [list constraints/dpd_top.$mode.sdc]
+if {![info exists ::env(TIMING_SKEW)] || $::env(TIMING_SKEW)} {
+    lappend sdc_files constraints/dpd_top.port_skew.sdc
+}
 read_constraints
 set_propagated_clock [all_clocks]
 
@@ -73,3 +77,21 @@ close $handle
 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $out.rpt
+
+# WORST CROSSING HOLD PATH
+# From axi_clk into clk, or to the register pin that is named.
+if {[info exists ::env(TIMING_PATH_TO)]} {
+    set target [get_pins -quiet [string map {[ \\[ ] \\]} $::env(TIMING_PATH_TO)]]
+    if {[llength $target] != 1} {
+        error "port_skew_timing: no pin $::env(TIMING_PATH_TO)"
+    }
+    set crossing [find_timing_paths -path_delay min -to $target -group_path_count 1]
+} else {
+    set crossing [find_timing_paths -path_delay min -from [get_clocks axi_clk] -to [get_clocks clk] -group_path_count 1]
+}
+if {[llength $crossing] == 0} {
+    error "port_skew_timing: no crossing hold path"
+}
+set pin [get_property [lindex $crossing 0] endpoint]
+puts "port_skew_timing crossing_hold [get_full_name $pin] [format %.1f [sta::time_sta_ui [[lindex $crossing 0] slack]]]"
+report_checks -path_delay min -to $pin -format full_clock_expanded -digits 1 > $out.crossing.rpt

@@ -246,6 +246,17 @@ Found during implementation
      - The check runs from the second cycle after a reset (simulation only; the netlist is
        unchanged).
      - four-state check with one-cycle resets (``make xprop-result-reset``)
+   * - I10
+     - Releases 1.0 and 1.1 ask the chip to hold the ``clk`` and ``axi_clk`` port edges within
+       6.8 and 6.6 ps, a figure derived from the constraints and the skew check and never timed.
+       With 25 ps of port skew, 204 endpoints of paths from the AXI slave's staging and address
+       registers into the loader's word registers miss hold at FF, by up to 16.5 ps.
+     - serious
+     - Release 1.2 (timing ECO on the routed 1.1 top): the block is timed with 25 ps of skew
+       either way, and 428 delay buffers at the loader's register inputs close hold.
+     - sign-off of the 1.2 top with the port skew in both modes, flat timing with the skew, and
+       the crossing slack at 25 ps either way (run record *ECO port_skew: 25 ps between the
+       clock ports*)
 
 Review of release 1.1
 ---------------------

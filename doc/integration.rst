@@ -9,16 +9,19 @@ pocket at the southwest corner and the merge stage in a pocket at the northeast 
 of the interface specification (*Fafe-DPD interface*), which stays the reference for behaviour
 at the ports.
 
-Release 1.1 (commit ``0aabca0``) is the block to integrate. It is release 1.0 (commit
-``743b4c0``) with a functional ECO on the routed top, which lets a core or AXI reset of one clock
-edge act (run record *ECO result_reset: a reset of one clock edge on the released top*). Five
-cells were added in free fill sites and 18 nets rerouted, so the outline, pins, placement of
-every other cell and the clock tree are those of 1.0, and views of 1.0 can be exchanged for those
-of 1.1 without a change on the chip's side. One clean ``make signoff`` run from an empty build at
-the release commit gave SIGNOFF PASS for the partition, the 1.0 top and the ECO top, with every own
-check passing (run record *Release 1.1*). The views for the chip are collected by ``make
-handoff``, and those of release 1.0 by ``make handoff-1.0``. The figures below are of release 1.1
-unless they name 1.0.
+Release 1.2 (commit ``e426965``) is the block to integrate. It is release 1.1 (commit
+``0aabca0``) with a timing ECO on the routed top, which lets the chip deliver ``axi_clk`` up to
+25 ps early or late against ``clk`` at the ports (run record *ECO port_skew: 25 ps between the
+clock ports*). 428 delay buffers were added in free fill sites and 675 nets rerouted, so the
+outline, pins, the placement of every other cell and the clock tree are those of 1.1 and 1.0,
+and the function is that of 1.1. Release 1.1 is release 1.0 (commit ``743b4c0``) with a
+functional ECO that lets a core or AXI reset of one clock edge act (run record *ECO
+result_reset: a reset of one clock edge on the released top*). Views of the three releases can
+be exchanged without a change on the chip's side. One clean ``make signoff`` run from an empty
+build at the release commit gave SIGNOFF PASS for the partition and the three tops, with every
+own check passing (run record *Release 1.2*). The views for the chip are collected by ``make
+handoff``, and those of releases 1.1 and 1.0 by ``make handoff-1.1`` and ``make handoff-1.0``.
+The figures below are of release 1.2 unless they name another.
 
 Floorplan
 ---------
@@ -376,24 +379,24 @@ check of the top sign-off takes them, so they need not lie inside the ranges of 
      - FF (ps)
    * - ``clk``
      - ``din`` port registers
-     - 312.0 to 329.3
-     - 212.5 to 228.3
+     - 312.0 to 329.4
+     - 212.5 to 228.4
    * - ``clk``
      - ``dout`` port registers
      - 337.3 to 343.3
      - 232.4 to 235.8
    * - ``clk``
      - mean over the top's port registers
-     - 330.7
-     - 226.3
+     - 330.8
+     - 226.4
    * - ``axi_clk``
      - AXI port registers
-     - 328.9 to 337.0
-     - 206.4 to 212.7
+     - 328.9 to 337.9
+     - 206.4 to 213.1
    * - ``axi_clk``
      - mean over the AXI port registers
-     - 343.4
-     - 218.4
+     - 343.8
+     - 218.7
    * - ``clk``
      - partition port registers, from the partition clock pin (mean)
      - 136.0
@@ -402,27 +405,60 @@ check of the top sign-off takes them, so they need not lie inside the ranges of 
 The top's clock-tree stage report, before routing, gave 188.2 to 193.7 ps at SS and 132.1 to
 137.3 ps at FF from ``clk`` to the partition clock pins. Because the port budgets count from the
 mean arrival, the insertion itself is removed from the port timing. What remains is the spread
-of the port registers around the mean, at most 18.7 ps for ``clk`` and 14.5 ps for ``axi_clk`` at
+of the port registers around the mean, at most 18.8 ps for ``clk`` and 14.9 ps for ``axi_clk`` at
 SS (clocks check of the top sign-off).
 
 Skew between the clock ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The constraints define ``axi_clk`` at its own port as ``clk`` divided by two, with no latency
-between the ports. Any skew that the chip adds between the two ports therefore moves every
-crossing register pair by the same amount and is not in the block's timing. We derive the
-chip's share from two figures:
+From release 1.2 the block is timed with up to 25 ps of skew between the ``clk`` and
+``axi_clk`` ports in either direction, at every corner and in both modes. The skew is entered as
+25 ps more uncertainty on the paths between the two clocks (``constraints/dpd_top.port_skew.sdc``,
+read after each mode's constraints), so setup and hold of each crossing path see its worse sign,
+and the 1.2 sign-off passes with it. The table gives the worst slack of the crossing paths on the
+1.2 top with ``axi_clk`` a fixed 25 ps early, on time and 25 ps late at its port, with the
+released 30 ps and 8 ps of uncertainty and no more, from the sign-off's netlist and parasitics
+(``make port-skew-figures``):
 
-- The crossing paths carry 30 ps of setup and 8 ps of hold uncertainty.
-- The clock skew check holds the crossing register pairs within 30 ps. On the release 1.1 top
-  it measured at most 21.2 ps at SS and 23.4 ps at FF (456 pairs from ``axi_clk`` to ``clk``,
-  37 the other way), which leaves 6.6 ps. On the 1.0 top it measured 21.2 ps and 23.2 ps (455
-  pairs), which left 6.8 ps.
+.. list-table::
+   :header-rows: 1
 
-We give the chip the smaller of the two, so it must hold the rising edges of ``clk`` and
-``axi_clk`` within 6.6 ps of each other at the ports, at both corners (6.8 ps for release
-1.0). A larger skew needs the block timed again with that skew entered as latency on
-``axi_clk``.
+   * - corner
+     - ``axi_clk`` at the port
+     - setup, ``axi_clk`` to ``clk``
+     - hold, ``axi_clk`` to ``clk``
+     - setup, ``clk`` to ``axi_clk``
+     - hold, ``clk`` to ``axi_clk``
+   * - SS
+     - 25 ps early / on time / 25 ps late
+     - 355.5 / 330.5 / 305.5 ps
+     - 86.4 / 111.4 / 136.4 ps
+     - 463.2 / 488.2 / 513.2 ps
+     - 82.3 / 57.3 / 32.3 ps
+   * - TT
+     - 25 ps early / on time / 25 ps late
+     - 572.3 / 547.3 / 522.3 ps
+     - 34.4 / 59.4 / 84.4 ps
+     - 607.9 / 632.9 / 657.9 ps
+     - 69.9 / 44.9 / 19.9 ps
+   * - FF
+     - 25 ps early / on time / 25 ps late
+     - 690.9 / 665.9 / 640.9 ps
+     - 3.0 / 28.0 / 53.0 ps
+     - 684.8 / 709.8 / 734.8 ps
+     - 61.8 / 36.8 / 11.8 ps
+
+Every slack moves one for one with the skew. The block therefore takes ``axi_clk`` up to
+28.0 ps early (hold into ``clk`` at FF) and up to 36.8 ps late (hold into ``axi_clk`` at FF) at
+its port, against ``clk``, and the chip must hold the port skew within these limits at every
+corner. The rule replaces the 6.6 ps of release 1.1 (6.8 ps for 1.0), which still holds for
+those releases: on the 1.1 top the same measurement gives 8.4 ps early and 36.7 ps late.
+
+The skew inside the block is not part of this figure. The clock skew check still holds the
+crossing register pairs within the plan's 30 ps, measured from the ports: on the 1.2 top at
+most 20.4 ps at SS and 23.5 ps at FF (1.1: 21.2 ps and 23.4 ps). The ECO changed no clock tree
+cell or clock wire. We did not trace the change; the rerouted signal wires beside the clock
+wires would explain it.
 
 Scan shift
 ~~~~~~~~~~
@@ -549,10 +585,10 @@ all 28 chains of the final netlist in simulation.
 Views
 -----
 
-``make handoff`` collects the views of release 1.1 after ``make signoff``, from the databases
-that the sign-off runs read (the ECO top and the partition), and refuses to copy a file whose hash
-differs from those runs. ``make handoff-1.0`` does the same for release 1.0 into
-``build/handoff-1.0``.
+``make handoff`` collects the views of release 1.2 after ``make signoff``, from the databases
+that the sign-off runs read (the 1.2 top and the partition), and refuses to copy a file whose
+hash differs from those runs. ``make handoff-1.1`` and ``make handoff-1.0`` do the same for
+releases 1.1 and 1.0 into ``build/handoff-1.1`` and ``build/handoff-1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -570,12 +606,16 @@ differs from those runs. ``make handoff-1.0`` does the same for release 1.0 into
 The SDC of each mode stands alone: every port delay is a plain value at its reference clock
 (``-max`` resolved at SS and ``-min`` at FF, the corners at which setup and hold are signed
 off), with the clocks, derates, uncertainties, driving cells, loads, case analysis and each
-timing exception with its reason. Port budgets count from the mean arrival at the port
+timing exception with its reason. The SDC and the Liberty views are those of the released mode
+constraints, without the port skew: the crossing paths lie inside the block, where no view
+holds them, and the chip keeps to the skew limits above instead. Port budgets count from the
+mean arrival at the port
 registers in the project's constraints, which a plain number cannot follow, so the output ports
-read up to 30.5 ps worse at SS under the hand-off SDC. The SPEF is the flow's own extraction;
-timed flat with it, the views give 29.6 ps of setup slack at SS against the flat check's 35.9 ps
-on the sign-off's extraction, and 5.6 ps of hold slack at FF against 3.8 ps (run record
-*Release 1.1*).
+read up to 30.5 ps worse at SS under the hand-off SDC. The SPEF is the flow's own extraction.
+Timed flat with it and with the hand-off SDC, so without the port skew, the views give 29.6 ps
+of setup slack at SS against the flat check's 35.9 ps on the sign-off's extraction, and 6.5 ps
+of hold slack at FF against the flat check's 3.0 ps with the port skew (run record *Release
+1.2*).
 
 What was checked
 ----------------
@@ -588,19 +628,25 @@ What was checked
      - result
      - from
    * - sign-off verdict
-     - SIGNOFF PASS for the partition, the 1.0 top and the ECO top
+     - SIGNOFF PASS for the partition and the 1.0, 1.1 and 1.2 tops
      - clean sign-off run of each configuration
    * - setup at SS, hold at FF, mode ``func``
-     - top +83.1 ps and +3.8 ps (1.0: +117.5 ps and +3.5 ps), partition +36.3 ps and +8.9 ps
+     - top +82.8 ps and +3.0 ps with 25 ps of port skew (1.1: +83.1 ps and +3.8 ps, 1.0:
+       +117.5 ps and +3.5 ps, without), partition +36.3 ps and +8.9 ps
      - clean sign-off run of each configuration
+   * - skew between the clock ports
+     - ``axi_clk`` up to 28.0 ps early and 36.8 ps late against ``clk`` (1.1: 8.4 ps and
+       36.7 ps)
+     - crossing slack at 25 ps either way, on the sign-off's netlist and parasitics
    * - flat timing across both levels
-     - setup +35.9 ps (SS), hold +3.8 ps (FF) (1.0: +35.9 ps and +3.5 ps)
+     - setup +35.9 ps (SS), hold +3.0 ps (FF) with the port skew (1.1 and 1.0 without it:
+       +35.9 ps and +3.8 ps, +35.9 ps and +3.5 ps)
      - flat timing check
    * - port register spread around the mean (SS)
-     - ``clk`` 18.7 ps, ``axi_clk`` 14.5 ps (limits 50 and 100 ps)
+     - ``clk`` 18.8 ps, ``axi_clk`` 14.9 ps (limits 50 and 100 ps)
      - top sign-off, clocks check
    * - skew at the crossing registers
-     - 21.2 ps (SS), 23.4 ps (FF), limit 30 ps (1.0: 21.2 ps and 23.2 ps)
+     - 20.4 ps (SS), 23.5 ps (FF), limit 30 ps (1.1: 21.2 ps and 23.4 ps)
      - clock skew check
    * - reset
      - core and AXI resets of one clock edge taken, no result from before a reset on ``dout``
@@ -622,18 +668,18 @@ What was checked
      - scan shift check
    * - keep-out, pin positions, partition placement, scan chains, routing layers
      - as given above
-     - layout check of the ECO top's final database
+     - layout check of the final databases of the 1.1 and 1.2 tops
    * - DRC, LVS
-     - pass at both levels and on the ECO top
+     - pass at both levels and on both ECO tops
      - clean sign-off run of each configuration
 
 The following were not checked:
 
 - The layout check on the final database of the 1.0 top. CI runs it on the placed top, and
-  ``make signoff`` on the final database of the ECO top.
+  ``make signoff`` on the final databases of the ECO tops.
 - The drop with the chip's own bump map. The figures above rest on the plan's bump array.
-- Any skew between the ``clk`` and ``axi_clk`` ports. The 6.6 ps above is derived from the
-  constraints and the skew check, not timed.
+- A port skew that changes with the corner. The sign-off timed one value, 25 ps either way, at
+  every corner; the limits above come from the slack at each corner.
 - Timing, power and drop with a characterized SRAM. Every figure that involves the SRAMs rests on
   their typical-only model and is an estimate: paths through the SRAMs (timed with a 10% derate),
   power and IR drop.

@@ -27,7 +27,7 @@ Top-level ports
    * - ``axi_clk``
      - in
      -
-     - AXI clock, ``clk`` divided by 2, rising edges aligned with ``clk``
+     - AXI clock, ``clk`` divided by 2, rising edges near those of ``clk`` (Integration)
    * - ``axi_rst_n``
      - in
      -
@@ -302,8 +302,10 @@ Ordering rules
 Integration
 -----------
 
-- ``axi_clk`` must be ``clk`` divided by two, with rising edges aligned at the ports within the
-  clock budget; the paths between them are timed as synchronous.
+- ``axi_clk`` must be ``clk`` divided by two, with rising edges close together at the ports;
+  the paths between them are timed as synchronous. From release 1.2 the rising edge of
+  ``axi_clk`` may come up to 28.0 ps before or 36.8 ps after that of ``clk`` (6.6 ps either way
+  for release 1.1, 6.8 ps for 1.0), as *Integration notes* derives.
 - Both resets may assert and release at any time, with their clocks running. From release 1.1
   a reset is taken when its port is low at one rising edge of its domain's clock, so the core
   reset needs one ``clk`` edge and the AXI reset one ``axi_clk`` edge, and every rule of this

@@ -403,9 +403,11 @@ Clocks and resets
      - 10 ns, own clock
      - AXI4-Lite slave, staging and address registers
 
-The chip divides ``axi_clk`` from ``clk`` and delivers both with aligned rising edges. Paths
-between the two are synchronous and timed at one core period, with no synchronizer and no
-exception. Signals from the core side to the AXI side are toggles or levels held for at least
+The chip divides ``axi_clk`` from ``clk`` and delivers both with their rising edges close
+together. Paths between the two are synchronous and timed at one core period, with no
+synchronizer and no exception. From release 1.2 they are timed with up to 25 ps of skew between
+the two ports in either direction, entered as 25 ps more uncertainty on the crossing paths, in
+both modes. Releases 1.0 and 1.1 were timed with no port skew. Signals from the core side to the AXI side are toggles or levels held for at least
 two core cycles, never one-cycle pulses, so that the AXI side sees each of them at its next
 edge.
 

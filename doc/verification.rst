@@ -252,3 +252,25 @@ The ECO's own checks fail on bad inputs too (``make check-eco-checks``): the pat
 patch that applies only with an offset (``tests/cases/eco_offset_bad.patch``), the start check on
 a wrong hash (``tests/cases/eco_start_bad.sha256``), the wiring splice on a list of rerouted nets
 without one of the new nets, and the one-edge four-state check on the 1.0 RTL.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no function. Its top is the routed 1.1 top with delay buffers added on
+the paths from ``axi_clk`` into ``clk`` (run record *ECO port_skew: 25 ps between the clock
+ports*), and its sign-off configuration, ``signoff/dpd_top_port_skew.toml``, reads the patched
+RTL and bench of release 1.1. The bench, coverage and mutant checks of the 1.2 configuration
+therefore run on exactly the sources that ``signoff/dpd_top_result_reset.toml`` runs on, and CI
+runs them once, under the 1.1 configuration. For the 1.2 configuration CI runs only the lock and
+design checks. The full sign-off run of the 1.2 top repeats every function check, and its
+gate-level runs take the 1.2 netlist.
+
+The ECO netlist is proved equal to the patched RTL of 1.1 by the same equivalence job
+(``make equivalence-port-skew``). The own checks run on the 1.2 top as on the others, with one
+difference: flat timing reads the port skew constraints after each mode's constraints. The clock
+skew check still measures the block's own trees from the ports, against the plan's 30 ps, since
+the port skew is the chip's and is timed by the constraints.
+
+Two checks of the ECO fail on bad inputs (``make check-port-skew-checks``): flat timing with the
+port skew on the 1.1 top, whose paths into the loader's word registers miss hold at FF, and the
+start check on a wrong hash (``tests/cases/eco_port_skew_start_bad.sha256``).

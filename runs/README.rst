@@ -158,3 +158,60 @@ a run, named by date and subject.
      - 0
      - 0
      - 12,914 / 1,824 (ECO top); 12,260 / 1,795 (partition)
+   * - `2026-12-21-eco-port-skew <2026-12-21-eco-port-skew.rst>`_
+     - top, 1.1 top timed with the port skew as a source latency range on ``axi_clk``
+     - sign-off timing only: sdc refuses a source latency on the generated clock, hold fails at
+       FF
+     - +83.1
+     - 0
+     - -27.7 (shift, FF)
+     - 0
+     - 0
+     - 12,914 / 1,824
+   * - `2026-12-21-eco-port-skew <2026-12-21-eco-port-skew.rst>`_
+     - top, 1.1 top timed with the port skew as inter-clock uncertainty
+     - sign-off timing only: hold fails at FF on 204 endpoints into the loader, sdc passes
+     - +83.1
+     - 0
+     - -16.5
+     - 0
+     - 0
+     - 12,914 / 1,824
+   * - `2026-12-21-eco-port-skew <2026-12-21-eco-port-skew.rst>`_
+     - top, ECO trial: 298 buffers (12 ps credited to each, target 2 ps), nets named as their
+       buffers
+     - sign-off timing only: parasitics fail on 254 buffer nets, 4 hold misses at FF
+     - not recorded
+     - 0
+     - -4.5
+     - 0
+     - 0
+     - 298 cells added
+   * - `2026-12-21-eco-port-skew <2026-12-21-eco-port-skew.rst>`_
+     - top, ECO trial: 414 buffers, first buffer credited 5.5 ps, target 2 ps
+     - sign-off timing only: every timing check passes
+     - +82.8
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 414 cells added
+   * - `2026-12-21-eco-port-skew <2026-12-21-eco-port-skew.rst>`_
+     - top, ECO as released: 428 buffers, target 3 ps, supply rules given again
+     - GDS, full sign-off of the 1.2 top: every check passes but record (no row yet)
+     - +82.8
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 13,342 / 1,855
+   * - `2026-12-21-release-1.2 <2026-12-21-release-1.2.rst>`_
+     - all, clean ``make signoff`` at ``e426965`` (release 1.2)
+     - GDS, full sign-off: SIGNOFF PASS for the partition and the 1.0, 1.1 and 1.2 tops, the
+       last with 25 ps of port skew; own checks pass; hand-offs built; CI pass
+     - +82.8 (1.2 top), +83.1 (1.1 top), +117.5 (1.0 top), +36.3 (partition)
+     - 0
+     - +3.0 (1.2 top), +3.8 (1.1 top), +3.5 (1.0 top), +8.9 (partition)
+     - 0
+     - 0
+     - 13,342 / 1,855 (1.2 top); 12,260 / 1,795 (partition)

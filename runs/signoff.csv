@@ -28,6 +28,21 @@ dpd_top,setup_slack_ns,0.117506
 dpd_top,synth_cells,7541
 dpd_top,timed_endpoints,14332
 dpd_top,wire_length_um,442026
+dpd_top_port_skew,bench_gsps,1
+dpd_top_port_skew,bench_latency_cycles,30
+dpd_top_port_skew,cell_area_um2,1855.25
+dpd_top_port_skew,core_area_um2,100979
+dpd_top_port_skew,die_area_um2,103997
+dpd_top_port_skew,excepted_endpoints,8
+dpd_top_port_skew,exceptions,6
+dpd_top_port_skew,hold_slack_ns,0.003041
+dpd_top_port_skew,max_delays_ns,1
+dpd_top_port_skew,period_ns,1
+dpd_top_port_skew,power_mw,143.58
+dpd_top_port_skew,setup_slack_ns,0.082845
+dpd_top_port_skew,synth_cells,7552
+dpd_top_port_skew,timed_endpoints,14340
+dpd_top_port_skew,wire_length_um,442639
 dpd_top_result_reset,bench_gsps,1
 dpd_top_result_reset,bench_latency_cycles,30
 dpd_top_result_reset,cell_area_um2,1824.05

@@ -294,3 +294,60 @@ and latency after a reset stayed 30 cycles. One finding remained:
      - bench ``short_reset`` (the first write after each one-edge AXI reset is raised after
        that edge and taken at the first edge that the slave allows)
 
+
+Review of release 1.3
+---------------------
+
+The new plan section *Partition input hold budgets* was reviewed by a reader who had only the
+requirements and that section. The reader recomputed the budgets, margins and corner spread
+by hand and reported five findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - If one minimum input delay were counted from the clock port with a single corner's
+       latency, the TT latency would leave the weights 1.2 ps short at FF and the SS latency
+       27.2 ps short.
+     - serious
+     - No change to the constraints: ``at_mean_arrival`` sets each budget against a register
+       clock pin near the mean (``-reference_pin``), which follows the mean at every corner.
+       The section now says so.
+     - partition sign-off ``sdc`` and ``slack`` in both modes at SS, TT and FF (run record
+       *Release 1.3*)
+   * - B2
+     - Flat timing does not check the rule itself: a pin 5 ps under its budget that feeds a
+       register with buffers left in place passes flat timing, and a later partition that
+       uses the whole budget then fails at the top.
+     - serious
+     - A check of its own: the arrival measure on the 1.3 top with the new partition's views
+       and mean latency, every interface against its budget in both modes at FF, TT and SS.
+     - ``make budget-check-hold-budget``, seen to fail on a weight budget of 40 ps
+   * - B3
+     - The scan inputs that start a chain are driven straight from the top's ``scan_in``
+       ports. An integration that sets their minimum input delay 11 ps below 0 breaks the
+       control budget, and nothing says so.
+     - serious
+     - The section and the integration notes state that the control budget rests on the top's
+       minimum input delay of 0 at ``scan_in``, and that a change of port constraints needs
+       both checks again. The port skew does not apply, because ``scan_in`` is timed on
+       ``clk``.
+     - top sign-off port budgets (``scan_in`` held to a minimum of 0) and the budget check
+   * - B4
+     - The control margin of 10.5 ps holds 6 ps of flat difference and 3 ps of late clock, and
+       leaves 1.5 ps for the input registers' shift against the mean, which is not bounded.
+     - minor
+     - No change. The rebuilt partition has the same mean latency (97.8 ps at FF, 144.3 ps at
+       SS against 144.2 ps) and kept all six control hold buffers.
+     - flat timing of the 1.3 top and the budget check
+   * - B5
+     - The corner spread was quoted as 16 to 66 ps; the control interface gives 15.4 ps.
+     - minor
+     - Text corrected (15 to 66 ps).
+     - none needed

@@ -618,6 +618,88 @@ Partition pins are registered on both sides. The partition constraints give 600 
 delay and 600 ps of output delay, so the top owns 600 ps of each cross-channel hop and the
 partition keeps 370 ps for its pin register.
 
+Partition input hold budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.2 every partition input had a minimum input delay of 0 from the partition's
+mean register clock arrival. Hold repair then had to delay each input by the register's hold
+time, the 8 ps uncertainty, the 8 ps repair margin and the input register's lateness against
+the mean. Of the 578 hold buffers in the released partition, 530 sit behind input pins (326 on
+the weight word and enables, 198 on the samples, 6 on reset and scan), 48 between internal
+registers and none before an output. They hold 41.8 um^2 of the 1,795 um^2 of cell area.
+
+The top delivers far more than 0. Each input is driven by a top register (the weight and
+vector repeaters, the reset register) or, for the partitions' scan inputs that start a chain,
+straight from a top ``scan_in`` port. We measured the earliest arrival at every input pin of
+the eight instances on the routed top of release 1.2, with its sign-off netlist and
+parasitics, both modes and the 25 ps port skew loaded. It is counted as the partition's budget
+counts: from the clock arrival at the instance's clock pin (midway between early and late)
+plus the partition's own mean register latency at that corner, taken from a session of the
+partition's view at that corner (88.2, 101.7 and 127.7 ps at FF, TT and SS). No partition input
+starts on ``axi_clk``, so the port skew changes none of these paths. The worst instance binds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - FF
+     - TT
+     - SS
+     - worst pin at FF
+     - minimum input delay
+   * - weight word and enables
+     - ``wgt_*``
+     - 37.3 ps
+     - 53.6 ps
+     - 81.0 ps
+     - ``u_partition_1/wgt_data[241]``
+     - 25 ps
+   * - samples
+     - ``smp_*``
+     - 52.3 ps
+     - 76.5 ps
+     - 118.1 ps
+     - ``u_partition_1/smp_load``
+     - 40 ps
+   * - reset and scan inputs
+     - ``rst_n``, ``scan_in[2:0]``
+     - 15.5 ps
+     - 30.9 ps
+     - 54.1 ps
+     - ``u_partition_3/scan_in[1]``
+     - 5 ps
+   * - scan enable
+     - ``scan_en``
+     - untimed
+     - untimed
+     - untimed
+     - held by case analysis in both modes
+     - 0 (unchanged)
+
+The budget of each interface is its FF figure less 10 ps, rounded down to a multiple of 5 ps.
+Like the released budgets, each is set against a register clock pin near the mean arrival
+(``-reference_pin``), so the reference follows the mean at every corner.
+The margin covers what moves when the partition is laid out again: the mean register clock
+arrival against the input registers once the tree is rebuilt, the difference between the
+partition's timing view and flat timing (hold inside a partition reads 4 to 6 ps worse flat),
+and the late clock at the instance's pin against the midway value used above (about 3 ps at
+FF). FF binds at every interface, since SDC gives one minimum delay for all corners and the
+top's arrivals at TT and SS are 15 to 66 ps larger. The scan inputs that start a chain come
+straight from the top's ``scan_in`` ports, so their budget rests on the top's own minimum input
+delay of 0 at those ports, which the integration notes require of the chip. The maximum input delays (600 ps) and the
+output budgets are unchanged. The budgets stand in their own constraint file, read after each
+mode's constraints by the partition variant of release 1.3.
+
+The budgets are a rule for the top: every path into a partition input must arrive no earlier
+than its interface's budget after the partition's mean register clock arrival, at every corner.
+Two checks hold the top to it. The arrival measure above, run on the top with the new
+partition's views and mean latency, must give every interface at least its budget in both
+modes at FF, TT and SS. Flat timing of both levels at SS and FF, in both modes and with the
+port skew, must meet hold, which also covers a partition whose own slack hides a shortfall.
+Any change to the top's repeaters, scan wiring, clock tree or port constraints needs both
+again.
+
 Latency
 ~~~~~~~
 

@@ -61,10 +61,17 @@ check-celllist: $(CELLLIST)/dont_use.txt
 	@echo "check-celllist: passed"
 
 # PARTITION
-PART := build/dpd_partition
+# A variant (PARTITION_VARIANT=NAME) builds in build/dpd_partition_NAME from the same scripts,
+# adds constraints/dpd_partition.NAME.sdc to the released constraints, and signs off under
+# signoff/dpd_partition_NAME.toml.
+PARTITION_VARIANT ?=
+export PARTITION_VARIANT
+PART_NAME := dpd_partition$(if $(PARTITION_VARIANT),_$(PARTITION_VARIANT))
+PART := build/$(PART_NAME)
 PART_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/dpd_partition.json"))["files"]))')
 PART_SDC := constraints/dpd_partition.func.sdc
-PART_FLOW := flow/partition/setup.tcl $(wildcard flow/lib/*.tcl) $(PART_SDC) $(CELLLIST)/dont_use.patterns
+PART_VARIANT_SDC := $(if $(PARTITION_VARIANT),constraints/dpd_partition.$(PARTITION_VARIANT).sdc)
+PART_FLOW := flow/partition/setup.tcl $(wildcard flow/lib/*.tcl) $(PART_SDC) $(PART_VARIANT_SDC) $(CELLLIST)/dont_use.patterns
 
 synth-partition: $(PART)/reports/synth_count.rpt
 floorplan-partition: $(PART)/floorplan.odb
@@ -117,7 +124,7 @@ check-layout-partition: $(PART)/place.odb
 	@grep '^check_layout' $(PART)/logs/check_layout.log
 
 early-partition: $(PART)/place.odb
-	signoff run signoff/dpd_partition.toml --early $(PART)/place.def
+	signoff run signoff/$(PART_NAME).toml --early $(PART)/place.def
 
 ci-flow: check-celllist synth-partition floorplan-partition place-partition \
          check-timing-partition check-layout-partition
@@ -126,6 +133,7 @@ include flow/top/rules.mk
 include flow/partition/backend.mk
 include flow/top/result_reset.mk
 include flow/top/port_skew.mk
+include flow/top/hold_budget.mk
 include tools/equivalence_top.mk
 
 # CONTINUOUS INTEGRATION
@@ -153,8 +161,14 @@ function-top:
 	signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/function_top -j $(THREADS)
 
-ci: check-model check-cases check-celllist function-partition function-top function-result-reset function-port-skew ci-flow \
-    equivalence-partition early-partition place-top check-timing-top check-layout-top early-top
+# The flow through global placement takes the partition of the latest release, the variant
+# with the input hold budgets.
+.PHONY: ci-flow-partition
+ci-flow-partition:
+	$(BUDGET_MAKE) ci-flow equivalence-partition early-partition
+
+ci: check-model check-cases check-celllist function-partition function-top function-result-reset function-port-skew \
+    function-hold-budget ci-flow-partition place-top check-timing-top check-layout-top early-top
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/pictures.mk

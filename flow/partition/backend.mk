@@ -74,9 +74,9 @@ views-partition: $(VIEWS)/dpd_partition.lef $(foreach corner,$(VIEW_CORNERS),$(V
 
 # The timing models count a driving cell into every arc from the clock port, so their
 # constraints are the mission-mode ones without set_driving_cell.
-$(VIEW_SDC): $(PART_SDC)
+$(VIEW_SDC): $(PART_SDC) $(PART_VARIANT_SDC)
 	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	cat $^ | sed '/^[[:space:]]*set_driving_cell/d' > $@
 	@! grep -q set_driving_cell $@ || { echo "views: set_driving_cell is still in $@"; rm $@; exit 1; }
 
 $(VIEWS)/views.hash: $(PART)/final.odb $(VIEW_SDC) FORCE
@@ -131,7 +131,7 @@ $(EQUIV)/passed: $(EQUIV)/place.v
 
 # SIGN-OFF
 signoff-partition: $(PART)/final.gds
-	signoff run signoff/dpd_partition.toml -j $(THREADS) --out build/signoff/dpd_partition
+	signoff run signoff/$(PART_NAME).toml -j $(THREADS) --out build/signoff/$(PART_NAME)
 
 signoff-slack-partition: $(PART)/final.odb
-	signoff run signoff/dpd_partition.toml -j $(THREADS) --only slack,electrical --out build/signoff/part_slack
+	signoff run signoff/$(PART_NAME).toml -j $(THREADS) --only slack,electrical --out build/signoff/$(PART_NAME)_slack

@@ -65,8 +65,11 @@ write_spef $build_dir/final.spef
 
 # TIMING IN BOTH MODES
 set ::clock_tree_built 1
-read_sdc -mode func constraints/dpd_partition.func.sdc
-read_sdc -mode shift constraints/dpd_partition.shift.sdc
+foreach mode {func shift} {
+    foreach sdc [concat constraints/dpd_partition.$mode.sdc $variant_sdc] {
+        read_sdc -mode $mode $sdc
+    }
+}
 source $rc_file
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs

@@ -6,6 +6,17 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sdc_files {constraints/dpd_partition.func.sdc}
 set dont_use_file build/celllist/dont_use.patterns
 
+# VARIANT
+# A variant builds in a folder of its own and reads its constraint file after the released ones.
+set variant [expr {[info exists ::env(PARTITION_VARIANT)] ? $::env(PARTITION_VARIANT) : ""}]
+set variant_sdc {}
+if {$variant ne ""} {
+    set build_dir build/dpd_partition_$variant
+    set reports_dir $build_dir/reports
+    set variant_sdc constraints/dpd_partition.$variant.sdc
+    lappend sdc_files $variant_sdc
+}
+
 # LIBRARIES
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}

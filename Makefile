@@ -71,7 +71,8 @@ PART := build/$(PART_NAME)
 PART_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/dpd_partition.json"))["files"]))')
 PART_SDC := constraints/dpd_partition.func.sdc
 PART_VARIANT_SDC := $(if $(PARTITION_VARIANT),constraints/dpd_partition.$(PARTITION_VARIANT).sdc)
-PART_FLOW := flow/partition/setup.tcl $(wildcard flow/lib/*.tcl) $(PART_SDC) $(PART_VARIANT_SDC) $(CELLLIST)/dont_use.patterns
+PART_FLOW := flow/partition/setup.tcl $(wildcard flow/lib/*.tcl) $(PART_SDC) $(CELLLIST)/dont_use.patterns \
+             $(if $(PARTITION_VARIANT),flow/partition/$(PARTITION_VARIANT).tcl $(PART_VARIANT_SDC))
 
 synth-partition: $(PART)/reports/synth_count.rpt
 floorplan-partition: $(PART)/floorplan.odb

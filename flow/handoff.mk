@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-1.1 handoff-1.0 handoff-views handoff-reports handoff-timing check-handoff-checks picture-top
+.PHONY: handoff handoff-1.2 handoff-1.1 handoff-1.0 handoff-views handoff-reports handoff-timing check-handoff-checks picture-top
 
 # RELEASES
 # The rules default to release 1.0 as a whole, folders included, so that a hand-off target run
@@ -16,7 +16,21 @@ HANDOFF_LEVELS := dpd_top dpd_partition
 HANDOFF_MODES := func shift
 
 handoff_database = $(if $(filter dpd_top,$(1)),$(HANDOFF_TOP),$(PART))
-handoff_signoff = $(if $(filter dpd_top,$(1)),$(HANDOFF_TOP_SIGNOFF),$(SIGNOFF_OUT)/$(1))
+handoff_signoff = $(if $(filter dpd_top,$(1)),$(HANDOFF_TOP_SIGNOFF),$(SIGNOFF_OUT)/$(PART_NAME))
+
+# A partition variant hands off its released constraints with its own file appended, in one
+# file a mode. The top's constraints are copied beside them.
+HANDOFF_SDC_DIR := $(if $(PARTITION_VARIANT),$(PART)/constraints,constraints)
+
+ifneq ($(PARTITION_VARIANT),)
+$(HANDOFF_SDC_DIR)/dpd_partition.%.sdc: constraints/dpd_partition.%.sdc $(PART_VARIANT_SDC)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(HANDOFF_SDC_DIR)/dpd_top.%.sdc: constraints/dpd_top.%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+endif
 
 # The top's scripts read build/dpd_top unless FINAL_DIR names another folder. It is named only
 # for another top, so that the 1.0 commands stay as they were.
@@ -34,14 +48,29 @@ define handoff_release
 	@cd $(HANDOFF) && find . -type f -printf '%12s  %P\n' | sort -k2
 endef
 
+# Release 1.3 is the routed 1.2 top beside the partition variant with the input hold budgets.
 # Release 1.2 is the top after the port_skew ECO, and release 1.1 the top after the
 # result_reset ECO, each beside the unchanged partition.
 handoff: export HANDOFF := build/handoff
 handoff: export HANDOFF_WORK := build/h_handoff
-handoff: export HANDOFF_TOP := $(PORT_BUILD)
-handoff: export HANDOFF_TOP_SIGNOFF := $(SIGNOFF_OUT)/dpd_top_port_skew
-handoff: export HANDOFF_FLAT := $(CHECKS)/port_skew/timing
+handoff: export HANDOFF_TOP := $(BUDGET_BUILD)
+handoff: export HANDOFF_TOP_SIGNOFF := $(SIGNOFF_OUT)/dpd_top_hold_budget
+handoff: export HANDOFF_FLAT := $(BUDGET_CHECKS)/timing
 handoff:
+	$(MAKE) --no-print-directory PARTITION_VARIANT=$(BUDGET_VARIANT) handoff-release
+
+# The partition's folder, views and sign-off follow PARTITION_VARIANT, so a variant's release
+# runs in a make of its own.
+.PHONY: handoff-release
+handoff-release:
+	$(handoff_release)
+
+handoff-1.2: export HANDOFF := build/handoff-1.2
+handoff-1.2: export HANDOFF_WORK := build/h_handoff-1.2
+handoff-1.2: export HANDOFF_TOP := $(PORT_BUILD)
+handoff-1.2: export HANDOFF_TOP_SIGNOFF := $(SIGNOFF_OUT)/dpd_top_port_skew
+handoff-1.2: export HANDOFF_FLAT := $(CHECKS)/port_skew/timing
+handoff-1.2:
 	$(handoff_release)
 
 handoff-1.1: export HANDOFF := build/handoff-1.1
@@ -82,7 +111,7 @@ HANDOFF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).so
 
 $(HANDOFF_WORK)/dpd_partition.sources: FORCE
 	@$(PYTHON) scripts/handoff_reports.py sources --level dpd_partition --database $(PART) \
-	  --signoff $(SIGNOFF_OUT)/dpd_partition --allow record --out $@
+	  --signoff $(SIGNOFF_OUT)/$(PART_NAME) --allow record --out $@
 
 $(HANDOFF_WORK)/dpd_top.sources: $(PARTITION_VIEW_FILES) FORCE
 	@$(PYTHON) scripts/handoff_reports.py sources --level dpd_top --database $(HANDOFF_TOP) \
@@ -150,16 +179,18 @@ HANDOFF_MEASURES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_M
     $(HANDOFF_WORK)/ports/$(level).$(mode).$(corner).$(kind)))))
 .SECONDARY: $(HANDOFF_MEASURES)
 
-$(HANDOFF_WORK)/ports/%.tsv: scripts/handoff_ports.tcl $(wildcard constraints/*.sdc) $(HANDOFF_SOURCES)
+HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(level).$(mode).sdc))
+
+$(HANDOFF_WORK)/ports/%.tsv: scripts/handoff_ports.tcl $(wildcard constraints/*.sdc) $(HANDOFF_SOURCES) $(HANDOFF_SDC_FILES)
 	@mkdir -p $(@D)
 	$(call logged,PORTS_LEVEL=$(call handoff_part,1) PORTS_CORNER=$(call handoff_part,3) \
-	  PORTS_SDC=constraints/$(call handoff_part,1).$(call handoff_part,2).sdc PORTS_OUT=$@ \
+	  PORTS_SDC=$(HANDOFF_SDC_DIR)/$(call handoff_part,1).$(call handoff_part,2).sdc PORTS_OUT=$@ \
 	  $(handoff_ports_final_dir) $(call place_and_route,scripts/handoff_ports.tcl),$(HANDOFF_WORK)/logs/ports_$*.log)
 	$(call handoff_ports_read,$(HANDOFF_WORK)/logs/ports_$*.log)
 
-$(HANDOFF_WORK)/sdc/%.sdc: scripts/handoff_sdc.tcl constraints/%.sdc $(HANDOFF_WORK)/ports/%.SS.tsv $(HANDOFF_WORK)/ports/%.FF.tsv
+$(HANDOFF_WORK)/sdc/%.sdc: scripts/handoff_sdc.tcl $(HANDOFF_SDC_DIR)/%.sdc $(HANDOFF_WORK)/ports/%.SS.tsv $(HANDOFF_WORK)/ports/%.FF.tsv
 	@mkdir -p $(@D)
-	tclsh scripts/handoff_sdc.tcl -sdc constraints/$*.sdc -setup $(word 3,$^) -hold $(word 4,$^) -out $@
+	tclsh scripts/handoff_sdc.tcl -sdc $(HANDOFF_SDC_DIR)/$*.sdc -setup $(word 3,$^) -hold $(word 4,$^) -out $@
 
 define handoff_ports_check
 	$(call logged,PORTS_LEVEL=$(call handoff_part,1) PORTS_CORNER=$(1) PORTS_SDC=$< PORTS_COMPARE=$(word 2,$^) \

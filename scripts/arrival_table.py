@@ -10,7 +10,9 @@ def interface_of(port):
         return "weight"
     if port.startswith("smp_"):
         return "sample"
-    return "control"
+    if port == "rst_n":
+        return "reset"
+    return "scan"
 
 
 def sdc_budgets(path):

@@ -67,7 +67,8 @@ proc interface {port} {
     switch -glob -- $port {
         wgt_* { return weight }
         smp_* { return sample }
-        default { return control }
+        rst_n { return reset }
+        default { return scan }
     }
 }
 

@@ -27,22 +27,22 @@ sdc = ["constraints/dpd_partition.shift.sdc", "constraints/dpd_partition.hold_bu
 # input delays are the hold budgets measured on the routed top, one for each interface.
 [[timing.port]]
 name = "*"
-input_ns = [0.040, 0.600]
+input_ns = [0.065, 0.600]
 output_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "wgt_*"
-input_ns = [0.025, 0.600]
+input_ns = [0.030, 0.600]
 
 [[timing.port]]
-name = "rst_n"
-input_ns = [0.005, 0.600]
+name = "smp_*"
+input_ns = [0.045, 0.600]
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.005, 0.600]
+input_ns = [0.010, 0.600]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -54,19 +54,20 @@ reason = "scan flops are swapped in and chains stitched by location after global
 workload = "test=workload"
 
 # GOALS
-# Predicted on the released partition with the budget above: the 530 hold buffers behind the
-# input pins taken out, and hold repaired again as the clock tree stage does, put back 11
-# (scripts/hold_budget_predict.tcl). The repair after global routing may add about as many
-# again, so at most 22 behind the input pins (an own check). Cells, area and power fall by
-# what the removed buffers took, 530 cells, 41.8 um^2 and 11 uW.
+# Predicted from the second layout of this variant, on its extracted wires: of its 75 hold
+# buffers, the 23 of the clock tree stage stay, and of the 52 that the repair on global routes
+# added only the 10 whose endpoints keep less than the 8 ps margin at FF or SS without them
+# (scripts/hold_buffer_need.tcl) are put back by the repair after routing. That leaves 33, of
+# which 2 sit behind input pins (an own check), 11,715 cells and 3.1 um^2 less cell area.
+# Power falls by what the removed buffers took.
 [[goal]]
 figure = "placed_cells"
-max = 11780
+max = 11720
 
 [[goal]]
 figure = "cell_area_um2"
-max = 1760
+max = 1753
 
 [[goal]]
 figure = "power_mw"
-max = 17.49
+max = 17.485

@@ -10,7 +10,7 @@ top_dir = "build/eco/hold_budget"
 
 [files]
 synth = "build/eco/result_reset/synth.v"
-def = "build/eco/port_skew/final.def"
+def = "$top_dir/final.def"
 gds = "$top_dir/final.gds"
 
 [[macro]]

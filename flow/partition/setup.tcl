@@ -6,16 +6,6 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sdc_files {constraints/dpd_partition.func.sdc}
 set dont_use_file build/celllist/dont_use.patterns
 
-# VARIANT
-# A variant builds in a folder of its own and reads its constraint file after the released ones.
-set variant [expr {[info exists ::env(PARTITION_VARIANT)] ? $::env(PARTITION_VARIANT) : ""}]
-set variant_sdc {}
-if {$variant ne ""} {
-    set build_dir build/dpd_partition_$variant
-    set reports_dir $build_dir/reports
-    set variant_sdc constraints/dpd_partition.$variant.sdc
-    lappend sdc_files $variant_sdc
-}
 
 # LIBRARIES
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -53,6 +43,9 @@ set place_density 0.65
 set place_seed 1
 set max_fanout 32
 
+# ROUTING
+set hold_on_extraction 0             ;# hold repaired after detailed routing, not on global routes
+
 # SCAN
 set scan_chains 3
 set scan_chain_limit 1000
@@ -66,3 +59,13 @@ set scan_map {
     DFFLQNx3 SDFLx3
 }
 set scan_band 2.7                    ;# height of the rows a chain snakes through
+
+# VARIANT
+# A variant builds in a folder of its own, and its own settings follow these.
+set variant [expr {[info exists ::env(PARTITION_VARIANT)] ? $::env(PARTITION_VARIANT) : ""}]
+set variant_sdc {}
+if {$variant ne ""} {
+    set build_dir build/dpd_partition_$variant
+    set reports_dir $build_dir/reports
+    source flow/partition/$variant.tcl
+}

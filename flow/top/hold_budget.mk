@@ -14,8 +14,8 @@ BUDGET_SIGNOFF := build/signoff/dpd_top_hold_budget
 BUDGET_CHECKS := build/checks/hold_budget
 BUDGET_MAKE := $(MAKE) PARTITION_VARIANT=$(BUDGET_VARIANT)
 
-# Hold buffers behind the partition's input pins, as predicted before the first layout.
-BUDGET_HOLD_GOAL := 22
+# Hold buffers behind the partition's input pins, as predicted before the last layout.
+BUDGET_HOLD_GOAL := 2
 
 .PHONY: partition-hold-budget signoff-partition-hold-budget measure-hold-budget predict-hold-budget \
         gds-hold-budget signoff-hold-budget
@@ -71,17 +71,32 @@ predict-hold-budget: $(BUDGET_MEASURE)/hold_buffers_1.2.txt
 	@cat $(BUDGET_MEASURE)/predict.txt
 
 # TOP
-# The routed top of release 1.2 must carry the hash recorded for this release.
-$(BUDGET_BUILD)/top.checked: $(PORT_BUILD)/final.odb FORCE
+# The routed top of release 1.2 must carry the hash recorded for this release. Its database,
+# netlist and parasitics are copied unchanged beside the new layout, so that the 1.3 top
+# stands in one folder.
+BUDGET_TOP_FILES := final.def final.odb final.v final.spef
+
+$(BUDGET_BUILD)/final.hash: $(PORT_BUILD)/final.odb FORCE
 	@mkdir -p $(@D)
 	@sha256sum --quiet -c $(BUDGET_ECO)/top.sha256 || \
 	  { echo "hold_budget: $(PORT_BUILD)/final.def is not the routed top of release 1.2"; exit 1; }
-	$(call input_hash,$(BUDGET_ECO)/top.sha256 $(PORT_BUILD)/final.def)
+	$(call input_hash,$(BUDGET_ECO)/top.sha256 $(addprefix $(PORT_BUILD)/,$(BUDGET_TOP_FILES)))
+
+$(BUDGET_BUILD)/final.odb: $(BUDGET_BUILD)/final.hash
+	cp $(addprefix $(PORT_BUILD)/,$(BUDGET_TOP_FILES)) $(@D)/
+	@cmp -s $(BUDGET_BUILD)/final.def $(PORT_BUILD)/final.def
+
+$(BUDGET_BUILD)/reports/final_count.rpt: $(BUDGET_BUILD)/final.odb $(BUDGET_PART)/final.def
+	@mkdir -p $(@D)
+	@$(CELL_COUNT) --lib $(BUDGET_VIEWS)/dpd_partition_SS.lib --top dpd_top $(BUDGET_BUILD)/final.v > $@.new || \
+	  { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
 
 gds-hold-budget: $(BUDGET_BUILD)/final.gds
 
-$(BUDGET_BUILD)/gds.hash: $(BUDGET_BUILD)/top.checked $(BUDGET_PART)/final.gds FORCE
-	$(call input_hash,$(PORT_BUILD)/final.def $(BUDGET_PART)/final.gds scripts/gds_cells.py scripts/gds_merge.py \
+$(BUDGET_BUILD)/gds.hash: $(BUDGET_BUILD)/final.odb $(BUDGET_PART)/final.gds FORCE
+	$(call input_hash,$(BUDGET_BUILD)/final.def $(BUDGET_PART)/final.gds scripts/gds_cells.py scripts/gds_merge.py \
 	  $(KIT_GDS) $(TOP_GDS_LEFS) $(KIT)/KLayout/asap7.lyt)
 
 $(BUDGET_BUILD)/final.gds: $(BUDGET_BUILD)/gds.hash
@@ -89,7 +104,7 @@ $(BUDGET_BUILD)/final.gds: $(BUDGET_BUILD)/gds.hash
 	  { echo "hold_budget: the new partition's abstract differs from the one the top was routed with"; exit 1; }
 	$(call logged,$(PYTHON) scripts/gds_cells.py --require dpd_partition --out $(BUDGET_BUILD)/cells.gds \
 	  $(BUDGET_PART)/final.gds $(KIT_GDS),$(BUDGET_BUILD)/logs/gds_cells.log)
-	$(call logged,$(PYTHON) scripts/gds_merge.py --def $(PORT_BUILD)/final.def --tech $(KIT)/KLayout/asap7.lyt \
+	$(call logged,$(PYTHON) scripts/gds_merge.py --def $(BUDGET_BUILD)/final.def --tech $(KIT)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(TOP_GDS_LEFS)) --gds $(BUDGET_BUILD)/cells.gds --top dpd_top --out $@,$(BUDGET_BUILD)/logs/gds.log)
 	@grep -h '^gds_' $(BUDGET_BUILD)/logs/gds_cells.log $(BUDGET_BUILD)/logs/gds.log
 
@@ -144,7 +159,7 @@ $(BUDGET_FLAT_RUNS): flat-timing-hold-budget-%:
 	@grep -h '^flat_timing' $(BUDGET_CHECKS)/logs/flat_$(subst -,_,$*).log
 
 scan-shift-hold-budget:
-	$(call logged,scripts/scan_shift --design $(RESET_BUILD)/design.json --netlist $(PORT_BUILD)/final.v \
+	$(call logged,scripts/scan_shift --design $(RESET_BUILD)/design.json --netlist $(BUDGET_BUILD)/final.v \
 	  --netlist $(BUDGET_PART)/final.v --model sim/fakeram7_64x256.v --cells $(KIT)/verilog/stdcell \
 	  --simulator tools/simulate.sh --out $(BUDGET_CHECKS)/scan_top,$(BUDGET_CHECKS)/logs/scan_top.log)
 	@grep -h '^scan_shift' $(BUDGET_CHECKS)/logs/scan_top.log
@@ -172,11 +187,11 @@ $(BUDGET_SKEW_RUNS): clock-skew-hold-budget-%:
 
 final-counts-hold-budget:
 	$(CELL_COUNT) --top dpd_partition $(BUDGET_PART)/final.v
-	$(CELL_COUNT) --lib $(BUDGET_VIEWS)/dpd_partition_SS.lib --top dpd_top $(PORT_BUILD)/final.v
+	$(CELL_COUNT) --lib $(BUDGET_VIEWS)/dpd_partition_SS.lib --top dpd_top $(BUDGET_BUILD)/final.v
 
 check-layout-hold-budget: export CHECK_DESIGN := top
 check-layout-hold-budget: export CHECK_STAGE := final
-check-layout-hold-budget: export CHECK_DB := $(PORT_BUILD)/final.odb
+check-layout-hold-budget: export CHECK_DB := $(BUDGET_BUILD)/final.odb
 check-layout-hold-budget: export PARTITION_VIEWS := $(BUDGET_VIEWS)
 check-layout-hold-budget:
 	$(call logged,$(call place_and_route,scripts/check_layout.tcl),$(BUDGET_CHECKS)/logs/check_layout.log)
@@ -184,7 +199,7 @@ check-layout-hold-budget:
 
 check-bump-sources-hold-budget:
 	@mkdir -p $(BUDGET_CHECKS)
-	@$(PYTHON) scripts/bump_sources.py --def $(PORT_BUILD)/final.def $(BUMP_ARGS) --out $(BUDGET_CHECKS)/bumps.toml
+	@$(PYTHON) scripts/bump_sources.py --def $(BUDGET_BUILD)/final.def $(BUMP_ARGS) --out $(BUDGET_CHECKS)/bumps.toml
 	@cmp -s $(BUDGET_CHECKS)/bumps.toml $(BUMP_SOURCES) || \
 	  { echo "bump-sources: $(BUMP_SOURCES) does not match the grid of the 1.3 top"; exit 1; }
 	@echo "bump-sources: $(BUMP_SOURCES) matches the grid of the 1.3 top"

@@ -54,20 +54,19 @@ reason = "scan flops are swapped in and chains stitched by location after global
 workload = "test=workload"
 
 # GOALS
-# Predicted from the second layout of this variant, on its extracted wires: of its 75 hold
-# buffers, the 23 of the clock tree stage stay, and of the 52 that the repair on global routes
-# added only the 10 whose endpoints keep less than the 8 ps margin at FF or SS without them
-# (scripts/hold_buffer_need.tcl) are put back by the repair after routing. That leaves 33, of
-# which 2 sit behind input pins (an own check), 11,715 cells and 3.1 um^2 less cell area.
-# Power falls by what the removed buffers took.
+# Predicted before the first layout, with the first budgets (25, 40 and 5 ps): the 530 hold
+# buffers behind the input pins were taken out of the released partition and hold repaired
+# again as the clock tree stage repairs it (scripts/hold_budget_predict.tcl), which put back
+# 11, and the routing stage was allowed as many again: at most 22 behind the input pins (an
+# own check), 530 cells, 41.8 um^2 and 11 uW less. The goals stay those of that prediction.
 [[goal]]
 figure = "placed_cells"
-max = 11720
+max = 11780
 
 [[goal]]
 figure = "cell_area_um2"
-max = 1753
+max = 1760
 
 [[goal]]
 figure = "power_mw"
-max = 17.485
+max = 17.49

@@ -37,11 +37,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
 
 # Hold keeps the scan enable free and the margin of the clock tree stage.
-if {!$hold_on_extraction} {
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 8
-    set_case_analysis 0 [get_ports scan_en]
-}
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 8
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 global_route -start_incremental
 detailed_placement
@@ -55,19 +53,6 @@ check_antennas -report_file $reports_dir/route_antenna.rpt
 # DETAILED ROUTE
 set drc_report $reports_dir/route_drc.rpt
 detailed_route -output_drc $drc_report -or_seed 1 -verbose 1
-
-# HOLD ON EXTRACTED WIRES
-if {$hold_on_extraction} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-    global_route -start_incremental
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 8
-    set_case_analysis 0 [get_ports scan_en]
-    global_connect
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $drc_report -or_seed 1 -verbose 1
-}
 
 save_stage route
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing

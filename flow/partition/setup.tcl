@@ -6,7 +6,6 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sdc_files {constraints/dpd_partition.func.sdc}
 set dont_use_file build/celllist/dont_use.patterns
 
-
 # LIBRARIES
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
@@ -42,9 +41,6 @@ set supply_pin_layer M5
 set place_density 0.65
 set place_seed 1
 set max_fanout 32
-
-# ROUTING
-set hold_on_extraction 0             ;# hold repaired after detailed routing, not on global routes
 
 # SCAN
 set scan_chains 3

@@ -14,8 +14,8 @@ BUDGET_SIGNOFF := build/signoff/dpd_top_hold_budget
 BUDGET_CHECKS := build/checks/hold_budget
 BUDGET_MAKE := $(MAKE) PARTITION_VARIANT=$(BUDGET_VARIANT)
 
-# Hold buffers behind the partition's input pins, as predicted before the last layout.
-BUDGET_HOLD_GOAL := 2
+# Hold buffers behind the partition's input pins, as predicted before the first layout.
+BUDGET_HOLD_GOAL := 22
 
 .PHONY: partition-hold-budget signoff-partition-hold-budget measure-hold-budget predict-hold-budget \
         gds-hold-budget signoff-hold-budget

@@ -628,15 +628,16 @@ the mean. Of the 578 hold buffers in the released partition, 530 sit behind inpu
 the weight word and enables, 198 on the samples, 6 on reset and scan), 48 between internal
 registers and none before an output. They hold 41.8 um^2 of the 1,795 um^2 of cell area.
 
-The top delivers far more than 0. Each input is driven by a top register (the weight and
-vector repeaters, the reset register) or, for the partitions' scan inputs that start a chain,
-straight from a top ``scan_in`` port. We measured the earliest arrival at every input pin of
-the eight instances on the routed top of release 1.2, with its sign-off netlist and
+The top delivers far more than 0. The weight and sample inputs are driven by the top's
+repeater registers and the reset by the top's reset register, and each partition scan chain
+starts straight at a top ``scan_in`` port. We measured the earliest arrival at every input pin
+of the eight instances on the routed top of release 1.2, with its sign-off netlist and
 parasitics, both modes and the 25 ps port skew loaded. It is counted as the partition's budget
 counts: from the clock arrival at the instance's clock pin (midway between early and late)
 plus the partition's own mean register latency at that corner, taken from a session of the
 partition's view at that corner (88.2, 101.7 and 127.7 ps at FF, TT and SS). No partition input
-starts on ``axi_clk``, so the port skew changes none of these paths. The worst instance binds:
+starts on ``axi_clk``, so the port skew changes none of these paths, and both modes give the
+same figures. The worst instance binds:
 
 .. list-table::
    :header-rows: 1
@@ -654,21 +655,28 @@ starts on ``axi_clk``, so the port skew changes none of these paths. The worst i
      - 53.6 ps
      - 81.0 ps
      - ``u_partition_1/wgt_data[241]``
-     - 25 ps
+     - 30 ps
    * - samples
      - ``smp_*``
      - 52.3 ps
      - 76.5 ps
      - 118.1 ps
      - ``u_partition_1/smp_load``
-     - 40 ps
-   * - reset and scan inputs
-     - ``rst_n``, ``scan_in[2:0]``
+     - 45 ps
+   * - reset
+     - ``rst_n``
+     - 74.8 ps
+     - 111.5 ps
+     - 171.6 ps
+     - ``u_partition_2/rst_n``
+     - 65 ps
+   * - scan inputs
+     - ``scan_in[2:0]``
      - 15.5 ps
      - 30.9 ps
      - 54.1 ps
      - ``u_partition_3/scan_in[1]``
-     - 5 ps
+     - 10 ps
    * - scan enable
      - ``scan_en``
      - untimed
@@ -677,19 +685,23 @@ starts on ``axi_clk``, so the port skew changes none of these paths. The worst i
      - held by case analysis in both modes
      - 0 (unchanged)
 
-The budget of each interface is its FF figure less 10 ps, rounded down to a multiple of 5 ps.
+The budget of each interface is its FF figure less 5 ps, rounded down to a multiple of 5 ps.
 Like the released budgets, each is set against a register clock pin near the mean arrival
-(``-reference_pin``), so the reference follows the mean at every corner.
-The margin covers what moves when the partition is laid out again: the mean register clock
-arrival against the input registers once the tree is rebuilt, the difference between the
-partition's timing view and flat timing (hold inside a partition reads 4 to 6 ps worse flat),
-and the late clock at the instance's pin against the midway value used above (about 3 ps at
-FF). FF binds at every interface, since SDC gives one minimum delay for all corners and the
-top's arrivals at TT and SS are 15 to 66 ps larger. The scan inputs that start a chain come
-straight from the top's ``scan_in`` ports, so their budget rests on the top's own minimum input
-delay of 0 at those ports, which the integration notes require of the chip. The maximum input delays (600 ps) and the
-output budgets are unchanged. The budgets stand in their own constraint file, read after each
-mode's constraints by the partition variant of release 1.3.
+(``-reference_pin``), so the reference follows the mean at every corner. The margin covers
+what moves when the partition is laid out again and what the figures above leave out. The
+mean register clock arrival against the input registers can move once the tree is rebuilt. The
+variant is placed from the same netlist and placement as release 1.0, and its tree moved the
+mean by 0.1 ps, so 2 ps are kept for it. The late clock at the instance's pin stands about 3 ps
+after the midway value used above at FF. The difference between the partition's timing view and
+flat timing (hold inside a partition reads 4 to 6 ps worse flat) is not counted again, because
+the partition flow keeps its 8 ps hold repair margin on every path, the input paths included.
+
+FF binds at every interface, since SDC gives one minimum delay for all corners and the top's
+arrivals at TT and SS are 15 to 97 ps larger. The scan budget rests on the top's own minimum
+input delay of 0 at its ``scan_in`` ports, which the integration notes require of the chip. The
+maximum input delays (600 ps) and the output budgets are unchanged. The budgets stand in their
+own constraint file, read after each mode's constraints by the partition variant of release
+1.3.
 
 The budgets are a rule for the top: every path into a partition input must arrive no earlier
 than its interface's budget after the partition's mean register clock arrival, at every corner.

@@ -22,10 +22,10 @@ def sdc_budgets(path):
         for line in handle:
             if not line.startswith("set_input_delay"):
                 continue
-            found = re.match(r"set_input_delay .*-min ([0-9.]+) \[get_ports \{([^}]*)\}\]\s*$", line)
+            found = re.match(r"set_input_delay .*-min ([0-9.]+) \[get_ports (\{[^}]*\}|\S+)\]\s*$", line)
             if not found:
                 sys.exit(f"arrival_table FAIL {path}: cannot read '{line.strip()}'")
-            for port in found.group(2).split():
+            for port in found.group(2).strip("{}").split():
                 interface = interface_of(port)
                 value = float(found.group(1))
                 if budgets.get(interface, value) != value:
@@ -88,12 +88,12 @@ def main():
             print(f"arrival_table FAIL no timed pin of interface {interface}")
             misses += 1
             continue
-        for key in sorted(found):
-            if worst[key][0] < budget:
-                print(f"arrival_table FAIL {interface} {key[1]} {key[2]}: {worst[key][0]:.1f} ps at {worst[key][1]}, "
-                      f"under the budget of {budget:g} ps")
-                misses += 1
-        if misses == 0:
+        short = [key for key in sorted(found) if worst[key][0] < budget]
+        for key in short:
+            print(f"arrival_table FAIL {interface} {key[1]} {key[2]}: {worst[key][0]:.1f} ps at {worst[key][1]}, "
+                  f"under the budget of {budget:g} ps")
+        misses += len(short)
+        if not short:
             print(f"arrival_table {interface}: every arrival at or after the budget of {budget:g} ps")
     if misses:
         sys.exit(1)

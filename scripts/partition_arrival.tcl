@@ -8,8 +8,9 @@ proc fail {message} {
 
 # Earliest data arrival at every input pin of every partition instance, in one mode at one
 # corner, counted as the partition's input budget counts: from the mean clock arrival at the
-# partition's registers. That is the top's clock arrival at the instance's clock pin plus the
-# partition's own mean latency, which a partition session of the same corner gives.
+# partition's registers. That is the capture clock at the instance's clock pin, as the hold
+# check takes it (late, less the pessimism of the clock path it shares with the launch), plus
+# the partition's own mean latency, which a partition session of the same corner gives.
 set corner $::env(ARRIVAL_CORNER)
 set mode $::env(ARRIVAL_MODE)
 set netlist $::env(ARRIVAL_NETLIST)
@@ -52,17 +53,6 @@ set sdc_files [list constraints/dpd_top.$mode.sdc constraints/dpd_top.port_skew.
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Clock arrival at a pin, midway between early and late, in ps.
-proc clock_arrival {pin} {
-    with_output_to_variable text { report_arrival -digits 3 $pin }
-    foreach line [split $text "\n"] {
-        if {[regexp {^\s*\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
-            return [expr {($early + $late) / 2.0}]
-        }
-    }
-    fail "no rising clock arrival at [get_full_name $pin]"
-}
-
 proc interface {port} {
     switch -glob -- $port {
         wgt_* { return weight }
@@ -73,7 +63,7 @@ proc interface {port} {
 }
 
 # PINS
-# Pin, its interface, the earliest arrival and the clock arrival at the instance's clock pin
+# Pin, its interface, the earliest arrival and the capture clock at the instance's clock pin
 # (both from the clock's source), the arrival counted from the partition's mean register clock
 # arrival, the hold slack at the top, and the startpoint with its clock. A pin that no path
 # reaches in this mode (held by case analysis) is listed as untimed.
@@ -86,9 +76,6 @@ puts $handle "pin interface mode corner arrival_ps clock_ps from_mean_ps hold_sl
 set timed 0
 set untimed 0
 foreach instance $instances {
-    set name [get_full_name $instance]
-    set clock_pin [get_pins $name/clk]
-    set clock_ps [clock_arrival $clock_pin]
     foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
         set port [get_property $pin lib_pin_name]
         if {$port eq "clk"} continue
@@ -100,6 +87,7 @@ foreach instance $instances {
         }
         set path [lindex $paths 0]
         set arrival [sta::time_sta_ui [$path arrival]]
+        set clock_ps [sta::time_sta_ui [expr {[$path target_clk_arrival] + [$path crpr]}]]
         set slack [sta::time_sta_ui [$path slack]]
         set start_clock [get_property $path startpoint_clock]
         set start_clock [expr {$start_clock eq "" ? "none" : [get_name $start_clock]}]

@@ -46,3 +46,13 @@ set handle [open $out w]
 puts $handle [format "%s %.1f" $corner $mean]
 close $handle
 puts [format "partition_clock_mean %s %.1f" $corner $mean]
+
+# The budgets are set against one register near the mean. Its own arrival, midway between
+# early and late, shows how far it stands from the mean.
+set reference [lindex [at_mean_arrival clk] end]
+with_output_to_variable text { report_arrival -digits 3 $reference }
+if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    fail "$corner: no clock arrival at the reference register"
+}
+puts [format "partition_clock_mean %s reference %s %.1f, %+.1f from the mean" $corner [get_full_name $reference] \
+          [expr {($early + $late) / 2.0}] [expr {($early + $late) / 2.0 - $mean}]]

@@ -24,10 +24,11 @@ name = "shift"
 sdc = ["constraints/dpd_partition.shift.sdc", "constraints/dpd_partition.hold_budget.sdc"]
 
 # Partition pins are registered on both sides; the top owns 600 ps of each hop. The minimum
-# input delays are the hold budgets measured on the routed top, one for each interface.
+# input delays are the hold budgets measured on the routed top, one for each interface. The
+# scan inputs and the scan enable keep 0.
 [[timing.port]]
 name = "*"
-input_ns = [0.065, 0.600]
+input_ns = [0.075, 0.600]
 output_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -42,7 +43,7 @@ input_ns = [0.045, 0.600]
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.010, 0.600]
+input_ns = [0.0, 0.600]
 
 [[inserted]]
 hold = { scan_en = 0 }

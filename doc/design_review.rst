@@ -298,9 +298,12 @@ and latency after a reset stayed 30 cycles. One finding remained:
 Review of release 1.3
 ---------------------
 
-The new plan section *Partition input hold budgets* was reviewed by a reader who had only the
-requirements and that section. The reader recomputed the budgets, margins and corner spread
-by hand and reported five findings:
+The new plan section *Partition input hold budgets* was reviewed three times, each time by a
+reader who had only the requirements and that section, and the section was changed after each
+review. The readers recomputed the budgets, margins and corner spreads by hand. The first
+review read budgets of 25, 40 and 5 ps with a 10 ps margin and a midway clock at the instance's
+pin, the second budgets of 30, 45, 65 and 10 ps with a 5 ps margin, and the third the budgets
+of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -331,23 +334,81 @@ by hand and reported five findings:
      - ``make budget-check-hold-budget``, seen to fail on a weight budget of 40 ps
    * - B3
      - The scan inputs that start a chain are driven straight from the top's ``scan_in``
-       ports. An integration that sets their minimum input delay 11 ps below 0 breaks the
-       control budget, and nothing says so.
+       ports. An integration that sets their minimum input delay below 0 breaks a scan
+       budget above 0, and nothing says so.
      - serious
-     - The section and the integration notes state that the control budget rests on the top's
-       minimum input delay of 0 at ``scan_in``, and that a change of port constraints needs
-       both checks again. The port skew does not apply, because ``scan_in`` is timed on
-       ``clk``.
-     - top sign-off port budgets (``scan_in`` held to a minimum of 0) and the budget check
+     - The scan inputs keep 0 (see C2).
+     - partition sign-off port budgets
    * - B4
      - The control margin of 10.5 ps holds 6 ps of flat difference and 3 ps of late clock, and
        leaves 1.5 ps for the input registers' shift against the mean, which is not bounded.
      - minor
-     - No change. The rebuilt partition has the same mean latency (97.8 ps at FF, 144.3 ps at
-       SS against 144.2 ps) and kept all six control hold buffers.
-     - flat timing of the 1.3 top and the budget check
+     - Reset and scan inputs apart. The scan inputs keep 0, and the reset budget leaves 5 ps
+       against the capture clock as the hold check takes it.
+     - budget check and flat timing of the 1.3 top
    * - B5
      - The corner spread was quoted as 16 to 66 ps; the control interface gives 15.4 ps.
      - minor
-     - Text corrected (15 to 66 ps).
+     - Text corrected with the final figures (16 to 99 ps).
+     - none needed
+   * - C1
+     - The budget check compares arrivals taken against the midway clock at the instance's pin,
+       which stands ahead of the late capture clock, so a top that uses up the margin passes.
+     - serious
+     - The measure and the check now take the capture clock as the top's hold check takes it
+       (late, less the pessimism of the clock path shared with the launch). The budgets were
+       derived again from those figures.
+     - budget check of the 1.3 top
+   * - C2
+     - A scan input launched at a top ``scan_in`` port shares no clock path with its capture,
+       so it gets the whole early and late spread: 15.5 ps against the midway clock is 6.1 ps
+       against the late one, under a budget of 10 ps.
+     - serious
+     - The scan inputs keep a minimum input delay of 0.
+     - partition sign-off port budgets, budget check of the 1.3 top
+   * - C3
+     - The budgets stand against one reference register, whose offset from the mean is not
+       given. A register 1 ps after the mean would leave a scan budget of 10 ps short.
+     - minor
+     - The partition's view session now reports the reference register. It stood within
+       0.1 ps of the mean at FF, TT and SS for the released and the new partition.
+     - ``scripts/partition_clock_mean.tcl`` in ``make measure-hold-budget`` and the budget check
+   * - C4
+     - The 4 to 6 ps by which flat timing reads hold worse inside a partition was measured on
+       internal paths. On an input path a shift of the whole partition tree between view and
+       flat timing falls on the capture side alone.
+     - minor
+     - No change. The 8 ps repair margin stays on the input paths, and flat timing of both
+       levels with their own parasitics judges the result.
+     - flat timing of the 1.3 top in both modes at SS and FF
+   * - D1
+     - Flat timing may credit an input path with less of the partition's clock tree than an
+       internal path. With 5% early and late derates on 88.2 ps of partition latency, up to
+       8.8 ps at FF could fall on the capture side, against the 8 ps repair margin.
+     - minor
+     - The section states that the mean is midway between early and late with the
+       partition's derates. Flat timing of both levels, which reads each level's own
+       parasitics and takes no view, is the judge.
+     - flat timing of the 1.3 top in both modes at SS and FF
+   * - D2
+     - The reset keeps 5.3 ps at FF. A move of the top's reset register, or a partition whose
+       reference register drifts from the mean, is not on the list of changes that need the
+       checks again.
+     - minor
+     - Both checks run in every sign-off of the top (``make signoff``), after any change to
+       the top or the partition. The partition's view session now fails when the reference
+       register stands more than 1 ps from the mean.
+     - ``make budget-check-hold-budget``, ``scripts/partition_clock_mean.tcl``
+   * - D3
+     - The arrival measure is a project-written pass condition for the top, where the
+       requirements give port budgets to the sign-off command.
+     - minor
+     - No change. The sign-off command states that it does not judge whether the budgets of
+       two levels match, so the project's own check covers it, as flat timing does.
+     - budget check of the 1.3 top
+   * - D4
+     - The section named release 1.0 as the base of the new partition, while the figures come
+       from release 1.2.
+     - minor
+     - Text corrected: the partition of releases 1.0 to 1.2 is one and the same.
      - none needed

@@ -628,16 +628,19 @@ the mean. Of the 578 hold buffers in the released partition, 530 sit behind inpu
 the weight word and enables, 198 on the samples, 6 on reset and scan), 48 between internal
 registers and none before an output. They hold 41.8 um^2 of the 1,795 um^2 of cell area.
 
-The top delivers far more than 0. The weight and sample inputs are driven by the top's
-repeater registers and the reset by the top's reset register, and each partition scan chain
-starts straight at a top ``scan_in`` port. We measured the earliest arrival at every input pin
-of the eight instances on the routed top of release 1.2, with its sign-off netlist and
-parasitics, both modes and the 25 ps port skew loaded. It is counted as the partition's budget
-counts: from the clock arrival at the instance's clock pin (midway between early and late)
-plus the partition's own mean register latency at that corner, taken from a session of the
-partition's view at that corner (88.2, 101.7 and 127.7 ps at FF, TT and SS). No partition input
-starts on ``axi_clk``, so the port skew changes none of these paths, and both modes give the
-same figures. The worst instance binds:
+The top delivers far more than 0 on most inputs. The weight and sample inputs are driven by
+the top's repeater registers and the reset by the top's reset register, and each partition
+scan chain starts straight at a top ``scan_in`` port. We measured the earliest arrival at every
+input pin of the eight instances on the routed top of release 1.2, with its sign-off netlist
+and parasitics, its 5% early and late derates, both modes and the 25 ps port skew loaded. The
+arrival is counted as the partition's budget counts, from the mean register clock arrival
+inside the partition. That is the capture clock at the instance's clock pin, as the top's hold
+check takes it (late, less the pessimism of the clock path that it shares with the launch),
+plus the partition's own mean register latency at that corner from a session of its view,
+midway between early and late with the partition's derates (88.2, 101.7 and 127.7 ps at FF, TT
+and SS). No partition input starts on ``axi_clk``, so the
+port skew changes none of these paths, and both modes give the same figures. The worst
+instance binds:
 
 .. list-table::
    :header-rows: 1
@@ -651,32 +654,32 @@ same figures. The worst instance binds:
      - minimum input delay
    * - weight word and enables
      - ``wgt_*``
-     - 37.3 ps
-     - 53.6 ps
-     - 81.0 ps
+     - 37.6 ps
+     - 54.2 ps
+     - 82.2 ps
      - ``u_partition_1/wgt_data[241]``
      - 30 ps
    * - samples
      - ``smp_*``
-     - 52.3 ps
-     - 76.5 ps
-     - 118.1 ps
+     - 52.6 ps
+     - 77.1 ps
+     - 119.3 ps
      - ``u_partition_1/smp_load``
      - 45 ps
    * - reset
      - ``rst_n``
-     - 74.8 ps
-     - 111.5 ps
-     - 171.6 ps
+     - 80.3 ps
+     - 117.8 ps
+     - 179.4 ps
      - ``u_partition_2/rst_n``
-     - 65 ps
+     - 75 ps
    * - scan inputs
      - ``scan_in[2:0]``
-     - 15.5 ps
-     - 30.9 ps
-     - 54.1 ps
+     - 6.1 ps
+     - 20.2 ps
+     - 40.8 ps
      - ``u_partition_3/scan_in[1]``
-     - 10 ps
+     - 0 (unchanged)
    * - scan enable
      - ``scan_en``
      - untimed
@@ -687,21 +690,23 @@ same figures. The worst instance binds:
 
 The budget of each interface is its FF figure less 5 ps, rounded down to a multiple of 5 ps.
 Like the released budgets, each is set against a register clock pin near the mean arrival
-(``-reference_pin``), so the reference follows the mean at every corner. The margin covers
-what moves when the partition is laid out again and what the figures above leave out. The
-mean register clock arrival against the input registers can move once the tree is rebuilt. The
-variant is placed from the same netlist and placement as release 1.0, and its tree moved the
-mean by 0.1 ps, so 2 ps are kept for it. The late clock at the instance's pin stands about 3 ps
-after the midway value used above at FF. The difference between the partition's timing view and
-flat timing (hold inside a partition reads 4 to 6 ps worse flat) is not counted again, because
-the partition flow keeps its 8 ps hold repair margin on every path, the input paths included.
+(``-reference_pin``), so the reference follows the mean at every corner. That register stood
+within 0.1 ps of the mean at FF, TT and SS in the view sessions of both the released
+partition and the new one, and the view session fails if it stands more than 1 ps away. The
+margin covers what moves when the partition is laid out again, above all the mean register
+clock arrival once the tree is rebuilt. The partition of releases 1.0 to 1.2 is one and the
+same. The new one is synthesized and placed exactly as that one, and its rebuilt tree moved the
+mean 0.4 to 0.6 ps earlier. The difference between the partition's timing view and flat timing (hold
+inside a partition reads 4 to 6 ps worse flat) is not counted again, because the partition
+flow keeps its 8 ps hold repair margin on every path, the input paths included.
 
-FF binds at every interface, since SDC gives one minimum delay for all corners and the top's
-arrivals at TT and SS are 15 to 97 ps larger. The scan budget rests on the top's own minimum
-input delay of 0 at its ``scan_in`` ports, which the integration notes require of the chip. The
-maximum input delays (600 ps) and the output budgets are unchanged. The budgets stand in their
-own constraint file, read after each mode's constraints by the partition variant of release
-1.3.
+The scan inputs keep 0. Their launch is the top's own ``scan_in`` port, whose minimum input
+delay is 0 from the top's mean register clock arrival, and the top's hold check gives such a
+path no credit for a shared clock path, so only 6.1 ps remain at FF. FF binds at every other
+interface too, since SDC gives one minimum delay for all corners and the top's arrivals at TT
+and SS are 16 to 99 ps larger. The maximum input delays (600 ps) and the output budgets are
+unchanged. The budgets stand in their own constraint file, read after each mode's constraints
+by the partition variant of release 1.3.
 
 The budgets are a rule for the top: every path into a partition input must arrive no earlier
 than its interface's budget after the partition's mean register clock arrival, at every corner.
@@ -709,8 +714,8 @@ Two checks hold the top to it. The arrival measure above, run on the top with th
 partition's views and mean latency, must give every interface at least its budget in both
 modes at FF, TT and SS. Flat timing of both levels at SS and FF, in both modes and with the
 port skew, must meet hold, which also covers a partition whose own slack hides a shortfall.
-Any change to the top's repeaters, scan wiring, clock tree or port constraints needs both
-again.
+Both run in every sign-off of the top, and any change to the top's layout, clock tree or
+port constraints or to the partition needs both again.
 
 Latency
 ~~~~~~~

@@ -54,5 +54,9 @@ with_output_to_variable text { report_arrival -digits 3 $reference }
 if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     fail "$corner: no clock arrival at the reference register"
 }
+set offset [expr {($early + $late) / 2.0 - $mean}]
 puts [format "partition_clock_mean %s reference %s %.1f, %+.1f from the mean" $corner [get_full_name $reference] \
-          [expr {($early + $late) / 2.0}] [expr {($early + $late) / 2.0 - $mean}]]
+          [expr {($early + $late) / 2.0}] $offset]
+if {abs($offset) > 1.0} {
+    fail "$corner: the reference register stands [format %.1f $offset] ps from the mean, over 1 ps"
+}

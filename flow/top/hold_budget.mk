@@ -232,3 +232,11 @@ function-hold-budget: check-eco-patches
 	signoff run signoff/dpd_partition_$(BUDGET_VARIANT).toml --only lock,design --out build/ci/function_partition_hold_budget \
 	  -j $(THREADS)
 	signoff run signoff/dpd_top_hold_budget.toml --only lock,design --out build/ci/function_hold_budget -j $(THREADS)
+
+# PICTURE
+# The routed partition of release 1.3, beside the released one in runs/pictures.
+.PHONY: runs-pictures-hold-budget
+runs-pictures-hold-budget:
+	$(BUDGET_MAKE) picture-partition
+	@mkdir -p runs/pictures
+	cp $(BUDGET_PART)/images/route.png runs/pictures/partition_route_hold_budget.png

@@ -283,8 +283,9 @@ $(HANDOFF_WORK)/timing/%.txt: scripts/view_timing.tcl $(VIEW_TIMING_NETLISTS) $(
 	  $(word 2,$(VIEW_TIMING_SPEFS)),$(HANDOFF)/dpd_top/dpd_top.$(word 1,$(subst _, ,$*)).sdc,$@),$(HANDOFF_WORK)/logs/view_timing_$*.log)
 	@grep -h '^view_timing' $(HANDOFF_WORK)/logs/view_timing_$*.log
 
-# The table finds the top's sign-off run under --signoff unless it is named.
-HANDOFF_TABLE_TOP = $(if $(filter-out $(SIGNOFF_OUT)/dpd_top,$(HANDOFF_TOP_SIGNOFF)),--top-signoff $(HANDOFF_TOP_SIGNOFF))
+# The table finds each level's sign-off run under --signoff unless it is named.
+HANDOFF_TABLE_TOP = $(if $(filter-out $(SIGNOFF_OUT)/dpd_top,$(HANDOFF_TOP_SIGNOFF)),--top-signoff $(HANDOFF_TOP_SIGNOFF)) \
+                    $(if $(PARTITION_VARIANT),--partition-signoff $(SIGNOFF_OUT)/$(PART_NAME))
 
 $(HANDOFF_REPORTS)/view_timing.txt: $(foreach run,$(VIEW_TIMING_RUNS),$(HANDOFF_WORK)/timing/$(run).txt) scripts/handoff_reports.py
 	@mkdir -p $(@D)

@@ -159,7 +159,7 @@ def table(args):
     rows = []
     problems = []
     folders = {"dpd_top": args.top_signoff or f"{args.signoff}/dpd_top",
-               "dpd_partition": f"{args.signoff}/dpd_partition"}
+               "dpd_partition": args.partition_signoff or f"{args.signoff}/dpd_partition"}
     reports = {level: read_report(folder)["figures"] for level, folder in folders.items()}
     for mode in ("func", "shift"):
         for corner, check in (("SS", "setup"), ("FF", "hold")):
@@ -228,6 +228,7 @@ def main():
     command.add_argument("--sessions", required=True)
     command.add_argument("--signoff", required=True)
     command.add_argument("--top-signoff", help="the top's sign-off run, if not dpd_top under --signoff")
+    command.add_argument("--partition-signoff", help="the partition's sign-off run, if not dpd_partition under --signoff")
     command.add_argument("--flat", required=True)
     command.add_argument("--out", required=True)
 

@@ -103,7 +103,6 @@ proc reaches_output {inst} {
 
 # POWER
 set power {}
-set power_total 0.0
 if {$power_table ne ""} {
     set handle [open $power_table]
     gets $handle header
@@ -113,7 +112,6 @@ if {$power_table ne ""} {
     while {[gets $handle line] >= 0} {
         set fields [split $line \t]
         dict set power [lindex $fields 0] [lindex $fields end]
-        set power_total [expr {$power_total + [lindex $fields end]}]
     }
     close $handle
 }
@@ -152,14 +150,13 @@ foreach inst [$block getInsts] {
 close $listing
 
 set handle [open $out w]
-puts $handle "place cells area_um2 power_uw power_pct"
+puts $handle "place cells area_um2 power_uw"
 set total 0
 foreach class $classes {
-    set share [expr {$power_total > 0 ? 100.0 * [dict get $watts $class] / $power_total : 0.0}]
-    puts $handle [format "%s %d %.2f %.1f %.2f" $class [dict get $count $class] [dict get $area $class] \
-                      [expr {1e6 * [dict get $watts $class]}] $share]
-    puts [format "hold_buffers %s cells %d area %.2f um2 power %.1f uW (%.2f%%)" $class [dict get $count $class] \
-              [dict get $area $class] [expr {1e6 * [dict get $watts $class]}] $share]
+    puts $handle [format "%s %d %.2f %.1f" $class [dict get $count $class] [dict get $area $class] \
+                      [expr {1e6 * [dict get $watts $class]}]]
+    puts [format "hold_buffers %s cells %d area %.2f um2 power %.1f uW" $class [dict get $count $class] \
+              [dict get $area $class] [expr {1e6 * [dict get $watts $class]}]]
     incr total [dict get $count $class]
 }
 close $handle

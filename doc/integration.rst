@@ -9,19 +9,22 @@ pocket at the southwest corner and the merge stage in a pocket at the northeast 
 of the interface specification (*Fafe-DPD interface*), which stays the reference for behaviour
 at the ports.
 
-Release 1.2 (commit ``e426965``) is the block to integrate. It is release 1.1 (commit
-``0aabca0``) with a timing ECO on the routed top, which lets the chip deliver ``axi_clk`` up to
-25 ps early or late against ``clk`` at the ports (run record *ECO port_skew: 25 ps between the
-clock ports*). 428 delay buffers were added in free fill sites and 675 nets rerouted, so the
-outline, pins, the placement of every other cell and the clock tree are those of 1.1 and 1.0,
-and the function is that of 1.1. Release 1.1 is release 1.0 (commit ``743b4c0``) with a
-functional ECO that lets a core or AXI reset of one clock edge act (run record *ECO
-result_reset: a reset of one clock edge on the released top*). Views of the three releases can
-be exchanged without a change on the chip's side. One clean ``make signoff`` run from an empty
-build at the release commit gave SIGNOFF PASS for the partition and the three tops, with every
-own check passing (run record *Release 1.2*). The views for the chip are collected by ``make
-handoff``, and those of releases 1.1 and 1.0 by ``make handoff-1.1`` and ``make handoff-1.0``.
-The figures below are of release 1.2 unless they name another.
+Release 1.3 is the block to integrate. Its top is the routed top of release 1.2 (commit
+``e426965``), unchanged, and its eight partitions are the partition built again with minimum
+input delays measured on that top, in the released outline, pins and abstract (run record
+*Partition input hold budgets*). The partition lost 519 cells, mostly hold buffers behind its
+input pins, and 2.3% of its cell area. The function is that of release 1.1. Release 1.2 is
+release 1.1 (commit ``0aabca0``) with a timing ECO on the routed top, which lets the chip
+deliver ``axi_clk`` up to 25 ps early or late against ``clk`` at the ports (run record *ECO
+port_skew: 25 ps between the clock ports*). Release 1.1 is release 1.0 (commit ``743b4c0``) with
+a functional ECO that lets a core or AXI reset of one clock edge act (run record *ECO
+result_reset: a reset of one clock edge on the released top*). The outline, pins and abstract
+of the four releases are the same, so their views can be exchanged without a change on the
+chip's side. One clean ``make signoff`` run from an empty build at the release commit gave
+SIGNOFF PASS for both partitions and the four tops, with every own check passing (run record
+*Release 1.3*). The views for the chip are collected by ``make handoff``, and those of releases
+1.2, 1.1 and 1.0 by ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0``. The
+figures below are of release 1.3 unless they name another.
 
 Floorplan
 ---------
@@ -135,6 +138,40 @@ channel edge, was not part of the clean run.
 Note that the weight input registers (blue, at the top of the spine) sit next to the weight
 register and not at the pins, so the weight bus crosses the partition before its first register.
 The partition's timing views include this wire, and its sign-off met timing with it.
+
+Input hold budgets
+~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the partition takes a minimum input delay per interface, counted from its mean
+register clock arrival (*Fafe-DPD design plan*, Partition input hold budgets). Each is the
+earliest arrival that the routed 1.2 top delivers at any instance at FF, against the capture
+clock as the top's hold check takes it, less 5 ps for what moves when the partition is laid out
+again, rounded down to 5 ps. The scan inputs keep 0, since their launch is the top's own
+``scan_in`` port, which shares no clock path with the capture. The budgets bind the top that
+drives the partitions, not the chip, except through the scan ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - minimum input delay
+     - the 1.3 top delivers at FF
+   * - ``wgt_*``
+     - 30 ps
+     - 38.1 ps
+   * - ``smp_*``
+     - 45 ps
+     - 53.2 ps
+   * - ``rst_n``
+     - 75 ps
+     - 80.7 ps
+   * - ``scan_in[2:0]``, ``scan_en``
+     - 0
+     - 6.5 ps (scan inputs)
+
+Each partition's scan chains start straight at the top's ``scan_in`` ports, so the chip must keep
+the top's own minimum input delay of 0 on those ports, which the hand-off SDC states. The
+budget check and flat timing on the 1.3 top both pass (run record *Release 1.3*).
 
 Pins
 ----
@@ -398,9 +435,10 @@ check of the top sign-off takes them, so they need not lie inside the ranges of 
      - 343.8
      - 218.7
    * - ``clk``
-     - partition port registers, from the partition clock pin (mean)
-     - 136.0
-     - 92.2
+     - partition port registers, from the partition clock pin (mean; 1.0 to 1.2: 136.0 and
+       92.2)
+     - 135.3
+     - 91.6
 
 The top's clock-tree stage report, before routing, gave 188.2 to 193.7 ps at SS and 132.1 to
 137.3 ps at FF from ``clk`` to the partition clock pins. Because the port budgets count from the
@@ -585,10 +623,13 @@ all 28 chains of the final netlist in simulation.
 Views
 -----
 
-``make handoff`` collects the views of release 1.2 after ``make signoff``, from the databases
-that the sign-off runs read (the 1.2 top and the partition), and refuses to copy a file whose
-hash differs from those runs. ``make handoff-1.1`` and ``make handoff-1.0`` do the same for
-releases 1.1 and 1.0 into ``build/handoff-1.1`` and ``build/handoff-1.0``.
+``make handoff`` collects the views of release 1.3 after ``make signoff``, from the databases
+that the sign-off runs read (the routed 1.2 top with the new partition's layout, and the new
+partition), and refuses to copy a file whose hash differs from those runs. ``make
+handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` do the same for the earlier
+releases into ``build/handoff-1.2``, ``build/handoff-1.1`` and ``build/handoff-1.0``. Against
+release 1.2, the top's LEF, netlist, SPEF and SDC are the same files, and its GDS and Liberty
+and every partition view are new.
 
 .. list-table::
    :header-rows: 1
@@ -611,11 +652,13 @@ constraints, without the port skew: the crossing paths lie inside the block, whe
 holds them, and the chip keeps to the skew limits above instead. Port budgets count from the
 mean arrival at the port
 registers in the project's constraints, which a plain number cannot follow, so the output ports
-read up to 30.5 ps worse at SS under the hand-off SDC. The SPEF is the flow's own extraction.
-Timed flat with it and with the hand-off SDC, so without the port skew, the views give 29.6 ps
-of setup slack at SS against the flat check's 35.9 ps on the sign-off's extraction, and 6.5 ps
-of hold slack at FF against the flat check's 3.0 ps with the port skew (run record *Release
-1.2*).
+read up to 30.5 ps worse at SS under the hand-off SDC (measured on release 1.2). The partition's
+SDC holds the input hold budgets as plain ``-min`` values after the released ones. The SPEF is
+the flow's own extraction. Timed flat with it and with the hand-off SDC, so without the port
+skew, the views of release 1.3 give 26.4 ps of setup slack at SS against the flat check's
+31.4 ps on the sign-off's extraction, and 6.5 ps of hold slack at FF against the flat check's
+3.0 ps with the port skew (run record *Release 1.3*; release 1.2: 29.6 ps and 35.9 ps, 6.5 ps
+and 3.0 ps).
 
 What was checked
 ----------------
@@ -628,19 +671,24 @@ What was checked
      - result
      - from
    * - sign-off verdict
-     - SIGNOFF PASS for the partition and the 1.0, 1.1 and 1.2 tops
+     - SIGNOFF PASS for both partitions and the 1.0, 1.1, 1.2 and 1.3 tops
      - clean sign-off run of each configuration
    * - setup at SS, hold at FF, mode ``func``
-     - top +82.8 ps and +3.0 ps with 25 ps of port skew (1.1: +83.1 ps and +3.8 ps, 1.0:
-       +117.5 ps and +3.5 ps, without), partition +36.3 ps and +8.9 ps
+     - top +82.8 ps and +3.0 ps with 25 ps of port skew (1.2 the same; 1.1: +83.1 ps and
+       +3.8 ps, 1.0: +117.5 ps and +3.5 ps, without), partition +32.6 ps and +9.2 ps (1.0 to
+       1.2: +36.3 ps and +8.9 ps)
      - clean sign-off run of each configuration
    * - skew between the clock ports
      - ``axi_clk`` up to 28.0 ps early and 36.8 ps late against ``clk`` (1.1: 8.4 ps and
        36.7 ps)
-     - crossing slack at 25 ps either way, on the sign-off's netlist and parasitics
+     - crossing slack at 25 ps either way, on the 1.2 sign-off's netlist and parasitics, whose
+       top 1.3 keeps
+   * - partition input hold budgets
+     - the 1.3 top delivers every interface at or after its budget at FF, TT and SS
+     - budget check on the 1.3 top
    * - flat timing across both levels
-     - setup +35.9 ps (SS), hold +3.0 ps (FF) with the port skew (1.1 and 1.0 without it:
-       +35.9 ps and +3.8 ps, +35.9 ps and +3.5 ps)
+     - setup +31.4 ps (SS), hold +3.0 ps (FF) with the port skew (1.2: +35.9 ps and +3.0 ps;
+       1.1 and 1.0 without the skew: +35.9 ps and +3.8 ps, +35.9 ps and +3.5 ps)
      - flat timing check
    * - port register spread around the mean (SS)
      - ``clk`` 18.8 ps, ``axi_clk`` 14.9 ps (limits 50 and 100 ps)
@@ -655,22 +703,22 @@ What was checked
      - 30 cycles on every sample
      - bench, RTL and netlists
    * - static IR drop, partition
-     - 0.396% ``VDD``, 0.451% ``VSS`` (limit 0.5%)
+     - 0.395% ``VDD``, 0.382% ``VSS`` (limit 0.5%; 1.0 to 1.2: 0.396% and 0.451%)
      - partition sign-off
    * - static IR drop, top
-     - 1.769% ``VDD``, 1.905% ``VSS`` (limit 2.5%)
+     - 1.768% ``VDD``, 1.904% ``VSS`` (limit 2.5%)
      - top sign-off, fed at the bumps
    * - static IR drop, both levels
-     - 2.166% ``VDD``, 2.356% ``VSS`` (limit 3%)
+     - 2.163% ``VDD``, 2.286% ``VSS`` (limit 3%)
      - sum of the two sign-offs
    * - scan
      - 28 chains shift, none longer than 649 flops
      - scan shift check
    * - keep-out, pin positions, partition placement, scan chains, routing layers
      - as given above
-     - layout check of the final databases of the 1.1 and 1.2 tops
+     - layout check of the final databases of the 1.1, 1.2 and 1.3 tops
    * - DRC, LVS
-     - pass at both levels and on both ECO tops
+     - pass at both levels and on the ECO tops
      - clean sign-off run of each configuration
 
 The following were not checked:
@@ -680,6 +728,8 @@ The following were not checked:
 - The drop with the chip's own bump map. The figures above rest on the plan's bump array.
 - A port skew that changes with the corner. The sign-off timed one value, 25 ps either way, at
   every corner; the limits above come from the slack at each corner.
+- The crossing slack at a fixed port skew on release 1.3. Its top is the 1.2 top without
+  change, whose figures are given, and the 1.3 sign-off timed the 25 ps skew in both modes.
 - Timing, power and drop with a characterized SRAM. Every figure that involves the SRAMs rests on
   their typical-only model and is an estimate: paths through the SRAMs (timed with a 10% derate),
   power and IR drop.

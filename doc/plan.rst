@@ -626,7 +626,8 @@ mean register clock arrival. Hold repair then had to delay each input by the reg
 time, the 8 ps uncertainty, the 8 ps repair margin and the input register's lateness against
 the mean. Of the 578 hold buffers in the released partition, 530 sit behind input pins (326 on
 the weight word and enables, 198 on the samples, 6 on reset and scan), 48 between internal
-registers and none before an output. They hold 41.8 um^2 of the 1,795 um^2 of cell area.
+registers and none before an output. Those behind input pins hold 41.8 um^2 of the
+1,795 um^2 of cell area.
 
 The top delivers far more than 0 on most inputs. The weight and sample inputs are driven by
 the top's repeater registers and the reset by the top's reset register, and each partition
@@ -638,9 +639,8 @@ inside the partition. That is the capture clock at the instance's clock pin, as 
 check takes it (late, less the pessimism of the clock path that it shares with the launch),
 plus the partition's own mean register latency at that corner from a session of its view,
 midway between early and late with the partition's derates (88.2, 101.7 and 127.7 ps at FF, TT
-and SS). No partition input starts on ``axi_clk``, so the
-port skew changes none of these paths, and both modes give the same figures. The worst
-instance binds:
+and SS). No partition input starts on ``axi_clk``, so the port skew changes none of these
+paths, and both modes give the same figures. The worst instance binds:
 
 .. list-table::
    :header-rows: 1

@@ -274,3 +274,33 @@ the port skew is the chip's and is timed by the constraints.
 Two checks of the ECO fail on bad inputs (``make check-port-skew-checks``): flat timing with the
 port skew on the 1.1 top, whose paths into the loader's word registers miss hold at FF, and the
 start check on a wrong hash (``tests/cases/eco_port_skew_start_bad.sha256``).
+
+Release 1.3
+-----------
+
+Release 1.3 changes no function either. Its partition is built again from the same RTL, with
+minimum input delays taken from the routed 1.2 top (*Fafe-DPD design plan*, Partition input hold
+budgets), and its top is the routed 1.2 top, unchanged, timed with the new partition's views.
+The new configurations, ``signoff/dpd_partition_hold_budget.toml`` and
+``signoff/dpd_top_hold_budget.toml``, read the partition's own RTL and bench and the patched
+RTL and bench of release 1.1, on which CI already runs the function checks under the 1.0
+partition and 1.1 configurations. CI runs only the lock and design checks under the two new
+configurations, and takes the new partition through global placement with its timing and
+layout checks, the equivalence proof of the placed netlist and the early check. The full
+sign-off runs repeat every function check, and their gate-level runs take the new netlists.
+
+The own checks run on the 1.3 top as on the 1.2 top, with the new partition's netlist, views
+and parasitics. Two checks are new:
+
+- the budget check (``make budget-check-hold-budget``) times the top with the new partition's
+  views, one mode and corner a session, and takes the earliest arrival at every partition input
+  against the capture clock as the hold check takes it, counted from the new partition's mean
+  register clock arrival. Every interface must reach its budget in both modes at FF, TT and SS.
+- the hold buffer count (``make hold-buffers-hold-budget``) sorts the new partition's hold
+  buffers by place and holds those behind its input pins to the count predicted before the first
+  layout (22).
+
+Three checks fail on bad inputs (``make check-hold-budget-checks``): the budget check on a weight
+budget of 40 ps (``tests/cases/hold_budget_bad.sdc``), above the 38.1 ps that the top delivers at
+FF, the hold buffer count on the released partition (530 behind its input pins), and the check
+of the routed 1.2 top's hash on a wrong hash.

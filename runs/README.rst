@@ -215,3 +215,53 @@ a run, named by date and subject.
      - 0
      - 0
      - 13,342 / 1,855 (1.2 top); 12,260 / 1,795 (partition)
+   * - `2026-12-21-hold-budget <2026-12-21-hold-budget.rst>`_
+     - partition variant, first layout: budgets 25, 40, 5 ps
+     - GDS, full sign-off: every check passes but record (no row yet); 41 hold buffers behind
+       the inputs against 22 predicted
+     - +35.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 11,771 / 1,756
+   * - `2026-12-21-hold-budget <2026-12-21-hold-budget.rst>`_
+     - partition variant, second layout: budgets 30, 45, 65, 10 ps
+     - GDS, full sign-off: every check passes but record; 26 hold buffers behind the inputs
+     - +33.4
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 11,757 / 1,755
+   * - `2026-12-21-hold-budget <2026-12-21-hold-budget.rst>`_
+     - partition variant, third layout: hold repaired after detailed routing
+     - GDS, flow's own timing only: 168 hold buffers, dropped
+     - +26.8 (flow, SS)
+     - 0
+     - +10.5 (flow, FF)
+     - 0
+     - 0
+     - 11,850 / 1,762
+   * - `2026-12-21-hold-budget <2026-12-21-hold-budget.rst>`_
+     - partition variant, final layout: budgets 30, 45, 75, 0 ps; the 1.3 top with it
+     - GDS, full sign-off of the partition and of the 1.3 top: SIGNOFF PASS; 9 hold buffers
+       behind the inputs
+     - +32.6 (partition), +82.8 (top)
+     - 0
+     - +9.2 (partition), +3.0 (top)
+     - 0
+     - 0
+     - 11,741 / 1,754 (partition)
+   * - `2026-12-21-release-1.3 <2026-12-21-release-1.3.rst>`_
+     - all, clean ``make signoff`` at ``8b13a7b`` (release 1.3)
+     - GDS, full sign-off: SIGNOFF PASS for both partitions and the 1.0, 1.1, 1.2 and 1.3 tops,
+       the last two with 25 ps of port skew; own checks pass; hand-offs built; CI pass
+     - +82.8 (1.3 and 1.2 tops), +83.1 (1.1 top), +117.5 (1.0 top), +32.6 (1.3 partition),
+       +36.3 (1.0 partition)
+     - 0
+     - +3.0 (1.3 and 1.2 tops), +3.8 (1.1 top), +3.5 (1.0 top), +9.2 (1.3 partition), +8.9
+       (1.0 partition)
+     - 0
+     - 0
+     - 13,342 / 1,855 (1.3 top); 11,741 / 1,754 (1.3 partition)

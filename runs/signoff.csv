@@ -13,6 +13,20 @@ dpd_partition,setup_slack_ns,0.036251
 dpd_partition,synth_cells,10824
 dpd_partition,timed_endpoints,8912
 dpd_partition,wire_length_um,83214.5
+dpd_partition_hold_budget,bench_gsps,1
+dpd_partition_hold_budget,bench_latency_cycles,30
+dpd_partition_hold_budget,cell_area_um2,1754.21
+dpd_partition_hold_budget,core_area_um2,8727.3
+dpd_partition_hold_budget,die_area_um2,9553.11
+dpd_partition_hold_budget,excepted_endpoints,0
+dpd_partition_hold_budget,exceptions,2
+dpd_partition_hold_budget,hold_slack_ns,0.009173
+dpd_partition_hold_budget,period_ns,1
+dpd_partition_hold_budget,power_mw,17.4803
+dpd_partition_hold_budget,setup_slack_ns,0.032587
+dpd_partition_hold_budget,synth_cells,10824
+dpd_partition_hold_budget,timed_endpoints,8912
+dpd_partition_hold_budget,wire_length_um,82848.1
 dpd_top,bench_gsps,1
 dpd_top,bench_latency_cycles,30
 dpd_top,cell_area_um2,1822.79
@@ -28,6 +42,21 @@ dpd_top,setup_slack_ns,0.117506
 dpd_top,synth_cells,7541
 dpd_top,timed_endpoints,14332
 dpd_top,wire_length_um,442026
+dpd_top_hold_budget,bench_gsps,1
+dpd_top_hold_budget,bench_latency_cycles,30
+dpd_top_hold_budget,cell_area_um2,1855.25
+dpd_top_hold_budget,core_area_um2,100979
+dpd_top_hold_budget,die_area_um2,103997
+dpd_top_hold_budget,excepted_endpoints,8
+dpd_top_hold_budget,exceptions,6
+dpd_top_hold_budget,hold_slack_ns,0.003041
+dpd_top_hold_budget,max_delays_ns,1
+dpd_top_hold_budget,period_ns,1
+dpd_top_hold_budget,power_mw,143.484
+dpd_top_hold_budget,setup_slack_ns,0.082845
+dpd_top_hold_budget,synth_cells,7552
+dpd_top_hold_budget,timed_endpoints,14340
+dpd_top_hold_budget,wire_length_um,442639
 dpd_top_port_skew,bench_gsps,1
 dpd_top_port_skew,bench_latency_cycles,30
 dpd_top_port_skew,cell_area_um2,1855.25

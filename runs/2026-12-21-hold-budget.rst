@@ -206,11 +206,12 @@ configuration, set before its first sign-off run and kept since: at most 22 hold
 the input pins, 11,780 cells, 1,760 um^2 and 17.49 mW. The final partition meets all four (9,
 11,741, 1,754.2 um^2, 17.480 mW).
 
-The later estimates fared worse, and none became a goal. With the routing stage modelled as
-well, the estimate gave 40 for the first layout (41 found) and 3 for the second (26 found).
-From the second layout's extracted slack we expected 2 for the third (33 found), and for the
-final layout 28 (9 found). The routing stage's repair on global routes is what none of them
-followed.
+The later estimates fared worse. With the routing stage modelled as well, the estimate gave 40
+for the first layout (41 found) and 3 for the second (26 found). From the second layout's
+extracted slack we expected 2 for the third (33 found), and the configuration carried goals from
+that estimate for the third layout, which was dropped before any sign-off run. For the final
+layout we expected 28 (9 found). The routing stage's repair on global routes is what none of
+them followed. Every sign-off run of the variant was held to the goals of the first prediction.
 
 Results
 -------

@@ -61,8 +61,9 @@ check-celllist: $(CELLLIST)/dont_use.txt
 	@echo "check-celllist: passed"
 
 # PARTITION
-# A variant (PARTITION_VARIANT=NAME) builds in build/dpd_partition_NAME from the same scripts,
-# adds constraints/dpd_partition.NAME.sdc to the released constraints, and signs off under
+# A variant (PARTITION_VARIANT=NAME) builds in build/dpd_partition_NAME from the same scripts
+# with the settings of flow/partition/NAME.tcl, adds constraints/dpd_partition.NAME.sdc (or the
+# file that VARIANT_SDC_NAME names) to the released constraints, and signs off under
 # signoff/dpd_partition_NAME.toml.
 PARTITION_VARIANT ?=
 export PARTITION_VARIANT
@@ -70,7 +71,9 @@ PART_NAME := dpd_partition$(if $(PARTITION_VARIANT),_$(PARTITION_VARIANT))
 PART := build/$(PART_NAME)
 PART_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/dpd_partition.json"))["files"]))')
 PART_SDC := constraints/dpd_partition.func.sdc
-PART_VARIANT_SDC := $(if $(PARTITION_VARIANT),constraints/dpd_partition.$(PARTITION_VARIANT).sdc)
+# The spares variant of release 2.0 keeps the hold budgets of release 1.3.
+VARIANT_SDC_spares := constraints/dpd_partition.hold_budget.sdc
+PART_VARIANT_SDC := $(if $(PARTITION_VARIANT),$(or $(VARIANT_SDC_$(PARTITION_VARIANT)),constraints/dpd_partition.$(PARTITION_VARIANT).sdc))
 PART_FLOW := flow/partition/setup.tcl $(wildcard flow/lib/*.tcl) $(PART_SDC) $(CELLLIST)/dont_use.patterns \
              $(if $(PARTITION_VARIANT),flow/partition/$(PARTITION_VARIANT).tcl $(PART_VARIANT_SDC))
 
@@ -135,6 +138,7 @@ include flow/partition/backend.mk
 include flow/top/result_reset.mk
 include flow/top/port_skew.mk
 include flow/top/hold_budget.mk
+include flow/top/spares.mk
 include tools/equivalence_top.mk
 
 # CONTINUOUS INTEGRATION
@@ -163,13 +167,13 @@ function-top:
 	  --out $(CI_OUT)/function_top -j $(THREADS)
 
 # The flow through global placement takes the partition of the latest release, the variant
-# with the input hold budgets.
+# with the spare cells.
 .PHONY: ci-flow-partition
 ci-flow-partition:
-	$(BUDGET_MAKE) ci-flow equivalence-partition early-partition
+	$(SPARE_MAKE) ci-flow equivalence-partition early-partition
 
 ci: check-model check-cases check-celllist function-partition function-top function-result-reset function-port-skew \
-    function-hold-budget ci-flow-partition place-top check-timing-top check-layout-top early-top
+    function-hold-budget function-spares ci-flow-partition place-top check-timing-top check-layout-top early-top
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/pictures.mk

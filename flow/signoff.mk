@@ -16,24 +16,28 @@ SIGNOFF_ARGS ?= --record
 signoff:
 	$(MAKE) $(PART)/final.gds views-partition
 	$(MAKE) partition-hold-budget
+	$(MAKE) partition-spares
 	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(TOP)/final.gds check-bump-sources
 	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(RESET_BUILD)/final.gds synth-result-reset equivalence-result-reset
+	$(MAKE) top-spares
 	@mkdir -p $(CHECKS)/logs; failed=; \
-	for level in dpd_partition dpd_partition_hold_budget dpd_top dpd_top_result_reset; do \
+	for level in dpd_partition dpd_partition_hold_budget dpd_partition_spares dpd_top dpd_top_result_reset; do \
 	  $(call signoff_level,$$level); \
 	done; \
 	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(PORT_BUILD)/final.gds equivalence-port-skew || failed="$$failed port-skew-eco"; \
 	$(call signoff_level,dpd_top_port_skew); \
 	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(BUDGET_BUILD)/final.gds || failed="$$failed hold-budget-gds"; \
 	$(call signoff_level,dpd_top_hold_budget); \
+	$(call signoff_level,dpd_top_spares); \
 	$(MAKE) -k check-own-checks own-checks || failed="$$failed own-checks"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-eco-checks own-checks-result-reset || failed="$$failed own-checks-result-reset"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-port-skew-checks own-checks-port-skew || failed="$$failed own-checks-port-skew"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) measure-port-skew port-skew-figures || failed="$$failed port-skew-figures"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-hold-budget-checks own-checks-hold-budget || failed="$$failed own-checks-hold-budget"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) measure-hold-budget || failed="$$failed measure-hold-budget"; \
+	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-spares-checks own-checks-spares || failed="$$failed own-checks-spares"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both partitions, the 1.0 top, the 1.1, 1.2 and 1.3 tops and the own checks passed"
+	echo "signoff: the 1.0, 1.3 and 2.0 partitions, the 1.0, 1.1, 1.2, 1.3 and 2.0 tops and the own checks passed"
 
 # One sign-off run, inside the shell loop above, which gathers the levels that did not pass.
 signoff_level = echo "signoff: $(1), log in $(CHECKS)/logs/signoff_$(1).log"; \
@@ -106,10 +110,10 @@ final-counts:
 # failure lines that match the pattern.
 define expect_failure
 	@mkdir -p $(CHECKS)/bad
-	@$(1) > $(CHECKS)/bad/$(2).log 2>&1; status=$$?; \
-	  grep -h '$(3)' $(CHECKS)/bad/$(2).log; \
-	  if [ $$status -eq 0 ] || [ $$(grep -c '$(3)' $(CHECKS)/bad/$(2).log) -ne $(4) ]; then \
-	    tail -n 20 $(CHECKS)/bad/$(2).log; echo "check-own-checks: $(2) did not fail as expected"; exit 1; fi
+	@$(1) > $(CHECKS)/bad/$(strip $(2)).log 2>&1; status=$$?; \
+	  grep -h '$(strip $(3))' $(CHECKS)/bad/$(strip $(2)).log; count=$$(grep -c '$(strip $(3))' $(CHECKS)/bad/$(strip $(2)).log); \
+	  if [ $$status -eq 0 ] || [ "$$count" != "$(strip $(4))" ]; then \
+	    tail -n 20 $(CHECKS)/bad/$(strip $(2)).log; echo "check-own-checks: $(strip $(2)) did not fail as expected"; exit 1; fi
 endef
 
 check-own-checks:

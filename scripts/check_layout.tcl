@@ -432,7 +432,9 @@ if {$stage ne "floorplan"} {
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
         if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
-            incr flops
+            if {![matches_any [$inst getName] $scan_exclude]} {
+                incr flops
+            }
         } elseif {[regexp {^DFF} $name] && ![matches_any [$inst getName] $scan_exclude]} {
             lappend plain [$inst getName]
         }
@@ -508,7 +510,7 @@ if {$stage ne "floorplan"} {
         set synchronizers {}
         set scanned {}
         foreach inst [$block getInsts] {
-            if {[[$inst getMaster] findMTerm CLK] eq "NULL" || ![matches_any [$inst getName] $scan_exclude]} {
+            if {[[$inst getMaster] findMTerm CLK] eq "NULL" || ![string match *reset_sync* [$inst getName]]} {
                 continue
             }
             lappend synchronizers [$inst getName]

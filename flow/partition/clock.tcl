@@ -1,5 +1,6 @@
 source flow/partition/setup.tcl
 source flow/lib/stage.tcl
+source flow/lib/spares.tcl
 
 # LIBRARIES AT TWO CORNERS
 # The SRAM has a typical view only, and both corners take it.
@@ -38,6 +39,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SPARE FLOPS OFF THE CLOCK
+if {[info exists spare_groups]} {
+    detach_spare_flops
+}
+
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -max_skew 20
@@ -67,6 +73,11 @@ foreach inst $srams {
     puts "clock: [$inst getName]/clk fed from [$trunk getName] through $name"
 }
 detailed_placement
+
+# SPARE FLOP CLOCKS
+if {[info exists spare_groups]} {
+    hang_spare_flops
+}
 
 # TIMING REPAIR
 # Port budgets follow the mean arrival at the registers once the tree stands, so the

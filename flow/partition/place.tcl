@@ -1,6 +1,7 @@
 source flow/partition/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 
 load_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -31,6 +32,11 @@ global_placement -timing_driven -incremental -density $place_density -random_see
 estimate_parasitics -placement
 repair_design
 global_connect
+
+# SPARE CELLS
+if {[info exists spare_groups]} {
+    insert_spares
+}
 
 detailed_placement
 improve_placement -random_seed $place_seed

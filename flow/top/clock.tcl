@@ -1,5 +1,7 @@
 source flow/top/setup.tcl
 source flow/lib/stage.tcl
+source flow/lib/spares.tcl
+source flow/top/axi_balance.tcl
 
 # LIBRARIES AT TWO CORNERS
 # The partitions take their own SS and FF views. The SRAM has a typical view only.
@@ -15,12 +17,22 @@ foreach slow $slow_libs fast $fast_libs {
     read_liberty -corner fast $fast
 }
 read_db $build_dir/place.odb
+# A variant may build its trees and repair them on constraints of its own.
+set timing_sdc_files [expr {[info exists stage_sdc_files] ? $stage_sdc_files : $sdc_files}]
+if {[info exists tree_sdc_files]} {
+    set sdc_files $tree_sdc_files
+}
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The platform prices clock wires at 51 ohm/um, while the tree is routed on M5 and above at 19
 # or less.
 set_wire_rc -clock -layer M5
+
+# SPARE FLOPS OFF THE CLOCK
+if {[info exists spare_groups]} {
+    detach_spare_flops
+}
 
 # CLOCK TREES
 # The partition views carry their internal clock latency (min and max clock tree path), so the
@@ -29,13 +41,28 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BU
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -max_skew 20
 detailed_placement
 
+# SPARE FLOP CLOCKS
+if {[info exists spare_groups]} {
+    hang_spare_flops
+}
+
 # TIMING REPAIR
 # Port budgets follow the mean arrival at the registers once the trees stand, so the
 # constraints are read again.
 set ::clock_tree_built 1
+set sdc_files $timing_sdc_files
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# AXI CLOCK BALANCE
+# A variant may balance axi_clk against clk here already, so that hold is repaired on the
+# crossing as the ECO will leave it.
+if {[info exists balance_at_tree]} {
+    balance_axi_clock cts
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 repair_timing -setup -setup_margin 10
 
@@ -56,38 +83,6 @@ check_placement -verbose
 save_stage cts
 estimate_parasitics -placement
 report_stage_timing cts
-
-# Rising-edge latency midway between early and late, at one corner
-proc latency {pin scene} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
-        error "no rising clock arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
-
-# Latency of clk less that of axi_clk at the registers of each path between the two domains.
-# The clock gates that an enable from the other domain reaches are left out, since they sit
-# ahead of their own registers in the tree.
-proc crossing_skews {scene} {
-    set skews {}
-    foreach {from to} {axi_clk clk clk axi_clk} {
-        foreach delay {max min} {
-            foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -scene $scene \
-                             -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
-                set capture [get_cells -of_objects [get_property $end endpoint]]
-                if {[get_property [get_lib_cells -of_objects $capture] is_clock_gate]} {
-                    continue
-                }
-                set launch [get_cells -of_objects [get_property $end startpoint]]
-                set skew [expr {[latency [get_pins -of_objects $capture -filter "name == CLK"] $scene]
-                              - [latency [get_pins -of_objects $launch -filter "name == CLK"] $scene]}]
-                lappend skews [expr {$from eq "axi_clk" ? $skew : -$skew}]
-            }
-        }
-    }
-    return $skews
-}
 
 set path $reports_dir/cts_clock.rpt
 set handle [open $path w]

@@ -22,37 +22,7 @@ if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
 }
 read_spef $build_dir/route.spef
 
-# Rising-edge latency midway between early and late, at one corner
-proc latency {pin scene} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
-        error "no rising clock arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
-
-# Latency of clk less that of axi_clk at the registers of each path between the two domains.
-# The clock gates that an enable from the other domain reaches are left out, since they sit
-# ahead of their own registers in the tree.
-proc crossing_skews {scene} {
-    set skews {}
-    foreach {from to} {axi_clk clk clk axi_clk} {
-        foreach delay {max min} {
-            foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -scene $scene \
-                             -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
-                set capture [get_cells -of_objects [get_property $end endpoint]]
-                if {[get_property [get_lib_cells -of_objects $capture] is_clock_gate]} {
-                    continue
-                }
-                set launch [get_cells -of_objects [get_property $end startpoint]]
-                set skew [expr {[latency [get_pins -of_objects $capture -filter "name == CLK"] $scene]
-                              - [latency [get_pins -of_objects $launch -filter "name == CLK"] $scene]}]
-                lappend skews [expr {$from eq "axi_clk" ? $skew : -$skew}]
-            }
-        }
-    }
-    return $skews
-}
+source flow/top/axi_balance.tcl
 
 # Net name, pins and their places, for each net that has wires
 proc net_pins {block} {
@@ -81,81 +51,7 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 
 # AXI CLOCK BALANCE
-# The clk trunk reaches the SW pocket over some 400 um of wire and the axi_clk tree by a chain
-# of buffers beside its port, so routing moves the two apart and the two corners scale them
-# apart. The first buffer of the chain may take another size, and the chain may get up to three
-# more buffers of one kind, whichever brings the worst skew between the domains lowest over
-# both corners. Each size and kind is tried once in place and undone, to measure its step at
-# each corner, because the kinds differ in how their delay scales from FF to SS, and that ratio
-# decides how well both corners can be met at once.
-set skews {}
-foreach scene {slow fast} {
-    dict set skews $scene [crossing_skews $scene]
-}
-set root [[lindex [[[$block findBTerm axi_clk] getNet] getITerms] 0] getInst]
-set loads [lmap iterm [[[$root findITerm Y] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    $iterm getInst
-}]
-set chain [lindex $loads 0]
-if {[llength $loads] != 1 || ![string match BUF* [[$chain getMaster] getName]]
-    || [llength [[[$chain findITerm Y] getNet] getITerms]] != 2} {
-    error "axi_clk: [$root getName] drives no chain of single buffers"
-}
-set chain_master [[$chain getMaster] getName]
-set location [lmap value [$chain getLocation] { expr {double($value) / [$block getDbUnitsPerMicron]} }]
-set probe [get_pins [$chain getName]/Y]
-set base {}
-foreach scene {slow fast} {
-    dict set base $scene [latency $probe $scene]
-}
-
-# Steps of each size of the first buffer and of each kind of added buffer
-set sizes {}
-foreach master [lsort -unique [concat $chain_master $balance_buffers]] {
-    replace_cell $chain $master
-    dict set sizes $master [lmap scene {slow fast} { expr {[latency $probe $scene] - [dict get $base $scene]} }]
-}
-replace_cell $chain $chain_master
-set kinds {}
-foreach master $balance_buffers {
-    insert_buffer -buffer_cell $master -net [[[$chain findITerm Y] getNet] getName] -location $location \
-        -buffer_name axi_clk_trial -net_name axi_clk_trial
-    set trial [get_cells axi_clk_trial*]
-    dict set kinds $master [lmap scene {slow fast} {
-        expr {[latency [get_pins [get_full_name $trial]/Y] $scene] - [dict get $base $scene]}
-    }]
-    remove_buffers $trial
-}
-
-set best {}
-set best_worst inf
-dict for {size size_step} $sizes {
-    dict for {kind kind_step} $kinds {
-        for {set count 0} {$count <= 3} {incr count} {
-            set worst 0.0
-            foreach scene {slow fast} index {0 1} {
-                set shift [expr {[lindex $size_step $index] + $count * [lindex $kind_step $index]}]
-                foreach skew [dict get $skews $scene] {
-                    set worst [expr {max($worst, abs($skew - $shift))}]
-                }
-            }
-            if {$worst < $best_worst} {
-                set best [list $size $kind $count]
-                set best_worst $worst
-            }
-        }
-    }
-}
-lassign $best size kind count
-puts [format "eco: first axi_clk buffer %s, %d more %s, worst crossing skew %.1f ps expected" \
-          $size $count $kind $best_worst]
-replace_cell $chain $size
-for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $kind -net [[[$chain findITerm Y] getNet] getName] -location $location \
-        -buffer_name axi_clk_balance -net_name axi_clk_balance
-}
-set best_count $count
+set best_count [balance_axi_clock eco]
 
 # REPAIR ON EXTRACTED WIRES
 # Some nets come out of the detailed route longer than their global routes, so the limits are
@@ -167,7 +63,7 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement

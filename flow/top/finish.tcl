@@ -66,8 +66,11 @@ save_stage final
 
 # TIMING IN BOTH MODES
 set ::clock_tree_built 1
-read_sdc -mode func constraints/dpd_top.func.sdc
-read_sdc -mode shift constraints/dpd_top.shift.sdc
+foreach mode {func shift} {
+    foreach sdc [concat constraints/dpd_top.$mode.sdc $variant_sdc] {
+        read_sdc -mode $mode $sdc
+    }
+}
 source $rc_file
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs

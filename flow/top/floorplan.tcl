@@ -1,5 +1,6 @@
 source flow/top/setup.tcl
 source flow/lib/stage.tcl
+source flow/lib/pins.tcl
 
 read_libraries
 read_verilog $build_dir/synth.v
@@ -226,5 +227,10 @@ set_io_pin_constraint -pin_names {dout_valid dout_i[*] dout_q[*]} \
 set_io_pin_constraint -pin_names {scan_en scan_in[*] scan_out[*]} \
     -region [format "bottom:%.2f-%.2f" $pocket_east [expr {$die_width - $core_margin}]]
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance 2
+
+# RELEASED PINS
+if {[info exists released_def]} {
+    place_released_pins $released_def
+}
 
 save_stage floorplan

@@ -1,6 +1,7 @@
 source flow/top/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 
 load_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -151,8 +152,10 @@ if {$stitched != $scan_flops} {
 
 # PINS AGAIN
 # The chain ends are known only now. The database keeps the edges that the floorplan gave
-# each pin group, so the pins move only along them.
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance 2
+# each pin group, so the pins move only along them. Released pins stay where they are.
+if {![info exists released_def]} {
+    place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance 2
+}
 buffer_ports
 
 # SCAN ENABLE TREE
@@ -170,6 +173,11 @@ global_placement -timing_driven -incremental -density $place_density -random_see
 estimate_parasitics -placement
 repair_design
 global_connect
+
+# SPARE CELLS
+if {[info exists spare_groups]} {
+    insert_spares
+}
 
 detailed_placement
 improve_placement -random_seed $place_seed

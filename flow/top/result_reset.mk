@@ -8,7 +8,7 @@ RESET_ECO := eco/result_reset
 RESET_BUILD := build/eco/result_reset
 RESET_SRC := $(RESET_BUILD)/src
 RESET_PATCHES := $(RESET_ECO)/rtl.patch $(wildcard $(RESET_ECO)/tb.patch $(RESET_ECO)/xprop.patch)
-RESET_FROZEN := $(TOP_RTL) tb/dpd_tb.sv tests/xprop_tb.sv design.json
+RESET_FROZEN := $(RELEASED_TOP_RTL) tb/dpd_tb.sv tests/xprop_tb.sv design.json
 
 eco-source-result-reset: $(RESET_BUILD)/design.json
 

@@ -15,6 +15,9 @@ foreach slow $slow_libs fast $fast_libs {
 }
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
+if {[info exists stage_sdc_files]} {
+    set sdc_files $stage_sdc_files
+}
 read_constraints
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,9 +1,19 @@
 .PHONY: early-views-top synth-top floorplan-top place-top check-timing-top check-layout-top early-top
 
 # TOP
-TOP := build/dpd_top
-TOP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# A variant (TOP_VARIANT=NAME) builds in build/dpd_top_NAME from the same scripts with the
+# settings of flow/top/NAME.tcl. The spares variant of release 2.0 takes the RTL of release 1.1,
+# which the result_reset ECO patches into a copy, and the port skew of release 1.2.
+TOP_VARIANT ?=
+export TOP_VARIANT
+TOP_NAME := dpd_top$(if $(TOP_VARIANT),_$(TOP_VARIANT))
+TOP := build/$(TOP_NAME)
+design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+RELEASED_TOP_RTL := $(call design_files,design.json)
+TOP_DESIGN := $(if $(TOP_VARIANT),build/eco/result_reset/design.json,design.json)
+TOP_RTL := $(if $(TOP_VARIANT),$(if $(wildcard $(TOP_DESIGN)),$(call design_files,$(TOP_DESIGN))),$(RELEASED_TOP_RTL))
 TOP_SDC := constraints/dpd_top.func.sdc
+TOP_VARIANT_FILES := $(if $(TOP_VARIANT),flow/top/$(TOP_VARIANT).tcl constraints/dpd_top.port_skew.sdc build/dpd_top/final.def)
 TOP_SLACK_LIMIT := -50
 
 # The placed partition stands in for the final views until those exist. Point this at
@@ -12,7 +22,7 @@ export PARTITION_VIEWS ?= $(TOP)/early_views
 PARTITION_LEF := $(PARTITION_VIEWS)/dpd_partition.lef
 PARTITION_LIB := $(PARTITION_VIEWS)/dpd_partition_SS.lib
 TOP_FLOW := flow/top/setup.tcl $(wildcard flow/lib/*.tcl) $(TOP_SDC) $(CELLLIST)/dont_use.patterns \
-            $(PARTITION_LEF) $(PARTITION_LIB)
+            $(PARTITION_LEF) $(PARTITION_LIB) $(TOP_VARIANT_FILES)
 
 early-views-top: $(foreach corner,SS TT FF,$(TOP)/early_views/dpd_partition_$(corner).lib)
 synth-top: $(TOP)/reports/synth_count.rpt

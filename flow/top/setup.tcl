@@ -65,6 +65,8 @@ set place_seed 1
 set max_fanout 32
 
 # ECO
+set eco_hold_margin 5
+
 # Sizes and kinds for balancing the axi_clk chain; the R and L kinds scale more from FF to SS.
 set balance_buffers {
     BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
@@ -85,3 +87,13 @@ set scan_map {
     DFFLQNx3 SDFLx3
 }
 set scan_band 2.7                    ;# height of the rows a chain snakes through
+
+# VARIANT
+# A variant builds in a folder of its own, and its own settings follow these.
+set variant [expr {[info exists ::env(TOP_VARIANT)] ? $::env(TOP_VARIANT) : ""}]
+set variant_sdc {}
+if {$variant ne ""} {
+    set build_dir build/dpd_top_$variant
+    set reports_dir $build_dir/reports
+    source flow/top/$variant.tcl
+}

@@ -1,4 +1,15 @@
-.PHONY: handoff handoff-1.2 handoff-1.1 handoff-1.0 handoff-views handoff-reports handoff-timing check-handoff-checks picture-top
+.PHONY: handoff handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-views handoff-reports handoff-timing \
+        handoff-files check-handoff-checks picture-top
+
+# RELEASE 2.0
+# The spares partition and the top laid out with it. flow/top/spares.mk sets these, and the
+# values here only stand in while it is absent.
+SPARE_VARIANT ?= spares
+SPARE_PART ?= build/dpd_partition_$(SPARE_VARIANT)
+SPARE_BUILD ?= build/dpd_top_$(SPARE_VARIANT)
+SPARE_PART_SIGNOFF ?= build/signoff/dpd_partition_$(SPARE_VARIANT)
+SPARE_SIGNOFF ?= build/signoff/dpd_top_$(SPARE_VARIANT)
+SPARE_CHECKS ?= build/checks/$(SPARE_VARIANT)
 
 # RELEASES
 # The rules default to release 1.0 as a whole, folders included, so that a hand-off target run
@@ -10,26 +21,38 @@ HANDOFF_TOP ?= $(TOP)
 HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/dpd_top
 HANDOFF_FLAT ?= $(CHECKS)/timing
 HANDOFF_TOP_ALLOW ?= record
+HANDOFF_PART_SIGNOFF ?= $(SIGNOFF_OUT)/$(PART_NAME)
+
+# From release 2.0 the SPEF of each level is the sign-off's own extraction at each corner named
+# here (<level>_SS.spef, <level>_FF.spef), the top's constraints of each mode carry the file
+# named in HANDOFF_TOP_EXTRA_SDC after the mode's own, as its sign-off reads them, and the
+# fresh session must agree with the flat check within HANDOFF_GAP_LIMIT (ps). Left empty, the
+# hand-off is built as up to release 1.3.
+HANDOFF_SPEF_CORNERS ?=
+HANDOFF_TOP_EXTRA_SDC ?=
+HANDOFF_GAP_LIMIT ?=
 
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_LEVELS := dpd_top dpd_partition
 HANDOFF_MODES := func shift
 
 handoff_database = $(if $(filter dpd_top,$(1)),$(HANDOFF_TOP),$(PART))
-handoff_signoff = $(if $(filter dpd_top,$(1)),$(HANDOFF_TOP_SIGNOFF),$(SIGNOFF_OUT)/$(PART_NAME))
+handoff_signoff = $(if $(filter dpd_top,$(1)),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_PART_SIGNOFF))
 
 # A partition variant hands off its released constraints with its own file appended, in one
-# file a mode. The top's constraints are copied beside them.
-HANDOFF_SDC_DIR := $(if $(PARTITION_VARIANT),$(PART)/constraints,constraints)
+# file a mode, and the top's extra file is appended to its mode files the same way. Release 1.3
+# keeps these in the partition's folder. With an extra file they go to the work folder instead,
+# because a top file with the port skew must never take the place of release 1.3's there.
+HANDOFF_SDC_DIR := $(if $(HANDOFF_TOP_EXTRA_SDC),$(HANDOFF_WORK)/constraints,$(if $(PARTITION_VARIANT),$(PART)/constraints,constraints))
 
-ifneq ($(PARTITION_VARIANT),)
+ifneq ($(PARTITION_VARIANT)$(HANDOFF_TOP_EXTRA_SDC),)
 $(HANDOFF_SDC_DIR)/dpd_partition.%.sdc: constraints/dpd_partition.%.sdc $(PART_VARIANT_SDC)
 	@mkdir -p $(@D)
 	cat $^ > $@
 
-$(HANDOFF_SDC_DIR)/dpd_top.%.sdc: constraints/dpd_top.%.sdc
+$(HANDOFF_SDC_DIR)/dpd_top.%.sdc: constraints/dpd_top.%.sdc $(HANDOFF_TOP_EXTRA_SDC)
 	@mkdir -p $(@D)
-	cp $< $@
+	awk 'FNR == 1 && NR > 1 { print "" } { print }' $^ > $@
 endif
 
 # The top's scripts read build/dpd_top unless FINAL_DIR names another folder. It is named only
@@ -45,18 +68,35 @@ define handoff_release
 	$(HANDOFF_MAKE) handoff-views
 	$(HANDOFF_MAKE) handoff-timing
 	$(HANDOFF_MAKE) handoff-reports
+	$(HANDOFF_MAKE) handoff-files
 	@cd $(HANDOFF) && find . -type f -printf '%12s  %P\n' | sort -k2
 endef
+
+# Release 2.0 is the spares top beside the spares partition. Its partition must be the one that
+# the partition variant builds, since the hand-off rules take it from PART.
+handoff: export HANDOFF := build/handoff
+handoff: export HANDOFF_WORK := build/h_handoff
+handoff: export HANDOFF_TOP := $(SPARE_BUILD)
+handoff: export HANDOFF_TOP_SIGNOFF := $(SPARE_SIGNOFF)
+handoff: export HANDOFF_PART_SIGNOFF := $(SPARE_PART_SIGNOFF)
+handoff: export HANDOFF_FLAT := $(SPARE_CHECKS)/timing
+handoff: export HANDOFF_SPEF_CORNERS := SS FF
+handoff: export HANDOFF_TOP_EXTRA_SDC := $(PORT_SDC)
+handoff: export HANDOFF_GAP_LIMIT := 1
+handoff:
+	@test "$(SPARE_PART)" = build/dpd_partition_$(SPARE_VARIANT) || \
+	  { echo "handoff: $(SPARE_PART) is not the folder of the partition variant $(SPARE_VARIANT)"; exit 1; }
+	$(MAKE) --no-print-directory PARTITION_VARIANT=$(SPARE_VARIANT) handoff-release
 
 # Release 1.3 is the routed 1.2 top beside the partition variant with the input hold budgets.
 # Release 1.2 is the top after the port_skew ECO, and release 1.1 the top after the
 # result_reset ECO, each beside the unchanged partition.
-handoff: export HANDOFF := build/handoff
-handoff: export HANDOFF_WORK := build/h_handoff
-handoff: export HANDOFF_TOP := $(BUDGET_BUILD)
-handoff: export HANDOFF_TOP_SIGNOFF := $(SIGNOFF_OUT)/dpd_top_hold_budget
-handoff: export HANDOFF_FLAT := $(BUDGET_CHECKS)/timing
-handoff:
+handoff-1.3: export HANDOFF := build/handoff-1.3
+handoff-1.3: export HANDOFF_WORK := build/h_handoff-1.3
+handoff-1.3: export HANDOFF_TOP := $(BUDGET_BUILD)
+handoff-1.3: export HANDOFF_TOP_SIGNOFF := $(SIGNOFF_OUT)/dpd_top_hold_budget
+handoff-1.3: export HANDOFF_FLAT := $(BUDGET_CHECKS)/timing
+handoff-1.3:
 	$(MAKE) --no-print-directory PARTITION_VARIANT=$(BUDGET_VARIANT) handoff-release
 
 # The partition's folder, views and sign-off follow PARTITION_VARIANT, so a variant's release
@@ -92,8 +132,10 @@ handoff-1.0:
 # FILE LIST
 PARTITION_VIEW_FILES := $(VIEWS)/dpd_partition.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dpd_partition_$(corner).lib)
 
-handoff_level_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
-                        $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+HANDOFF_SPEF_NAMES := $(if $(HANDOFF_SPEF_CORNERS),$(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(corner).spef),.spef)
+
+handoff_level_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(HANDOFF_SPEF_NAMES) \
+                        $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level)))
 HANDOFF_REPORT_FILES := $(foreach level,$(HANDOFF_LEVELS),\
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/$(level).$(mode).SS.setup.rpt $(HANDOFF_REPORTS)/$(level).$(mode).FF.hold.rpt) \
@@ -102,6 +144,14 @@ HANDOFF_REPORT_FILES := $(foreach level,$(HANDOFF_LEVELS),\
 handoff-views: $(HANDOFF_FILES)
 handoff-reports: $(HANDOFF_REPORT_FILES)
 
+# A file that another release left in the same folder (the single SPEF of release 1.3 under
+# build/handoff) would travel with this release, so the folder must hold the list alone.
+HANDOFF_ALL := $(HANDOFF_FILES) $(HANDOFF_REPORT_FILES) $(HANDOFF_REPORTS)/view_timing.txt
+
+handoff-files:
+	@strays=$$(find $(HANDOFF) -type f $(foreach file,$(HANDOFF_ALL),! -path '$(file)')); \
+	  test -z "$$strays" || { echo "handoff: $(HANDOFF) holds files of no rule of this release, to be removed:" $$strays; exit 1; }
+
 # SOURCES
 # Each level's final database must be the one that its sign-off run read. The stamp is
 # rewritten only when a hash changes, so the copies below are redone only then. The record
@@ -109,13 +159,21 @@ handoff-reports: $(HANDOFF_REPORT_FILES)
 # before its row was committed fails it alone, so it may be open here.
 HANDOFF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).sources)
 
+# With the port skew handed off, each level's constraint files must also be those that its
+# sign-off run read.
+HANDOFF_PARASITICS := $(addprefix --parasitics ,$(HANDOFF_SPEF_CORNERS))
+handoff_constraints = $(if $(HANDOFF_TOP_EXTRA_SDC),$(addprefix --constraints ,$(2) \
+                        $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)))
+
 $(HANDOFF_WORK)/dpd_partition.sources: FORCE
 	@$(PYTHON) scripts/handoff_reports.py sources --level dpd_partition --database $(PART) \
-	  --signoff $(SIGNOFF_OUT)/$(PART_NAME) --allow record --out $@
+	  --signoff $(HANDOFF_PART_SIGNOFF) $(call handoff_constraints,dpd_partition,$(PART_VARIANT_SDC)) \
+	  $(HANDOFF_PARASITICS) --allow record --out $@
 
 $(HANDOFF_WORK)/dpd_top.sources: $(PARTITION_VIEW_FILES) FORCE
 	@$(PYTHON) scripts/handoff_reports.py sources --level dpd_top --database $(HANDOFF_TOP) \
 	  --signoff $(HANDOFF_TOP_SIGNOFF) $(addprefix --view ,$(PART)/final.gds $(PARTITION_VIEW_FILES)) \
+	  $(call handoff_constraints,dpd_top,$(HANDOFF_TOP_EXTRA_SDC)) $(HANDOFF_PARASITICS) \
 	  $(addprefix --allow ,$(HANDOFF_TOP_ALLOW)) --out $@
 
 define handoff_copy
@@ -130,8 +188,16 @@ $(HANDOFF)/%.gds: $(HANDOFF_SOURCES)
 $(HANDOFF)/%.v: $(HANDOFF_SOURCES)
 	$(call handoff_copy,$(call handoff_database,$(notdir $*))/final.v)
 
+ifeq ($(HANDOFF_SPEF_CORNERS),)
 $(HANDOFF)/%.spef: $(HANDOFF_SOURCES)
 	$(call handoff_copy,$(call handoff_database,$(notdir $*))/final.spef)
+else
+# The sign-off's extraction of each corner, named after the corner.
+HANDOFF_SPEFS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef))
+
+$(HANDOFF_SPEFS): $(HANDOFF_SOURCES)
+	$(call handoff_copy,$(call handoff_signoff,$(notdir $(@D)))/parasitics/$(lastword $(subst _, ,$(basename $(@F)))).spef)
+endif
 
 # ABSTRACTS AND TIMING MODELS
 # The partition's come from its own views. The top's timing models are written one corner a
@@ -166,6 +232,9 @@ standalone_sdc = ( grep -nE $(HANDOFF_LEFTOVERS) $(1); status=$$?; \
 
 handoff_part = $(word $(1),$(subst ., ,$*))
 
+# With the sign-off's extraction handed off, the reference registers are measured on it too.
+handoff_ports_spef = $(if $(HANDOFF_SPEF_CORNERS),PORTS_SPEF=$(call handoff_signoff,$(call handoff_part,1))/parasitics/$(1).spef)
+
 # The budgets must be measured on the top that is handed off. The log names the database that
 # was read, and a table measured on another one is removed.
 handoff_ports_final_dir = $(if $(filter dpd_top,$(call handoff_part,1)),$(HANDOFF_FINAL_DIR))
@@ -185,7 +254,8 @@ $(HANDOFF_WORK)/ports/%.tsv: scripts/handoff_ports.tcl $(wildcard constraints/*.
 	@mkdir -p $(@D)
 	$(call logged,PORTS_LEVEL=$(call handoff_part,1) PORTS_CORNER=$(call handoff_part,3) \
 	  PORTS_SDC=$(HANDOFF_SDC_DIR)/$(call handoff_part,1).$(call handoff_part,2).sdc PORTS_OUT=$@ \
-	  $(handoff_ports_final_dir) $(call place_and_route,scripts/handoff_ports.tcl),$(HANDOFF_WORK)/logs/ports_$*.log)
+	  $(call handoff_ports_spef,$(call handoff_part,3)) $(handoff_ports_final_dir) \
+	  $(call place_and_route,scripts/handoff_ports.tcl),$(HANDOFF_WORK)/logs/ports_$*.log)
 	$(call handoff_ports_read,$(HANDOFF_WORK)/logs/ports_$*.log)
 
 $(HANDOFF_WORK)/sdc/%.sdc: scripts/handoff_sdc.tcl $(HANDOFF_SDC_DIR)/%.sdc $(HANDOFF_WORK)/ports/%.SS.tsv $(HANDOFF_WORK)/ports/%.FF.tsv
@@ -194,7 +264,8 @@ $(HANDOFF_WORK)/sdc/%.sdc: scripts/handoff_sdc.tcl $(HANDOFF_SDC_DIR)/%.sdc $(HA
 
 define handoff_ports_check
 	$(call logged,PORTS_LEVEL=$(call handoff_part,1) PORTS_CORNER=$(1) PORTS_SDC=$< PORTS_COMPARE=$(word 2,$^) \
-	  PORTS_OUT=$@ $(handoff_ports_final_dir) $(call place_and_route,scripts/handoff_ports.tcl),$(HANDOFF_WORK)/logs/ports_$*.$(1).check.log)
+	  PORTS_OUT=$@ $(call handoff_ports_spef,$(1)) $(handoff_ports_final_dir) \
+	  $(call place_and_route,scripts/handoff_ports.tcl),$(HANDOFF_WORK)/logs/ports_$*.$(1).check.log)
 	$(call handoff_ports_read,$(HANDOFF_WORK)/logs/ports_$*.$(1).check.log)
 	@grep -h '^handoff_ports .*ports' $(HANDOFF_WORK)/logs/ports_$*.$(1).check.log
 endef
@@ -267,10 +338,13 @@ $(RESET_BUILD)/reports/final_count.rpt: $(RESET_BUILD)/final.odb
 
 # FRESH-SESSION TIMING
 # The top and its eight partitions, flat, from the hand-off files alone: netlists, parasitics,
-# constraints and the kit's Liberty of the corner. Setup is timed at SS and hold at FF.
+# constraints and the kit's Liberty of the corner. Setup is timed at SS and hold at FF, each on
+# the SPEF of its corner where the hand-off has one a corner.
 VIEW_TIMING_RUNS := $(foreach mode,$(HANDOFF_MODES),$(mode)_SS $(mode)_FF)
 VIEW_TIMING_NETLISTS := $(HANDOFF)/dpd_top/dpd_top.v $(HANDOFF)/dpd_partition/dpd_partition.v
-VIEW_TIMING_SPEFS := $(HANDOFF)/dpd_top/dpd_top.spef $(HANDOFF)/dpd_partition/dpd_partition.spef
+VIEW_TIMING_SPEFS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),$(HANDOFF_SPEF_NAMES)))
+
+view_timing_spef = $(HANDOFF)/$(1)/$(1)$(if $(HANDOFF_SPEF_CORNERS),_$(2)).spef
 
 view_timing = VIEW_MODE=$(strip $(1)) VIEW_CORNER=$(strip $(2)) VIEW_NETLISTS="$(VIEW_TIMING_NETLISTS)" \
               VIEW_SPEF=$(strip $(3)) VIEW_BLOCK_SPEFS="dpd_partition $(strip $(4))" VIEW_SDC=$(strip $(5)) \
@@ -279,18 +353,21 @@ view_timing = VIEW_MODE=$(strip $(1)) VIEW_CORNER=$(strip $(2)) VIEW_NETLISTS="$
 $(HANDOFF_WORK)/timing/%.txt: scripts/view_timing.tcl $(VIEW_TIMING_NETLISTS) $(VIEW_TIMING_SPEFS) \
                               $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/dpd_top/dpd_top.$(mode).sdc)
 	@mkdir -p $(@D)
-	$(call logged,$(call view_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 1,$(VIEW_TIMING_SPEFS)),\
-	  $(word 2,$(VIEW_TIMING_SPEFS)),$(HANDOFF)/dpd_top/dpd_top.$(word 1,$(subst _, ,$*)).sdc,$@),$(HANDOFF_WORK)/logs/view_timing_$*.log)
+	$(call logged,$(call view_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),\
+	  $(call view_timing_spef,dpd_top,$(word 2,$(subst _, ,$*))),$(call view_timing_spef,dpd_partition,$(word 2,$(subst _, ,$*))),\
+	  $(HANDOFF)/dpd_top/dpd_top.$(word 1,$(subst _, ,$*)).sdc,$@),$(HANDOFF_WORK)/logs/view_timing_$*.log)
 	@grep -h '^view_timing' $(HANDOFF_WORK)/logs/view_timing_$*.log
 
-# The table finds each level's sign-off run under --signoff unless it is named.
+# The table finds each level's sign-off run under --signoff unless it is named. With a gap limit,
+# it states each session's gap to the flat check and fails on a gap beyond the limit.
 HANDOFF_TABLE_TOP = $(if $(filter-out $(SIGNOFF_OUT)/dpd_top,$(HANDOFF_TOP_SIGNOFF)),--top-signoff $(HANDOFF_TOP_SIGNOFF)) \
-                    $(if $(PARTITION_VARIANT),--partition-signoff $(SIGNOFF_OUT)/$(PART_NAME))
+                    $(if $(PARTITION_VARIANT),--partition-signoff $(HANDOFF_PART_SIGNOFF))
+HANDOFF_TABLE_GAP = $(if $(HANDOFF_GAP_LIMIT),--gap-limit $(HANDOFF_GAP_LIMIT))
 
 $(HANDOFF_REPORTS)/view_timing.txt: $(foreach run,$(VIEW_TIMING_RUNS),$(HANDOFF_WORK)/timing/$(run).txt) scripts/handoff_reports.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_reports.py table --sessions $(HANDOFF_WORK)/timing --signoff $(SIGNOFF_OUT) \
-	  --flat $(HANDOFF_FLAT) $(HANDOFF_TABLE_TOP) --out $@
+	  --flat $(HANDOFF_FLAT) $(HANDOFF_TABLE_TOP) $(HANDOFF_TABLE_GAP) --out $@
 
 handoff-timing:
 	$(HANDOFF_MAKE) $(HANDOFF_REPORTS)/view_timing.txt
@@ -300,7 +377,10 @@ handoff-timing:
 # The constraint writer, the stand-alone check and the fresh session must each fail on a case
 # of their own: a budget taken from one corner's figure with an exception that has no reason,
 # a budget left to the sign-off helper, and a partition SPEF that covers one net. The source
-# check must refuse the partition's database against the top's sign-off run.
+# check must refuse the partition's database against the top's sign-off run, and the
+# partition's sign-off run with the top's port skew and its extraction handed off as the top's.
+# The table must fail on sessions that stand 1.5 ps from the flat check in one row and 0.5 ps
+# in another, and name that row alone.
 check-handoff-checks: CHECKS := $(HANDOFF_WORK)
 check-handoff-checks:
 	$(HANDOFF_MAKE) $(HANDOFF_WORK)/ports/dpd_partition.func.SS.tsv $(HANDOFF_WORK)/ports/dpd_partition.func.FF.tsv \
@@ -309,12 +389,18 @@ check-handoff-checks:
 	  -setup $(HANDOFF_WORK)/ports/dpd_partition.func.SS.tsv -hold $(HANDOFF_WORK)/ports/dpd_partition.func.FF.tsv \
 	  -out $(HANDOFF_WORK)/bad/handoff_sdc.sdc,handoff_sdc,^handoff_sdc FAIL,2)
 	$(call expect_failure,$(call standalone_sdc,tests/cases/view_timing_bad.sdc),standalone_sdc,^handoff: .*not self-contained,1)
-	$(call expect_failure,$(call view_timing,func,SS,$(word 1,$(VIEW_TIMING_SPEFS)),$(word 2,$(VIEW_TIMING_SPEFS)),\
+	$(call expect_failure,$(call view_timing,func,SS,$(call view_timing_spef,dpd_top,SS),$(call view_timing_spef,dpd_partition,SS),\
 	  tests/cases/view_timing_bad.sdc,$(HANDOFF_WORK)/bad/view_timing_sdc.txt),view_timing_sdc,^view_timing FAIL .*not self-contained,1)
-	$(call expect_failure,$(call view_timing,func,SS,$(word 1,$(VIEW_TIMING_SPEFS)),tests/cases/view_timing_bad.spef,\
+	$(call expect_failure,$(call view_timing,func,SS,$(call view_timing_spef,dpd_top,SS),tests/cases/view_timing_bad.spef,\
 	  $(HANDOFF)/dpd_top/dpd_top.func.sdc,$(HANDOFF_WORK)/bad/view_timing_spef.txt),view_timing_spef,^view_timing FAIL .*drivers without parasitics,1)
 	$(call expect_failure,$(PYTHON) scripts/handoff_reports.py sources --level dpd_partition --database $(PART) \
 	  --signoff $(HANDOFF_TOP_SIGNOFF) --allow record --out $(HANDOFF_WORK)/bad/sources,handoff_sources,^handoff_sources FAIL .*does not list,1)
+	$(call expect_failure,$(PYTHON) scripts/handoff_reports.py sources --level dpd_top --database $(PART) \
+	  --signoff $(HANDOFF_PART_SIGNOFF) --constraints $(PORT_SDC) --parasitics SS --allow record \
+	  --out $(HANDOFF_WORK)/bad/sources_spef,handoff_sources_spef,^handoff_sources FAIL .*does not list $(PORT_SDC).*SS.spef is of dpd_partition. not dpd_top,1)
+	$(call expect_failure,$(PYTHON) scripts/handoff_reports.py table --sessions tests/cases/view_timing_bad_gap \
+	  --flat tests/cases/view_timing_bad_gap --signoff $(SIGNOFF_OUT) $(HANDOFF_TABLE_TOP) --gap-limit 1 \
+	  --out $(HANDOFF_WORK)/bad/view_timing.txt,handoff_table,^handoff_table FAIL gap beyond 1 ps: func SS setup -1.5 ps$$,1)
 	@echo "check-handoff-checks: every hand-off check failed on its bad input"
 
 # PICTURE OF THE TOP

@@ -33,6 +33,7 @@ set corner $::env(PORTS_CORNER)
 set sdc $::env(PORTS_SDC)
 set out $::env(PORTS_OUT)
 set compare [expr {[info exists ::env(PORTS_COMPARE)] ? $::env(PORTS_COMPARE) : ""}]
+set spef [expr {[info exists ::env(PORTS_SPEF)] ? $::env(PORTS_SPEF) : "$build_dir/final.spef"}]
 set tolerance 0.01
 
 # INPUTS
@@ -40,7 +41,7 @@ if {$level ni {dpd_top dpd_partition} || $corner ni {SS FF}} {
     fail "no level $level or corner $corner"
 }
 set corner_libs [lmap lib [concat $lib_files $macro_libs] { string map [list _SS_ _${corner}_ _SS.lib _$corner.lib] $lib }]
-foreach path [concat $build_dir/final.odb $build_dir/final.spef $sdc $corner_libs $compare] {
+foreach path [concat $build_dir/final.odb $spef $sdc $corner_libs $compare] {
     if {![file readable $path]} {
         fail "$level $corner: $path is missing"
     }
@@ -51,7 +52,7 @@ foreach lib $corner_libs {
     read_liberty $lib
 }
 read_db $build_dir/final.odb
-read_spef $build_dir/final.spef
+read_spef $spef
 
 # CONSTRAINTS
 set ::clock_tree_built 1

@@ -43,6 +43,15 @@ def instances(path):
     return found
 
 
+def spef_design(path):
+    with open(path) as handle:
+        for _, line in zip(range(20), handle):
+            match = re.match(r'^\*DESIGN\s+"([^"]*)"', line)
+            if match:
+                return match.group(1)
+    return "no design"
+
+
 def write_if_changed(path, text):
     path = Path(path)
     if path.is_file() and path.read_text() == text:
@@ -67,7 +76,7 @@ def sources(args):
     print(f"handoff_sources {args.level}: sign-off verdict {report.get('verdict')}"
           + (f", failed but allowed: {', '.join(allowed)}" if allowed else ""))
 
-    hashed = [database / "final.def", database / "final.gds"] + [Path(view) for view in args.view]
+    hashed = [database / "final.def", database / "final.gds"] + [Path(path) for path in args.view + args.constraints]
     for path in hashed:
         key = str(path)
         if key not in inputs:
@@ -89,6 +98,21 @@ def sources(args):
             if not start <= path.stat().st_mtime <= end:
                 problems.append(f"{path} was not written by the finish stage that wrote final.def")
 
+    # The sign-off extracts from its own export of the layout, so each SPEF must be written
+    # after that export and before the run's report.
+    spefs = [Path(args.signoff) / "parasitics" / f"{corner}.spef" for corner in args.parasitics]
+    layout = Path(args.signoff) / "layout" / "final.odb"
+    report_path = Path(args.signoff) / "report.json"
+    for spef in spefs:
+        if not spef.is_file():
+            problems.append(f"{spef} is missing")
+            continue
+        design = spef_design(spef)
+        if design != args.level:
+            problems.append(f"{spef} is of {design}, not {args.level}")
+        if layout.is_file() and not layout.stat().st_mtime <= spef.stat().st_mtime <= report_path.stat().st_mtime:
+            problems.append(f"{spef} was not written by the sign-off run between {layout} and its report")
+
     export = Path(args.signoff) / "layout" / "final.v"
     if not export.is_file():
         problems.append(f"{export} is missing")
@@ -100,10 +124,13 @@ def sources(args):
 
     if problems:
         raise HandoffError("; ".join(problems))
-    report_path = Path(args.signoff) / "report.json"
-    lines = [f"{sha256(path)}  {path}" for path in hashed + companions + [report_path]]
+    lines = [f"{sha256(path)}  {path}" for path in hashed + companions + spefs + [report_path]]
     write_if_changed(args.out, "\n".join(lines) + "\n")
     print(f"handoff_sources {args.level}: {len(lines) - 1} files match the sign-off run")
+    if spefs:
+        digests = {line.split()[0] for line in lines[-1 - len(spefs):-1]}
+        shared = ", one extraction (the files are equal)" if len(spefs) > 1 and len(digests) == 1 else ""
+        print(f"handoff_sources {args.level}: parasitics {', '.join(args.parasitics)} from {args.signoff}{shared}")
 
 
 # IR
@@ -155,6 +182,28 @@ def read_flat(path):
     return values
 
 
+def flat_clocks(path, check):
+    clocks = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(rf"^{check} (\S+) wns (-?[0-9.]+)", line)
+        if match and match.group(1) != "all":
+            clocks[match.group(1)] = float(match.group(2))
+    return clocks
+
+
+def gap_detail(args, mode, corner, check, fresh, flat, gap):
+    session = read_session(Path(args.sessions) / f"{mode}_{corner}.txt")
+    flat_path = Path(args.flat) / f"flat_{mode}_{corner}.txt"
+    clocks = []
+    for clock, value in flat_clocks(flat_path, check).items():
+        words = session.get(f"{check}_{clock}")
+        ours = f"{float(words[0]):.1f}" if words else "absent"
+        clocks.append(f"{clock} {ours} against {value:.1f}")
+    return (f"{mode} {corner} {check}: hand-off {fresh:.1f} ps, flat check {flat:.1f} ps, gap {gap:+.1f} ps; "
+            f"by clock: {', '.join(clocks) or 'none in the flat check'}; paths in "
+            f"{Path(args.sessions) / f'{mode}_{corner}.rpt'} and {flat_path.with_suffix('.rpt')}")
+
+
 def table(args):
     rows = []
     problems = []
@@ -186,6 +235,8 @@ def table(args):
                 flat = read_flat(flat_path).get(check)
                 if flat is None:
                     problems.append(f"{flat_path} has no {check} slack over all paths")
+            elif args.gap_limit is not None:
+                problems.append(f"{flat_path} is missing, so the gap to the flat check is unknown")
             rows.append((mode, corner, check, fresh, *figures, flat))
 
     if problems:
@@ -197,12 +248,30 @@ def table(args):
     header = ("mode", "corner", "check", "handoff", "signoff_top", "signoff_part", "flat_check")
     lines = ["Worst slack in ps. handoff: the hand-off views, flat, one mode and corner a session.",
              "signoff_top: the top's sign-off run, with the partition's Liberty. signoff_part: the",
-             "partition's sign-off run. flat_check: the project's flat timing of the sign-off netlists.",
-             "", "  ".join(f"{word:<12}" for word in header).rstrip()]
+             "partition's sign-off run. flat_check: the project's flat timing of the sign-off netlists."]
+    if args.gap_limit is not None:
+        header += ("gap",)
+        lines.append(f"gap: handoff less flat_check, which may be at most {args.gap_limit:g} ps either way.")
+    lines += ["", "  ".join(f"{word:<12}" for word in header).rstrip()]
+
+    # The slacks are compared as the tables print them, to 0.1 ps.
+    beyond = []
+    details = []
     for row in rows:
-        words = list(row[:3]) + [cell(value) for value in row[3:]]
+        values = list(row[3:])
+        if args.gap_limit is not None:
+            gap = round(round(row[3], 1) - round(row[6], 1), 1) + 0.0
+            values.append(gap)
+            if abs(gap) > args.gap_limit:
+                beyond.append(f"{row[0]} {row[1]} {row[2]} {gap:.1f} ps")
+                details.append(gap_detail(args, *row[:4], row[6], gap))
+        words = list(row[:3]) + [cell(value) for value in values]
         lines.append("  ".join(f"{word:<12}" for word in words).rstrip())
-    Path(args.out).write_text("\n".join(lines) + "\n")
+    text = "\n".join(lines) + "\n"
+    if beyond:
+        print(text + "\n" + "\n".join(details))
+        raise HandoffError(f"gap beyond {args.gap_limit:g} ps: {'; '.join(beyond)}")
+    Path(args.out).write_text(text)
     if not Path(args.flat).is_dir():
         print(f"handoff_table: no flat timing results under {args.flat}")
 
@@ -217,6 +286,8 @@ def main():
     command.add_argument("--signoff", required=True)
     command.add_argument("--view", action="append", default=[], help="a view that the sign-off run read")
     command.add_argument("--allow", action="append", default=[], help="a sign-off check that may have failed")
+    command.add_argument("--constraints", action="append", default=[], help="a constraint file that the sign-off run read")
+    command.add_argument("--parasitics", action="append", default=[], help="a corner whose sign-off SPEF is handed off")
     command.add_argument("--out", required=True)
 
     command = commands.add_parser("ir", help="the IR report of a level")
@@ -230,6 +301,7 @@ def main():
     command.add_argument("--top-signoff", help="the top's sign-off run, if not dpd_top under --signoff")
     command.add_argument("--partition-signoff", help="the partition's sign-off run, if not dpd_partition under --signoff")
     command.add_argument("--flat", required=True)
+    command.add_argument("--gap-limit", type=float, help="largest gap in ps allowed to the flat check, which must then exist")
     command.add_argument("--out", required=True)
 
     args = parser.parse_args()

@@ -412,3 +412,70 @@ of release 1.3.
      - minor
      - Text corrected: the partition of releases 1.0 to 1.2 is one and the same.
      - none needed
+
+Review of release 2.0
+---------------------
+
+The new plan section *Spare cells* was reviewed once, by a reader who had only the requirements
+and that section. The reader recomputed the mix's area, the counts and shares, the tiling and
+the delay of a detour, and worked control fixes in the sequencer, the bank control and the AXI
+slave through the section. The section was changed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A spare flop hung on the nearest leaf that drives registers may sit behind a clock
+       gate. A bank-control fix that adds a bit to the swap strobe would then clock only
+       while the loader writes, and no metal fix can move it to a free leaf.
+     - serious
+     - The flow already hangs spare flops only on leaves reached from the clock port through
+       buffers and inverters. The section now states the rule and why.
+     - spare check ``flop_clocks`` on both levels, which fails on a flop behind a clock gate
+   * - S2
+     - A spare ``DFFHQNx1`` taken into use by a metal ECO is a functional register outside
+       every chain, which breaks full scan.
+     - serious
+     - The spare flop is now the scan flop ``SDFHx1`` with SI and SE tied low, outside the
+       chains. An ECO that takes it into use splices it into the nearest chain in metal, and
+       the section says how.
+     - spare check ``scan`` and ``count``, layout check ``scan_coverage``, scan shift through
+       every chain of the 2.0 top
+   * - S3
+     - A state bit added on ``axi_clk`` with an asynchronous reset powers up unknown, needs
+       gates that the mix lacks, and breaks equivalence against a synchronous netlist.
+     - serious
+     - No change to the mix. Every register of the block takes a synchronous reset from its
+       domain's synchronizer, so an ECO register does too, with its reset term in a NAND2 and
+       an inverter or inside the AOI21 or OAI21. The section says so.
+     - none until an ECO uses a spare; its four-state check with the long and one-edge resets
+       then covers the new register
+   * - S4
+     - The requirements estimate 26,000 cells a partition, at which 239 spares are 0.9% and
+       below the section's own range. The reach of 32 um is 2.5 times the tiling, not twice.
+     - minor
+     - No change to the count: the plan's size after the first synthesis is about 11,000, and
+       the section now names the 11,741 cells of release 1.3 and that correction. The ratio
+       is stated as 2.2 to 2.5.
+     - cell counts of the 2.0 partition in its sign-off run
+   * - S5
+     - The delay rule counted 10 um of wire only once and left out its resistance. At the
+       partition's reach a fix routed out and back adds some 83 um of wire, and at the top's
+       some 134 um, which costs a x1 gate about 0.1 and 0.2 ns at SS.
+     - minor
+     - The section now counts the route out and back on a grid (2 x 1.41 times the reach),
+       the wire's own delay, and the cost on a x1 gate and on the ``BUFx4`` at each limit.
+     - the reach figures of the spare check on both levels
+   * - S6
+     - A group's centre is a mean of cells and can fall inside a partition where two channels
+       meet, and the detailed placement then scatters its cells.
+     - minor
+     - Each centre now moves onto the nearest placed cell before the group is placed, and the
+       reach is measured from the group's placed cells.
+     - spare check ``logic_reach`` on both levels, placement pictures of both levels

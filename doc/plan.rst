@@ -780,3 +780,185 @@ Partition k's chains use top ports ``scan_in[3k+2:3k]`` and ``scan_out[3k+2:3k]`
 ports stand in the RTL with outputs tied low, and the chains are stitched by location after
 global placement. The reset synchronizer flops stay out of the chains, so that no chain starts
 or ends on a synchronizer stage.
+
+Spare cells
+-----------
+
+Release 2.0 lays both levels out again with groups of spare cells, so that a logic fix after
+the base layers are fixed can be made in metal and vias alone. A spare is an unused cell of the
+restricted list, placed with the design, its inputs tied and its output open. A metal-only ECO
+cuts a spare's inputs off the tie net, wires them to the logic to be changed and takes the
+output to its load, and no cell moves.
+
+Mix of a group
+~~~~~~~~~~~~~~
+
+The group is sized for the fixes that this block can be expected to need. A control fix in the
+sequencer, the bank control, the loader, the AXI slave or the merge is a few gates and at most
+one register: a qualified enable, an extra term in a condition, a changed select, or one more
+pipeline or state bit. A timing fix is a hold delay or a stronger driver on one net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - serves
+   * - ``INVx2``
+     - 2
+     - polarity of a term or a select
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - an extra term in an enable or a condition, or the reset term of a new register
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a qualified enable or clear in one cell
+   * - ``AOI22x1``
+     - 1
+     - a 2:1 select with one of the inverters (the kit has no multiplexer cell)
+   * - ``XOR2x1``
+     - 1
+     - a compare, as of a handshake toggle against its copy
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a hold delay, or a stronger driver on a long or slow net
+   * - ``SDFHx1`` (RVT)
+     - 1 for each clock in the group's area
+     - one more register
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the tie of the group's inputs, and a constant for a fix
+
+The logic spares are LVT, so that a spare taken into a path at 1 GHz at SS is no slower than
+the gates that synthesis placed beside it. The flop is the RVT scan flop that most registers
+use. None of the cells is banned: every drive is a whole number, and no gate has more than four
+inputs. A group holds 14 cells and its flops, 1.6 um^2 with one flop.
+
+Every logic input and the flop's D, SI and SE inputs are tied to the group's ``TIELOx1``, which
+drives nothing else. Outputs stay open. The logic cells and the ties are ``dont_touch``, so that
+no repair sizes, buffers or removes them.
+
+A register that an ECO adds takes the synchronous reset of its domain, as every register of the
+block does, so its D is gated with the domain's reset synchronizer output by a NAND2 and an
+inverter, or inside an AOI21 or OAI21 with the new term. The block's clocks run through reset,
+so such a register clears as the others do.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop is clocked. Its clock pin sits on a leaf net of the clock tree, between registers
+of its clock, so that a flop taken into use is clocked as its neighbours are and only its data
+and scan pins need metal. A flop with an open clock pin would need a metal connection into the
+tree, whose delay and skew the fix could not predict. The leaf must have no clock gate between
+it and the root: a flop on a gated leaf clocks only when that gate's enable is on, and no metal
+fix can free it. An ungated flop follows any enable through a select in front of its D.
+
+The flop is taken off the clock while the tree is built, and hung afterwards on the nearest
+ungated leaf net of its clock that already drives registers. As a sink of the tree builder,
+the 15 flops of a partition changed its clustering from about 50 registers a leaf to about 17
+and doubled the tree (50 to 116 buffers), which the spares must not cost.
+
+A flop goes to each group whose area holds registers of that clock, so the partition's groups
+carry ``clk`` flops and the top's pocket groups carry one for ``clk`` and one for ``axi_clk``.
+The spare flops stay out of the scan chains, with SI and SE tied low. A tied flop in a chain
+adds nothing to coverage, lengthens the chain and changes the test program with every layout.
+A flop taken into use by a metal ECO is spliced into the nearest chain in metal as well: the
+chain is cut between two of its flops, the spare's SI takes the first one's QN, its SE joins the
+nearest scan enable net, and its QN drives the second one's SI. So the block stays fully
+scanned. No chain holds more than 649 flops, far below the limit of 1,000.
+
+Placement
+~~~~~~~~~
+
+The groups are placed from the data flow of each level after the first global placement, once
+the scan chains are stitched and the timing-driven placement has settled. Each named unit below
+seeds a group at the centre of its placed cells, and the remaining groups start at the cells
+farthest from every group so far. The centres then move to the middle of the cells nearest to
+them, until no centre moves by more than 0.05 um, and each centre finally moves onto the
+nearest placed cell, since a mean of cells in two channels can fall inside a partition. So the
+groups follow the density of the logic, and the datapath, which holds most of it, gets most of
+the groups. The detailed placement sets the cells of a group on free sites round its centre. A
+group inside a placement region joins that region, so that the pocket's fence keeps it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - seeds
+     - groups
+     - spares
+     - share of cells
+   * - partition
+     - sequencer, weight bank (bank mux and weight register), activation buffer (the
+       requantize stage writes it)
+     - 16
+     - 239 (16 x 14 and 15 flops)
+     - 2.0%
+   * - top
+     - input stage, loader, AXI slave, merge, vector and result repeaters
+     - 12
+     - 177 (12 x 14 and 9 flops)
+     - 1.3%
+
+The partition's count follows from the share. A common range is 1 to 3% of the cells, and
+the partition of release 1.3 has 11,741 cells (the requirements' estimate of 26,000 was
+corrected to about 11,000 after the first synthesis, see *Area and cell list*). 2% of that is
+235, or 16 groups. The top's count follows from the reach along its channels instead. Its logic
+is the pocket, the merge and the repeaters, and the channels hold buffers of the buses. Twelve
+groups put a group within 55 um of every cell, and 1.3% of the top's 13,519 cells (release 1.2
+with the spares) is enough for the control fixes, which fall in the pocket and the merge.
+
+Reach
+~~~~~
+
+The reach is the largest distance from the centre of a logic cell to the centre of its nearest
+group (the mean of the group's placed cells), and from a register to the nearest spare flop of
+its clock. It bounds the detour of a fix. A fix is routed to the group and back, on a grid, so
+its added wire is up to 2 x 1.41 times the reach. At SS a x1 gate takes about 5.1 ps for each
+fF of load and the ``BUFx4`` 1.3 ps, and the signal layers carry about 32 ohm and 0.17 fF a
+micron.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - logic area
+     - even tiling
+     - logic reach limit
+     - flop reach limit
+     - wire at the limit
+     - cost on x1 / ``BUFx4``
+   * - partition
+     - 5,690 um^2 (core less both SRAMs)
+     - 13 um
+     - 32 um
+     - 20 um
+     - 90 um, 15.7 fF
+     - 97 / 37 ps
+   * - top
+     - about 20,500 um^2 (pocket, merge, channels)
+     - 29 um
+     - 55 um
+     - 45 um
+     - 156 um, 27 fF
+     - 190 / 86 ps
+
+The cost is the load on the driver plus the wire's own delay (0.38 R C, 17 and 51 ps). A fix on
+a path with less slack drives the long leg with the ``BUFx4``, or takes a group nearer its
+logic than the limit. An even tiling of the logic area by the groups puts every cell within
+half a tile's diagonal of a group. The partition's logic fills a T (the lanes and the spine),
+and the input and output buffers stand at the pin edge, so its farthest cells lie 2.2 to 2.5
+times the tiling's figure away. The top's logic lies along 12 um channels, where a group covers
+a length of channel rather than a tile. The limits leave room for that shape, and the first
+layout of each level met them (29.5 and 47.4 um). Registers lie closer to a spare flop than
+gates to a group, because the partition's flops fill the lanes evenly and the top's sit in the
+pocket and along the middle channel.
+
+Checks
+~~~~~~
+
+An own check reads each final database and counts the spares by kind and group against this
+mix, and checks that every spare input but a flop's clock is on its group's tie net, that no
+spare output is loaded, that no spare reaches a scan pin or port, that each flop's clock is an
+ungated tree net of its clock, that the reach meets the limits, and that no spare is banned.
+The sign-off command asks for no entry for the spares.

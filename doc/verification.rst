@@ -304,3 +304,40 @@ Three checks fail on bad inputs (``make check-hold-budget-checks``): the budget 
 budget of 40 ps (``tests/cases/hold_budget_bad.sdc``), above the 38.1 ps that the top delivers at
 FF, the hold buffer count on the released partition (530 behind its input pins), and the check
 of the routed 1.2 top's hash on a wrong hash.
+
+Release 2.0
+-----------
+
+Release 2.0 lays both levels out again with spare cell groups (*Fafe-DPD design plan*, Spare
+cells). Its function is that of release 1.1: the top is synthesized from the patched copy of
+the RTL that the ECO tops take, and the partition from its own RTL, which no release changed.
+The new configurations, ``signoff/dpd_partition_spares.toml`` and
+``signoff/dpd_top_spares.toml``, read those sources and benches, on which CI already runs the
+function checks under the 1.0 partition and 1.1 configurations. CI runs only the lock and
+design checks under the two new configurations, and takes the 2.0 partition, spares included,
+through global placement with its timing and layout checks, the equivalence proof of the placed
+netlist and the early check. The full sign-off runs repeat every function check, with the
+gate-level runs, the equivalence and the rtl check on the new netlists, spares in place.
+
+The own checks run on the 2.0 top as on the 1.3 top, with the 2.0 partition's netlist, views and
+parasitics: flat timing in both modes at SS and FF with the port skew, the budget check against
+the 1.3 budgets, scan shift through every chain, the four-state check with the long and the
+one-edge resets, clock skew at the port and crossing registers, cell counts, the layout check of
+the final top, the bump sources and the count of the partition's hold buffers behind its input
+pins. Two are new:
+
+- the spare check (``make spare-check-partition``, ``make spare-check-top``) reads each level's
+  final database and counts the spares by kind and group against the planned mix, and checks
+  the ties, the open outputs, the scan pins, the clock of each spare flop (an ungated leaf of
+  its clock), the reach and the cell list.
+- the count of the top's hold buffers by the clocks of their paths (``make
+  crossing-buffers-spares``) gives the buffers that the crossing needs, beside the same count on
+  the 1.2 top. It is a figure for the release record, not a pass condition.
+
+Both fail on bad inputs (``make check-spares-checks``): the spare check on the 1.3 partition,
+which has no spares, and the buffer count on a name that matches no cell. The hand-off of 2.0
+compares its fresh flat session with the flat check and fails on a gap over 1 ps, which a set
+of sessions with one row 1.5 ps off shows (``tests/cases/view_timing_bad_gap``).
+
+A spare that a later ECO takes into use is not covered by these runs. That ECO's own sign-off
+configuration, with its [frozen] base layers, and its own checks cover it.

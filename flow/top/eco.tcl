@@ -65,6 +65,9 @@ repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
+if {[info exists budget_sdc]} {
+    source flow/top/partition_budgets.tcl
+}
 global_connect
 detailed_placement
 check_placement -verbose

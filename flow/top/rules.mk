@@ -13,7 +13,9 @@ RELEASED_TOP_RTL := $(call design_files,design.json)
 TOP_DESIGN := $(if $(TOP_VARIANT),build/eco/result_reset/design.json,design.json)
 TOP_RTL := $(if $(TOP_VARIANT),$(if $(wildcard $(TOP_DESIGN)),$(call design_files,$(TOP_DESIGN))),$(RELEASED_TOP_RTL))
 TOP_SDC := constraints/dpd_top.func.sdc
-TOP_VARIANT_FILES := $(if $(TOP_VARIANT),flow/top/$(TOP_VARIANT).tcl constraints/dpd_top.port_skew.sdc build/dpd_top/final.def)
+TOP_VARIANT_FILES := $(if $(TOP_VARIANT),flow/top/$(TOP_VARIANT).tcl constraints/dpd_top.port_skew.sdc build/dpd_top/final.def \
+                       flow/top/crossing_hold_later.sdc flow/top/partition_budgets.tcl \
+                       constraints/dpd_partition.hold_budget.sdc build/dpd_partition_$(TOP_VARIANT)/views/partition_clock_FF.txt)
 TOP_SLACK_LIMIT := -50
 
 # The placed partition stands in for the final views until those exist. Point this at

@@ -32,10 +32,17 @@ signoff-partition-spares:
 # The top takes its pins from the released top, so that one must be built first.
 top-spares: eco-source-result-reset
 	@test -f $(TOP)/final.def || { echo "spares: $(TOP)/final.def, the released top, is not built"; exit 1; }
+	$(SPARE_MAKE) $(SPARE_VIEWS)/partition_clock_FF.txt
 	$(SPARE_TOP_MAKE) backend-top $(SPARE_BUILD)/reports/final_count.rpt
 
 signoff-spares:
 	signoff run signoff/dpd_top_$(SPARE_VARIANT).toml -j $(THREADS) --out $(SPARE_SIGNOFF)
+
+# The ECO of the top holds the partition inputs to their budgets, counted from the partition's
+# mean register latency at FF in a session of its FF view.
+$(SPARE_VIEWS)/partition_clock_FF.txt: $(SPARE_VIEWS)/views.hash scripts/partition_clock_mean.tcl
+	$(call logged,MEAN_CORNER=FF MEAN_PARTITION=$(SPARE_PART) MEAN_SDC=$(SPARE_VIEWS)/dpd_partition.views.sdc \
+	  MEAN_OUT=$@ $(call place_and_route,scripts/partition_clock_mean.tcl),$(SPARE_PART)/logs/partition_clock_FF.log)
 
 # OWN CHECKS OF THE 2.0 TOP
 SPARE_FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-spares-$(mode)-$(corner)))

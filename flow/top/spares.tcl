@@ -52,3 +52,15 @@ set balance_removals 3
 # crossing skew at both corners the balance keeps axi_clk as late as it can. The other 3 ps of
 # the 30 ps target are left for the sign-off's extraction.
 set balance_skew_bound 27
+
+# The partition's input hold budgets of release 1.3, which the views do not carry. The mean
+# register latency at FF comes from a session of the partition's FF view. The flow's extraction
+# read the reset pin of partition 2 3.3 ps later than the sign-off's, which read it 3.6 ps under
+# its budget, so the margin is that of the hold repair. The credits are the gain of a BUFx2 at
+# FF as the port_skew ECO of release 1.2 measured it.
+set budget_sdc constraints/dpd_partition.hold_budget.sdc
+set budget_mean_file build/dpd_partition_spares/views/partition_clock_FF.txt
+set budget_margin 8.0
+set budget_buffer BUFx2_ASAP7_75t_R
+set budget_first_credit 5.5
+set budget_next_credit 12.0

@@ -717,6 +717,14 @@ port skew, must meet hold, which also covers a partition whose own slack hides a
 Both run in every sign-off of the top, and any change to the top's layout, clock tree or
 port constraints or to the partition needs both again.
 
+A top that is laid out anew must meet the rule in its own flow, because the partition's views
+carry the hold time of its own paths and not the budgets that its layout assumed. The top of
+release 2.0 delivered the reset of one partition 3.6 ps and a sample enable 2.5 ps under their
+budgets at FF, with 70 ps of hold slack by the views. Its ECO therefore measures every partition
+input at FF as the arrival measure does, on the flow's extraction, and puts delay buffers in
+front of each pin that reads less than its budget and an 8 ps margin, the margin of its hold
+repair.
+
 Latency
 ~~~~~~~
 

@@ -27,6 +27,20 @@ dpd_partition_hold_budget,setup_slack_ns,0.032587
 dpd_partition_hold_budget,synth_cells,10824
 dpd_partition_hold_budget,timed_endpoints,8912
 dpd_partition_hold_budget,wire_length_um,82848.1
+dpd_partition_spares,bench_gsps,1
+dpd_partition_spares,bench_latency_cycles,30
+dpd_partition_spares,cell_area_um2,1775.23
+dpd_partition_spares,core_area_um2,8727.3
+dpd_partition_spares,die_area_um2,9553.11
+dpd_partition_spares,excepted_endpoints,0
+dpd_partition_spares,exceptions,2
+dpd_partition_spares,hold_slack_ns,0.008295
+dpd_partition_spares,period_ns,1
+dpd_partition_spares,power_mw,17.4182
+dpd_partition_spares,setup_slack_ns,0.034127
+dpd_partition_spares,synth_cells,10824
+dpd_partition_spares,timed_endpoints,8912
+dpd_partition_spares,wire_length_um,83139.1
 dpd_top,bench_gsps,1
 dpd_top,bench_latency_cycles,30
 dpd_top,cell_area_um2,1822.79
@@ -87,3 +101,18 @@ dpd_top_result_reset,setup_slack_ns,0.083054
 dpd_top_result_reset,synth_cells,7552
 dpd_top_result_reset,timed_endpoints,14340
 dpd_top_result_reset,wire_length_um,442295
+dpd_top_spares,bench_gsps,1
+dpd_top_spares,bench_latency_cycles,30
+dpd_top_spares,cell_area_um2,1864.94
+dpd_top_spares,core_area_um2,100979
+dpd_top_spares,die_area_um2,103997
+dpd_top_spares,excepted_endpoints,8
+dpd_top_spares,exceptions,6
+dpd_top_spares,hold_slack_ns,0.004046
+dpd_top_spares,max_delays_ns,1
+dpd_top_spares,period_ns,1
+dpd_top_spares,power_mw,143.019
+dpd_top_spares,setup_slack_ns,0.110877
+dpd_top_spares,synth_cells,7572
+dpd_top_spares,timed_endpoints,14340
+dpd_top_spares,wire_length_um,443586

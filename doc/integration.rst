@@ -9,22 +9,25 @@ pocket at the southwest corner and the merge stage in a pocket at the northeast 
 of the interface specification (*Fafe-DPD interface*), which stays the reference for behaviour
 at the ports.
 
-Release 1.3 is the block to integrate. Its top is the routed top of release 1.2 (commit
-``e426965``), unchanged, and its eight partitions are the partition built again with minimum
-input delays measured on that top, in the released outline, pins and abstract (run record
-*Partition input hold budgets*). The partition lost 519 cells, mostly hold buffers behind its
-input pins, and 2.3% of its cell area. The function is that of release 1.1. Release 1.2 is
-release 1.1 (commit ``0aabca0``) with a timing ECO on the routed top, which lets the chip
-deliver ``axi_clk`` up to 25 ps early or late against ``clk`` at the ports (run record *ECO
-port_skew: 25 ps between the clock ports*). Release 1.1 is release 1.0 (commit ``743b4c0``) with
-a functional ECO that lets a core or AXI reset of one clock edge act (run record *ECO
-result_reset: a reset of one clock edge on the released top*). The outline, pins and abstract
-of the four releases are the same, so their views can be exchanged without a change on the
-chip's side. One clean ``make signoff`` run from an empty build at the release commit gave
-SIGNOFF PASS for both partitions and the four tops, with every own check passing (run record
-*Release 1.3*). The views for the chip are collected by ``make handoff``, and those of releases
-1.2, 1.1 and 1.0 by ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0``. The
-figures below are of release 1.3 unless they name another.
+Release 2.0 is the block to integrate. Both levels are laid out again with groups of spare
+cells, so that a later logic fix can be made in metal alone (see Spare cells below). The
+partition is built from its released RTL with the input hold budgets of release 1.3, and the top
+from the RTL of release 1.1 on the released floorplan, with the released outline, pins, keep-out,
+channels, power grid and bumps, and with 25 ps of skew between the clock ports in its
+constraints from the first timing (run record *Spare cells: both levels laid out again*). The
+function is that of release 1.1. Release 1.3 is the routed top of release 1.2 (commit
+``e426965``) with the partition built again with input hold budgets measured on that top (run
+record *Partition input hold budgets*). Release 1.2 is release 1.1 (commit ``0aabca0``) with a
+timing ECO on the routed top, which lets the chip deliver ``axi_clk`` up to 25 ps early or late
+against ``clk`` at the ports (run record *ECO port_skew: 25 ps between the clock ports*).
+Release 1.1 is release 1.0 (commit ``743b4c0``) with a functional ECO that lets a core or AXI
+reset of one clock edge act (run record *ECO result_reset: a reset of one clock edge on the
+released top*). The outline, pins and abstract of the five releases are the same, so their views
+can be exchanged without a change on the chip's side. One clean ``make signoff`` run from an
+empty build at the release commit gave SIGNOFF PASS for the three partitions and the five tops,
+with every own check passing (run record *Release 2.0*). The views for the chip are collected by
+``make handoff``, and those of releases 1.3, 1.2, 1.1 and 1.0 by ``make handoff-1.3`` and the
+like. The figures below are of release 2.0 unless they name another.
 
 Floorplan
 ---------
@@ -155,23 +158,30 @@ drives the partitions, not the chip, except through the scan ports:
 
    * - interface
      - minimum input delay
-     - the 1.3 top delivers at FF
+     - the 2.0 top delivers at FF
+     - the 1.3 top
    * - ``wgt_*``
      - 30 ps
+     - 31.1 ps
      - 38.1 ps
    * - ``smp_*``
      - 45 ps
+     - 53.9 ps
      - 53.2 ps
    * - ``rst_n``
      - 75 ps
+     - 86.6 ps
      - 80.7 ps
    * - ``scan_in[2:0]``, ``scan_en``
      - 0
+     - 2.6 ps (scan inputs)
      - 6.5 ps (scan inputs)
 
 Each partition's scan chains start straight at the top's ``scan_in`` ports, so the chip must keep
-the top's own minimum input delay of 0 on those ports, which the hand-off SDC states. The
-budget check and flat timing on the 1.3 top both pass (run record *Release 1.3*).
+the top's own minimum input delay of 0 on those ports, which the hand-off SDC states. The views
+of the partition carry the hold time of its own paths, not these budgets, so a top laid out anew
+must hold its partition inputs to them in its own flow, as the 2.0 top's ECO does. The budget
+check and flat timing on the 2.0 top both pass (run record *Release 2.0*).
 
 Pins
 ----
@@ -615,21 +625,76 @@ generated from the final netlists, because some chains invert.
      - 346
      - none
 
-The four reset-synchronizer flops are not scanned. ``scan_en`` must be 0 in mission mode. The
+The four reset-synchronizer flops and, from release 2.0, the spare flops are not scanned. ``scan_en`` must be 0 in mission mode. The
 ``scan_out`` ports follow the last flop of their chain in mission mode too, and the last flop of
 chain 26 is one of the ``dout`` output registers, so ``scan_out[26]`` follows a ``dout`` bit. The scan shift check shifted patterns through
 all 28 chains of the final netlist in simulation.
 
+Spare cells
+-----------
+
+From release 2.0 both levels carry groups of spare cells for metal-only changes after the base
+layers are fixed (*Fafe-DPD design plan*, Spare cells). A group holds two ``INVx2``, a
+``BUFx2``, a ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an
+``AOI22x1`` and an ``XOR2x1`` (LVT), a ``TIELOx1`` and a ``TIEHIx1``, and one ``SDFHx1`` (RVT)
+for each clock whose registers lie in its area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - spare flops
+     - reach to a group (limit)
+     - reach to a spare flop (limit)
+   * - partition
+     - 16
+     - 239 in each copy
+     - 15, ``clk``
+     - 29.3 um (32 um)
+     - 13.7 um (20 um)
+   * - top
+     - 12 (3 in the input pocket)
+     - 177
+     - 6 ``clk``, 3 ``axi_clk``
+     - 44.8 um (55 um)
+     - ``clk`` 37.9 um, ``axi_clk`` 19.3 um (45 um)
+
+Every spare is named ``spare_<group>_<kind>_<index>``, the ties ``spare_<group>_tielo`` and
+``spare_<group>_tiehi``, and the flops ``spare_<group>_flop_<clock>``. Every logic input and the
+flops' D, SI and SE pins are on the group's net ``spare_<group>_low``, which its ``TIELOx1``
+drives. Outputs are open. Each spare flop's clock pin is on an ungated leaf net of its clock
+tree, beside registers of that clock, and the flops are outside the scan chains.
+
+A metal-only ECO uses a spare as follows:
+
+- Cut the spare's inputs off the tie net and wire them to the logic to be changed, and take its
+  output to the load. A constant comes from the group's ``TIEHIx1`` or the tie net. No cell is
+  added, moved or removed, so the base layers stay as they are, and the ECO's sign-off
+  configuration can hold them with ``keep = ["base_layers"]`` in its [frozen] table.
+- A register added by the ECO takes its domain's synchronous reset like every other register:
+  gate its D with the reset synchronizer's output in a NAND2 and an inverter, or inside the
+  AOI21 or OAI21.
+- Splice a spare flop taken into use into the nearest chain in metal, so that the block stays
+  fully scanned: cut the chain between two of its flops, take the first one's QN to the spare's
+  SI and the spare's QN to the second one's SI, and join its SE to the nearest scan enable net.
+  The scan patterns must then be generated again from the ECO's netlist.
+- Take the spare nearest the logic. At SS a x1 spare pays about 5 ps for each fF of wire, about
+  9 ps for every 10 um that the fix adds, and the ``BUFx4`` about a quarter of that, so a fix
+  with little slack drives its long leg with the ``BUFx4``.
+
+A fix inside the partition is made once, in the partition's own layout, which all eight copies
+share, and new partition views go with it.
+
 Views
 -----
 
-``make handoff`` collects the views of release 1.3 after ``make signoff``, from the databases
-that the sign-off runs read (the routed 1.2 top with the new partition's layout, and the new
-partition), and refuses to copy a file whose hash differs from those runs. ``make
-handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` do the same for the earlier
-releases into ``build/handoff-1.2``, ``build/handoff-1.1`` and ``build/handoff-1.0``. Against
-release 1.2, the top's LEF, netlist, SPEF and SDC are the same files, and its GDS and Liberty
-and every partition view are new.
+``make handoff`` collects the views of release 2.0 after ``make signoff``, from the databases
+that the sign-off runs read, and refuses to copy a file whose hash differs from those runs.
+``make handoff-1.3``, ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` do the
+same for the earlier releases into ``build/handoff-1.3`` and the like, each equal by hash to its
+release's hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -637,7 +702,7 @@ and every partition view are new.
    * - folder
      - contents
    * - ``build/handoff/dpd_top/``
-     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and one SDC for each mode
+     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, and one SDC for each mode
    * - ``build/handoff/dpd_partition/``
      - the same set for the partition, which the top's netlist instantiates eight times
    * - ``build/handoff/reports/``
@@ -647,18 +712,21 @@ and every partition view are new.
 The SDC of each mode stands alone: every port delay is a plain value at its reference clock
 (``-max`` resolved at SS and ``-min`` at FF, the corners at which setup and hold are signed
 off), with the clocks, derates, uncertainties, driving cells, loads, case analysis and each
-timing exception with its reason. The SDC and the Liberty views are those of the released mode
-constraints, without the port skew: the crossing paths lie inside the block, where no view
-holds them, and the chip keeps to the skew limits above instead. Port budgets count from the
-mean arrival at the port
-registers in the project's constraints, which a plain number cannot follow, so the output ports
-read up to 30.5 ps worse at SS under the hand-off SDC (measured on release 1.2). The partition's
-SDC holds the input hold budgets as plain ``-min`` values after the released ones. The SPEF is
-the flow's own extraction. Timed flat with it and with the hand-off SDC, so without the port
-skew, the views of release 1.3 give 26.4 ps of setup slack at SS against the flat check's
-31.4 ps on the sign-off's extraction, and 6.5 ps of hold slack at FF against the flat check's
-3.0 ps with the port skew (run record *Release 1.3*; release 1.2: 29.6 ps and 35.9 ps, 6.5 ps
-and 3.0 ps).
+timing exception with its reason. From release 2.0 the top's SDC carries the port skew as the
+sign-off times it, as clock uncertainty between ``clk`` and ``axi_clk``, and each level's SPEF is
+the sign-off's own extraction. The sign-off extracts with one set of RC rules for the slow and
+the fast corner, so the SS and FF files of a level are one extraction under two names. Timed
+flat from these files alone, the views of release 2.0 give 33.9 ps of setup slack at SS and
+3.9 ps of hold slack at FF in mode ``func``, the flat check's figures to the 0.1 ps that both
+report. The hand-off
+fails on a gap over 1 ps. Port budgets count from the mean arrival at the port registers in the
+project's constraints, which a plain number cannot follow, so the output ports read up to
+30.5 ps worse at SS under the hand-off SDC (measured on release 1.2). The partition's SDC holds
+the input hold budgets as plain ``-min`` values after the released ones. The Liberty views are
+written from the flow's own extraction without the port skew, since the crossing paths lie
+inside the block, where no view holds them. Releases 1.3 and before hand off the flow's
+extraction and SDC without the port skew (release 1.3: 26.4 ps of setup slack and 6.5 ps of
+hold slack flat, against the flat check's 31.4 ps and 3.0 ps).
 
 What was checked
 ----------------
@@ -671,31 +739,32 @@ What was checked
      - result
      - from
    * - sign-off verdict
-     - SIGNOFF PASS for both partitions and the 1.0, 1.1, 1.2 and 1.3 tops
+     - SIGNOFF PASS for the 1.0, 1.3 and 2.0 partitions and the 1.0, 1.1, 1.2, 1.3 and 2.0 tops
      - clean sign-off run of each configuration
    * - setup at SS, hold at FF, mode ``func``
-     - top +82.8 ps and +3.0 ps with 25 ps of port skew (1.2 the same; 1.1: +83.1 ps and
-       +3.8 ps, 1.0: +117.5 ps and +3.5 ps, without), partition +32.6 ps and +9.2 ps (1.0 to
-       1.2: +36.3 ps and +8.9 ps)
+     - top +110.9 ps and +4.0 ps with 25 ps of port skew (1.3: +82.8 ps and +3.0 ps),
+       partition +34.1 ps and +8.3 ps (1.3: +32.6 ps and +9.2 ps)
      - clean sign-off run of each configuration
    * - skew between the clock ports
-     - ``axi_clk`` up to 28.0 ps early and 36.8 ps late against ``clk`` (1.1: 8.4 ps and
-       36.7 ps)
-     - crossing slack at 25 ps either way, on the 1.2 sign-off's netlist and parasitics, whose
-       top 1.3 keeps
+     - timed at 25 ps either way, in both modes at every corner (the 1.2 top took ``axi_clk``
+       up to 28.0 ps early and 36.8 ps late)
+     - 2.0 top sign-off; crossing slack at a fixed skew on the 1.2 sign-off's netlist
    * - partition input hold budgets
-     - the 1.3 top delivers every interface at or after its budget at FF, TT and SS
-     - budget check on the 1.3 top
+     - the 2.0 top delivers every interface at or after its budget at FF, TT and SS
+     - budget check on the 2.0 top
    * - flat timing across both levels
-     - setup +31.4 ps (SS), hold +3.0 ps (FF) with the port skew (1.2: +35.9 ps and +3.0 ps;
-       1.1 and 1.0 without the skew: +35.9 ps and +3.8 ps, +35.9 ps and +3.5 ps)
+     - setup +33.9 ps (SS), hold +3.9 ps (FF) with the port skew (1.3: +31.4 ps and +3.0 ps)
      - flat timing check
    * - port register spread around the mean (SS)
-     - ``clk`` 18.8 ps, ``axi_clk`` 14.9 ps (limits 50 and 100 ps)
+     - ``clk`` 13.0 ps, ``axi_clk`` 12.8 ps (limits 50 and 100 ps)
      - top sign-off, clocks check
    * - skew at the crossing registers
-     - 20.4 ps (SS), 23.5 ps (FF), limit 30 ps (1.1: 21.2 ps and 23.4 ps)
+     - 24.4 ps (SS), 22.4 ps (FF), limit 30 ps (1.3: 20.4 ps and 23.5 ps)
      - clock skew check
+   * - spare cells
+     - planned mix and count at both levels, ties, open outputs, no scan pin, ungated clock
+       leaves, reach within the limits, none banned
+     - spare check of both 2.0 levels
    * - reset
      - core and AXI resets of one clock edge taken, no result from before a reset on ``dout``
      - bench ``short_reset`` on RTL and netlists, four-state check with one-edge resets
@@ -703,22 +772,25 @@ What was checked
      - 30 cycles on every sample
      - bench, RTL and netlists
    * - static IR drop, partition
-     - 0.395% ``VDD``, 0.382% ``VSS`` (limit 0.5%; 1.0 to 1.2: 0.396% and 0.451%)
+     - 0.344% ``VDD``, 0.339% ``VSS`` (limit 0.5%; 1.3: 0.395% and 0.382%)
      - partition sign-off
    * - static IR drop, top
-     - 1.768% ``VDD``, 1.904% ``VSS`` (limit 2.5%)
+     - 1.762% ``VDD``, 1.897% ``VSS`` (limit 2.5%)
      - top sign-off, fed at the bumps
    * - static IR drop, both levels
-     - 2.163% ``VDD``, 2.286% ``VSS`` (limit 3%)
+     - 2.106% ``VDD``, 2.236% ``VSS`` (limit 3%)
      - sum of the two sign-offs
    * - scan
      - 28 chains shift, none longer than 649 flops
      - scan shift check
    * - keep-out, pin positions, partition placement, scan chains, routing layers
      - as given above
-     - layout check of the final databases of the 1.1, 1.2 and 1.3 tops
+     - layout check of the final databases of the 1.1, 1.2, 1.3 and 2.0 tops
+   * - outline and pins
+     - the 2.0 partition and top keep the released outline, pins and pin order
+     - sign-off ``frozen`` against the 1.0 final DEFs
    * - DRC, LVS
-     - pass at both levels and on the ECO tops
+     - pass at both levels and on the ECO and 2.0 tops
      - clean sign-off run of each configuration
 
 The following were not checked:
@@ -728,8 +800,9 @@ The following were not checked:
 - The drop with the chip's own bump map. The figures above rest on the plan's bump array.
 - A port skew that changes with the corner. The sign-off timed one value, 25 ps either way, at
   every corner; the limits above come from the slack at each corner.
-- The crossing slack at a fixed port skew on release 1.3. Its top is the 1.2 top without
-  change, whose figures are given, and the 1.3 sign-off timed the 25 ps skew in both modes.
+- The crossing slack at a fixed port skew on releases 1.3 and 2.0. The 2.0 sign-off timed the
+  25 ps skew in both modes at every corner, and the figures above are of the 1.2 top.
+- A metal-only ECO with the spares. No spare has been taken into use.
 - Timing, power and drop with a characterized SRAM. Every figure that involves the SRAMs rests on
   their typical-only model and is an estimate: paths through the SRAMs (timed with a 10% derate),
   power and IR drop.

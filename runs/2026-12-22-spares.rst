@@ -174,6 +174,22 @@ hold time of the partition's own paths, not the budgets that its layout assumed.
 measures every partition input at FF as the budget check does and puts delay buffers in front of
 each pin under its budget and 8 ps (6 buffers on 4 pins).
 
+Run o passes sign-off and every own check of the top:
+
+.. code-block:: none
+
+   SIGNOFF PASS dpd_top_spares: 30 passed
+   flat_timing PASS func_SS, func_FF, shift_SS, shift_FF (setup +33.9 ps, hold +3.9 ps)
+   arrival_table reset, sample, weight: every arrival at or after the budget (86.6, 53.9, 31.1 ps at FF)
+   clock_skew PASS SS (24.4 ps), FF (22.4 ps)
+   spare_check dpd_top: 177 spares in 12 groups, 9 flops, logic reach 44.75 um,
+       flop reach clk 37.91 um, axi_clk 19.28 um
+   hold_crossing final.odb: 723 buffers matching hold*, 561 on paths between clk and axi_clk
+   hold_crossing final.odb: 649 buffers matching *hold*, 570 on paths between clk and axi_clk (release 1.2)
+
+The crossing needs 561 hold buffers in the new top, against the 570 of release 1.2: 142 from its
+flow and 428 from its port_skew ECO.
+
 Predictions and goals
 ---------------------
 
@@ -199,10 +215,11 @@ The goals were set before each configuration's first sign-off run.
      - 9
    * - top cells
      - 13,660, then 13,760
-     - see the release record
-   * - top power
-     - 144.0 mW
-     - see the release record
+     - 13,728
+   * - top power with the partitions
+     - 144.0 mW (143.48 of release 1.3, eight partitions of 22 uW more, 10 uW of top spare flops,
+       199 more buffers)
+     - 143.02 mW
 
 The first prediction of the top's cells, 13,660, took the tree stage's 596 hold buffers from
 run b and was not met by the later layouts but run k. The goal was set again to 13,760 from run

@@ -265,3 +265,63 @@ a run, named by date and subject.
      - 0
      - 0
      - 13,342 / 1,855 (1.3 top); 11,741 / 1,754 (1.3 partition)
+   * - `2026-12-22-spares <2026-12-22-spares.rst>`_
+     - partition variant spares, first layout: spare flops as tree sinks
+     - GDS, full sign-off: every check passes but goals (12,056 cells against 12,020) and
+       record
+     - +32.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 12,056 / 1,779
+   * - `2026-12-22-spares <2026-12-22-spares.rst>`_
+     - partition variant spares, final layout: ``SDFHx1`` spares, flops hung after the tree
+     - GDS, full sign-off: SIGNOFF PASS; 9 hold buffers behind the inputs
+     - +34.1
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 12,012 / 1,775
+   * - `2026-12-22-spares <2026-12-22-spares.rst>`_
+     - top variant spares, run g: trees and their repairs on the released constraints
+     - GDS, full sign-off: hold -0.5 ps on 2 endpoints, clock slew 60.7 ps at TT on 6 pins
+     - +122.2
+     - 0
+     - -0.5
+     - 0
+     - 0
+     - 13,718 / 1,892
+   * - `2026-12-22-spares <2026-12-22-spares.rst>`_
+     - top variant spares, run n: crossing hold repaired in the ECO after the balance
+     - GDS, full sign-off: SIGNOFF PASS, but the budget check failed (reset 71.4, samples 42.5
+       ps at FF)
+     - +110.9
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 13,722 / 1,865
+   * - `2026-12-22-spares <2026-12-22-spares.rst>`_
+     - top variant spares, run o: partition inputs held to their budgets in the ECO
+     - GDS, full sign-off: SIGNOFF PASS; every own check passes
+     - +110.9
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 13,728 / 1,865
+   * - `2026-12-22-release-2.0 <2026-12-22-release-2.0.rst>`_
+     - all, clean ``make signoff`` at ``e4f8da5`` (release 2.0)
+     - GDS, full sign-off: SIGNOFF PASS for the 1.0, 1.3 and 2.0 partitions and the 1.0, 1.1,
+       1.2, 1.3 and 2.0 tops, the last three with 25 ps of port skew; own checks pass;
+       hand-offs built; CI pass
+     - +110.9 (2.0 top), +82.8 (1.3 and 1.2 tops), +83.1 (1.1 top), +117.5 (1.0 top), +34.1
+       (2.0 partition), +32.6 (1.3 partition), +36.3 (1.0 partition)
+     - 0
+     - +4.0 (2.0 top), +3.0 (1.3 and 1.2 tops), +3.8 (1.1 top), +3.5 (1.0 top), +8.3 (2.0
+       partition), +9.2 (1.3 partition), +8.9 (1.0 partition)
+     - 0
+     - 0
+     - 13,728 / 1,865 (2.0 top); 12,012 / 1,775 (2.0 partition)

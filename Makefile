@@ -139,6 +139,7 @@ include flow/top/result_reset.mk
 include flow/top/port_skew.mk
 include flow/top/hold_budget.mk
 include flow/top/spares.mk
+include flow/top/count_saturate.mk
 include tools/equivalence_top.mk
 
 # CONTINUOUS INTEGRATION
@@ -173,7 +174,7 @@ ci-flow-partition:
 	$(SPARE_MAKE) ci-flow equivalence-partition early-partition
 
 ci: check-model check-cases check-celllist function-partition function-top function-result-reset function-port-skew \
-    function-hold-budget function-spares ci-flow-partition place-top check-timing-top check-layout-top early-top
+    function-hold-budget function-spares function-count-saturate ci-flow-partition place-top check-timing-top check-layout-top early-top
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/pictures.mk

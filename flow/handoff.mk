@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-views handoff-reports handoff-timing \
+.PHONY: handoff handoff-2.0 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-views handoff-reports handoff-timing \
         handoff-files check-handoff-checks picture-top
 
 # RELEASE 2.0
@@ -10,6 +10,13 @@ SPARE_BUILD ?= build/dpd_top_$(SPARE_VARIANT)
 SPARE_PART_SIGNOFF ?= build/signoff/dpd_partition_$(SPARE_VARIANT)
 SPARE_SIGNOFF ?= build/signoff/dpd_top_$(SPARE_VARIANT)
 SPARE_CHECKS ?= build/checks/$(SPARE_VARIANT)
+
+# RELEASE 2.1
+# The 2.0 top after the count_saturate ECO, beside the 2.0 partition. flow/top/count_saturate.mk
+# sets these.
+SAT_BUILD ?= build/eco/count_saturate
+SAT_SIGNOFF ?= build/signoff/dpd_top_count_saturate
+SAT_CHECKS ?= build/checks/count_saturate
 
 # RELEASES
 # The rules default to release 1.0 as a whole, folders included, so that a hand-off target run
@@ -72,18 +79,24 @@ define handoff_release
 	@cd $(HANDOFF) && find . -type f -printf '%12s  %P\n' | sort -k2
 endef
 
-# Release 2.0 is the spares top beside the spares partition. Its partition must be the one that
-# the partition variant builds, since the hand-off rules take it from PART.
+# Release 2.1 is the 2.0 top after its metal-only ECO, and release 2.0 the spares top, each
+# beside the spares partition. That partition must be the one that the partition variant
+# builds, since the hand-off rules take it from PART.
 handoff: export HANDOFF := build/handoff
 handoff: export HANDOFF_WORK := build/h_handoff
-handoff: export HANDOFF_TOP := $(SPARE_BUILD)
-handoff: export HANDOFF_TOP_SIGNOFF := $(SPARE_SIGNOFF)
-handoff: export HANDOFF_PART_SIGNOFF := $(SPARE_PART_SIGNOFF)
-handoff: export HANDOFF_FLAT := $(SPARE_CHECKS)/timing
-handoff: export HANDOFF_SPEF_CORNERS := SS FF
-handoff: export HANDOFF_TOP_EXTRA_SDC := $(PORT_SDC)
-handoff: export HANDOFF_GAP_LIMIT := 1
-handoff:
+handoff: export HANDOFF_TOP := $(SAT_BUILD)
+handoff: export HANDOFF_TOP_SIGNOFF := $(SAT_SIGNOFF)
+handoff: export HANDOFF_FLAT := $(SAT_CHECKS)/timing
+handoff-2.0: export HANDOFF := build/handoff-2.0
+handoff-2.0: export HANDOFF_WORK := build/h_handoff-2.0
+handoff-2.0: export HANDOFF_TOP := $(SPARE_BUILD)
+handoff-2.0: export HANDOFF_TOP_SIGNOFF := $(SPARE_SIGNOFF)
+handoff-2.0: export HANDOFF_FLAT := $(SPARE_CHECKS)/timing
+handoff handoff-2.0: export HANDOFF_PART_SIGNOFF := $(SPARE_PART_SIGNOFF)
+handoff handoff-2.0: export HANDOFF_SPEF_CORNERS := SS FF
+handoff handoff-2.0: export HANDOFF_TOP_EXTRA_SDC := $(PORT_SDC)
+handoff handoff-2.0: export HANDOFF_GAP_LIMIT := 1
+handoff handoff-2.0:
 	@test "$(SPARE_PART)" = build/dpd_partition_$(SPARE_VARIANT) || \
 	  { echo "handoff: $(SPARE_PART) is not the folder of the partition variant $(SPARE_VARIANT)"; exit 1; }
 	$(MAKE) --no-print-directory PARTITION_VARIANT=$(SPARE_VARIANT) handoff-release

@@ -42,6 +42,20 @@ foreach path [list $database $dont_use_file] {
         fail "inputs: $path is missing"
     }
 }
+
+# Spares that an ECO has taken into use, one a line. They are held to their use, and the
+# counts and reach are those of the spares left.
+set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+set used {}
+if {$used_file ne ""} {
+    if {![file readable $used_file]} {
+        fail "inputs: $used_file is missing"
+    }
+    set used [read_words $used_file]
+    if {[llength $used] == 0} {
+        fail "inputs: $used_file lists no spare"
+    }
+}
 if {[catch {read_libraries; read_db $database} message]} {
     fail "inputs: $database or its libraries cannot be read ($message)"
 }
@@ -107,7 +121,8 @@ foreach inst [$block getInsts] {
     }
     dict set kind [$inst getName] $name
 }
-set spares [concat {*}[dict values $members]]
+set all_spares [concat {*}[dict values $members]]
+set spares [lmap inst $all_spares { expr {[$inst getName] in $used ? [continue] : $inst} }]
 set spare_count [llength $spares]
 set groups [lsort -integer [dict keys $members]]
 set flops [lmap inst $spares {
@@ -120,7 +135,8 @@ set by_type {}
 foreach inst $spares {
     dict incr by_type [list [dict get $kind [$inst getName]] [[$inst getMaster] getName]]
 }
-puts $report "\nspares by type"
+set left [expr {$used_file ne "" ? "left " : ""}]
+puts $report "\nspares ${left}by type"
 puts $report [format "%-14s %-24s %5s" kind master cells]
 foreach type [lsort [dict keys $by_type]] {
     puts $report [format "%-14s %-24s %5d" {*}$type [dict get $by_type $type]]
@@ -128,7 +144,7 @@ foreach type [lsort [dict keys $by_type]] {
 puts $report [format "%-14s %-24s %5d" total "" $spare_count]
 
 set places {}
-puts $report "\nspares by group"
+puts $report "\nspares ${left}by group"
 puts $report [format "%5s %8s %8s %5s %5s %5s  %s" group x_um y_um cells logic ties flops]
 foreach group $groups {
     set xs {}
@@ -137,6 +153,7 @@ foreach group $groups {
     set ties 0
     set clocks {}
     foreach inst [dict get $members $group] {
+        if {[$inst getName] in $used} continue
         lassign [centre $inst] x y
         lappend xs $x
         lappend ys $y
@@ -150,6 +167,10 @@ foreach group $groups {
         }
     }
     set cells [llength $xs]
+    if {$cells == 0} {
+        puts $report [format "%5d %8s %8s %5d %5d %5d  %s" $group - - 0 0 0 none]
+        continue
+    }
     set x [expr {[tcl::mathop::+ {*}$xs] / $cells}]
     set y [expr {[tcl::mathop::+ {*}$ys] / $cells}]
     lappend places [list $group $x $y]
@@ -190,6 +211,42 @@ foreach clock $spare_clocks {
                 }
             }
         }
+    }
+}
+
+# SPARES IN USE
+# A spare in use must exist, have every input off the tie net and drive at least one load.
+if {$used_file ne ""} {
+    set faults {}
+    set by_name {}
+    foreach inst $all_spares {
+        dict set by_name [$inst getName] $inst
+    }
+    foreach name $used {
+        if {![dict exists $by_name $name]} {
+            lappend faults "$name is not a spare"
+            continue
+        }
+        set inst [dict get $by_name $name]
+        set low_name spare_[dict get $group_of $name]_low
+        set driven 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] eq $low_name)} {
+                lappend faults "$name/[[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "no net" : $low_name}]"
+            }
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                incr driven [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            }
+        }
+        if {$driven == 0} {
+            lappend faults "$name drives nothing"
+        }
+    }
+    verdict in_use [expr {[llength $faults] == 0}] "[llength $used] spares in use from $used_file" $faults
+    puts $report "\nspares in use"
+    foreach name $used {
+        puts $report "    $name"
     }
 }
 
@@ -351,7 +408,7 @@ if {$spare_count == 0} {
     lappend faults "no spare cells in $database"
 }
 verdict count [expr {[llength $faults] == 0}] \
-    "[llength $groups] groups (planned $spare_groups) of $group_size cells and a flop for each clock, $spare_count cells, [llength $flops] flops (at least $min_flops)" $faults
+    "[llength $groups] groups (planned $spare_groups) of $group_size cells and a flop for each clock, [llength $all_spares] cells, [llength $flops] flops (at least $min_flops)" $faults
 
 # LOGIC REACH
 set logic_reach 0.0
@@ -435,7 +492,7 @@ verdict dont_use [expr {[llength $dont_use] > 0 && [llength $faults] == 0}] \
     "[llength $masters] spare masters against [llength $dont_use] restricted cells" $faults
 
 # SUMMARY
-set summary "spare_check $design: $spare_count spares in [llength $groups] groups, [llength $flops] flops,\
+set summary "spare_check $design: $spare_count spares ${left}in [llength $groups] groups, [llength $flops] flops,\
     logic reach $logic_figure, flop reach [join $flop_summary {, }]"
 puts $summary
 puts $report "\n$summary"

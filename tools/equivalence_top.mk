@@ -52,3 +52,29 @@ $(PORT_EQUIV)/passed: $(PORT_EQUIV)/inputs.hash
 	  $(PORT_BUILD)/final.v $(RESET_BUILD)/synth_stages,$(PORT_BUILD)/logs/equivalence.log)
 	@tail -n 1 $(PORT_BUILD)/logs/equivalence.log
 	@touch $@
+
+# The netlist of release 2.1 rewires spares of the 2.0 top, and is proved against its own
+# patched RTL with the same job, on the 2.0 partition's views.
+.PHONY: equivalence-count-saturate
+
+SAT_EQUIV := $(SAT_BUILD)/equivalence
+
+equivalence-count-saturate: $(SAT_EQUIV)/passed
+
+$(SAT_EQUIV)/inputs.hash: $(SAT_BUILD)/final.odb $(SAT_BUILD)/synth.v FORCE
+	$(call input_hash,$(SAT_BUILD)/final.v $(SAT_BUILD)/synth.v $(SAT_BUILD)/design.json \
+	  $(SAT_SRC)/rtl/*.v $(SAT_LIB) tools/equivalence_top.sh,'$(EQUIV_VERSION)' '$(SYNTH_VERSION)' $(STD_LIBS))
+
+$(SAT_EQUIV)/passed: export LIB_FILES := $(STD_LIBS) $(SAT_LIB)
+$(SAT_EQUIV)/passed: export CLOCKS := clk axi_clk
+$(SAT_EQUIV)/passed: export REMOVED_PORTS := scan_out
+$(SAT_EQUIV)/passed: export CONSTANTS := {scan_en: 0}
+$(SAT_EQUIV)/passed: export ALLOWED_FINDINGS := x
+$(SAT_EQUIV)/passed: export THREADS := $(THREADS)
+$(SAT_EQUIV)/passed: export WALL_SECONDS := 600
+$(SAT_EQUIV)/passed: $(SAT_EQUIV)/inputs.hash
+	@rm -f $@
+	$(call logged,RTL_FILES="$(SAT_RTL)" tools/equivalence_top.sh $(SAT_EQUIV)/run dpd_top \
+	  $(SAT_BUILD)/final.v $(SAT_BUILD)/synth_stages,$(SAT_BUILD)/logs/equivalence.log)
+	@tail -n 1 $(SAT_BUILD)/logs/equivalence.log
+	@touch $@

@@ -162,7 +162,8 @@ with SLVERR, and writes to them or to read-only registers do nothing and return 
    * - 0x00
      - ID
      - RO
-     - 0x4450_4401
+     - 0x4450_4402 from release 2.1, 0x4450_4401 in releases 1.0 to 2.0. Bits 7:0 give the
+       block revision.
    * - 0x04
      - CTRL
      - RW, request
@@ -212,7 +213,8 @@ STATUS:
      - write 1 to clear the ignored-strobe count; reads 0
    * - 15:8
      - ignored
-     - count of strobes ignored while not armed, mod 256
+     - count of strobes ignored while not armed, cleared by a core reset. From release 2.1 the
+       count stops at 255, which reads as 255 or more. Releases 1.0 to 2.0 count mod 256.
    * - 18:16
      - shift
      - active input shift
@@ -282,7 +284,9 @@ Ordering rules
    * - arm write executed in the same cycle as a swap
      - the swap wins; the bank is left disarmed
    * - ignored or overrun strobe in the same cycle as the clear of its status field
-     - the event wins: overrun stays set, or the count restarts at 1
+     - the event wins: overrun stays set, or the count restarts at 1 (from 255 as well)
+   * - core reset in the same cycle as a strobe or a clear
+     - the reset wins: the count and overrun are 0
    * - core reset alone during a load
      - every request sent before or during the reset is answered (SLVERR if not executed);
        staging and address registers kept; bank 0 active, ``loaded`` clear, so the host must
@@ -290,8 +294,8 @@ Ordering rules
        OKAY in the last two cycles before the reset may not have been written, which the reload
        covers.
    * - AXI reset alone during a load
-     - staging, address and handshakes cleared, no word written; core side unchanged, samples
-       flow on
+     - staging, address and handshakes cleared, no word written; core side unchanged (banks,
+       status flags and the ignored-strobe count kept), samples flow on
    * - access in the first cycle after a reset ends
      - accepted and performed normally, for a reset of any length in release 1.1 and of the
        minimum lengths of Integration in release 1.0. An AXI access counts from the first

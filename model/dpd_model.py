@@ -13,7 +13,29 @@ OKAY = 0
 SLVERR = 2
 EITHER = 15
 
-ID_VALUE = 0x44504401
+# The ID's low byte is the block revision. Revision 2 (release 2.1) also stops the
+# ignored-strobe count at 255, where revision 1 wraps it.
+RELEASES = ('1.0', '1.1', '1.2', '1.3', '2.0', '2.1')
+RELEASED = '2.0'
+ID_BASE = 0x44504400
+
+
+def revision(release=RELEASED):
+    if release not in RELEASES:
+        raise ValueError(f'unknown release {release}')
+    return 2 if RELEASES.index(release) >= RELEASES.index('2.1') else 1
+
+
+def id_value(release=RELEASED):
+    return ID_BASE | revision(release)
+
+
+def count_ignored(count, release=RELEASED):
+    if revision(release) >= 2:
+        return min(count + 1, 0xFF)
+    return (count + 1) & 0xFF
+
+
 REG_ID = 0x00
 REG_CTRL = 0x04
 REG_ADDR = 0x08
@@ -244,6 +266,7 @@ class Action:
     paired: bool = False     # the next action is a read started with this write
     start: int = 0
     in_flight: bool = False  # deliberately overlaps a core reset
+    exact: bool = False      # STATUS write executed on a known cycle, such as that of a strobe
     expect: int = None       # intended response
     value: int = None        # intended read value under the mask
     mask: int = None
@@ -358,8 +381,9 @@ class Result:
 
 
 class Engine:
-    def __init__(self, trace_samples=()):
+    def __init__(self, trace_samples=(), release=RELEASED):
         self.trace_samples = set(trace_samples)
+        self.release = release
         self.banks = [[None] * WORDS, [None] * WORDS]
         self.poisoned = set()
         self.commits = []
@@ -375,6 +399,7 @@ class Engine:
         self.shadow_shift = 0
         self.overrun = 0
         self.ignored = 0
+        self.last_strobe = (None, None)    # cycle and outcome of the latest strobe
         self.taps = []
         self.pending = None
 
@@ -397,7 +422,7 @@ class Engine:
     def read_register(self, action, t):
         register = action.register
         if register == REG_ID:
-            return ID_VALUE, OKAY, ()
+            return id_value(self.release), OKAY, ()
         if register == REG_CTRL:
             return self.shadow_shift, OKAY, ('shadow',)
         if register == REG_ADDR:
@@ -467,10 +492,12 @@ class Engine:
         if register == REG_ARM:
             self.armed = action.data & 1
             return OKAY
-        if action.data & 0x10:
+        # A strobe in the cycle of the clear wins over it, as in the bank control.
+        event = self.last_strobe[1] if self.last_strobe[0] == t else None
+        if action.data & 0x10 and event != 'overrun':
             self.overrun = 0
         if action.data & 0x20:
-            self.ignored = 0
+            self.ignored = int(event == 'ignored')
         return OKAY
 
     # RUN
@@ -523,12 +550,15 @@ class Engine:
                 strobes.append(t)
                 if self.in_window(t):
                     self.overrun = 1
+                    self.last_strobe = (t, 'overrun')
                     self.note(t, 'overrun')
                 elif self.armed:
                     self.pending = t + SWAP_DELAY
+                    self.last_strobe = (t, 'swap')
                     swaps.append(t)
                 else:
-                    self.ignored = (self.ignored + 1) & 0xFF
+                    self.ignored = count_ignored(self.ignored, self.release)
+                    self.last_strobe = (t, 'ignored')
                     self.note(t, 'ignored')
             if self.pending == t:
                 self.pending = None
@@ -629,7 +659,13 @@ class Engine:
             if any(not r.core for r in action.touched):
                 raise ScenarioError(f'{label} may be in flight at an AXI reset')
 
-            if action.is_request and action.register in (REG_ARM, REG_STATUS):
+            # The bench starts an action on its start line only when the one before has surely
+            # ended, so the cycle of an exact request is known and a strobe may meet it.
+            if action.exact:
+                if (action.op != 'write' or action.register != REG_STATUS or action.mode or action.paired
+                        or action.touched or late != early + WRITE_TIME):
+                    raise ScenarioError(f'{label} at {early}..{late - WRITE_TIME} has no exact cycle')
+            elif action.is_request and action.register in (REG_ARM, REG_STATUS):
                 for t in strobes:
                     if early - 2 <= t <= late + 2:
                         raise ScenarioError(f'{label} at {early}..{late} races the strobe at {t}')

@@ -9,6 +9,7 @@ import dpd_model as m
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.environ.get('CASES_DIR', os.path.join(ROOT, 'tests', 'cases'))
+REVISED = 'revision2'
 MASK32 = 0xFFFFFFFF
 FULL_SCALE = np.array([32767, -32767, -32768])
 
@@ -239,6 +240,12 @@ def status(armed=0, window=0, bank=0, loaded=0, overrun=0, ignored=0, shift=0):
     return armed | window << 1 | bank << 2 | loaded << 3 | overrun << 4 | ignored << 8 | shift << 16
 
 
+def ignored_after(strobes, release, count=0):
+    for _ in range(strobes):
+        count = m.count_ignored(count, release)
+    return count
+
+
 def even(t):
     return t + (t & 1)
 
@@ -250,9 +257,10 @@ def odd(t):
 # CASE BUILDER
 
 class Case:
-    def __init__(self, name, seed, purpose):
+    def __init__(self, name, seed, purpose, release=m.RELEASED):
         self.name = name
         self.purpose = purpose
+        self.release = release
         self.rng = np.random.default_rng(seed)
         self.lines = [m.Line(rst_n=0, axi_rst_n=0) for _ in range(8)]
         self.resets = [m.Reset(True, 0, 8), m.Reset(False, 0, 8)]
@@ -337,6 +345,17 @@ class Case:
             t += 1
         return self.strobe(t, width)
 
+    def strobe_train(self, count, start=0):
+        t = max(start, self.quiet(), self.done + 8)
+        for k in range(count):
+            self.strobe(t + 2 * k)
+
+    def clear_count(self, offset, note):
+        """Clear the ignored count with a strobe the given number of cycles after the clear."""
+        start = even(max(self.quiet(), self.done + 8))
+        self.write(m.REG_STATUS, 0x20, start=start, exact=True, expect=m.OKAY, note=note)
+        return self.strobe(self.actions[-1].event + offset)
+
     def core_reset(self, t, length):
         self.grow(t + length + 1)
         for k in range(length):
@@ -365,7 +384,7 @@ class Case:
         self.grow(max(length, self.done + 8))
         count = len(self.lines)
         traced = range(count) if trace else ()
-        self.result = m.Engine(trace_samples=traced).run(self.lines, self.actions)
+        self.result = m.Engine(trace_samples=traced, release=self.release).run(self.lines, self.actions)
         return self
 
     def write_files(self, folder):
@@ -378,9 +397,21 @@ class Case:
             for check, (valid, yi, yq) in zip(self.result.checks, self.result.outputs):
                 value = check << 40 | valid << 32 | (yi & 0xFFFF) << 16 | yq & 0xFFFF
                 out.write(f'{value:012x}\n')
-        with open(base + '.axi.hex', 'w') as out:
+        self.write_actions(folder)
+
+    def write_actions(self, folder):
+        with open(os.path.join(folder, self.name + '.axi.hex'), 'w') as out:
             out.writelines(f'{action.pack():048x}\n' for action in self.actions)
             out.write('0' * 48 + '\n')
+
+    def revised(self, build):
+        """The same case under the rule of release 2.1, which changes register reads alone."""
+        later = build('2.1')
+        assert [line.pack() for line in later.lines] == [line.pack() for line in self.lines]
+        assert (later.result.outputs, later.result.checks) == (self.result.outputs, self.result.checks)
+        assert [(a.op, a.addr, a.begin, a.deadline) for a in later.actions] == \
+            [(a.op, a.addr, a.begin, a.deadline) for a in self.actions]
+        return later
 
 
 def words_of(sets):
@@ -396,14 +427,14 @@ def edit_word(rng, word):
 
 # SCENARIOS
 
-def workload():
+def workload(release=m.RELEASED):
     case = Case('workload', 101,
-                'throughput and the 30-cycle latency on back-to-back samples, all 64 words, set changes')
+                'throughput and the 30-cycle latency on back-to-back samples, all 64 words, set changes', release)
     rng = case.rng
     rows = feature_rows(*gaussian(rng, 1500, -12), 0)
     sets = [trained_set(rng, 0, rows) for _ in range(8)]
 
-    case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
+    case.read(m.REG_ID, start=16, value=m.id_value(case.release), note='id')
     case.load(words_of(sets), 0)
     case.read(m.REG_ADDR, value=0, note='address wrapped after 64 words')
     e = case.swap(0)
@@ -414,9 +445,9 @@ def workload():
     return case.finish(e + m.SWAP_DELAY + count + m.LATENCY + 8)
 
 
-def bubbles():
+def bubbles(release=m.RELEASED):
     case = Case('bubbles', 202,
-                'invalid slots enter the taps as zero, set change on every sample, mixed AW/W order')
+                'invalid slots enter the taps as zero, set change on every sample, mixed AW/W order', release)
     rng = case.rng
     sets = [0, 3, 5, 6]
     rows = feature_rows(*gaussian(rng, 1500, -18), 1)
@@ -426,7 +457,7 @@ def bubbles():
     for offset, k in zip((0, 1, 2, -1), sets):
         image[k].sh2 = int(np.clip(image[k].sh2 + offset, 0, 15))
 
-    case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
+    case.read(m.REG_ID, start=16, value=m.id_value(case.release), note='id')
     for k in sets:
         case.load(image[k].words(), 8 * k, mixed=True)
     case.read(m.REG_ADDR, value=56, note='address after set 6')
@@ -437,11 +468,11 @@ def bubbles():
     return case.finish(end + m.LATENCY + 8)
 
 
-def swaps():
+def swaps(release=m.RELEASED):
     case = Case('swaps', 303,
                 'swap on the exact sample at both parities, refusals, overrun, ignored count and its '
                 'wrap, wide strobe, address and STAGE7 after refusal, commit across a swap, arm in the '
-                'window')
+                'window', release)
     rng = case.rng
     sets = [2, 5]
     rows = feature_rows(*gaussian(rng, 1500, -24), 2)
@@ -449,7 +480,7 @@ def swaps():
     b = {k: trained_set(rng, 2, rows).words() for k in sets}
 
     # image A, ignored strobes meanwhile
-    case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
+    case.read(m.REG_ID, start=16, value=m.id_value(case.release), note='id')
     first = case.done
     case.load(a[2], 16)
     case.load(a[5], 40)
@@ -524,7 +555,8 @@ def swaps():
     t = case.done + 8
     for k in range(258):
         case.strobe(t + 2 * k)
-    case.read(m.REG_STATUS, start=case.quiet(), value=status(bank=1, loaded=1, ignored=2, shift=2),
+    count = ignored_after(258, release)
+    case.read(m.REG_STATUS, start=case.quiet(), value=status(bank=1, loaded=1, ignored=count, shift=2),
               note='count wrapped')
     case.write(m.REG_STATUS, 0x20, expect=m.OKAY, note='clear count')
     case.read(m.REG_STATUS, value=status(bank=1, loaded=1, shift=2), note='count cleared')
@@ -534,15 +566,15 @@ def swaps():
     return case.finish(end + m.LATENCY + 8)
 
 
-def shift_swap():
+def shift_swap(release=m.RELEASED):
     case = Case('shift_swap', 404,
                 'all four taps scaled with the newest shift at every swap (2 to 1, then 1 to 7 and '
-                'others)')
+                'others)', release)
     rng = case.rng
     rows = feature_rows(*gaussian(rng, 1500, -24), 2)
     words = trained_set(rng, 2, rows).words()
 
-    case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
+    case.read(m.REG_ID, start=16, value=m.id_value(case.release), note='id')
     case.load(words, 48)
     edges = [case.swap(2, parity=0)]
     case.load(words, 48, start=edges[-1] + 40)
@@ -566,16 +598,16 @@ def shift_swap():
     return case.finish(end + m.LATENCY + 8)
 
 
-def core_reset():
+def core_reset(release=m.RELEASED):
     case = Case('core_reset', 505,
                 'core reset in traffic and after 5 and 6 words, bank 0 after reset, dout_valid low until '
-                'the next swap, requests cut by the reset, first cycle after release')
+                'the next swap, requests cut by the reset, first cycle after release', release)
     rng = case.rng
     sets = [0, 1]
     rows = feature_rows(*gaussian(rng, 1500, -15), 1)
     image = {name: [trained_set(rng, 1, rows).words() for _ in sets] for name in 'ABCDE'}
 
-    case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
+    case.read(m.REG_ID, start=16, value=m.id_value(case.release), note='id')
     case.load(image['A'][0] + image['A'][1], 0)
     e1 = case.swap(1, parity=0)
 
@@ -617,16 +649,16 @@ def core_reset():
     return case.finish(end + m.LATENCY + 8)
 
 
-def axi_reset():
+def axi_reset(release=m.RELEASED):
     case = Case('axi_reset', 606,
                 'AXI reset after 3 and 4 words and while armed, samples and core state kept, first cycle '
-                'after release')
+                'after release', release)
     rng = case.rng
     sets = [0, 1]
     rows = feature_rows(*gaussian(rng, 1500, -18), 2)
     image = {name: [trained_set(rng, 2, rows).words() for _ in sets] for name in 'ABCD'}
 
-    case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
+    case.read(m.REG_ID, start=16, value=m.id_value(case.release), note='id')
     case.load(image['A'][0] + image['A'][1], 0)
     e1 = case.swap(2, parity=0)
     case.load(image['B'][0] + image['B'][1], 0, start=e1 + 40)
@@ -682,10 +714,10 @@ def alternate_swaps(case, first_bank, second_bank, sets, hold):
     return end
 
 
-def extremes():
+def extremes(release=m.RELEASED):
     case = Case('extremes', 707,
                 'output saturation, hidden clipping, every sh1/sh2/sh3 value, every input shift on both '
-                'banks, distinct biases, ignored lanes and fields')
+                'banks, distinct biases, ignored lanes and fields', release)
     rng = case.rng
     biases = distinct_biases(rng, 16)
     order = [rng.permutation(16).tolist() for _ in range(3)]
@@ -694,7 +726,7 @@ def extremes():
         control = dict(sh1=order[0][k], sh2=order[1][k], sh3=order[2][k], align=k % 6, align_sel=(k // 6) % 2)
         sets.append(directed_set(rng, biases[k], control))
 
-    case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
+    case.read(m.REG_ID, start=16, value=m.id_value(case.release), note='id')
     end = alternate_swaps(case, sets[:8], sets[8:], list(range(8)), 100)
     case.finish(end + m.LATENCY + 8, trace=True)
 
@@ -726,9 +758,9 @@ def coverage(case, loaded):
     return seen
 
 
-def align():
+def align(release=m.RELEASED):
     case = Case('align', 808,
-                'alignment 0 to 5 towards either sum, distinct biases, every input shift on both banks')
+                'alignment 0 to 5 towards either sum, distinct biases, every input shift on both banks', release)
     rng = case.rng
     combos = [(0, 0), (1, 1), (0, 2), (1, 3), (0, 4), (1, 5), (1, 0), (0, 1), (1, 2), (0, 3), (1, 4), (0, 5)]
     biases = distinct_biases(rng, len(combos))
@@ -745,7 +777,7 @@ def align():
         calibrate(weight_set, rows)
         sets.append(weight_set)
 
-    case.read(m.REG_ID, start=16, value=m.ID_VALUE, note='id')
+    case.read(m.REG_ID, start=16, value=m.id_value(case.release), note='id')
     end = alternate_swaps(case, sets[:6], sets[6:], list(range(6)), 120)
     case.finish(end + m.LATENCY + 8, trace=True)
 
@@ -766,7 +798,56 @@ def calibrate(weight_set, rows):
         weight_set.sh3 += 1
 
 
-CASES_BUILT = [workload, bubbles, swaps, shift_swap, core_reset, axi_reset, extremes, align]
+def ignored_count(release='2.1'):
+    case = Case('ignored_count', 909,
+                'count held at 255 over 305 ignored strobes and more, clear at 255 with a strobe in its cycle '
+                'and alone, clear with a strobe one cycle before, core reset in mid-count, ID of revision 2',
+                release)
+    rng = case.rng
+    rows = feature_rows(*gaussian(rng, 1500, -18), 1)
+    words = trained_set(rng, 1, rows).words()
+
+    case.read(m.REG_ID, start=16, value=m.id_value(release), note='id')
+    case.load(words, 32)
+    e1 = case.swap(1, parity=0)
+
+    def counted(strobes, count, note, start=0):
+        case.strobe_train(strobes, start)
+        count = ignored_after(strobes, release, count)
+        case.read(m.REG_STATUS, start=case.quiet(), value=status(bank=1, loaded=1, ignored=count, shift=1),
+                  note=note)
+        return count
+
+    # up to 255 and beyond
+    count = counted(200, 0, 'count below the top', start=e1 + m.SWAP_DELAY + m.WINDOW + 8)
+    count = counted(60, count, 'count at the top')
+    count = counted(45, count, 'count held at the top')
+
+    # clears at the top
+    case.clear_count(0, 'clear at the top with a strobe in its cycle')
+    count = counted(0, 1, 'strobe kept by the clear')
+    count = counted(300, count, 'count back at the top')
+    case.write(m.REG_STATUS, 0x20, start=case.quiet(), expect=m.OKAY, note='clear alone at the top')
+    count = counted(0, 0, 'count cleared')
+    count = counted(90, count, 'count in the middle')
+    case.clear_count(-1, 'clear with a strobe one cycle before')
+    count = counted(0, 0, 'strobe before the clear not kept')
+
+    # core reset in mid-count
+    count = counted(120, count, 'count before the core reset')
+    r1 = odd(case.quiet() + 4)
+    q1 = case.core_reset(r1, 10)
+    case.read(m.REG_STATUS, start=q1, value=0, note='count cleared by the core reset')
+    case.strobe_train(3)
+    case.read(m.REG_STATUS, start=case.quiet(), value=status(ignored=3), note='count after the core reset')
+    case.read(m.REG_ID, value=m.id_value(release), note='id after the core reset')
+
+    end = case.done + 200
+    case.traffic(20, bursty_mostly(rng, end - 20, -18, [4]))
+    return case.finish(end + m.LATENCY + 8)
+
+
+CASES_BUILT = [workload, bubbles, swaps, shift_swap, core_reset, axi_reset, extremes, align, ignored_count]
 
 
 # FILES
@@ -788,6 +869,10 @@ def readme(cases):
         'a read at most 12. Only the output in the cycle where ``rst_n`` falls and the two cycles after',
         'it is left unchecked.',
         '',
+        'Release 2.1 reads the ID as 0x4450_4402 and stops the ignored-strobe count at 255. Its bench',
+        f'takes the bus actions of a case from ``{REVISED}/`` where that folder has them, generated with the',
+        'rule of 2.1, and shares the other files. ``ignored_count`` is a case of release 2.1 alone.',
+        '',
         '.. list-table::',
         '   :header-rows: 1',
         '   :widths: 12 8 8 6 8 58',
@@ -801,13 +886,15 @@ def readme(cases):
 
 def main():
     names = sys.argv[1:]
-    os.makedirs(CASES, exist_ok=True)
+    os.makedirs(os.path.join(CASES, REVISED), exist_ok=True)
     cases = []
     for build in CASES_BUILT:
         if names and build.__name__ not in names:
             continue
         case = build()
         case.write_files(CASES)
+        if m.revision(case.release) == 1:
+            case.revised(build).write_actions(os.path.join(CASES, REVISED))
         cases.append(case)
         summary = case.result.summary
         print(f'{case.name:12s} {summary["cycles"]:6d} cycles {summary["valid outputs"]:5d} valid outputs '

@@ -194,3 +194,100 @@ def test_strobe_racing_arm_is_rejected():
     lines[30].swap = 1
     with pytest.raises(m.ScenarioError):
         m.Engine().run(lines, actions)
+
+
+# RELEASE RULES
+
+def test_release_rules():
+    assert [m.id_value(release) for release in m.RELEASES] == [0x44504401] * 5 + [0x44504402]
+    assert m.id_value() == 0x44504401
+    assert m.count_ignored(254, '2.0') == 255 and m.count_ignored(255, '2.0') == 0
+    assert m.count_ignored(254, '2.1') == 255 and m.count_ignored(255, '2.1') == 255
+    with pytest.raises(ValueError):
+        m.id_value('3.0')
+
+
+def strobe_lines(count, strobes):
+    lines = [m.Line(rst_n=0, axi_rst_n=0) for _ in range(8)] + [m.Line() for _ in range(count - 8)]
+    for t in strobes:
+        lines[t].swap = 1
+    return lines
+
+
+def ignored_of(action):
+    return (action.rdata >> 8) & 0xFF
+
+
+@pytest.mark.parametrize('release, first, second', [('2.0', 44, 144), ('2.1', 255, 255)])
+def test_ignored_count_by_release(release, first, second):
+    strobes = [20 + 2 * k for k in range(300)] + [660 + 2 * k for k in range(100)]
+    lines = strobe_lines(1000, strobes)
+    actions = [m.Action('read', m.REG_ID, start=16),
+               m.Action('read', m.REG_STATUS, start=630),
+               m.Action('read', m.REG_STATUS, start=870)]
+    m.Engine(release=release).run(lines, actions)
+    assert actions[0].rdata == m.id_value(release)
+    assert (ignored_of(actions[1]), ignored_of(actions[2])) == (first, second)
+
+
+def clear_case(release, strobes, offset):
+    """The count after a number of ignored strobes and a clear with a strobe at an offset from it."""
+    clear = m.Action('write', m.REG_STATUS, 0x20, start=20 + 2 * strobes + 8, exact=True)
+    actions = [clear, m.Action('read', m.REG_STATUS, start=clear.start + 40)]
+    m.schedule(actions, [])
+    times = [20 + 2 * k for k in range(strobes)]
+    if offset is not None:
+        times.append(clear.event + offset)
+    lines = strobe_lines(clear.deadline + 100, times)
+    m.Engine(release=release).run(lines, actions)
+    return ignored_of(actions[1])
+
+
+@pytest.mark.parametrize('release', ['2.0', '2.1'])
+def test_clear_keeps_strobe_of_its_cycle(release):
+    for strobes in (5, 260):
+        assert clear_case(release, strobes, None) == 0
+        assert clear_case(release, strobes, -1) == 0
+        assert clear_case(release, strobes, 0) == 1
+        assert clear_case(release, strobes, 1) == 1
+
+
+def test_overrun_kept_by_clear_of_its_cycle():
+    lines = strobe_lines(300, [40, 60])
+    actions = [m.Action('write', m.REG_ARM, 1, start=16)]
+    m.schedule(actions, [])
+    clear = m.Action('write', m.REG_STATUS, 0x10, start=50, exact=True)
+    actions += [clear, m.Action('read', m.REG_STATUS, start=140)]
+    m.schedule(actions, [])
+    lines[60].swap = 0
+    lines[clear.event].swap = 1
+    m.Engine().run(lines, actions)
+    assert actions[-1].rdata & m.STATUS_FIELDS['overrun']
+
+
+def test_core_reset_clears_count():
+    strobes = [20 + 2 * k for k in range(300)]
+    lines = strobe_lines(900, strobes)
+    for t in range(680, 690):
+        lines[t].rst_n = 0
+    actions = [m.Action('read', m.REG_STATUS, start=630),
+               m.Action('read', m.REG_STATUS, start=700)]
+    m.Engine(release='2.1').run(lines, actions)
+    assert (ignored_of(actions[0]), actions[1].rdata) == (255, 0)
+
+
+def test_exact_clear_needs_a_known_cycle():
+    lines = strobe_lines(200, [])
+    actions = [m.Action('write', m.REG_ARM, 0, start=16),
+               m.Action('write', m.REG_STATUS, 0x20, start=20, exact=True)]
+    with pytest.raises(m.ScenarioError):
+        m.Engine().run(lines, actions)
+
+
+def test_strobe_racing_clear_is_rejected():
+    lines = strobe_lines(100, [])
+    actions = [m.Action('write', m.REG_STATUS, 0x20, start=16)]
+    m.schedule(actions, [])
+    lines[actions[0].event].swap = 1
+    with pytest.raises(m.ScenarioError):
+        m.Engine().run(lines, actions)

@@ -1,9 +1,9 @@
 include = ["signoff/dpd_top.limits.toml", "signoff/dpd_top.bumps.toml"]
 design = "build/eco/result_reset/design.json"
 
-# The function is that of release 1.1, so the patched RTL and bench and their synthesis serve.
-# The routed top is that of release 1.2, unchanged, and its partitions are the variant built
-# with the input hold budgets.
+# The function is that of release 1.1, so the patched RTL and bench serve. The top is laid out
+# anew from its own synthesis of that RTL, with spare cells and the port skew of release 1.2 in
+# its constraints, on the spares partition (the 1.3 input hold budgets with spare cells).
 [vars]
 partition_dir = "build/dpd_partition_spares"
 top_dir = "build/dpd_top_spares"

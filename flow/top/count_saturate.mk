@@ -266,3 +266,20 @@ runs-pictures-count-saturate: pictures-count-saturate
 function-count-saturate: eco-source-count-saturate
 	signoff run signoff/dpd_top_count_saturate.toml --only lock,design,bench \
 	  --out build/ci/function_count_saturate -j $(THREADS)
+
+# MASK LAYERS
+# The layers whose shapes differ between the streamed 2.0 and 2.1 tops, compared cell by cell.
+# No base layer may differ and no cell may be placed, removed or moved.
+MASK_LAYERS := $(PYTHON) scripts/mask_layers.py --layers $(KIT)/KLayout/asap7.lyp --top dpd_top
+
+.PHONY: mask-layers-count-saturate check-mask-layers-checks
+mask-layers-count-saturate:
+	$(call logged,$(MASK_LAYERS) --out $(SAT_CHECKS)/mask_layers.txt $(SPARE_BUILD)/final.gds $(SAT_BUILD)/final.gds,\
+	  $(SAT_CHECKS)/logs/mask_layers.log)
+	@grep -h '^mask_layers' $(SAT_CHECKS)/logs/mask_layers.log
+
+# The 1.3 top was laid out anew, so against the 2.0 top its base layers differ.
+check-mask-layers-checks:
+	$(call expect_failure,$(MASK_LAYERS) $(SPARE_BUILD)/final.gds $(BUDGET_BUILD)/final.gds,\
+	  mask_layers,^mask_layers FAIL .*base or unmapped: 1/0,1)
+	@echo "check-mask-layers-checks: the mask layer check failed on the 1.3 top"

@@ -479,3 +479,83 @@ slave through the section. The section was changed for each finding.
      - Each centre now moves onto the nearest placed cell before the group is placed, and the
        reach is measured from the group's placed cells.
      - spare check ``logic_reach`` on both levels, placement pictures of both levels
+
+Review of release 2.1
+---------------------
+
+The change of release 2.1 (the ignored-strobe count stops at 255 and the ID reads revision 2,
+made in metal from spare cells of the routed 2.0 top) was reviewed once before it was routed,
+by a reader who had only the requirements, the interface change and the spare mapping table.
+The reader worked the clear and strobe races at 0, 254 and 255, the resets, the four-state
+start and scan through the mapping, checked the gate functions against the RTL change in a
+small model of all 4,096 one-cycle cases, and listed what timing had to be measured. No fault
+was shown; each finding names a case that the table's evidence left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - At 255 an ignored strobe now meets a low count enable, which 2.0 never gave. A form of
+       bit 0's next-state gate that reads the strobe outside the enable would toggle 255 and
+       254.
+     - medium
+     - None needed: bit 0's gate is an AO32 whose hold term is bit 0 and NOT enable, as for the
+       other bits, so every bit holds when the enable is low. The mapping table now gives it.
+     - equivalence of the 2.1 netlist with the patched RTL; case ``ignored_count`` on the 2.1
+       netlist in the sign-off's gate-level runs
+   * - C2
+     - With the ID term tied off at the OA21 of read data bit 0, a read of index 0 depends on
+       the rest of that cone, which was free at index 0 in 2.0. A decode that also passes
+       index 0 would read 0x4450_4403 after ADDR bit 0 is set.
+     - medium
+     - None needed: the proof covers every index and register value.
+     - equivalence of the 2.1 netlist with the patched RTL (the ECO's job and the sign-off's
+       equiv check); ID reads of every case
+   * - C3
+     - The RTL patch is written against the 1.1 RTL while the ECO edits the 2.0 top.
+     - medium
+     - None needed: the 2.0 top is a layout of the 1.1 RTL, and the patch applies after the
+       1.1 patches with no offset or fuzz.
+     - ``make eco-source-count-saturate``, which refuses an offset or fuzz; equivalence
+   * - C4
+     - The mapping came with no bench change, so the saturation, the clear races at 255 and
+       the new ID were untested, and every released case reads the old ID.
+     - medium
+     - The bench patch adds the case ``ignored_count`` and the 2.1 bus actions of the eight
+       released cases.
+     - case ``ignored_count``, which fails on the 1.1 RTL and the 2.0 netlist
+   * - C5
+     - The new gates lengthen paths at 1 GHz and 500 MHz and load five existing nets, and no
+       timing figure was given.
+     - medium
+     - Measured on the routed 2.1 top: every path through the change meets at SS and FF with
+       the port skew.
+     - sign-off slack and electrical; worst paths through the change before and after
+       (``make eco-paths-count-saturate``)
+   * - C6
+     - Capture responses of scan patterns made for 2.0 change: a pattern that fires an ignored
+       strobe at 255 or reads ID expects the 2.0 value.
+     - medium
+     - No patterns are made in this project. Patterns for the chip must be generated on the 2.1
+       netlist, and the integration notes say so.
+     - scan shift through every chain of the 2.1 top; capture not covered
+   * - C7
+     - The interface did not say what an AXI reset alone does to the count, or which of a core
+       reset and a clear wins.
+     - low
+     - The interface now keeps the count over an AXI reset alone and lets a core reset win
+       over a strobe or a clear.
+     - case ``ignored_count`` (core reset in mid-count); case ``axi_reset``
+   * - C8
+     - The mapping described all eight next-state gates as one AO32 form, which cannot load the
+       strobe into bit 0 on a clear, and named the enable gate by net in one place and by
+       instance in another.
+     - low
+     - The table in the ECO's record gives bit 0's gate and both names for every touched gate.
+     - the ECO's record

@@ -9,25 +9,35 @@ pocket at the southwest corner and the merge stage in a pocket at the northeast 
 of the interface specification (*Fafe-DPD interface*), which stays the reference for behaviour
 at the ports.
 
-Release 2.0 is the block to integrate. Both levels are laid out again with groups of spare
-cells, so that a later logic fix can be made in metal alone (see Spare cells below). The
-partition is built from its released RTL with the input hold budgets of release 1.3, and the top
-from the RTL of release 1.1 on the released floorplan, with the released outline, pins, keep-out,
-channels, power grid and bumps, and with 25 ps of skew between the clock ports in its
-constraints from the first timing (run record *Spare cells: both levels laid out again*). The
-function is that of release 1.1. Release 1.3 is the routed top of release 1.2 (commit
+Release 2.1 is the block to integrate. It is the routed top of release 2.0 changed in metal
+and vias alone, from five of its spare cells: the ignored-strobe count in STATUS[15:8] stops at
+255, and the ID reads 0x4450_4402 (run record *ECO count_saturate*). No cell is added, moved or
+resized, the base layers are those of 2.0, and the partition is that of 2.0. Release 2.0 laid
+both levels out again with groups of spare cells, so that a later logic fix can be made in metal
+alone (see Spare cells below). Its partition is built from its released RTL with the input hold
+budgets of release 1.3, and its top from the RTL of release 1.1 on the released floorplan, with
+the released outline, pins, keep-out, channels, power grid and bumps, and with 25 ps of skew
+between the clock ports in its constraints from the first timing (run record *Spare cells: both
+levels laid out again*). The function of 2.0 is that of release 1.1. Release 1.3 is the routed top of release 1.2 (commit
 ``e426965``) with the partition built again with input hold budgets measured on that top (run
 record *Partition input hold budgets*). Release 1.2 is release 1.1 (commit ``0aabca0``) with a
 timing ECO on the routed top, which lets the chip deliver ``axi_clk`` up to 25 ps early or late
 against ``clk`` at the ports (run record *ECO port_skew: 25 ps between the clock ports*).
 Release 1.1 is release 1.0 (commit ``743b4c0``) with a functional ECO that lets a core or AXI
 reset of one clock edge act (run record *ECO result_reset: a reset of one clock edge on the
-released top*). The outline, pins and abstract of the five releases are the same, so their views
-can be exchanged without a change on the chip's side. One clean ``make signoff`` run from an
-empty build at the release commit gave SIGNOFF PASS for the three partitions and the five tops,
-with every own check passing (run record *Release 2.0*). The views for the chip are collected by
-``make handoff``, and those of releases 1.3, 1.2, 1.1 and 1.0 by ``make handoff-1.3`` and the
-like. The figures below are of release 2.0 unless they name another.
+released top*). The outline, pins and abstract of the six releases are the same, so their views
+can be exchanged without a change on the chip's side. The views for the chip are collected by
+``make handoff``, and those of releases 2.0, 1.3, 1.2, 1.1 and 1.0 by ``make handoff-2.0`` and the
+like. The figures below are of release 2.1, which are those of release 2.0 unless they name
+another.
+
+Software must tell the releases apart by ID[7:0]: 0x02 from release 2.1, 0x01 before. From 2.1
+the ignored-strobe count holds at 255 until it is cleared, where earlier releases wrap to 0, so
+255 means 255 or more strobes since the last clear or core reset. Host code that took the number
+of ignored strobes as a difference modulo 256 of two reads must read the count and then clear it
+(write 1 to STATUS[5]). A strobe in the cycle of the clear is kept, so the count then reads 1,
+also from 255. Scan patterns made for 2.0 expect the old values where they fire an ignored
+strobe at 255 or read ID, so the chip's patterns must be generated on the 2.1 netlist.
 
 Floorplan
 ---------
@@ -501,6 +511,10 @@ Every slack moves one for one with the skew. The block therefore takes ``axi_clk
 its port, against ``clk``, and the chip must hold the port skew within these limits at every
 corner. The rule replaces the 6.6 ps of release 1.1 (6.8 ps for 1.0), which still holds for
 those releases: on the 1.1 top the same measurement gives 8.4 ps early and 36.7 ps late.
+On the 2.1 top the least crossing slack at FF is 3.9 ps with ``axi_clk`` 25 ps early and
+15.9 ps with it 25 ps late, so the block takes up to 28.9 ps early and 40.9 ps late (SS: 102.7
+and 75.9 ps, TT: 58.0 and 54.1 ps). The 2.0 top gives the same figures within 0.1 ps
+(``make port-skew-figures-count-saturate``).
 
 The skew inside the block is not part of this figure. The clock skew check still holds the
 crossing register pairs within the plan's 30 ps, measured from the ports: on the 1.2 top at
@@ -687,14 +701,21 @@ A metal-only ECO uses a spare as follows:
 A fix inside the partition is made once, in the partition's own layout, which all eight copies
 share, and new partition views go with it.
 
+Release 2.1 took five spares of group 2, beside the AXI slave: an ``OAI21x1`` and an ``INVx2``
+on the count's enable, an ``INVx2`` and a ``NAND2x1`` on read data bit 1, and the ``TIEHIx1`` on
+read data bit 0, each within 15 um of the logic it serves. 172 spares are left at the top, group
+2 keeping eight logic spares, its ``TIELOx1`` and both flops, and the reach to the groups left is
+still 44.8 um. The partition's spares are all free.
+
 Views
 -----
 
-``make handoff`` collects the views of release 2.0 after ``make signoff``, from the databases
-that the sign-off runs read, and refuses to copy a file whose hash differs from those runs.
-``make handoff-1.3``, ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` do the
-same for the earlier releases into ``build/handoff-1.3`` and the like, each equal by hash to its
-release's hand-off.
+``make handoff`` collects the views of release 2.1 after ``make signoff``, from the databases
+that the sign-off runs read, and refuses to copy a file whose hash differs from those runs. The
+partition's files are those of release 2.0. ``make handoff-2.0``, ``make handoff-1.3``, ``make
+handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` do the same for the earlier releases
+into ``build/handoff-2.0`` and the like, each equal by hash to its release's hand-off (from 2.0 on,
+but for the date line of each SPEF).
 
 .. list-table::
    :header-rows: 1

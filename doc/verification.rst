@@ -341,3 +341,49 @@ of sessions with one row 1.5 ps off shows (``tests/cases/view_timing_bad_gap``).
 
 A spare that a later ECO takes into use is not covered by these runs. That ECO's own sign-off
 configuration, with its [frozen] base layers, and its own checks cover it.
+
+Release 2.1
+-----------
+
+Release 2.1 stops the ignored-strobe count at 255 and reads revision 2 in the ID, by a metal-only
+ECO of the routed 2.0 top (record ``runs/2026-12-22-eco-count-saturate.rst``). Its copy takes the
+three 1.1 patches and then ``eco/count_saturate/rtl.patch`` and ``tb.patch``.
+
+- The model takes each release's rule as an option, the released rule by default, so every
+  released case regenerates byte for byte. The generator also writes the 2.1 bus actions of the
+  eight released cases into ``tests/cases/revision2/`` (every case reads ID, and ``swaps`` reads
+  the count after 258 ignored strobes), with the stimulus, outputs and action timing checked
+  equal, and the 2.1 bench reads a case's actions from there when they exist.
+- The case ``ignored_count`` takes the count to 255 and past it, clears it at 255 with an
+  ignored strobe in the clear's own cycle and one cycle before it, clears it alone, resets the
+  core in mid-count and reads ID. A STATUS write is placed on a known cycle (``exact`` in the
+  model) only when the action before it has surely ended, so that it can meet a strobe. The pair
+  of clears with the strobe in and one cycle before the clear's cycle pins that cycle: a clear
+  one cycle early or late fails one of them.
+- The case fails on the 1.1 RTL and on the 2.0 top's netlist (the ID, and with the old ID
+  expected, the count at 255), and passes on the patched RTL and on the 2.1 netlist. Hand
+  mutants of each changed line fail it. The bench runs twelve cases and runs, the sign-off's
+  limit, so a further run must replace one.
+
+CI adds ``signoff run --only lock,design,bench`` under ``signoff/dpd_top_count_saturate.toml``
+(``make function-count-saturate``), which runs the 2.1 bench with the new case on the patched RTL.
+The full sign-off repeats it with coverage, mutants and the gate-level runs of the ECO netlist.
+
+The own checks of the 2.0 top run on the 2.1 top with the 2.0 partition (``make
+own-checks-count-saturate``). Four are new or changed:
+
+- the spare check reads the spares in use from the ECO, checks that each drives a load and has
+  no input left on its tie net, and gives the counts and reach of the spares left. It fails on
+  the 2.0 top with the same list (``make check-count-saturate-checks``).
+- ``scripts/mask_layers.py`` (``make mask-layers-count-saturate``) compares the streamed 2.0 and
+  2.1 tops cell by cell and layer by layer and fails on a base layer or a placed cell that
+  differs. It fails on the 1.3 top (``make check-mask-layers-checks``).
+- ``scripts/eco_paths.tcl`` (``make eco-paths-count-saturate``) gives the worst setup at SS and
+  hold at FF through the touched gates and the spares in use, on the sign-off netlists and
+  parasitics of both tops. It is a figure for the record.
+- ``make port-skew-figures-count-saturate`` gives the crossing slack with ``axi_clk`` 25 ps
+  early, on time and late, as for release 1.2.
+
+The start check refuses a DEF of another hash (``tests/cases/eco_spares_start_bad.sha256``, the
+1.3 top under the 2.0 hash). No test patterns are made in this project, so the capture
+responses that the change alters are not covered; scan shift through every chain is.

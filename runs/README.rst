@@ -325,3 +325,13 @@ a run, named by date and subject.
      - 0
      - 0
      - 13,728 / 1,865 (2.0 top); 12,012 / 1,775 (2.0 partition)
+   * - `2026-12-22-eco-count-saturate <2026-12-22-eco-count-saturate.rst>`_
+     - 2.1 top: metal-only ECO on the routed 2.0 top, five spares of group 2, 11 nets rerouted
+     - GDS, full sign-off: SIGNOFF FAIL on the goal cells_added (1, a count of the tool; no cell
+       added) and the record (no row yet), every other check passes; own checks pass
+     - +110.9
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 13,728 / 1,865

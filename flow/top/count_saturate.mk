@@ -134,6 +134,7 @@ budget-check-count-saturate: $(SAT_ARRIVALS)
 
 $(SAT_CHECKS)/arrival/arrival_%.tsv: $(foreach corner,$(BUDGET_CORNERS),$(SPARE_CHECKS)/arrival/partition_clock_$(corner).txt) \
                                    $(SAT_SIGNOFF)/report.json scripts/partition_arrival.tcl $(PORT_SDC)
+	@mkdir -p $(@D)
 	$(call logged,ARRIVAL_MODE=$(call budget_arrival_part,1) ARRIVAL_CORNER=$(call budget_arrival_part,2) \
 	  ARRIVAL_NETLIST=$(SAT_SIGNOFF)/layout/final.v ARRIVAL_SPEF=$(SAT_SIGNOFF)/parasitics/$(call budget_arrival_part,2).spef \
 	  ARRIVAL_PARTITION_MEAN=$(SPARE_CHECKS)/arrival/partition_clock_$(call budget_arrival_part,2).txt ARRIVAL_OUT=$@ \
@@ -166,8 +167,13 @@ $(SAT_SKEW_RUNS): clock-skew-count-saturate-%:
 	@cat $(SAT_CHECKS)/timing/skew_$*.txt
 	@grep -h '^clock_skew' $(SAT_CHECKS)/logs/skew_$*.log
 
-final-counts-count-saturate:
-	$(CELL_COUNT) --lib $(SPARE_VIEWS)/dpd_partition_SS.lib --top dpd_top $(SAT_BUILD)/final.v
+final-counts-count-saturate: $(SAT_BUILD)/reports/final_count.rpt
+
+$(SAT_BUILD)/reports/final_count.rpt: $(SAT_BUILD)/final.odb
+	@$(CELL_COUNT) --lib $(SPARE_VIEWS)/dpd_partition_SS.lib --top dpd_top $(SAT_BUILD)/final.v > $@.new || \
+	  { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
 
 check-layout-count-saturate: export CHECK_DESIGN := top
 check-layout-count-saturate: export CHECK_STAGE := final
@@ -232,13 +238,13 @@ $(SAT_PATH_RUNS): eco-paths-count-saturate-%:
 	@grep -h '^eco_paths' $(SAT_CHECKS)/logs/paths_$(subst -,_,$*).log
 
 # PICTURES
-# A close-up of the spare group in use with its cells and the rerouted nets highlighted, and
-# the routed 2.1 top. make runs-pictures-count-saturate copies them to runs/pictures.
+# The routed 2.1 top and a close-up of the spare group in use, with the spares in use and the
+# rerouted nets highlighted. make runs-pictures-count-saturate copies them to runs/pictures.
 SAT_PICTURES := build/h_pictures/count_saturate
-SAT_WINDOWS := eco_spares {36 52 60 72}
+SAT_WINDOWS := eco_spares {36 52 60 72} eco_top {0 0 491.292 211.68}
 
 .PHONY: pictures-count-saturate runs-pictures-count-saturate
-pictures-count-saturate: $(SAT_PICTURES)/eco_spares.png $(SAT_PICTURES)/top_route_2.1.png
+pictures-count-saturate: $(SAT_PICTURES)/eco_spares.png
 
 $(SAT_PICTURES)/eco_spares.png: $(SAT_BUILD)/final.def scripts/eco_picture.tcl
 	@mkdir -p $(@D)
@@ -247,17 +253,12 @@ $(SAT_PICTURES)/eco_spares.png: $(SAT_BUILD)/final.def scripts/eco_picture.tcl
 	  PICTURE_WIDTH=420 PICTURE_DIR=$(@D) PICTURE_WINDOWS="$(SAT_WINDOWS)" timeout 900 \
 	  openroad -exit -no_init -no_splash -threads 4 scripts/eco_picture.tcl,$(@D)/eco_picture.log)
 	@grep -h '^eco_picture' $(@D)/eco_picture.log
-	@size=$$(stat -c %s $@); test $$size -lt 200000 || { echo "picture: $@ has $$size bytes"; rm $@; exit 1; }
-
-$(SAT_PICTURES)/top_route_2.1.png: $(SAT_BUILD)/final.def scripts/layout_picture.tcl
-	@mkdir -p $(@D)
-	$(call logged,QT_QPA_PLATFORM=offscreen PARTITION_VIEWS=$(SPARE_VIEWS) PICTURE_SETUP=flow/top/setup.tcl PICTURE_DEF=$< \
-	  PICTURE_WIDTH=560 PICTURE_PNG=$@ openroad -exit -no_init -no_splash -threads 1 scripts/layout_picture.tcl,$(@D)/route_picture.log)
-	@size=$$(stat -c %s $@); test $$size -lt 200000 || { echo "picture: $@ has $$size bytes"; rm $@; exit 1; }
+	@for picture in $(@D)/eco_spares.png $(@D)/eco_top.png; do size=$$(stat -c %s $$picture); \
+	  test $$size -lt 200000 || { echo "picture: $$picture has $$size bytes"; rm $$picture; exit 1; }; done
 
 runs-pictures-count-saturate: pictures-count-saturate
 	@mkdir -p runs/pictures
-	cp $(SAT_PICTURES)/eco_spares.png $(SAT_PICTURES)/top_route_2.1.png runs/pictures/
+	cp $(SAT_PICTURES)/eco_spares.png $(SAT_PICTURES)/eco_top.png runs/pictures/
 
 # CONTINUOUS INTEGRATION
 # The patches must apply to the frozen files, and the 2.1 bench, with its new case, must pass

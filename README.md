@@ -131,13 +131,14 @@ verdict is the project's sign-off.
 | `make ci` | the test command that CI runs (below) |
 | `make place-partition`, `make place-top` | each level from RTL through placement, into `build/` |
 | `make backend-partition` | partition clock tree, routing, fill, GDS and timing views |
-| `make signoff` | both levels from a clean checkout to GDS, the partitions of releases 1.3 and 2.0, the two ECOs on the routed top, the top of release 2.0, the sign-off command on the three partitions and the 1.0, 1.1, 1.2, 1.3 and 2.0 tops, and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, the partitions of releases 1.3 and 2.0, the two ECOs on the routed 1.0 and 1.1 tops, the top of release 2.0 and its metal-only ECO of release 2.1, the sign-off command on the three partitions and the 1.0, 1.1, 1.2, 1.3, 2.0 and 2.1 tops, and the project's own checks |
 | `make eco-result-reset` | the ECO of release 1.1 on the routed 1.0 top (after the 1.0 top is built), into `build/eco/result_reset/` |
 | `make eco-port-skew` | the ECO of release 1.2 on the routed 1.1 top (after the 1.1 top's sign-off), into `build/eco/port_skew/` |
 | `make measure-port-skew`, `make port-skew-figures` | the 1.1 top timed with the port skew, and the crossing slack of the 1.2 top with `axi_clk` 25 ps early, on time and late |
 | `make partition-hold-budget` | the partition of release 1.3 (variant `hold_budget`), into `build/dpd_partition_hold_budget/` |
 | `make measure-hold-budget` | the earliest arrival at every partition input on the routed 1.2 top, and the released partition's hold buffers by place (after `make signoff`) |
-| `make handoff` | the release 2.0 hand-off: GDS, LEF, Liberty at SS, TT and FF, netlist, the sign-off's SPEF at SS and FF, and a stand-alone SDC per mode with the port skew, of the top and the partition, their timing, IR and cell-list reports, and a fresh-session timing of the views held within 1 ps of the flat check, in `build/handoff/` (after `make signoff`) |
+| `make handoff` | the release 2.1 hand-off (the 2.0 partition's files with the 2.1 top's): GDS, LEF, Liberty at SS, TT and FF, netlist, the sign-off's SPEF at SS and FF, and a stand-alone SDC per mode with the port skew, of the top and the partition, their timing, IR and cell-list reports, and a fresh-session timing of the views held within 1 ps of the flat check, in `build/handoff/` (after `make signoff`) |
+| `make handoff-2.0` | the same for release 2.0, in `build/handoff-2.0/` |
 | `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | the same for the earlier releases, with the flow's SPEF and the released SDC, in `build/handoff-1.3/` and the like |
 | `make pictures`, `make runs-pictures` | layout pictures shaded by unit and drop maps, and their copies in `runs/pictures/` |
 | `make pictures-result-reset`, `make runs-pictures-result-reset` | close-ups of the 1.1 ECO's cells and the routed 1.1 top, and their copies in `runs/pictures/` |
@@ -146,6 +147,10 @@ verdict is the project's sign-off.
 | `make partition-spares`, `make top-spares` | the partition and the top of release 2.0 (variants `spares`), into `build/dpd_partition_spares/` and `build/dpd_top_spares/`; the top after the 1.0 top |
 | `make own-checks-spares`, `make check-spares-checks` | the own checks of the 2.0 top, the spare check of both levels and the hold buffers by clock, and their bad inputs (after the 2.0 sign-off runs) |
 | `make runs-pictures-spares` | placement pictures of both 2.0 levels with the spares marked, into `runs/pictures/` |
+| `make eco-count-saturate` | the metal-only ECO of release 2.1 on the routed 2.0 top, into `build/eco/count_saturate/`, with its GDS |
+| `make own-checks-count-saturate`, `make check-count-saturate-checks`, `make check-mask-layers-checks` | the own checks of the 2.1 top, the spare check of the spares left, the crossing slack at fixed port skews, and the bad inputs (after the 2.1 sign-off run) |
+| `make eco-paths-count-saturate`, `make mask-layers-count-saturate` | the worst paths through the change on the 2.0 and 2.1 tops, and the mask layers that differ between them |
+| `make runs-pictures-count-saturate` | the routed 2.1 top and a close-up of the spares in use, into `runs/pictures/` |
 | `make bump-sources` | the bump array of the top's IR analysis, written from the final grid into `signoff/dpd_top.bumps.toml` |
 
 `make ci` runs the model's self-checks, checks that the committed cases are the generator's

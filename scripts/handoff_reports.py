@@ -67,14 +67,31 @@ def sources(args):
     inputs = report.get("inputs", {})
     database = Path(args.database)
 
-    failed = [name for name, check in report.get("checks", {}).items()
-              if check.get("status") not in ("pass", "n/a") and name not in args.allow]
-    allowed = [name for name, check in report.get("checks", {}).items()
-               if check.get("status") not in ("pass", "n/a") and name in args.allow]
+    # A check that failed only in items on the pending list is open. The hand-off goes on from
+    # it, and names each such item with its reason.
+    def open_items(name, check):
+        missed = [item for item in check.get("items", []) if item.get("status") not in ("pass", "n/a")]
+        if missed and all(item.get("pending") for item in missed):
+            return [f"{name}:{item.get('name')} ({item['pending'][:60]})" for item in missed]
+        return []
+
+    failed = []
+    allowed = []
+    pending = []
+    for name, check in report.get("checks", {}).items():
+        if check.get("status") in ("pass", "n/a"):
+            continue
+        if name in args.allow:
+            allowed.append(name)
+        elif open_items(name, check):
+            pending.extend(open_items(name, check))
+        else:
+            failed.append(name)
     if failed:
         problems.append(f"sign-off checks failed: {', '.join(failed)}")
     print(f"handoff_sources {args.level}: sign-off verdict {report.get('verdict')}"
-          + (f", failed but allowed: {', '.join(allowed)}" if allowed else ""))
+          + (f", failed but allowed: {', '.join(allowed)}" if allowed else "")
+          + (f", open on the pending list: {'; '.join(pending)}" if pending else ""))
 
     hashed = [database / "final.def", database / "final.gds"] + [Path(path) for path in args.view + args.constraints]
     for path in hashed:

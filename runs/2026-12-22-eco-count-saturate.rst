@@ -124,8 +124,8 @@ detail. Every other wire within 15 um of a changed net's cells (3,151 nets) is h
 wire during the route, as in release 1.1, and ``scripts/def_splice.py`` then puts the start
 wiring back on every net but the eleven, which it found unchanged. No cell is inserted, moved,
 resized or refilled. The detailed route left one violation after its first pass and none after
-the second; the spliced layout has none. The whole stage, with the finish session and its
-timing, runs in under two minutes.
+the second; the spliced layout has none. On eight threads the edit and route took 5 s, the
+splice 3 s, the finish session with its extraction and timing 5 s and the GDS merge 6 s.
 
 .. code-block:: none
 

@@ -737,8 +737,8 @@ timing exception with its reason. From release 2.0 the top's SDC carries the por
 sign-off times it, as clock uncertainty between ``clk`` and ``axi_clk``, and each level's SPEF is
 the sign-off's own extraction. The sign-off extracts with one set of RC rules for the slow and
 the fast corner, so the SS and FF files of a level are one extraction under two names. Timed
-flat from these files alone, the views of release 2.0 give 33.9 ps of setup slack at SS and
-3.9 ps of hold slack at FF in mode ``func``, the flat check's figures to the 0.1 ps that both
+flat from these files alone, the views of release 2.1 (as those of 2.0) give 33.9 ps of setup
+slack at SS and 3.9 ps of hold slack at FF in mode ``func``, the flat check's figures to the 0.1 ps that both
 report. The hand-off
 fails on a gap over 1 ps. Port budgets count from the mean arrival at the port registers in the
 project's constraints, which a plain number cannot follow, so the output ports read up to
@@ -760,32 +760,35 @@ What was checked
      - result
      - from
    * - sign-off verdict
-     - SIGNOFF PASS for the 1.0, 1.3 and 2.0 partitions and the 1.0, 1.1, 1.2, 1.3 and 2.0 tops
-     - clean sign-off run of each configuration
+     - SIGNOFF PASS for the 1.0, 1.3 and 2.0 partitions and the 1.0, 1.1, 1.2, 1.3 and 2.0
+       tops; SIGNOFF OPEN for the 2.1 top, every check passing but the goal ``cells_added``,
+       which the sign-off miscounts (a pending item of the tool; no cell was added, and the mask
+       layer check shows no placed cell and no base layer changed)
+     - clean sign-off run of each configuration at the 2.1 release commit
    * - setup at SS, hold at FF, mode ``func``
-     - top +110.9 ps and +4.0 ps with 25 ps of port skew (1.3: +82.8 ps and +3.0 ps),
+     - top +110.9 ps and +4.1 ps with 25 ps of port skew (2.0: +110.9 ps and +4.0 ps),
        partition +34.1 ps and +8.3 ps (1.3: +32.6 ps and +9.2 ps)
      - clean sign-off run of each configuration
    * - skew between the clock ports
-     - timed at 25 ps either way, in both modes at every corner (the 1.2 top took ``axi_clk``
-       up to 28.0 ps early and 36.8 ps late)
-     - 2.0 top sign-off; crossing slack at a fixed skew on the 1.2 sign-off's netlist
+     - timed at 25 ps either way, in both modes at every corner; at a fixed skew the 2.1 top
+       takes ``axi_clk`` up to 28.9 ps early and 40.9 ps late at FF
+     - 2.1 top sign-off; crossing slack at a fixed skew on the 2.1 sign-off's netlist
    * - partition input hold budgets
-     - the 2.0 top delivers every interface at or after its budget at FF, TT and SS
-     - budget check on the 2.0 top
+     - the 2.1 top delivers every interface at or after its budget at FF, TT and SS
+     - budget check on the 2.1 top
    * - flat timing across both levels
-     - setup +33.9 ps (SS), hold +3.9 ps (FF) with the port skew (1.3: +31.4 ps and +3.0 ps)
+     - setup +33.9 ps (SS), hold +3.9 ps (FF) with the port skew (2.0: the same)
      - flat timing check
    * - port register spread around the mean (SS)
      - ``clk`` 13.0 ps, ``axi_clk`` 12.8 ps (limits 50 and 100 ps)
      - top sign-off, clocks check
    * - skew at the crossing registers
-     - 24.4 ps (SS), 22.4 ps (FF), limit 30 ps (1.3: 20.4 ps and 23.5 ps)
+     - 24.4 ps (SS), 22.4 ps (FF), limit 30 ps (2.0: the same)
      - clock skew check
    * - spare cells
      - planned mix and count at both levels, ties, open outputs, no scan pin, ungated clock
        leaves, reach within the limits, none banned
-     - spare check of both 2.0 levels
+     - spare check of both 2.0 levels, and of the 172 spares that 2.1 leaves
    * - reset
      - core and AXI resets of one clock edge taken, no result from before a reset on ``dout``
      - bench ``short_reset`` on RTL and netlists, four-state check with one-edge resets
@@ -806,12 +809,13 @@ What was checked
      - scan shift check
    * - keep-out, pin positions, partition placement, scan chains, routing layers
      - as given above
-     - layout check of the final databases of the 1.1, 1.2, 1.3 and 2.0 tops
+     - layout check of the final databases of the 1.1, 1.2, 1.3, 2.0 and 2.1 tops
    * - outline and pins
-     - the 2.0 partition and top keep the released outline, pins and pin order
-     - sign-off ``frozen`` against the 1.0 final DEFs
+     - the 2.0 partition and top keep the released outline, pins and pin order; the 2.1 top
+       also the 2.0 placement, clock tree and base layers
+     - sign-off ``frozen`` against the 1.0 final DEFs, and the 2.1 top against the 2.0 one
    * - DRC, LVS
-     - pass at both levels and on the ECO and 2.0 tops
+     - pass at both levels and on the ECO, 2.0 and 2.1 tops
      - clean sign-off run of each configuration
 
 The following were not checked:
@@ -821,9 +825,8 @@ The following were not checked:
 - The drop with the chip's own bump map. The figures above rest on the plan's bump array.
 - A port skew that changes with the corner. The sign-off timed one value, 25 ps either way, at
   every corner; the limits above come from the slack at each corner.
-- The crossing slack at a fixed port skew on releases 1.3 and 2.0. The 2.0 sign-off timed the
-  25 ps skew in both modes at every corner, and the figures above are of the 1.2 top.
-- A metal-only ECO with the spares. No spare has been taken into use.
+- The crossing slack at a fixed port skew on releases 1.3 and 2.0 (their sign-offs timed the
+  25 ps skew in both modes at every corner); it was measured on the 1.2 and 2.1 tops.
 - Timing, power and drop with a characterized SRAM. Every figure that involves the SRAMs rests on
   their typical-only model and is an estimate: paths through the SRAMs (timed with a 10% derate),
   power and IR drop.

@@ -335,3 +335,15 @@ a run, named by date and subject.
      - 0
      - 0
      - 13,728 / 1,865
+   * - `2026-12-22-release-2.1 <2026-12-22-release-2.1.rst>`_
+     - all, clean ``make signoff`` at ``7f7bf0f`` (release 2.1)
+     - GDS, full sign-off: SIGNOFF PASS for the 1.0, 1.3 and 2.0 partitions and the 1.0, 1.1,
+       1.2, 1.3 and 2.0 tops; SIGNOFF OPEN for the 2.1 top on the pending goal cells_added (a
+       count of the tool), with the mask layer check standing in; own checks pass; hand-offs
+       built, equal to those rebuilt at ``e4f8da5``; CI pass
+     - +110.9 (2.1 top), +34.1 (2.0 partition)
+     - 0
+     - +4.1 (2.1 top), +8.3 (2.0 partition)
+     - 0
+     - 0
+     - 13,728 / 1,865 (2.1 top)

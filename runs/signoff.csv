@@ -56,6 +56,21 @@ dpd_top,setup_slack_ns,0.117506
 dpd_top,synth_cells,7541
 dpd_top,timed_endpoints,14332
 dpd_top,wire_length_um,442026
+dpd_top_count_saturate,bench_gsps,1
+dpd_top_count_saturate,bench_latency_cycles,30
+dpd_top_count_saturate,cell_area_um2,1864.94
+dpd_top_count_saturate,core_area_um2,100979
+dpd_top_count_saturate,die_area_um2,103997
+dpd_top_count_saturate,excepted_endpoints,8
+dpd_top_count_saturate,exceptions,6
+dpd_top_count_saturate,hold_slack_ns,0.004062
+dpd_top_count_saturate,max_delays_ns,1
+dpd_top_count_saturate,period_ns,1
+dpd_top_count_saturate,power_mw,143.019
+dpd_top_count_saturate,setup_slack_ns,0.110877
+dpd_top_count_saturate,synth_cells,7572
+dpd_top_count_saturate,timed_endpoints,14340
+dpd_top_count_saturate,wire_length_um,443655
 dpd_top_hold_budget,bench_gsps,1
 dpd_top_hold_budget,bench_latency_cycles,30
 dpd_top_hold_budget,cell_area_um2,1855.25

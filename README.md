@@ -9,7 +9,7 @@ sample order, so the block returns one predistorted sample per cycle, exactly 30
 its input. Weights are loaded over AXI4-Lite into the shadow banks of all partitions at once
 and swapped in by a frame-timer strobe.
 
-![placement of the release 2.0 top, spare cells in red](runs/pictures/top_spares.png)
+![the routed release 2.1 top, the spares in use in red and the rerouted nets in yellow](runs/pictures/eco_top.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and register map are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -21,7 +21,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and register map ar
 
 A release is named by its commit: the first commit at which a clean `make signoff` from a
 fresh clone gives SIGNOFF PASS for every configuration with the own checks passing, `make
-handoff` builds its views and CI passes.
+handoff` builds its views and CI passes. Release 2.1 is named by the commit of its clean run,
+at which every configuration but the 2.1 top passed and that top is SIGNOFF OPEN on one item of
+the tool (see Status): it is released with that item open, not signed off.
 
 | release | commit | what changed | verdicts |
 |---|---|---|---|
@@ -30,36 +32,43 @@ handoff` builds its views and CI passes.
 | 1.2 | `e426965` | timing ECO on the routed 1.1 top: the block takes up to 25 ps of skew between the `clk` and `axi_clk` ports either way (design review I10); 428 delay buffers added, 675 nets rerouted, no cell moved, removed or resized; function as 1.1 | SIGNOFF PASS partition, 1.0 top, 1.1 top and 1.2 top (30 checks) with the port skew in, own checks pass on the 1.2 top, hand-off built, CI pass ([record](runs/2026-12-21-release-1.2.rst)) |
 | 1.3 | `8b13a7b` | partition built again with minimum input delays measured on the routed 1.2 top (design review B1 to D4): 521 of the 530 hold buffers behind its input pins gone, 519 cells and 2.3% of cell area fewer; the routed 1.2 top unchanged, streamed and timed with it; function as 1.1 | SIGNOFF PASS 1.0 partition, 1.3 partition (29 checks), 1.0, 1.1, 1.2 and 1.3 tops (29 checks) with the port skew in, own checks pass on the 1.3 top, hand-off built, CI pass ([record](runs/2026-12-21-release-1.3.rst)) |
 | 2.0 | `e4f8da5` | both levels laid out again with spare cell groups for metal-only changes (design review S1 to S6): the partition from its RTL with the 1.3 hold budgets and 16 groups, the top from the 1.1 RTL on the released floorplan and pins with the port skew from its first timing and 12 groups; hand-off SPEF from the sign-off's extraction and hand-off SDC with the port skew; function as 1.1 | SIGNOFF PASS 1.0, 1.3 and 2.0 partitions (29 checks), 1.0, 1.1, 1.2, 1.3 and 2.0 tops (30 checks), own checks pass on the 2.0 top, hand-off built, CI pass ([record](runs/2026-12-22-release-2.0.rst)) |
+| 2.1 | `7f7bf0f` | metal-only functional ECO on the routed 2.0 top from five spare cells: the ignored-strobe count in STATUS[15:8] saturates at 255 and ID reads 0x4450_4402; no cell added, removed, moved or resized, 11 nets rerouted, M2 to M5 and V1 to V4 changed, no base layer; RTL and bench changes as patches in [eco/count_saturate](eco/count_saturate); partition as 2.0 | SIGNOFF PASS for every configuration of 2.0 and before; **SIGNOFF OPEN** for the 2.1 top (29 checks pass, the goal `cells_added` open on a pending row with a 'tool:' reason, the mask layer check standing in); own checks pass on the 2.1 top, hand-off built, CI pass ([record](runs/2026-12-22-release-2.1.rst)) |
 
 Earlier releases stay buildable: the RTL and bench of 1.0 are frozen, the 1.1 patches and the
 released constraints are unchanged, the released partitions and tops rebuild byte for byte,
-`make signoff` still rebuilds and signs off every earlier top, and `make handoff-1.3`, `make
-handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` build their views, equal by hash to
-those of the releases.
+`make signoff` still rebuilds and signs off every earlier top, and `make handoff-2.0`, `make
+handoff-1.3`, `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` build their views,
+equal by hash to those built at the release commits (SPEF date lines aside).
 
 ## Status
 
-**Release 2.0 is signed off.** One clean `make signoff` from a fresh clone (empty `build/`,
-empty `HOME`) at commit `e4f8da5` rebuilt every released level, laid both levels of 2.0 out
-again, and gave **SIGNOFF PASS** for the 1.0, 1.3 and 2.0 partitions and the 1.0, 1.1, 1.2, 1.3
-and 2.0 tops, the last three with 25 ps of skew between the clock ports in both modes. Every own
-check passed on the ECO tops, the 1.3 top and the 2.0 top: flat timing across the hierarchy in
-both modes at SS and FF (with the port skew on the 1.2, 1.3 and 2.0 tops), the partition input
-budget check, scan shift through all 28 chains, the four-state reset check (with eight-cycle and
-one-edge resets), clock skew at the port and crossing registers, cell counts, the count of the
-partition's hold buffers by place, the spare check of both levels, the layout checks of the
-final databases, the equivalence of each ECO netlist with the patched RTL, and the bad inputs of
-every own check (record [2026-12-22-release-2.0](runs/2026-12-22-release-2.0.rst), work record
-[2026-12-22-spares](runs/2026-12-22-spares.rst)).
+**Release 2.1 is built, and its top is not signed off by the sign-off command: SIGNOFF OPEN on
+one goal whose reason is the tool's.** One clean `make signoff` from a fresh clone (empty
+`build/`, empty `HOME`) at commit `7f7bf0f` rebuilt every released level byte for byte, made
+the metal-only ECO of release 2.1 on the routed 2.0 top, and gave **SIGNOFF PASS** for the 1.0,
+1.3 and 2.0 partitions and the 1.0, 1.1, 1.2, 1.3 and 2.0 tops. The 2.1 top passed 29 checks
+and is **SIGNOFF OPEN** on its goal `cells_added`: the sign-off's frozen figure counts the spare
+TIEHI that the ECO connects as an added cell (1) because it had no connection in 2.0, while no
+cell was added. The row is in [signoff/pending](signoff/pending) with a reason that starts with
+'tool:', and the project's mask layer check (no placed cell added, removed or moved, no base
+layer changed, only M2 to M5 and V1 to V4 differing) stands in for it. Every own check passed on
+the 2.1 top: flat timing across the hierarchy in both modes at SS and FF with the port skew, the
+partition input budget check, scan shift through all 28 chains, the four-state reset check
+(eight-cycle and one-edge resets), crossing skew, cell counts and cell list, the layout checks,
+the bump sources, the spare check of the spares left, the crossing slack at fixed port skews,
+the equivalence of the ECO netlist with the patched RTL, and the bad inputs of each (record
+[2026-12-22-release-2.1](runs/2026-12-22-release-2.1.rst), work record
+[2026-12-22-eco-count-saturate](runs/2026-12-22-eco-count-saturate.rst)). Release 2.0 stays
+signed off as it was.
 
-Still open, as the run records list them ([signoff/pending](signoff/pending) is empty):
+Still open, as the run records list them:
 
-- No spare has been taken into use: the spares, their reach and the way a metal-only change
-  uses them (*Fafe-DPD integration notes*, Spare cells) are not yet proven by an ECO.
+- The 2.1 top's goal `cells_added` (above), the one row of [signoff/pending](signoff/pending).
 - Power and IR drop rest on the SRAM's typical-only view (estimates). The sign-off adds 4 mW to
   each SRAM on top of the 2.8 mW of its view, so each counts about 6.8 mW.
-- One mutant of the ECO and 2.0 tops' control draw survives (two of the 1.0 top's), reasoned
-  unreachable in [doc/verification.rst](doc/verification.rst).
+- One mutant of the ECO, 2.0 and 2.1 tops' control draw survives (two of the 1.0 top's),
+  reasoned unreachable in [doc/verification.rst](doc/verification.rst). The draw left the lines
+  that 2.1 changes alone; eight hand mutants of them each fail the case `ignored_count`.
 - The rtl check rests 451 of 6,398 compare points of the 2.0 partition (the accumulators) on
   random cycles, not on a proof.
 - The hand-off's SS and FF parasitics of each level are one extraction, as sign-off makes it
@@ -67,18 +76,24 @@ Still open, as the run records list them ([signoff/pending](signoff/pending) is 
   extraction without the port skew.
 - The 2.0 partition's final scan enable tree has nets of up to 41 loads, over the 32 that its
   placement keeps. Slew and capacitance pass sign-off.
-- The chip must hold `axi_clk` within 25 ps of `clk` at the ports. The 2.0 top was timed with
-  that skew at every corner, and its crossing slack at a fixed skew was not measured.
+- No test patterns are made here; the chip's patterns must be generated on the 2.1 netlist.
 - After an AXI reset of one edge, a transfer presented at the first `axi_clk` edge that samples
   `axi_rst_n` high is dropped; the interface states the AXI4 rule that forbids it (design review
   E1).
 
+The chip must hold `axi_clk` within 25 ps of `clk` at the ports. The 2.1 top, timed with that
+skew at every corner, was also measured at fixed skews: at FF it takes up to 28.9 ps with
+`axi_clk` early and 40.9 ps late (3.9 ps of crossing slack at 25 ps early), which closes the
+item that release 2.0 left open.
+
 The RTL of release 1.0 is frozen (RTL freeze at commit `cf2a2c3`), releases 1.1 and 2.0 change
-the top's RTL only through [eco/result_reset](eco/result_reset), and the other releases do not
-change it. The table gives the targets of the requirements against the figures of the clean run
-at commit `e4f8da5` (figures in `runs/signoff.csv`): the partition and the top of release
-2.0, timed with 25 ps of skew between the clock ports, with release 1.3's figure in brackets
-where the two are compared. The last column names the check that measured
+the top's RTL only through [eco/result_reset](eco/result_reset), release 2.1 through
+[eco/count_saturate](eco/count_saturate) after those, and the other releases do not change it. 
+
+The table gives the targets of the requirements against the figures of the clean run at commit
+`7f7bf0f` (figures in `runs/signoff.csv`), timed with 25 ps of skew between the clock ports:
+the partition of release 2.0, which release 2.1 keeps, with release 1.3's figure in brackets,
+and the top of release 2.1, with release 2.0's figure in brackets, where the two are compared. The last column names the check that measured
 each figure; the project's own checks are described in [doc/verification.rst](doc/verification.rst).
 Power and IR drop rest on the SRAM's typical-only view and are estimates.
 
@@ -88,14 +103,14 @@ The design is smaller than the requirements estimated. A partition synthesizes t
 unit is at full width, and the requirements forbid logic added to reach a size, so `LANES` stays
 at 24 and the planned sizes are 11,000 and 7,500 (*Fafe-DPD design plan*, Area and cell list).
 
-| target | required | partition (release 2.0) | top (release 2.0) | run |
+| target | required | partition (releases 2.0 and 2.1) | top (release 2.1) | run |
 |---|---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | +34.1 ps (+32.6) | +110.9 ps (+82.8) | signoff slack |
-| hold at FF (and SS, TT) | slack >= 0 | +8.3 ps (+9.2) | +4.0 ps (+3.0) | signoff slack |
-| skew between the `clk` and `axi_clk` ports | 25 ps either way (release 1.2) | | timed in from the first placement | signoff slack |
-| flat timing across both levels | slack >= 0 | | setup +33.9 ps (SS), hold +3.9 ps (FF), with the port skew (+31.4, +3.0) | `scripts/flat_timing.tcl` |
-| partition input hold budgets | weights 30, samples 45, reset 75 ps (release 1.3) | | delivered: 31.1, 53.9, 86.6 ps at FF (38.1, 53.2, 80.7) | `scripts/partition_arrival.tcl`, `scripts/arrival_table.py` |
-| clk to axi_clk skew at crossing registers | <= 30 ps (plan) | | 24.4 ps (SS), 22.4 ps (FF) (20.4, 23.5) | `scripts/clock_skew.tcl` |
+| core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | +34.1 ps (+32.6) | +110.9 ps (+110.9) | signoff slack |
+| hold at FF (and SS, TT) | slack >= 0 | +8.3 ps (+9.2) | +4.1 ps (+4.0) | signoff slack |
+| skew between the `clk` and `axi_clk` ports | 25 ps either way (release 1.2) | | timed in from the first placement; at fixed skews, up to 28.9 ps early and 40.9 ps late at FF (not measured) | signoff slack, `make port-skew-figures-count-saturate` |
+| flat timing across both levels | slack >= 0 | | setup +33.9 ps (SS), hold +3.9 ps (FF), with the port skew (+33.9, +3.9) | `scripts/flat_timing.tcl` |
+| partition input hold budgets | weights 30, samples 45, reset 75 ps (release 1.3) | | delivered: 31.1, 53.9, 86.6 ps at FF (31.1, 53.9, 86.6) | `scripts/partition_arrival.tcl`, `scripts/arrival_table.py` |
+| clk to axi_clk skew at crossing registers | <= 30 ps (plan) | | 24.4 ps (SS), 22.4 ps (FF) (24.4, 22.4) | `scripts/clock_skew.tcl` |
 | AXI clock | 500 MHz, divided from `clk` | | met (in the setup figure) | signoff slack |
 | scan shift | 100 MHz, chains <= 1,000 flops | 3 chains of 648 to 649 | 4 chains of 346 to 569; all 28 shift | signoff shift mode, `scripts/scan_shift` |
 | port budgets | din 400, dout 450, AXI 1,000, frame 500 ps | 600 ps own budget | met | signoff sdc, slack |
@@ -107,16 +122,17 @@ at 24 and the planned sizes are 11,000 and 7,500 (*Fafe-DPD design plan*, Area a
 | routing layers | M1-M5 / M1-M7, M8-M9 power | M2-M5 signals, M5 pins | M2-M7 signals, M9 pins | signoff routing |
 | channels | <= 12 um | | 11.988 um | `scripts/check_layout.tcl` |
 | NE keep-out | 60 x 60 um, no cells, no M1-M7 | | blockages in place, empty | `scripts/check_layout.tcl` |
-| static IR drop | 3% in all (0.5% + 2.5%) | 0.344% VDD, 0.339% VSS (0.395%, 0.382%) | 1.762% VDD, 1.897% VSS at the plan's bumps (1.768%, 1.904%) | signoff ir (estimates) |
+| static IR drop | 3% in all (0.5% + 2.5%) | 0.344% VDD, 0.339% VSS (0.395%, 0.382%) | 1.762% VDD, 1.897% VSS at the plan's bumps (1.762%, 1.897%) | signoff ir (estimates) |
 | banned cells | 0 in every final netlist | 0 | 0 | `scripts/cell_count.py` |
-| SLVT share | <= 28% | 12.4% (15.0%) | 9.2% (10.4%) | `scripts/cell_count.py` |
+| SLVT share | <= 28% | 12.4% (15.0%) | 9.2% (9.2%) | `scripts/cell_count.py` |
 | DRC, LVS | no error beyond a stock block's | pass | pass | signoff drc, lvs |
 | coverage, mutants | 90% lines and branches | 100%, 100%; mutants all caught | 99.6%, 99.5%; one reasoned survivor | signoff |
-| spare cells (release 2.0) | planned mix, count and reach, restricted list | 239 in 16 groups, reach 29.3 um (32) and 13.7 um to a flop (20) | 177 in 12 groups, reach 44.8 um (55) and 37.9 um to a flop (45) | `scripts/spare_check.tcl` |
+| spare cells (release 2.0) | planned mix, count and reach, restricted list | 239 in 16 groups, reach 29.3 um (32) and 13.7 um to a flop (20) | 177 in 12 groups; 5 in use from 2.1, 172 left, reach 44.8 um (55) and 37.9 um to a flop (45), as in 2.0 | `scripts/spare_check.tcl` |
 | partition hold buffers behind input pins | at most 22, predicted (release 1.3) | 9 (9) | | `scripts/hold_buffers.tcl` |
 | crossing hold buffers (release 2.0) | report against release 1.2 | | 561 (570: 142 and the port_skew ECO's 428) | `scripts/hold_crossing.tcl` |
-| cells, cell area | goals predicted before the first sign-off run | 12,012 (goal 12,020), 1,775.2 um^2 (1,785); 11,773 and 1,749.2 um^2 without spares (11,741, 1,754.2) | 13,728 (13,760); 13,551 without spares (13,342) | signoff goals |
-| power on the workload | goals predicted before the first sign-off run | 17.418 mW (17.54; 17.480) | 143.02 mW with the partitions (144.0; 143.48) | signoff power (estimate) |
+| cells, cell area | goals predicted before the first sign-off run | 12,012 (goal 12,020), 1,775.2 um^2 (1,785); 11,773 and 1,749.2 um^2 without spares (11,741, 1,754.2) | 13,728, goal 13,728 (13,728); 13,551 without spares | signoff goals |
+| power on the workload | goals predicted before the first sign-off run | 17.418 mW (17.54; 17.480) | 143.02 mW with the partitions (goal 143.1; 143.02) | signoff power (estimate) |
+| metal-only change (release 2.1) | no cell added, removed, moved or resized; base layers equal | | none added, removed, moved or resized (`cells_added` reads 1, tool row); 11 nets rerouted (goal 11); M2 to M5 and V1 to V4 differ, no base layer | signoff frozen and goals, `scripts/mask_layers.py` |
 
 ## Using it
 
@@ -162,6 +178,9 @@ placed netlist equal to the RTL, takes the top through placement on early partit
 runs `signoff run --early` on both levels. Releases 1.2, 1.3 and 2.0 have the function of
 release 1.1 (the same patched RTL and bench, and the partition's own RTL and bench), so CI runs
 no second function check for them, only `signoff run --only lock,design` under their
-configurations (the 1.2 top, the 1.3 and 2.0 partitions and the 1.3 and 2.0 tops). It took 593 s
-(under 10 minutes) on this machine at the release commit `e4f8da5`. The ECOs and the 2.0 top
-need the routed 1.0 top, which CI does not build, so CI runs no early check on them.
+configurations (the 1.2 top, the 1.3 and 2.0 partitions and the 1.3 and 2.0 tops). Release
+2.1 changes the function, so CI applies its patches after the 1.1 patches and runs `signoff run
+--only lock,design,bench` under the 2.1 configuration, whose bench takes the case
+`ignored_count` and the 2.1 reads of the released cases on the 2.1 patched RTL. It took 504 s
+(under 10 minutes) on this machine at the release commit `7f7bf0f`. The ECOs and the 2.0 and
+2.1 tops need the routed 1.0 top, which CI does not build, so CI runs no early check on them.

@@ -70,12 +70,24 @@ export PARTITION_VARIANT
 PART_NAME := dpd_partition$(if $(PARTITION_VARIANT),_$(PARTITION_VARIANT))
 PART := build/$(PART_NAME)
 PART_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/dpd_partition.json"))["files"]))')
-PART_SDC := constraints/dpd_partition.func.sdc
-# The spares variant of release 2.0 keeps the hold budgets of release 1.3.
+# The speed grade replaces the mission-mode constraints and keeps the outline of release 2.0,
+# and its own copies of the floorplan and final stages take both from its settings. Its clock
+# tree stage adds a repair of the scan enable tree, moves tree buffers out of rail stubs and
+# brings a spare group within reach of the SRAM clock buffers, and its routing stage makes
+# further calls of the detailed router where the first leaves violations.
+MODE_SDC_speed_grade := constraints/dpd_partition.speed_grade.func.sdc
+PART_SDC := $(or $(MODE_SDC_$(PARTITION_VARIANT)),constraints/dpd_partition.func.sdc)
+PART_FLOORPLAN := $(or $(wildcard flow/partition/$(PARTITION_VARIANT)_floorplan.tcl),flow/partition/floorplan.tcl)
+PART_CLOCK := $(or $(wildcard flow/partition/$(PARTITION_VARIANT)_clock.tcl),flow/partition/clock.tcl)
+PART_ROUTE := $(or $(wildcard flow/partition/$(PARTITION_VARIANT)_route.tcl),flow/partition/route.tcl)
+PART_FINISH := $(or $(wildcard flow/partition/$(PARTITION_VARIANT)_finish.tcl),flow/partition/finish.tcl)
+# The spares variant of release 2.0 and the speed grade keep the hold budgets of release 1.3.
 VARIANT_SDC_spares := constraints/dpd_partition.hold_budget.sdc
+VARIANT_SDC_speed_grade := constraints/dpd_partition.hold_budget.sdc
 PART_VARIANT_SDC := $(if $(PARTITION_VARIANT),$(or $(VARIANT_SDC_$(PARTITION_VARIANT)),constraints/dpd_partition.$(PARTITION_VARIANT).sdc))
 PART_FLOW := flow/partition/setup.tcl $(wildcard flow/lib/*.tcl) $(PART_SDC) $(CELLLIST)/dont_use.patterns \
-             $(if $(PARTITION_VARIANT),flow/partition/$(PARTITION_VARIANT).tcl $(PART_VARIANT_SDC))
+             $(if $(PARTITION_VARIANT),flow/partition/$(PARTITION_VARIANT).tcl $(PART_VARIANT_SDC)) \
+             $(if $(filter speed_grade,$(PARTITION_VARIANT)),flow/partition/spares.tcl build/dpd_partition_spares/final.def)
 
 synth-partition: $(PART)/reports/synth_count.rpt
 floorplan-partition: $(PART)/floorplan.odb
@@ -104,10 +116,10 @@ $(PART)/reports/synth_count.rpt: $(PART)/synth.v
 	@cat $@
 
 $(PART)/floorplan.hash: $(PART)/reports/synth_count.rpt FORCE
-	$(call input_hash,$(PART)/synth.v flow/partition/floorplan.tcl $(PART_FLOW),'$(PNR_VERSION)' $(THREADS))
+	$(call input_hash,$(PART)/synth.v $(PART_FLOORPLAN) $(PART_FLOW),'$(PNR_VERSION)' $(THREADS))
 
 $(PART)/floorplan.odb: $(PART)/floorplan.hash
-	$(call logged,$(call place_and_route,flow/partition/floorplan.tcl),$(PART)/logs/floorplan.log)
+	$(call logged,$(call place_and_route,$(PART_FLOORPLAN)),$(PART)/logs/floorplan.log)
 
 $(PART)/place.hash: $(PART)/floorplan.odb FORCE
 	$(call input_hash,$(PART)/floorplan.def flow/partition/place.tcl $(PART_FLOW),'$(PNR_VERSION)' $(THREADS))
@@ -140,6 +152,7 @@ include flow/top/port_skew.mk
 include flow/top/hold_budget.mk
 include flow/top/spares.mk
 include flow/top/count_saturate.mk
+include flow/speed_grade.mk
 include tools/equivalence_top.mk
 
 # CONTINUOUS INTEGRATION
@@ -167,14 +180,15 @@ function-top:
 	signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/function_top -j $(THREADS)
 
-# The flow through global placement takes the partition of the latest release, the variant
-# with the spare cells.
+# The flow through global placement takes the partition of the latest release, the speed grade.
+# Its pins are those of the 2.0 partition, which is built to its final database first.
 .PHONY: ci-flow-partition
-ci-flow-partition:
-	$(SPARE_MAKE) ci-flow equivalence-partition early-partition
+ci-flow-partition: grade-descriptions
+	$(SPARE_MAKE) $(SPARE_PART)/final.odb
+	$(GRADE_MAKE) ci-flow equivalence-partition early-partition
 
 ci: check-model check-cases check-celllist function-partition function-top function-result-reset function-port-skew \
-    function-hold-budget function-spares function-count-saturate ci-flow-partition place-top check-timing-top check-layout-top early-top
+    function-hold-budget function-spares function-count-saturate function-speed-grade ci-flow-partition place-top check-timing-top check-layout-top early-top
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/pictures.mk

@@ -6,10 +6,10 @@
 clock-partition: $(PART)/cts.odb
 
 $(PART)/cts.hash: $(PART)/place.odb FORCE
-	$(call input_hash,$(PART)/place.def flow/partition/clock.tcl $(PART_FLOW),'$(PNR_VERSION)' $(THREADS))
+	$(call input_hash,$(PART)/place.def $(sort $(PART_CLOCK) flow/partition/clock.tcl) $(PART_FLOW),'$(PNR_VERSION)' $(THREADS))
 
 $(PART)/cts.odb: $(PART)/cts.hash
-	$(call logged,$(call place_and_route,flow/partition/clock.tcl),$(PART)/logs/cts.log)
+	$(call logged,$(call place_and_route,$(PART_CLOCK)),$(PART)/logs/cts.log)
 	@grep '^clock: ' $(PART)/logs/cts.log
 	@cat $(PART)/reports/cts_summary.txt
 	@grep '^mean_latency' $(PART)/reports/cts_clock.rpt
@@ -18,10 +18,10 @@ $(PART)/cts.odb: $(PART)/cts.hash
 route-partition: $(PART)/route.odb
 
 $(PART)/route.hash: $(PART)/cts.odb FORCE
-	$(call input_hash,$(PART)/cts.def flow/partition/route.tcl $(PART_FLOW),'$(PNR_VERSION)' $(THREADS))
+	$(call input_hash,$(PART)/cts.def $(sort $(PART_ROUTE) flow/partition/route.tcl) $(PART_FLOW),'$(PNR_VERSION)' $(THREADS))
 
 $(PART)/route.odb: $(PART)/route.hash
-	$(call logged,$(call place_and_route,flow/partition/route.tcl),$(PART)/logs/route.log)
+	$(call logged,$(call place_and_route,$(PART_ROUTE)),$(PART)/logs/route.log)
 	@grep '^route ' $(PART)/logs/route.log
 
 # FILL, FINAL DATABASE AND TIMING
@@ -31,11 +31,11 @@ FINAL_SUMMARY := $(PART)/reports/final_summary.txt
 finish-partition: $(PART)/final.odb
 
 $(PART)/final.hash: $(PART)/route.odb FORCE
-	$(call input_hash,$(PART)/route.def flow/partition/finish.tcl $(PART_FLOW) $(PART_SHIFT_SDC),\
+	$(call input_hash,$(PART)/route.def $(PART_FINISH) $(PART_FLOW) $(PART_SHIFT_SDC),\
 	  '$(PNR_VERSION)' $(THREADS))
 
 $(PART)/final.odb: $(PART)/final.hash
-	$(call logged,$(call place_and_route,flow/partition/finish.tcl),$(PART)/logs/final.log)
+	$(call logged,$(call place_and_route,$(PART_FINISH)),$(PART)/logs/final.log)
 	@cat $(FINAL_SUMMARY)
 
 $(PART)/reports/final_count.rpt: $(PART)/final.odb
@@ -91,7 +91,8 @@ $(VIEWS)/dpd_partition_%.lib: $(VIEWS)/views.hash
 	  $(call place_and_route,flow/partition/views.tcl),$(PART)/logs/views_$*.log)
 
 # PICTURE
-PICTURE_WIDTH := 480
+# The speed grade's denser layout compresses less, so its picture is drawn a little narrower.
+PICTURE_WIDTH := $(if $(filter speed_grade,$(PARTITION_VARIANT)),460,480)
 
 picture-partition: $(PART)/images/route.png
 

@@ -21,6 +21,8 @@ signoff:
 	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(RESET_BUILD)/final.gds synth-result-reset equivalence-result-reset
 	$(MAKE) top-spares
 	$(MAKE) $(SAT_BUILD)/final.gds synth-count-saturate equivalence-count-saturate
+	$(MAKE) partition-speed-grade
+	$(MAKE) grade-descriptions top-speed-grade
 	@mkdir -p $(CHECKS)/logs; failed=; \
 	for level in dpd_partition dpd_partition_hold_budget dpd_partition_spares dpd_top dpd_top_result_reset; do \
 	  $(call signoff_level,$$level); \
@@ -31,6 +33,8 @@ signoff:
 	$(call signoff_level,dpd_top_hold_budget); \
 	$(call signoff_level,dpd_top_spares); \
 	$(call signoff_level,dpd_top_count_saturate); \
+	$(call signoff_level,dpd_partition_speed_grade); \
+	$(call signoff_level,dpd_top_speed_grade); \
 	$(MAKE) -k check-own-checks own-checks || failed="$$failed own-checks"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-eco-checks own-checks-result-reset || failed="$$failed own-checks-result-reset"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-port-skew-checks own-checks-port-skew || failed="$$failed own-checks-port-skew"; \
@@ -40,8 +44,10 @@ signoff:
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-spares-checks own-checks-spares || failed="$$failed own-checks-spares"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-count-saturate-checks check-mask-layers-checks own-checks-count-saturate \
 	  eco-paths-count-saturate mask-layers-count-saturate || failed="$$failed own-checks-count-saturate"; \
+	$(MAKE) -k check-speed-grade-checks own-checks-speed-grade measure-speed-grade paths-speed-grade || \
+	  failed="$$failed own-checks-speed-grade"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the 1.0, 1.3 and 2.0 partitions, the 1.0, 1.1, 1.2, 1.3, 2.0 and 2.1 tops and the own checks passed"
+	echo "signoff: the 1.0, 1.3, 2.0 and 3.0 partitions, the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1 and 3.0 tops and the own checks passed"
 
 # One sign-off run, inside the shell loop above, which gathers the levels that did not pass.
 signoff_level = echo "signoff: $(1), log in $(CHECKS)/logs/signoff_$(1).log"; \

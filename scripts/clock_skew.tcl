@@ -41,7 +41,7 @@ set corner $::env(SKEW_CORNER)
 set database $::env(SKEW_DB)
 set spef $::env(SKEW_SPEF)
 set reports $::env(SKEW_REPORTS)
-set sdc constraints/$design.func.sdc
+set sdc [expr {[info exists ::env(SKEW_SDC)] ? $::env(SKEW_SDC) : "constraints/$design.func.sdc"}]
 set skew_limit 30.0
 file mkdir $reports
 

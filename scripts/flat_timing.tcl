@@ -27,7 +27,8 @@ set corner $::env(FLAT_CORNER)
 set netlists $::env(FLAT_NETLISTS)
 set top_spef $::env(FLAT_SPEF)
 set block_spefs [expr {[info exists ::env(FLAT_BLOCK_SPEFS)] ? $::env(FLAT_BLOCK_SPEFS) : {}}]
-set sdc constraints/$top.$mode.sdc
+# The mode's constraints, or a speed grade's own file for the mode
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/$top.$mode.sdc"}]
 set extra_sdc [expr {[info exists ::env(FLAT_EXTRA_SDC)] ? $::env(FLAT_EXTRA_SDC) : {}}]
 set reports $::env(FLAT_REPORTS)
 set name ${mode}_$corner

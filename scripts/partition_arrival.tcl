@@ -49,7 +49,8 @@ read_spef $spef
 
 # The mode's released constraints and the port skew between the two clocks.
 set ::clock_tree_built 1
-set sdc_files [list constraints/dpd_top.$mode.sdc constraints/dpd_top.port_skew.sdc]
+set mode_sdc [expr {[info exists ::env(ARRIVAL_SDC)] ? $::env(ARRIVAL_SDC) : "constraints/dpd_top.$mode.sdc"}]
+set sdc_files [list $mode_sdc constraints/dpd_top.port_skew.sdc]
 read_constraints
 set_propagated_clock [all_clocks]
 

@@ -44,10 +44,11 @@ read_verilog $netlist
 link_design $design
 read_spef $spef
 
-# The released mission-mode constraints, without the port skew file: here the skew is one
+# The mission-mode constraints, without the port skew file: here the skew is one
 # fixed value at a time, a source latency of axi_clk, so that the AXI ports move with it.
 set ::clock_tree_built 1
-with_output_to_variable messages { read_sdc constraints/$design.func.sdc }
+set mode_sdc [expr {[info exists ::env(SKEW_SDC)] ? $::env(SKEW_SDC) : "constraints/$design.func.sdc"}]
+with_output_to_variable messages { read_sdc $mode_sdc }
 puts -nonewline $messages
 if {[regexp -all -line {^\[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)} $messages] > 0} {
     fail "$corner: the constraints match nothing"

@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-2.0 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-views handoff-reports handoff-timing \
+.PHONY: handoff handoff-2.1 handoff-2.0 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-views handoff-reports handoff-timing \
         handoff-files check-handoff-checks picture-top
 
 # RELEASE 2.0
@@ -17,6 +17,16 @@ SPARE_CHECKS ?= build/checks/$(SPARE_VARIANT)
 SAT_BUILD ?= build/eco/count_saturate
 SAT_SIGNOFF ?= build/signoff/dpd_top_count_saturate
 SAT_CHECKS ?= build/checks/count_saturate
+
+# RELEASE 3.0
+# The routed 2.1 top unchanged beside the speed grade's partition. flow/speed_grade.mk sets these.
+GRADE_VARIANT ?= speed_grade
+GRADE_PART ?= build/dpd_partition_$(GRADE_VARIANT)
+GRADE_TOP ?= build/speed_grade/top
+GRADE_PART_SIGNOFF ?= build/signoff/dpd_partition_$(GRADE_VARIANT)
+GRADE_SIGNOFF ?= build/signoff/dpd_top_$(GRADE_VARIANT)
+GRADE_CHECKS ?= build/checks/$(GRADE_VARIANT)
+GRADE_TOP_SDC ?= constraints/dpd_top.speed_grade.func.sdc
 
 # RELEASES
 # The rules default to release 1.0 as a whole, folders included, so that a hand-off target run
@@ -38,6 +48,15 @@ HANDOFF_PART_SIGNOFF ?= $(SIGNOFF_OUT)/$(PART_NAME)
 HANDOFF_SPEF_CORNERS ?=
 HANDOFF_TOP_EXTRA_SDC ?=
 HANDOFF_GAP_LIMIT ?=
+
+# From release 3.0 the top's mission mode may be a file of its own (HANDOFF_TOP_FUNC_SDC), the
+# partition's follows the variant (PART_SDC), and with HANDOFF_SIGNOFF_VIEWS set the timing
+# models of both levels are written from the sign-off runs' layouts and parasitics, the top's
+# with its extra file. Left empty, the hand-off is built as up to release 2.1.
+HANDOFF_TOP_FUNC_SDC ?=
+HANDOFF_SIGNOFF_VIEWS ?=
+handoff_mode_sdc = $(if $(filter func,$(2)),$(if $(filter dpd_top,$(1)),$(or $(HANDOFF_TOP_FUNC_SDC),$(TOP_SDC)),$(PART_SDC)),\
+                     constraints/$(1).$(2).sdc)
 
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_LEVELS := dpd_top dpd_partition
@@ -62,6 +81,19 @@ $(HANDOFF_SDC_DIR)/dpd_top.%.sdc: constraints/dpd_top.%.sdc $(HANDOFF_TOP_EXTRA_
 	awk 'FNR == 1 && NR > 1 { print "" } { print }' $^ > $@
 endif
 
+# A grade's own mission-mode files take the place of the released ones.
+ifneq ($(PART_SDC),constraints/dpd_partition.func.sdc)
+$(HANDOFF_SDC_DIR)/dpd_partition.func.sdc: $(PART_SDC) $(PART_VARIANT_SDC)
+	@mkdir -p $(@D)
+	cat $^ > $@
+endif
+
+ifneq ($(HANDOFF_TOP_FUNC_SDC),)
+$(HANDOFF_SDC_DIR)/dpd_top.func.sdc: $(HANDOFF_TOP_FUNC_SDC) $(HANDOFF_TOP_EXTRA_SDC)
+	@mkdir -p $(@D)
+	awk 'FNR == 1 && NR > 1 { print "" } { print }' $^ > $@
+endif
+
 # The top's scripts read build/dpd_top unless FINAL_DIR names another folder. It is named only
 # for another top, so that the 1.0 commands stay as they were.
 HANDOFF_FINAL_DIR = $(if $(filter-out $(TOP),$(HANDOFF_TOP)),FINAL_DIR=$(HANDOFF_TOP))
@@ -79,24 +111,42 @@ define handoff_release
 	@cd $(HANDOFF) && find . -type f -printf '%12s  %P\n' | sort -k2
 endef
 
+# Release 3.0 is the routed 2.1 top unchanged beside the speed grade's partition, with the
+# grade's mission-mode constraints and timing models from the sign-off runs.
+handoff: export HANDOFF := build/handoff
+handoff: export HANDOFF_WORK := build/h_handoff
+handoff: export HANDOFF_TOP := $(GRADE_TOP)
+handoff: export HANDOFF_TOP_SIGNOFF := $(GRADE_SIGNOFF)
+handoff: export HANDOFF_FLAT := $(GRADE_CHECKS)/timing
+handoff: export HANDOFF_PART_SIGNOFF := $(GRADE_PART_SIGNOFF)
+handoff: export HANDOFF_TOP_FUNC_SDC := $(GRADE_TOP_SDC)
+handoff: export HANDOFF_SIGNOFF_VIEWS := 1
+handoff: export HANDOFF_SPEF_CORNERS := SS FF
+handoff: export HANDOFF_TOP_EXTRA_SDC := $(PORT_SDC)
+handoff: export HANDOFF_GAP_LIMIT := 1
+handoff:
+	@test "$(GRADE_PART)" = build/dpd_partition_$(GRADE_VARIANT) || \
+	  { echo "handoff: $(GRADE_PART) is not the folder of the partition variant $(GRADE_VARIANT)"; exit 1; }
+	$(MAKE) --no-print-directory PARTITION_VARIANT=$(GRADE_VARIANT) handoff-release
+
 # Release 2.1 is the 2.0 top after its metal-only ECO, and release 2.0 the spares top, each
 # beside the spares partition. That partition must be the one that the partition variant
 # builds, since the hand-off rules take it from PART.
-handoff: export HANDOFF := build/handoff
-handoff: export HANDOFF_WORK := build/h_handoff
-handoff: export HANDOFF_TOP := $(SAT_BUILD)
-handoff: export HANDOFF_TOP_SIGNOFF := $(SAT_SIGNOFF)
-handoff: export HANDOFF_FLAT := $(SAT_CHECKS)/timing
+handoff-2.1: export HANDOFF := build/handoff-2.1
+handoff-2.1: export HANDOFF_WORK := build/h_handoff-2.1
+handoff-2.1: export HANDOFF_TOP := $(SAT_BUILD)
+handoff-2.1: export HANDOFF_TOP_SIGNOFF := $(SAT_SIGNOFF)
+handoff-2.1: export HANDOFF_FLAT := $(SAT_CHECKS)/timing
 handoff-2.0: export HANDOFF := build/handoff-2.0
 handoff-2.0: export HANDOFF_WORK := build/h_handoff-2.0
 handoff-2.0: export HANDOFF_TOP := $(SPARE_BUILD)
 handoff-2.0: export HANDOFF_TOP_SIGNOFF := $(SPARE_SIGNOFF)
 handoff-2.0: export HANDOFF_FLAT := $(SPARE_CHECKS)/timing
-handoff handoff-2.0: export HANDOFF_PART_SIGNOFF := $(SPARE_PART_SIGNOFF)
-handoff handoff-2.0: export HANDOFF_SPEF_CORNERS := SS FF
-handoff handoff-2.0: export HANDOFF_TOP_EXTRA_SDC := $(PORT_SDC)
-handoff handoff-2.0: export HANDOFF_GAP_LIMIT := 1
-handoff handoff-2.0:
+handoff-2.1 handoff-2.0: export HANDOFF_PART_SIGNOFF := $(SPARE_PART_SIGNOFF)
+handoff-2.1 handoff-2.0: export HANDOFF_SPEF_CORNERS := SS FF
+handoff-2.1 handoff-2.0: export HANDOFF_TOP_EXTRA_SDC := $(PORT_SDC)
+handoff-2.1 handoff-2.0: export HANDOFF_GAP_LIMIT := 1
+handoff-2.1 handoff-2.0:
 	@test "$(SPARE_PART)" = build/dpd_partition_$(SPARE_VARIANT) || \
 	  { echo "handoff: $(SPARE_PART) is not the folder of the partition variant $(SPARE_VARIANT)"; exit 1; }
 	$(MAKE) --no-print-directory PARTITION_VARIANT=$(SPARE_VARIANT) handoff-release
@@ -176,7 +226,7 @@ HANDOFF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).so
 # sign-off run read.
 HANDOFF_PARASITICS := $(addprefix --parasitics ,$(HANDOFF_SPEF_CORNERS))
 handoff_constraints = $(if $(HANDOFF_TOP_EXTRA_SDC),$(addprefix --constraints ,$(2) \
-                        $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)))
+                        $(foreach mode,$(HANDOFF_MODES),$(call handoff_mode_sdc,$(1),$(mode)))))
 
 $(HANDOFF_WORK)/dpd_partition.sources: FORCE
 	@$(PYTHON) scripts/handoff_reports.py sources --level dpd_partition --database $(PART) \
@@ -218,22 +268,44 @@ endif
 $(HANDOFF)/dpd_partition/dpd_partition.lef: $(VIEWS)/dpd_partition.lef $(HANDOFF_SOURCES)
 	$(call handoff_copy,$<)
 
+HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/dpd_top.views.sdc
+
+$(HANDOFF)/dpd_top/dpd_top.lef: $(HANDOFF_SOURCES) flow/top/views.tcl
+	$(call logged,VIEW=lef HANDOFF_DIR=$(@D) $(HANDOFF_FINAL_DIR) $(call place_and_route,flow/top/views.tcl),$(HANDOFF_WORK)/logs/views_lef.log)
+
+ifeq ($(HANDOFF_SIGNOFF_VIEWS),)
 $(HANDOFF)/dpd_partition/dpd_partition_%.lib: $(VIEWS)/dpd_partition_%.lib $(HANDOFF_SOURCES)
 	$(call handoff_copy,$<)
-
-HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/dpd_top.views.sdc
 
 $(HANDOFF_VIEW_SDC): $(TOP_SDC)
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -q set_driving_cell $@ || { echo "handoff: set_driving_cell is still in $@"; rm $@; exit 1; }
 
-$(HANDOFF)/dpd_top/dpd_top.lef: $(HANDOFF_SOURCES) flow/top/views.tcl
-	$(call logged,VIEW=lef HANDOFF_DIR=$(@D) $(HANDOFF_FINAL_DIR) $(call place_and_route,flow/top/views.tcl),$(HANDOFF_WORK)/logs/views_lef.log)
-
 $(HANDOFF)/dpd_top/dpd_top_%.lib: $(HANDOFF_VIEW_SDC) $(HANDOFF_SOURCES) flow/top/views.tcl
 	$(call logged,VIEW=$* VIEW_SDC=$(HANDOFF_VIEW_SDC) HANDOFF_DIR=$(@D) \
 	  $(HANDOFF_FINAL_DIR) $(call place_and_route,flow/top/views.tcl),$(HANDOFF_WORK)/logs/views_$*.log)
+else
+# Each level's model is written in a session of one corner from the layout and the parasitics
+# of its sign-off run, the top's with the partition's model of the same corner and with the
+# mission mode and the extra file that its sign-off reads, without set_driving_cell.
+$(HANDOFF)/dpd_partition/dpd_partition_%.lib: $(VIEW_SDC) $(HANDOFF_SOURCES) scripts/signoff_views.tcl
+	$(call logged,VIEW_LEVEL=dpd_partition VIEW=$* VIEW_DEF=$(HANDOFF_PART_SIGNOFF)/layout/final.def \
+	  VIEW_SPEF=$(HANDOFF_PART_SIGNOFF)/parasitics/$*.spef VIEW_SDC=$(VIEW_SDC) VIEW_OUT=$@ \
+	  $(call place_and_route,scripts/signoff_views.tcl),$(HANDOFF_WORK)/logs/views_partition_$*.log)
+
+$(HANDOFF_VIEW_SDC): $(call handoff_mode_sdc,dpd_top,func) $(HANDOFF_TOP_EXTRA_SDC)
+	@mkdir -p $(@D)
+	cat $^ | sed '/^[[:space:]]*set_driving_cell/d' > $@
+	@! grep -q set_driving_cell $@ || { echo "handoff: set_driving_cell is still in $@"; rm $@; exit 1; }
+
+$(HANDOFF)/dpd_top/dpd_top_%.lib: $(HANDOFF_VIEW_SDC) $(HANDOFF)/dpd_partition/dpd_partition_%.lib $(HANDOFF_SOURCES) \
+                                  scripts/signoff_views.tcl
+	$(call logged,VIEW_LEVEL=dpd_top VIEW=$* VIEW_DEF=$(HANDOFF_TOP_SIGNOFF)/layout/final.def \
+	  VIEW_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$*.spef VIEW_SDC=$(HANDOFF_VIEW_SDC) \
+	  VIEW_BLOCK_LEF=$(VIEWS)/dpd_partition.lef VIEW_BLOCK_LIB=$(HANDOFF)/dpd_partition/dpd_partition_$*.lib VIEW_OUT=$@ \
+	  $(call place_and_route,scripts/signoff_views.tcl),$(HANDOFF_WORK)/logs/views_top_$*.log)
+endif
 
 # CONSTRAINTS
 # The port budgets are measured on each level's final layout under its committed constraints,

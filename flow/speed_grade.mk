@@ -248,9 +248,9 @@ check-speed-grade-checks:
 # their own constraints. Endpoints within 150 ps of failing are listed.
 GRADE_MEASURE := $(GRADE_DIR)/measure
 GRADE_PATH_BOUND := 150
-grade_paths = PATHS_TOP=$(1) PATHS_CORNER=SS PATHS_NETLISTS="$(2)" PATHS_SPEF=$(3) PATHS_BLOCK_SPEFS="$(4)" \
-              PATHS_SDC="$(5)" PATHS_SLACK_MAX=$(GRADE_PATH_BOUND) PATHS_OUT=$(6) \
-              $(call place_and_route,scripts/path_classes.tcl)
+grade_paths = PATHS_TOP=$(strip $(1)) PATHS_CORNER=SS PATHS_NETLISTS="$(strip $(2))" PATHS_SPEF=$(strip $(3)) \
+              PATHS_BLOCK_SPEFS="$(strip $(4))" PATHS_SDC="$(strip $(5))" PATHS_SLACK_MAX=$(GRADE_PATH_BOUND) \
+              PATHS_OUT=$(strip $(6)) $(call place_and_route,scripts/path_classes.tcl)
 
 .PHONY: measure-speed-grade paths-speed-grade
 
@@ -291,10 +291,20 @@ function-speed-grade: grade-descriptions
 
 # HAND-OFF CONSTRAINTS OF THE GRADE
 # The grade's hand-off must ask for clk at 909 ps with axi_clk divided by two from it, and keep
-# the AXI port delays at 1.0 ns as seen from outside. The 2.1 hand-off, at 1.0 GHz, must fail.
+# the AXI port delays of the 2.1 hand-off, which resolves the same 1.0 ns budgets on the same
+# top. The 2.1 hand-off, at 1.0 GHz, must fail.
 .PHONY: check-handoff-speed-grade
 check-handoff-speed-grade:
-	$(PYTHON) scripts/handoff_clock_check.py --sdc build/handoff/dpd_top/dpd_top.func.sdc --period 909 --axi-delay 1000
+	$(PYTHON) scripts/handoff_clock_check.py --sdc build/handoff/dpd_top/dpd_top.func.sdc --period 909 \
+	  --axi-from build/handoff-2.1/dpd_top/dpd_top.func.sdc
 	$(call expect_failure,$(PYTHON) scripts/handoff_clock_check.py --sdc build/handoff-2.1/dpd_top/dpd_top.func.sdc \
-	  --period 909 --axi-delay 1000,handoff_clock_check,^handoff_clock_check FAIL .*period 1000,1)
+	  --period 909 --axi-from build/handoff-2.1/dpd_top/dpd_top.func.sdc,handoff_clock_check,^handoff_clock_check FAIL .*period 1000,1)
 	@echo "check-handoff-speed-grade: the 3.0 hand-off asks for the grade's clocks, and the 2.1 hand-off failed"
+
+# PICTURE
+# Placement of the grade's partition with its spare groups marked.
+.PHONY: runs-pictures-speed-grade
+runs-pictures-speed-grade:
+	@mkdir -p runs/pictures
+	$(PYTHON) scripts/spare_picture.py --def $(GRADE_PART)/final.def $(addprefix --lef ,$(SPARE_PICTURE_LEFS)) \
+	  --out runs/pictures/partition_speed_grade.png --width 360

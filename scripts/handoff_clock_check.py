@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""The clocks and AXI port delays of a hand-off constraint file, against a speed grade."""
+"""The clocks and AXI port delays of a hand-off constraint file, against a speed grade.
+
+The hand-off resolves each port budget against the block's own clock insertion, so the AXI
+delays are compared with those of a reference hand-off of the same top and budgets."""
 import argparse
 import re
 import sys
@@ -9,15 +12,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdc", required=True, help="the top's mission-mode hand-off constraints")
     parser.add_argument("--period", required=True, type=float, help="clk period in ps")
-    parser.add_argument("--axi-delay", required=True, type=float, help="AXI input and output delay in ps")
+    parser.add_argument("--axi-from", required=True, help="hand-off constraints whose AXI delays must recur")
     args = parser.parse_args()
 
-    try:
-        text = open(args.sdc).read()
-    except OSError as error:
-        sys.exit(f"handoff_clock_check FAIL {error}")
-    # Continued lines are joined, so that each command stands on one line.
-    lines = re.sub(r"\\\n\s*", " ", text).splitlines()
+    def command_lines(path):
+        try:
+            text = open(path).read()
+        except OSError as error:
+            sys.exit(f"handoff_clock_check FAIL {error}")
+        # Continued lines are joined, so that each command stands on one line.
+        return re.sub(r"\\\n\s*", " ", text).splitlines()
+
+    lines = command_lines(args.sdc)
     problems = []
 
     clocks = [line for line in lines if re.match(r"\s*create_clock\b", line)]
@@ -38,22 +44,23 @@ def main():
     if any(re.search(r"-name\s+axi_clk\b", line) for line in clocks):
         problems.append("axi_clk is a clock of its own, not divided from clk")
 
-    delays = []
-    for line in lines:
-        found = re.match(r"\s*set_(input|output)_delay\b.*-max\s+([0-9.]+).*s_axi_", line)
-        if found:
-            delays.append(float(found.group(2)))
+    def axi_delays(lines):
+        return sorted(line.strip() for line in lines
+                      if re.match(r"\s*set_(input|output)_delay\b", line) and "s_axi_" in line)
+
+    delays = axi_delays(lines)
+    reference = axi_delays(command_lines(args.axi_from))
     if not delays:
-        problems.append("no maximum delay on an AXI port")
-    elif any(abs(delay - args.axi_delay) > 0.01 for delay in delays):
-        problems.append(f"AXI maximum delays {sorted(set(delays))}, not {args.axi_delay:g}")
+        problems.append("no delay on an AXI port")
+    elif delays != reference:
+        problems.append(f"the AXI port delays differ from those of {args.axi_from}")
 
     for problem in problems:
         print(f"handoff_clock_check FAIL {args.sdc}: {problem}")
     if problems:
         return 1
     print(f"handoff_clock_check PASS {args.sdc}: clk {args.period:g} ps, axi_clk divided by 2, "
-          f"{len(delays)} AXI delays of {args.axi_delay:g} ps")
+          f"the {len(delays)} AXI delays of {args.axi_from}")
     return 0
 
 

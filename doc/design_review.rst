@@ -559,3 +559,48 @@ was shown; each finding names a case that the table's evidence left open.
      - low
      - The table in the ECO's record gives bit 0's gate and both names for every touched gate.
      - the ECO's record
+
+Review of release 3.0
+---------------------
+
+The plan of the 1.1 GHz speed grade was read, before the work was filed, by one reader with only
+the requirements and that plan. The plan was changed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The sign-off hands the bench the period of the design description's first clock, so with
+       the released descriptions the grade's bench, power and IR run at 1.0 GHz: the workload
+       reads 1.0 GS/s and power is under-stated.
+     - high
+     - Design descriptions of the grade for both levels, written by make with ``clk`` at
+       0.909 ns and ``axi_clk`` at 1.818 ns, named by the grade's configurations; power goals
+       predicted at 1.1 GHz.
+     - goal ``bench_gsps`` of at least 1.1 and power at 1.1 GHz in the sign-off of
+       ``signoff/dpd_top_speed_grade.toml``
+   * - G2
+     - A partition laid out again moves its clock insertion, and with it every input arrival
+       counted from its mean register clock arrival: on the 2.1 top the weight inputs have
+       1.1 ps over their hold budget at FF, and a much earlier tree at SS takes setup from the
+       hops into the partitions.
+     - medium
+     - An insertion target with tolerances each way at FF and SS in the plan (Speed grade,
+       Clock insertion target), and the budget check on the unchanged top before any top ECO.
+     - ``make partition-clock-speed-grade`` and ``make budget-check-speed-grade``; flat timing
+       of the grade's top in both modes at SS and FF
+   * - G3
+     - The grade moves ``axi_clk`` to 550 MHz, since 1.1 GHz has no whole divider to 500 MHz; a
+       chip that kept 500 MHz would break every crossing.
+     - medium
+     - The plan, the integration notes and the grade's hand-off constraints state that
+       ``axi_clk`` must be half of ``clk``, with the AXI port delays unchanged as seen from
+       outside.
+     - the hand-off constraint check of release 3.0 (``make check-handoff-speed-grade``); the
+       crossing slack at fixed skews at 1,818 ps (``make port-skew-figures-speed-grade``)

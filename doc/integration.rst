@@ -9,7 +9,14 @@ pocket at the southwest corner and the merge stage in a pocket at the northeast 
 of the interface specification (*Fafe-DPD interface*), which stays the reference for behaviour
 at the ports.
 
-Release 2.1 is the block to integrate. It is the routed top of release 2.0 changed in metal
+Release 3.0 is the 1.1 GHz speed grade of the block, for transmitters whose DAC interpolator
+runs at 1.1 GS/s. It takes ``clk`` at 909 ps and ``axi_clk`` at 1,818 ps, half of ``clk``, with the
+function, register map, latency and ports of release 2.1. Its top is the routed 2.1 top
+unchanged, with the partition laid out again for the shorter period in the same outline and
+pins (run record *Speed grade: 1.1 GHz*). At 1.0 GHz, release 2.1 stays the block to
+integrate, and its views are collected by ``make handoff-2.1``.
+
+Release 2.1 is the block to integrate at 1.0 GHz. It is the routed top of release 2.0 changed in metal
 and vias alone, from five of its spare cells: the ignored-strobe count in STATUS[15:8] stops at
 255, and the ID reads 0x4450_4402 (run record *ECO count_saturate*). No cell is added, moved or
 resized, the base layers are those of 2.0, and the partition is that of 2.0. Release 2.0 laid
@@ -26,10 +33,10 @@ against ``clk`` at the ports (run record *ECO port_skew: 25 ps between the clock
 Release 1.1 is release 1.0 (commit ``743b4c0``) with a functional ECO that lets a core or AXI
 reset of one clock edge act (run record *ECO result_reset: a reset of one clock edge on the
 released top*). The outline, pins and abstract of the six releases are the same, so their views
-can be exchanged without a change on the chip's side. The views for the chip are collected by
-``make handoff``, and those of releases 2.0, 1.3, 1.2, 1.1 and 1.0 by ``make handoff-2.0`` and the
-like. The figures below are of release 2.1, which are those of release 2.0 unless they name
-another.
+can be exchanged without a change on the chip's side, and release 3.0 keeps them too. The views
+of release 3.0 are collected by ``make handoff``, and those of releases 2.1, 2.0, 1.3, 1.2, 1.1
+and 1.0 by ``make handoff-2.1`` and the like. The figures below are of release 2.1, which are
+those of release 2.0 unless they name another. Those of release 3.0 stand under Speed grade.
 
 Software must tell the releases apart by ID[7:0]: 0x02 from release 2.1, 0x01 before. From 2.1
 the ignored-strobe count holds at 255 until it is cleared, where earlier releases wrap to 0, so
@@ -521,6 +528,57 @@ crossing register pairs within the plan's 30 ps, measured from the ports: on the
 most 20.4 ps at SS and 23.5 ps at FF (1.1: 21.2 ps and 23.4 ps). The ECO changed no clock tree
 cell or clock wire. We did not trace the change; the rerouted signal wires beside the clock
 wires would explain it.
+
+Speed grade
+~~~~~~~~~~~
+
+Release 3.0 runs ``clk`` at 909 ps (1.1 GHz), and it needs ``axi_clk`` at half of ``clk``, so
+at 550 MHz (1,818 ps), with the same aligned rising edges and the same 25 ps of port skew at
+most. 1.1 GHz has no whole divider to 500 MHz, and a chip that kept ``axi_clk`` at 500 MHz
+beside a 1.1 GHz ``clk`` would break every path between the two domains, since they are timed
+as synchronous. The AXI port budgets stay 1.0 ns each way as seen from outside the block, now
+of an 1,818 ps period, and the other port budgets keep their absolute values (``din`` 400 ps,
+``dout`` 450 ps, frame 500 ps), so they take a larger share of the shorter period. The hand-off
+constraints of release 3.0 give the clocks and budgets as stated here (``make
+check-handoff-speed-grade``).
+
+On the grade's top the crossing slack with ``axi_clk`` a fixed 25 ps early, on time and 25 ps
+late at its port, at 1,818 ps (``make port-skew-figures-speed-grade``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``axi_clk`` at the port
+     - setup, ``axi_clk`` to ``clk``
+     - hold, ``axi_clk`` to ``clk``
+     - setup, ``clk`` to ``axi_clk``
+     - hold, ``clk`` to ``axi_clk``
+   * - SS
+     - 25 ps early / on time / 25 ps late
+     - 255.7 / 230.7 / 205.7 ps
+     - 77.7 / 102.7 / 127.7 ps
+     - 386.8 / 411.8 / 436.8 ps
+     - 100.9 / 75.9 / 50.9 ps
+   * - TT
+     - 25 ps early / on time / 25 ps late
+     - 475.4 / 450.4 / 425.4 ps
+     - 33.0 / 58.0 / 83.0 ps
+     - 530.5 / 555.5 / 580.5 ps
+     - 79.1 / 54.1 / 29.1 ps
+   * - FF
+     - 25 ps early / on time / 25 ps late
+     - 593.9 / 568.9 / 543.9 ps
+     - 3.9 / 28.9 / 53.9 ps
+     - 606.3 / 631.3 / 656.3 ps
+     - 65.9 / 40.9 / 15.9 ps
+
+Hold does not move with the period, so the grade takes ``axi_clk`` up to 28.9 ps early and
+40.9 ps late at FF, as release 2.1 does. Setup between the domains keeps over 200 ps at SS.
+The grade's partition keeps the outline, pins, abstract and input hold budgets of release 2.0,
+and its mean register clock arrival stands 1.4 ps earlier at FF and 0.5 ps later at SS than
+that of release 2.0, so the top delivers every partition input at or after its budget (weights
+32.3 ps, samples 55.7 ps and reset 88.7 ps at FF).
 
 Scan shift
 ~~~~~~~~~~

@@ -970,3 +970,151 @@ mix, and checks that every spare input but a flop's clock is on its group's tie 
 spare output is loaded, that no spare reaches a scan pin or port, that each flop's clock is an
 ungated tree net of its clock, that the reach meets the limits, and that no spare is banned.
 The sign-off command asks for no entry for the spares.
+
+Speed grade
+-----------
+
+Release 3.0 is a 1.1 GHz grade of the block for transmitters whose DAC interpolator runs at
+1.1 GS/s. ``clk`` runs at 909 ps, one sample per cycle, and ``axi_clk`` stays divided by two
+from it, so it runs at 550 MHz (1,818 ps). The chip must deliver ``axi_clk`` at half of ``clk``
+for this grade, since 1.1 GHz has no whole divider to 500 MHz and a chip that kept 500 MHz would
+break every crossing. The function, register map (ID 0x4450_4402), latency of 30 cycles and
+issue interval of eight cycles are those of release 2.1. The absolute port budgets, the
+uncertainties, the derates, the port skew of 25 ps, the hold budgets, scan, outlines, pins,
+IR shares, cell list and SLVT cap are unchanged. The 1.0 GHz part stays release 2.1.
+
+Each level of the grade has a mission-mode constraint file of its own with the clocks at 909
+and 1,818 ps, arranged as the released one, and a design description with the same clocks,
+written by make. The sign-off takes the bench's period from that description, so the bench,
+the gate-level runs, power and IR of the grade run at 1.1 GHz.
+
+Measured paths
+~~~~~~~~~~~~~~
+
+We timed the signed-off 2.0 partition alone, and flat inside the 2.1 top, at 909 ps on the
+sign-off netlists and parasitics at SS. The table gives the worst setup slack of each class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - failing endpoints
+     - worst slack
+     - fix
+   * - reduce and accumulate
+     - 69
+     - -57.1 ps
+     - synthesis and repair at 909 ps with the three Vt flavours
+   * - multiply slot
+     - 35
+     - -49.0 ps
+     - as above
+   * - requantize and operand select
+     - 0
+     - +0.4 ps
+     - as above, for margin
+   * - partition pins
+     - 0
+     - +5.9 ps
+     - input budgets derived again (below)
+   * - clock gate enables
+     - 0
+     - +17.3 ps
+     - none needed
+   * - SRAM read into the weight register
+     - 0
+     - over +150 ps
+     - none needed
+   * - top input stage (CORDIC)
+     - 0
+     - +19.6 ps
+     - none, the top is kept
+   * - top port paths
+     - 0
+     - +46.3 ps
+     - none
+   * - hops into and out of the partitions
+     - 0
+     - +122.3 ps, over +150 ps
+     - none
+   * - crossings between ``clk`` and ``axi_clk``
+     - 0
+     - over +150 ps
+     - none
+
+The two failing classes are cell delay almost entirely. On the worst accumulate path 888 ps of
+the 1,042 ps arrival is cells (31 levels), 6 ps is wire, and the capture clock stands 26 ps
+before the launch clock with the derates. Placement and the tree therefore cannot close it,
+while a faster structure of the adder tree and faster cells can. No class needs an RTL change.
+Hold does not move with the period, so the grade's top keeps the 2.1 top's hold slack (+3.9 ps
+flat at FF).
+
+Vt plan
+~~~~~~~
+
+Synthesis and repair take the LVT, RVT and SLVT flavours of the restricted list, as in every
+release, and place SLVT where a path needs it. Synthesized at 909 ps, the partition takes 21.2%
+SLVT, against the cap of 28%, and 16.1% after layout. The SLVT share rises on the paths of the
+two failing slots, from 51% to 56% on the accumulate paths and from 25% to 30% on the multiply
+paths, and the rest of the gain comes from the adder trees that synthesis builds for the shorter
+period (28 levels on the worst accumulate path instead of 31). Flops, clock gates and the
+tree keep their released flavours, since the cell list bans SLVT sequential cells.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budgets are derived from what the routed 2.1 top delivers at 909 ps, counted
+from the partition's mean register clock arrival at SS. The latest weight input arrives 643 ps
+after it and the latest sample 656 ps, so data inputs get 660 ps, and the scan inputs, which
+arrive up to 679 ps, get 680 ps. After an output pin the top takes at most 569 ps (scan
+outputs) and 432 ps (results), so the outputs keep 600 ps. Shift mode keeps its released
+budgets. The input hold budgets of release 1.3 stay.
+
+Layout of the partition
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is laid out again from its RTL in the outline of release 2.0 (97.74 um square,
+346 rows), with the pins of release 2.0 placed as that release's DEF has them and the spare
+plan of release 2.0, so that the routed top takes it unchanged and the abstract is the same
+file. The synthesized area rises to 1,552.4 um^2, so the starting utilization in that outline
+is 53.4%, within half a point of 53%. The scan enable tree keeps the placement's limit of 32
+loads to the end, because the grade's tree stage repairs it again after timing repair.
+
+Clock insertion target
+~~~~~~~~~~~~~~~~~~~~~~
+
+The input hold budgets count from the partition's mean register clock arrival, and the top's
+paths into the partitions were timed against that of release 2.0 (87.7 ps at FF, 127.8 ps at SS,
+in sessions of its views). A later tree moves every input arrival earlier by the same amount.
+At FF the weight inputs arrive 31.1 ps after the mean against their budget of 30 ps, so the
+tree may be at most 1.1 ps later at FF. An earlier tree takes hold margin from the paths out of
+the partitions, whose hold slack at FF is over 25 ps. At SS the hops into the partitions have
+122.3 ps of setup slack and the hops out over 150 ps. The grade's partition must therefore hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - target
+     - earlier by at most
+     - later by at most
+   * - FF
+     - 87.7 ps
+     - 25 ps
+     - 1.1 ps
+   * - SS
+     - 127.8 ps
+     - 120 ps
+     - 150 ps
+
+The tree is built as in release 2.0. Rows beside an SRAM's halo on the spine side begin at the
+halo and reach their first M5 strap only up to 5.4 um in, so their rails are fed from one side.
+A tree buffer there drew 3.5 mV of static drop at 1.1 GHz, over the partition's 0.5%, so the
+grade's tree stage moves tree buffers out of those stubs.
+
+Top
+~~~
+
+The routed top of release 2.1 is taken unchanged, checked by the hash of its DEF, streamed with
+the grade's partition and timed with its views. Every top class meets 909 ps with margin (table
+above), so no timing ECO is needed and its base layers stay those of release 2.1.

@@ -387,3 +387,45 @@ own-checks-count-saturate``). Four are new or changed:
 The start check refuses a DEF of another hash (``tests/cases/eco_spares_start_bad.sha256``, the
 1.3 top under the 2.0 hash). No test patterns are made in this project, so the capture
 responses that the change alters are not covered; scan shift through every chain is.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1.1 GHz speed grade with the function of release 2.1. The RTL, bench,
+cases and patches are those of 2.1. The grade's design descriptions give ``clk`` at 0.909 ns,
+so the sign-off runs the 2.1 bench at 909 ps (``axi_clk`` at 1,818 ps, toggled with ``clk`` in
+the bench), and the workload's FIGURE line reads 1.1 GS/s against the goal of 1.1. The gate-level
+runs, power and IR of both grade configurations run at that clock too. CI adds ``signoff run
+--only lock,design,bench`` under ``signoff/dpd_top_speed_grade.toml`` and ``--only lock,design``
+under the grade's partition (``make function-speed-grade``), and takes the grade's partition
+through global placement with its timing and layout checks, its equivalence with the RTL and
+its early sign-off.
+
+The own checks of the 2.1 top run on the grade's top with the grade's partition, with the
+grade's mission-mode constraints wherever a check times paths (``make own-checks-speed-grade``):
+flat timing in both modes at SS and FF with the port skew, the partition input budget check,
+scan shift through all 28 chains, the four-state checks with the long and the one-edge resets,
+crossing skew, cell counts with the SLVT share of each level, the layout checks of the top and
+of the final partition (its scan enable tree included), the bump sources, the spare check of
+both levels and the partition's hold buffers. Three are new:
+
+- ``scripts/insertion_check.py`` (``make partition-clock-speed-grade``) holds the new partition's
+  mean register clock arrival, from sessions of its views, to the plan's window around that of
+  release 2.0 (1.1 ps later and 25 ps earlier at FF, 150 ps later and 120 ps earlier at SS). It
+  fails on a partition whose tree is 5 ps late (``tests/cases/insertion_bad``).
+- ``scripts/path_classes.tcl`` and ``scripts/path_table.py`` (``make measure-speed-grade``, ``make
+  paths-speed-grade``) sort the setup endpoints within 150 ps of failing into classes, with the
+  worst path's clock, cell and wire delay and the SLVT share of each class, on the sign-off
+  netlists and parasitics before and after. They give figures for the records.
+- ``scripts/handoff_clock_check.py`` (``make check-handoff-speed-grade``, after ``make handoff``
+  and ``make handoff-2.1``) reads the grade's hand-off constraints of mode ``func`` and fails
+  unless ``clk`` has 909 ps, ``axi_clk`` is ``clk`` divided by two at the ``clk`` port and the AXI
+  port delays are those of the 2.1 hand-off, which resolves the same 1.0 ns budgets on the same
+  top. It fails on the 2.1 hand-off.
+
+Flat timing at 909 ps fails on the 2.1 top with the 2.0 partitions, as its bad input (``make
+check-speed-grade-checks``). The crossing slack with ``axi_clk`` 25 ps early, on time and late is
+measured on the grade's top at 1,818 ps at SS, TT and FF (``make port-skew-figures-speed-grade``).
+The equivalence check and the gate-level runs of the grade's top are those of the sign-off,
+against the synthesis of the 2.1 patched RTL, since the top's netlist is the 2.1 netlist. No
+RTL changed, so no new mutant or review of RTL was needed.

@@ -347,3 +347,24 @@ a run, named by date and subject.
      - 0
      - 0
      - 13,728 / 1,865 (2.1 top)
+   * - `2026-12-22-speed-grade-measure <2026-12-22-speed-grade-measure.rst>`_
+     - 2.0 partition alone and flat in the 2.1 top, timed at 909 ps on their sign-off parasitics
+     - timing only, no layout: 69 endpoints of the accumulate slot and 35 of the multiply slot
+       fail, every top class meets
+     - -57.1
+     - -3,182.1 (partition alone, 104 endpoints)
+     - +3.9 (flat, FF)
+     - no new layout
+     - no new layout
+     - 12,012 / 1,775 (2.0 partition)
+   * - `2026-12-22-speed-grade-layout <2026-12-22-speed-grade-layout.rst>`_
+     - 3.0 partition (variant ``speed_grade``), twelve layouts at 909 ps in the 2.0 outline and
+       pins; 3.0 top, the routed 2.1 top with it
+     - GDS, full sign-off of both: every check passes but ``record`` (no row yet) and, at the
+       top, ``levels`` on it; own checks pass
+     - +23.2 (partition), +19.9 (top)
+     - 0
+     - +10.3 (partition), +4.1 (top)
+     - 0
+     - 0
+     - 12,244 / 1,837 (partition), 13,728 / 1,865 (top)

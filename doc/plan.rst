@@ -1053,11 +1053,11 @@ Vt plan
 ~~~~~~~
 
 Synthesis and repair take the LVT, RVT and SLVT flavours of the restricted list, as in every
-release, and place SLVT where a path needs it. Synthesized at 909 ps, the partition takes 21.2%
+release, and place SLVT where a path needs it. Synthesized at 909 ps, the partition takes 21.6%
 SLVT, against the cap of 28%, and 16.1% after layout. The SLVT share rises on the paths of the
-two failing slots, from 51% to 56% on the accumulate paths and from 25% to 30% on the multiply
-paths, and the rest of the gain comes from the adder trees that synthesis builds for the shorter
-period (28 levels on the worst accumulate path instead of 31). Flops, clock gates and the
+two failing slots, from 51% to 58% on the accumulate paths and from 25% to 30% on the multiply
+paths, and most of the gain comes from the adder trees that synthesis builds for the shorter
+period (23 levels on the worst accumulate path instead of 31). Flops, clock gates and the
 tree keep their released flavours, since the cell list bans SLVT sequential cells.
 
 Partition port budgets
@@ -1078,7 +1078,11 @@ The partition is laid out again from its RTL in the outline of release 2.0 (97.7
 plan of release 2.0, so that the routed top takes it unchanged and the abstract is the same
 file. The synthesized area rises to 1,552.4 um^2, so the starting utilization in that outline
 is 53.4%, within half a point of 53%. The scan enable tree keeps the placement's limit of 32
-loads to the end, because the grade's tree stage repairs it again after timing repair.
+loads to the end, because the grade's tree stage repairs it again after timing repair. The
+groups of spares follow the logic placed before the tree, while each SRAM's clock buffer stands
+beside the macro's clock pin at the top of the spine, 18 um above its last logic. After the
+tree, the group nearest those buffers is moved into the empty top of the spine until both lie
+within 28 um of it, inside the reach limit of 32 um.
 
 Clock insertion target
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -807,6 +807,12 @@ inside the block, where no view holds them. Releases 1.3 and before hand off the
 extraction and SDC without the port skew (release 1.3: 26.4 ps of setup slack and 6.5 ps of
 hold slack flat, against the flat check's 31.4 ps and 3.0 ps).
 
+Release 3.0 writes the Liberty views of both levels from the sign-off runs' layouts and
+parasitics instead, one corner a session, the top's with the grade's mission mode and the port
+skew. Timed with those views in place of the partitions, from the hand-off's top netlist, SPEF
+and constraints, the 3.0 top gives 19.6 ps of setup slack at SS and 3.9 ps of hold slack at FF,
+the flat check's figures (``make check-handoff-speed-grade``).
+
 What was checked
 ----------------
 

@@ -407,7 +407,7 @@ flat timing in both modes at SS and FF with the port skew, the partition input b
 scan shift through all 28 chains, the four-state checks with the long and the one-edge resets,
 crossing skew, cell counts with the SLVT share of each level, the layout checks of the top and
 of the final partition (its scan enable tree included), the bump sources, the spare check of
-both levels and the partition's hold buffers. Three are new:
+both levels and the partition's hold buffers. Four are new:
 
 - ``scripts/insertion_check.py`` (``make partition-clock-speed-grade``) holds the new partition's
   mean register clock arrival, from sessions of its views, to the plan's window around that of
@@ -422,6 +422,11 @@ both levels and the partition's hold buffers. Three are new:
   unless ``clk`` has 909 ps, ``axi_clk`` is ``clk`` divided by two at the ``clk`` port and the AXI
   port delays are those of the 2.1 hand-off, which resolves the same 1.0 ns budgets on the same
   top. It fails on the 2.1 hand-off.
+- ``scripts/liberty_timing.tcl`` (in the same target) times the top from the 3.0 hand-off's
+  netlist, SPEF and constraints with each partition as its hand-off Liberty view, written from
+  the sign-off's parasitics, and fails if its worst setup at SS or hold at FF in mode ``func``
+  stands more than 1 ps from the flat check. It fails against a flat figure 5.4 ps away
+  (``tests/cases/liberty_timing_bad``).
 
 Flat timing at 909 ps fails on the 2.1 top with the 2.0 partitions, as its bad input (``make
 check-speed-grade-checks``). The crossing slack with ``axi_clk`` 25 ps early, on time and late is

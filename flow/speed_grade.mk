@@ -289,6 +289,15 @@ function-speed-grade: grade-descriptions
 	signoff run signoff/dpd_top_$(GRADE_VARIANT).toml --only lock,design,bench \
 	  --out build/ci/function_speed_grade -j $(THREADS)
 
+# The top from the 3.0 hand-off with the partition's Liberty view of the corner, against the
+# flat check: setup at SS and hold at FF in mode func, at most 1 ps apart.
+liberty_timing = LIBERTY_MODE=$(word 1,$(subst -, ,$(1))) LIBERTY_CORNER=$(word 2,$(subst -, ,$(1))) \
+                 LIBERTY_NETLIST=build/handoff/dpd_top/dpd_top.v \
+                 LIBERTY_SPEF=build/handoff/dpd_top/dpd_top_$(word 2,$(subst -, ,$(1))).spef \
+                 LIBERTY_PARTITION=build/handoff/dpd_partition/dpd_partition_$(word 2,$(subst -, ,$(1))).lib \
+                 LIBERTY_SDC=build/handoff/dpd_top/dpd_top.$(word 1,$(subst -, ,$(1))).sdc LIBERTY_FLAT=$(2) \
+                 LIBERTY_GAP_LIMIT=1 $(call place_and_route,scripts/liberty_timing.tcl)
+
 # HAND-OFF CONSTRAINTS OF THE GRADE
 # The grade's hand-off must ask for clk at 909 ps with axi_clk divided by two from it, and keep
 # the AXI port delays of the 2.1 hand-off, which resolves the same 1.0 ns budgets on the same
@@ -299,7 +308,10 @@ check-handoff-speed-grade:
 	  --axi-from build/handoff-2.1/dpd_top/dpd_top.func.sdc
 	$(call expect_failure,$(PYTHON) scripts/handoff_clock_check.py --sdc build/handoff-2.1/dpd_top/dpd_top.func.sdc \
 	  --period 909 --axi-from build/handoff-2.1/dpd_top/dpd_top.func.sdc,handoff_clock_check,^handoff_clock_check FAIL .*period 1000,1)
-	@echo "check-handoff-speed-grade: the 3.0 hand-off asks for the grade's clocks, and the 2.1 hand-off failed"
+	$(foreach run,func-SS func-FF,$(call liberty_timing,$(run),$(GRADE_CHECKS)/timing/flat_$(subst -,_,$(run)).txt) &&) true
+	$(call expect_failure,$(call liberty_timing,func-SS,tests/cases/liberty_timing_bad/flat_func_SS.txt),\
+	  liberty_timing,^liberty_timing FAIL .*gap,1)
+	@echo "check-handoff-speed-grade: the 3.0 hand-off asks for the grade's clocks and its views agree with the flat check, and the bad inputs failed"
 
 # PICTURE
 # Placement of the grade's partition with its spare groups marked.

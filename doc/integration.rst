@@ -882,6 +882,13 @@ What was checked
      - pass at both levels and on the ECO, 2.0 and 2.1 tops
      - clean sign-off run of each configuration
 
+Release 3.0 passed the same list at 909 ps in the clean run at commit ``76e6a73``: SIGNOFF PASS
+for its partition and top (partition +23.2 ps setup and +10.3 ps hold, top +19.9 ps and +4.1 ps),
+flat timing +19.6 ps and +3.9 ps, the inputs delivered at or after their budgets, crossing skew
+24.4 and 22.4 ps, static drop 0.291% and 0.275% in the partition and 1.881% and 2.025% at the top
+(2.172% and 2.300% together, estimates), 28 chains shifting, the spare checks of both levels,
+DRC and LVS. Its outline, pins, abstract and top netlist are those of release 2.1.
+
 The following were not checked:
 
 - The layout check on the final database of the 1.0 top. CI runs it on the placed top, and

@@ -368,3 +368,14 @@ a run, named by date and subject.
      - 0
      - 0
      - 12,244 / 1,837 (partition), 13,728 / 1,865 (top)
+   * - `2026-12-22-release-3.0 <2026-12-22-release-3.0.rst>`_
+     - all, clean ``make signoff`` at ``76e6a73`` (release 3.0)
+     - GDS, full sign-off: SIGNOFF PASS for the 3.0 partition and top at 909 ps and for every
+       configuration of 2.0 and before; the 2.1 top SIGNOFF OPEN as released; own checks pass;
+       hand-offs built, those of 2.1 to 1.0 equal to the ones rebuilt at ``7f7bf0f``; CI pass
+     - +19.9 (3.0 top), +23.2 (3.0 partition)
+     - 0
+     - +4.1 (3.0 top), +10.3 (3.0 partition)
+     - 0
+     - 0
+     - 13,728 / 1,865 (3.0 top), 12,244 / 1,837 (3.0 partition)

@@ -41,6 +41,20 @@ dpd_partition_spares,setup_slack_ns,0.034127
 dpd_partition_spares,synth_cells,10824
 dpd_partition_spares,timed_endpoints,8912
 dpd_partition_spares,wire_length_um,83139.1
+dpd_partition_speed_grade,bench_gsps,1.1001
+dpd_partition_speed_grade,bench_latency_cycles,30
+dpd_partition_speed_grade,cell_area_um2,1837.17
+dpd_partition_speed_grade,core_area_um2,8727.3
+dpd_partition_speed_grade,die_area_um2,9553.11
+dpd_partition_speed_grade,excepted_endpoints,0
+dpd_partition_speed_grade,exceptions,2
+dpd_partition_speed_grade,hold_slack_ns,0.010304
+dpd_partition_speed_grade,period_ns,0.909
+dpd_partition_speed_grade,power_mw,18.5952
+dpd_partition_speed_grade,setup_slack_ns,0.023227
+dpd_partition_speed_grade,synth_cells,11038
+dpd_partition_speed_grade,timed_endpoints,8912
+dpd_partition_speed_grade,wire_length_um,88227.3
 dpd_top,bench_gsps,1
 dpd_top,bench_latency_cycles,30
 dpd_top,cell_area_um2,1822.79
@@ -131,3 +145,18 @@ dpd_top_spares,setup_slack_ns,0.110877
 dpd_top_spares,synth_cells,7572
 dpd_top_spares,timed_endpoints,14340
 dpd_top_spares,wire_length_um,443586
+dpd_top_speed_grade,bench_gsps,1.1001
+dpd_top_speed_grade,bench_latency_cycles,30
+dpd_top_speed_grade,cell_area_um2,1864.94
+dpd_top_speed_grade,core_area_um2,100979
+dpd_top_speed_grade,die_area_um2,103997
+dpd_top_speed_grade,excepted_endpoints,8
+dpd_top_speed_grade,exceptions,6
+dpd_top_speed_grade,hold_slack_ns,0.004062
+dpd_top_speed_grade,max_delays_ns,1.909
+dpd_top_speed_grade,period_ns,0.909
+dpd_top_speed_grade,power_mw,152.796
+dpd_top_speed_grade,setup_slack_ns,0.019878
+dpd_top_speed_grade,synth_cells,7572
+dpd_top_speed_grade,timed_endpoints,14340
+dpd_top_speed_grade,wire_length_um,443655

@@ -232,7 +232,7 @@ CI
 --
 
 ``.ci/run`` from a fresh clone with an empty ``HOME`` passed at commit ``d3bd6bd`` in 669 s and
-again at ``9010a45`` in 740 s.
+again at ``9010a45`` in 740 s and at the records commit ``e79901e`` in 648 s.
 
 Not checked
 -----------

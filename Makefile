@@ -13,7 +13,10 @@ KIT := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(KIT)/lib/NLDM
 STD_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
               $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
-SRAM_LIBS := $(LIB_DIR)/fakeram7_64x256.lib
+# The 32-set derivative takes the 256-word SRAM.
+SRAM_MASTER_sets32 := fakeram7_256x256
+SRAM_MASTER := $(or $(SRAM_MASTER_$(PARTITION_VARIANT)),fakeram7_64x256)
+SRAM_LIBS := $(LIB_DIR)/$(SRAM_MASTER).lib
 CELL_LEFS := $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_COUNT = $(PYTHON) scripts/cell_count.py $(addprefix --lib ,$(STD_LIBS) $(SRAM_LIBS)) \
              $(addprefix --lef ,$(CELL_LEFS))
@@ -69,31 +72,40 @@ PARTITION_VARIANT ?=
 export PARTITION_VARIANT
 PART_NAME := dpd_partition$(if $(PARTITION_VARIANT),_$(PARTITION_VARIANT))
 PART := build/$(PART_NAME)
-PART_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/dpd_partition.json"))["files"]))')
+# The derivative's partition RTL is a patched copy, which make writes before the partition flow.
+PART_DESIGN_sets32 := build/derivative/sets32/dpd_partition.json
+PART_DESIGN := $(or $(PART_DESIGN_$(PARTITION_VARIANT)),designs/dpd_partition.json)
+PART_RTL := $(if $(wildcard $(PART_DESIGN)),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PART_DESIGN)"))["files"]))'))
 # The speed grade replaces the mission-mode constraints and keeps the outline of release 2.0,
 # and its own copies of the floorplan and final stages take both from its settings. Its clock
 # tree stage adds a repair of the scan enable tree, moves tree buffers out of rail stubs and
 # brings a spare group within reach of the SRAM clock buffers, and its routing stage makes
 # further calls of the detailed router where the first leaves violations.
 MODE_SDC_speed_grade := constraints/dpd_partition.speed_grade.func.sdc
+MODE_SDC_sets32 := constraints/dpd_partition.sets32.func.sdc
 PART_SDC := $(or $(MODE_SDC_$(PARTITION_VARIANT)),constraints/dpd_partition.func.sdc)
 PART_FLOORPLAN := $(or $(wildcard flow/partition/$(PARTITION_VARIANT)_floorplan.tcl),flow/partition/floorplan.tcl)
-PART_CLOCK := $(or $(wildcard flow/partition/$(PARTITION_VARIANT)_clock.tcl),flow/partition/clock.tcl)
-PART_ROUTE := $(or $(wildcard flow/partition/$(PARTITION_VARIANT)_route.tcl),flow/partition/route.tcl)
+# The 32-set derivative takes the grade's tree and routing stages.
+CLOCK_STAGE_sets32 := flow/partition/speed_grade_clock.tcl
+ROUTE_STAGE_sets32 := flow/partition/speed_grade_route.tcl
+PART_CLOCK := $(or $(wildcard flow/partition/$(PARTITION_VARIANT)_clock.tcl),$(CLOCK_STAGE_$(PARTITION_VARIANT)),flow/partition/clock.tcl)
+PART_ROUTE := $(or $(wildcard flow/partition/$(PARTITION_VARIANT)_route.tcl),$(ROUTE_STAGE_$(PARTITION_VARIANT)),flow/partition/route.tcl)
 PART_FINISH := $(or $(wildcard flow/partition/$(PARTITION_VARIANT)_finish.tcl),flow/partition/finish.tcl)
 # The spares variant of release 2.0 and the speed grade keep the hold budgets of release 1.3.
 VARIANT_SDC_spares := constraints/dpd_partition.hold_budget.sdc
 VARIANT_SDC_speed_grade := constraints/dpd_partition.hold_budget.sdc
+VARIANT_SDC_sets32 := constraints/dpd_partition.hold_budget.sdc
 PART_VARIANT_SDC := $(if $(PARTITION_VARIANT),$(or $(VARIANT_SDC_$(PARTITION_VARIANT)),constraints/dpd_partition.$(PARTITION_VARIANT).sdc))
 PART_FLOW := flow/partition/setup.tcl $(wildcard flow/lib/*.tcl) $(PART_SDC) $(CELLLIST)/dont_use.patterns \
              $(if $(PARTITION_VARIANT),flow/partition/$(PARTITION_VARIANT).tcl $(PART_VARIANT_SDC)) \
-             $(if $(filter speed_grade,$(PARTITION_VARIANT)),flow/partition/spares.tcl build/dpd_partition_spares/final.def)
+             $(if $(filter speed_grade,$(PARTITION_VARIANT)),flow/partition/spares.tcl build/dpd_partition_spares/final.def) \
+             $(if $(filter sets32,$(PARTITION_VARIANT)),flow/partition/spares.tcl)
 
 synth-partition: $(PART)/reports/synth_count.rpt
 floorplan-partition: $(PART)/floorplan.odb
 place-partition: $(PART)/place.odb
 
-$(PART)/synth.hash: $(CELLLIST)/dont_use.txt FORCE
+$(PART)/synth.hash: $(CELLLIST)/dont_use.txt $(PART_DESIGN) FORCE
 	$(call input_hash,$(PART_RTL) $(PART_SDC) $(CELLLIST)/dont_use.patterns tools/synth.tcl,\
 	  '$(SYNTH_VERSION)' $(THREADS) $(STD_LIBS) $(SRAM_LIBS))
 
@@ -153,6 +165,7 @@ include flow/top/hold_budget.mk
 include flow/top/spares.mk
 include flow/top/count_saturate.mk
 include flow/speed_grade.mk
+include flow/sets32.mk
 include tools/equivalence_top.mk
 
 # CONTINUOUS INTEGRATION

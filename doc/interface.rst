@@ -328,3 +328,43 @@ Integration
   arm, and wait for a strobe before ``dout_valid`` rises.
 - A word committed in the first cycles after a core reset ends still reaches every partition,
   because the partitions leave reset before the weight bus can carry it.
+
+32-set derivative
+-----------------
+
+The derivative (release 4.0) holds 32 weight sets in each bank instead of eight. Each
+partition's two SRAMs are 256 words deep, the word address ``{set[4:0], pass[2:0]}`` is eight
+bits wide, and the PA state that selects the set is five bits wide. Every other port, pin,
+register, rule and timing of this document holds as for release 2.1, the saturating
+ignored-strobe count included. The differences are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - derivative
+   * - ``frame_pa_state[4:0]``
+     - top port, south edge beside ``frame_swap``; selects one of 32 sets for the sample taken
+       in the same cycle, and may change between any two samples
+   * - ``smp_set[4:0]``
+     - partition pin, the set tag of the sample
+   * - ``wgt_addr[7:0]``
+     - partition pin, word address ``{set, pass}`` of the word on the weight bus
+   * - ID (0x00)
+     - 0x4450_5302. Bits 31:8 tell the 32-set derivative from the eight-set part (0x445044),
+       bits 7:0 give the revision of the function, as for the released part.
+   * - ADDR (0x08)
+     - [7:0] word address ``{set, pass}`` of the next commit; other bits read 0. The address
+       advances by one, mod 256, after each word that is executed, so a sequential load of 256
+       words fills all 32 sets and the address then reads 0 again.
+
+A sample with set k reads the words at ``{k, pass}`` of its bank. With ``frame_pa_state[4:3]``
+at 0 and bits 7:6 of every ADDR write at 0 the derivative computes exactly what release 2.1
+computes, sample for sample. Its register reads differ by design only in ID and in ADDR after
+64 or more sequential commits (0x40 where release 2.1 reads 0).
+
+A full reload of one bank is 256 words of eight staging writes each. With the master ready at
+every edge, a write of STAGE0 to STAGE6 takes two ``axi_clk`` cycles from one address handshake
+to the next and the committing write of STAGE7 three, so a word takes 17 cycles and a bank
+4,352 cycles, 8.7 us at 500 MHz, against 2.2 us for the 64 words of the released part.

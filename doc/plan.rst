@@ -473,9 +473,9 @@ Partition
 
 Square, 53% starting utilization (synthesized standard-cell area plus both SRAMs over the core
 area). The requirements estimated 26,000 cells. The first synthesis gave 10,824 cells and
-1,513 um^2, with every unit at full width, so the core is (1,513 + 2 x 1,517) / 0.53 =
-8,580 um^2, a 93.42 um square in a 97.74 um die. The floorplan script derives the size from the
-synthesized area. Signal routing M1 to M5, supply pins on M5.
+1,513 um^2, with every unit at full width. The floorplan script counts each SRAM by its LEF
+footprint (33.25 x 46.8 = 1,556 um^2, against 1,517 um^2 in its Liberty view), so the core is
+(1,513 + 2 x 1,556) / 0.53 = 8,727 um^2, a 93.42 um square in whole rows and a 97.74 um die. Signal routing M1 to M5, supply pins on M5.
 
 - All signal pins on the south edge of the partition's own frame, inputs and outputs
   interleaved by function so that the vector and weight buses enter at the middle.
@@ -1122,3 +1122,166 @@ Top
 The routed top of release 2.1 is taken unchanged, checked by the hash of its DEF, streamed with
 the grade's partition and timed with its views. Every top class meets 909 ps with margin (table
 above), so no timing ECO is needed and its base layers stay those of release 2.1.
+
+32-set derivative
+-----------------
+
+Release 4.0 is a derivative for a transmitter that adapts its PA over more operating states
+than eight. Each bank holds 32 weight sets, selected by a 5-bit PA state, in a 256-word SRAM
+(``fakeram7_256x256``, 33.25 x 84.0 um, with the timing views of the 64-word macro). Function,
+register map apart from ID and ADDR, rate, latency of exactly 30 cycles, issue interval,
+clocks, modes, port budgets and constraints are those of release 2.1. Both levels are laid out
+again on new outlines. Releases 1.0 to 3.0 stay as they are. The interface changes are in
+*Fafe-DPD interface*, section "32-set derivative".
+
+RTL changes
+~~~~~~~~~~~
+
+The derivative's RTL is release 2.1 with the patches in ``derivative/sets32``, which make applies
+to a copy. Every change widens the set or the word address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - change
+   * - ``dpd_top``
+     - ``frame_pa_state[4:0]``; the set of the vector repeater and the word address of the
+       weight repeater widen to 5 and 8 bits
+   * - ``dpd_input_stage``
+     - the sampled set and its six-stage delay line widen to 5 bits
+   * - ``dpd_axi_slave``
+     - ADDR is 8 bits and advances mod 256; ID reads 0x4450_5302
+   * - ``dpd_loader``
+     - commit and word address widen to 8 bits
+   * - ``dpd_partition``
+     - pins ``smp_set[4:0]`` and ``wgt_addr[7:0]`` and their pin registers
+   * - ``dpd_sequencer``
+     - set of the sample in the pin registers and of the previous sample widen to 5 bits, read
+       address to 8
+   * - ``dpd_weight_bank``
+     - 8-bit addresses, two ``dpd_sram_256x256`` wrappers
+   * - ``dpd_sram_256x256``
+     - new wrapper around ``fakeram7_256x256``, as ``dpd_sram_64x256``
+
+The schedule, the word layout and the arithmetic do not change, so the sets add 2 x 5 + 2 x 8
+flops to the top's repeaters and 12 flops to each partition. The simulation model of the SRAM
+is ``sim/fakeram7_256x256.v``.
+
+A full reload of one bank takes 256 words of 17 ``axi_clk`` cycles at best, 4,352 cycles or
+8.7 us at 500 MHz (interface, section "32-set derivative"). The frame timer must leave at least
+that much between the swaps of a host that reloads all 32 sets each time.
+
+Partition size
+~~~~~~~~~~~~~~
+
+The first synthesis of the derivative's partition gave 10,742 cells, 1,953 flops and
+1,505.5 um^2 of standard cells, 17.7% SLVT. Counting each SRAM by its LEF footprint
+(33.25 x 84.0 = 2,793 um^2; its Liberty area is 2,752 um^2), the core at 53% starting
+utilization is (1,505.5 + 2 x 2,793) / 0.53 = 13,380 um^2. In whole rows of 0.27 um that is a
+115.83 um square (429 rows) in a 120.15 um die, 14,436 um^2, which the floorplan script prints
+and the sign-off goal ``die_area_um2`` takes.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The macro's pins sit on its west edge in three bands: ``rd_out`` over the lowest 37 um, ``wd_in``
+over the next 37 um, and address, enables and clock in the top 5 um. With both SRAMs 84 um high
+in a 115.8 um core, only about 30 um of core height is left beside them in one direction, and
+the choice is where that strip goes.
+
+- A: the SRAMs in the north corners as in release 2.0, bank 0 mirrored (MY) and bank 1 upright
+  (R0), pin edges facing a 45.3 um spine between the halos. ``rd_out`` is the band nearest the
+  30 um strip at the pin edge, and the lanes fill the spine and the strip.
+- C: the SRAMs in the south corners above a 10 um channel for the pin wiring, the 20 um strip
+  at the north edge. ``rd_out`` then lies nearer the pins, but about 130 of the south-edge pins
+  lie under each macro and must run under it in the channel, on M2 and M4 only.
+- Rotated macros are not considered, since the pins are M4 shapes and would land on an edge
+  that M4 runs along.
+
+Both were placed from the same synthesis and judged at placement (run record of the
+derivative's layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at placement
+     - A
+     - C
+   * - worst setup slack (accumulate of an output lane)
+     - +10.0 ps
+     - +9.4 ps
+   * - SRAM read to the weight register
+     - +587.6 ps
+     - +596.3 ps
+   * - weight register to its loads
+     - +690.3 ps
+     - +717.6 ps
+   * - sequencer to SRAM address
+     - +348.5 ps
+     - +367.4 ps
+
+In both the lanes gather in the spine next to ``rd_out``, and neither SRAM path binds. We keep
+A: it needs no pin channel under the macros, every pin reaches the spine over the open south
+strip, and the released floorplan script and layout checks serve it unchanged. The turnaround
+(accumulate, requantize, operand select) stays inside the lane cluster and limits the
+partition, as in release 2.0.
+
+The pins keep the released order and spans on the south edge: the 361 bus pins (``clk``,
+``smp_vec``, ``wgt_addr``, ``wgt_data``) over the middle 56% of the edge, 0.19 um apart, the
+tags, reset, results and scan at either end. The power grid is the released one (M4 and M5 ring,
+M5 straps at 5.4 um over the SRAM's M4 supply bars, M1 and M2 rails), with 0.5% of the IR
+budget. The rows beside each SRAM halo on the spine side are fed from one side for up to 5.4 um
+over the 84 um height, so the derivative takes the grade's tree stage, which moves tree buffers
+out of those stubs, repairs the scan enable tree to 32 loads after timing repair, and brings the
+spare group nearest the SRAM clock buffers, at the top of the spine, within reach. There are 16
+spare groups with the mix and reach of release 2.0 (32 um to a group, 20 um to a spare flop),
+three scan chains of about 650 flops, the input hold budgets of release 1.3, and at most 28%
+SLVT.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The released arrangement holds: two rows of four partitions with pin edges facing the middle
+channel, the north row shifted west by the keep-out, the input pocket in the southwest and the
+merge under the keep-out. On the 0.432 um grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - partition
+     - 120.15 um square
+   * - partition pitch in a row
+     - 131.76 um (channels of 11.61 um)
+   * - middle channel
+     - 11.88 um (44 rows)
+   * - die
+     - 2.16 + 60.048 + 3 x 131.76 + 120.15 + 2.16 = 579.798 um wide,
+       2.16 + 2 x 120.15 + 11.88 + 2.16 = 256.5 um high, 2.26:1, 148,718 um^2
+   * - keep-out
+     - x 519.798 to 579.798, y 196.5 to 256.5
+   * - input pocket
+     - 60 x 120 um
+
+A single row of eight would be about 1,070 um long, and a 3 + 3 + 2 arrangement leaves a third
+row that no channel serves, so the two rows stay. The top's M8 and M9 mesh is the released one
+(2.0 um straps at 12 um for each rail), and its bump list is written from its own final DEF as a
+48 um array for each rail (``signoff/dpd_top_sets32.bumps.toml``), with 2.5% of the IR budget.
+``frame_pa_state[4:0]`` joins ``frame_swap`` on the south edge of the pocket. The top is timed
+with the port skew of release 1.2 (25 ps either way on ``axi_clk``) from its first placement, has
+its own 12 spare groups, and its ECO holds every partition input to the 1.3 hold budgets,
+counted from the derivative partition's mean register clock arrival in its FF view. That
+insertion delay is a figure of the partition's layout. It is stated in the release record, and
+the budget check on the routed top counts from it at every corner.
+
+Goals
+~~~~~
+
+The sign-off configurations ``signoff/dpd_partition_sets32.toml`` and
+``signoff/dpd_top_sets32.toml`` include the derivative's limits. Their goals are written before
+the first sign-off run of each: ``die_area_um2`` at most the outline derived above (14,436 and
+148,718 um^2), ``bench_latency_cycles`` at most 30, and cells, cell area and workload power
+predicted from the layouts. Power rests on the typical-only SRAM view and is an estimate.

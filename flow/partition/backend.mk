@@ -25,7 +25,7 @@ $(PART)/route.odb: $(PART)/route.hash
 	@grep '^route ' $(PART)/logs/route.log
 
 # FILL, FINAL DATABASE AND TIMING
-PART_SHIFT_SDC := constraints/dpd_partition.shift.sdc
+PART_SHIFT_SDC := $(if $(filter sets32,$(PARTITION_VARIANT)),constraints/dpd_partition.sets32.shift.sdc,constraints/dpd_partition.shift.sdc)
 FINAL_SUMMARY := $(PART)/reports/final_summary.txt
 
 finish-partition: $(PART)/final.odb
@@ -52,7 +52,7 @@ check-final-partition: $(PART)/reports/final_count.rpt
 # GDS
 # The kit ships no layout of the SRAM, so it stays an empty cell and sign-off takes it as a black box.
 GDS_CELLS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(KIT)/lef/fakeram7_64x256.lef
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(KIT)/lef/$(SRAM_MASTER).lef
 
 gds-partition: $(PART)/final.gds
 
@@ -61,7 +61,7 @@ $(PART)/gds.hash: $(PART)/final.odb FORCE
 
 $(PART)/final.gds: $(PART)/gds.hash
 	$(call logged,$(PYTHON) scripts/gds_merge.py --def $(PART)/final.def --tech $(KIT)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --black-box fakeram7_64x256 \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --black-box $(SRAM_MASTER) \
 	  --top dpd_partition --out $@,$(PART)/logs/gds.log)
 	@grep '^gds_merge' $(PART)/logs/gds.log
 

@@ -66,7 +66,8 @@ write_spef $build_dir/final.spef
 # TIMING IN BOTH MODES
 set ::clock_tree_built 1
 foreach mode {func shift} {
-    foreach sdc [concat constraints/dpd_partition.$mode.sdc $variant_sdc] {
+    set mode_sdc [expr {[info exists mode_sdcs] ? [dict get $mode_sdcs $mode] : "constraints/dpd_partition.$mode.sdc"}]
+    foreach sdc [concat $mode_sdc $variant_sdc] {
         read_sdc -mode $mode $sdc
     }
 }

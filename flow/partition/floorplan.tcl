@@ -45,6 +45,7 @@ set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
                [lmap inst [$block getInsts] {
                    if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -62,7 +63,11 @@ set m4_pitch [expr {double([$m4_layer getPitch]) / $dbu}]
 foreach inst $srams side {west east} {
     set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
     set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-    set y [expr {floor(($core_top - $height) / $m4_pitch) * $m4_pitch}]
+    if {[info exists sram_pin_channel]} {
+        set y [expr {ceil(($core_bottom + $sram_pin_channel) / $m4_pitch) * $m4_pitch}]
+    } else {
+        set y [expr {floor(($core_top - $height) / $m4_pitch) * $m4_pitch}]
+    }
     if {$side eq "west"} {
         set x $core_left
         set orientation MY

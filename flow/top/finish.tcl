@@ -67,7 +67,8 @@ save_stage final
 # TIMING IN BOTH MODES
 set ::clock_tree_built 1
 foreach mode {func shift} {
-    foreach sdc [concat constraints/dpd_top.$mode.sdc $variant_sdc] {
+    set mode_sdc [expr {[info exists mode_sdcs] ? [dict get $mode_sdcs $mode] : "constraints/dpd_top.$mode.sdc"}]
+    foreach sdc [concat $mode_sdc $variant_sdc] {
         read_sdc -mode $mode $sdc
     }
 }

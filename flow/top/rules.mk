@@ -10,9 +10,10 @@ TOP_NAME := dpd_top$(if $(TOP_VARIANT),_$(TOP_VARIANT))
 TOP := build/$(TOP_NAME)
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 RELEASED_TOP_RTL := $(call design_files,design.json)
-TOP_DESIGN := $(if $(TOP_VARIANT),build/eco/result_reset/design.json,design.json)
+TOP_DESIGN_sets32 := build/derivative/sets32/design.json
+TOP_DESIGN := $(if $(TOP_VARIANT),$(or $(TOP_DESIGN_$(TOP_VARIANT)),build/eco/result_reset/design.json),design.json)
 TOP_RTL := $(if $(TOP_VARIANT),$(if $(wildcard $(TOP_DESIGN)),$(call design_files,$(TOP_DESIGN))),$(RELEASED_TOP_RTL))
-TOP_SDC := constraints/dpd_top.func.sdc
+TOP_SDC := $(if $(filter sets32,$(TOP_VARIANT)),constraints/dpd_top.sets32.func.sdc,constraints/dpd_top.func.sdc)
 TOP_VARIANT_FILES := $(if $(TOP_VARIANT),flow/top/$(TOP_VARIANT).tcl constraints/dpd_top.port_skew.sdc build/dpd_top/final.def \
                        flow/top/crossing_hold_later.sdc flow/top/partition_budgets.tcl \
                        constraints/dpd_partition.hold_budget.sdc build/dpd_partition_$(TOP_VARIANT)/views/partition_clock_FF.txt)
@@ -108,7 +109,7 @@ early-top: $(TOP)/place.odb $(foreach corner,SS TT FF,$(PARTITION_VIEWS)/dpd_par
 # views carry. The sign-off target runs the back end with PARTITION_VIEWS=$(PART)/views.
 .PHONY: clock-top route-top eco-top finish-top gds-top check-final-top backend-top signoff-top
 
-TOP_SHIFT_SDC := constraints/dpd_top.shift.sdc
+TOP_SHIFT_SDC := $(if $(filter sets32,$(TOP_VARIANT)),constraints/dpd_top.sets32.shift.sdc,constraints/dpd_top.shift.sdc)
 TOP_BACK := $(TOP_FLOW) $(PARTITION_VIEWS)/dpd_partition_FF.lib
 TOP_SUMMARY := $(TOP)/reports/final_summary.txt
 
@@ -168,7 +169,7 @@ check-final-top: $(TOP)/reports/final_count.rpt
 # GDS
 # The partition layout holds its own copies of the kit's cells. They are gathered into one
 # library first, so that each cell is placed once, under its own name. The cells stay instances.
-TOP_GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(KIT)/lef/fakeram7_64x256.lef $(PARTITION_LEF)
+TOP_GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(KIT)/lef/$(SRAM_MASTER).lef $(PARTITION_LEF)
 KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(TOP)/gds.hash: $(TOP)/final.odb $(PART)/final.gds FORCE

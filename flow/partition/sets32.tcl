@@ -1,0 +1,13 @@
+# SPARE CELLS AND HOLD BUDGETS
+# The derivative keeps the spare plan and the input hold budgets of release 2.0.
+source flow/partition/spares.tcl
+
+# SRAM
+set sram_master fakeram7_256x256
+set macro_lefs [list $platform_dir/lef/$sram_master.lef]
+set macro_libs [list $platform_dir/lib/NLDM/$sram_master.lib]
+
+# CONSTRAINTS
+# The derivative's own copies of the mode constraints name its SRAM.
+set sdc_files [list constraints/dpd_partition.sets32.func.sdc $variant_sdc]
+set mode_sdcs [dict create func constraints/dpd_partition.sets32.func.sdc shift constraints/dpd_partition.sets32.shift.sdc]

@@ -38,6 +38,7 @@ function-sets32: derivative-source-sets32
 SETS_PART := build/dpd_partition_$(SETS_VARIANT)
 SETS_VIEWS := $(SETS_PART)/views
 SETS_TOP := build/dpd_top_$(SETS_VARIANT)
+SETS_CHECKS := build/checks/$(SETS_VARIANT)
 SETS_MAKE := $(MAKE) PARTITION_VARIANT=$(SETS_VARIANT)
 SETS_TOP_MAKE := $(MAKE) PARTITION_VARIANT=$(SETS_VARIANT) TOP_VARIANT=$(SETS_VARIANT) PARTITION_VIEWS=$(SETS_VIEWS)
 
@@ -54,3 +55,18 @@ $(SETS_VIEWS)/partition_clock_FF.txt: $(SETS_VIEWS)/views.hash scripts/partition
 top-sets32: derivative-source-sets32
 	$(SETS_MAKE) $(SETS_VIEWS)/partition_clock_FF.txt
 	$(SETS_TOP_MAKE) backend-top $(SETS_TOP)/reports/final_count.rpt
+
+# BUMPS
+# The derivative's top has a bump list of its own, the released array on its own grid.
+SETS_BUMPS := signoff/dpd_top_$(SETS_VARIANT).bumps.toml
+
+.PHONY: bump-sources-sets32 check-bump-sources-sets32
+bump-sources-sets32: $(SETS_TOP)/final.odb
+	$(PYTHON) scripts/bump_sources.py --def $(SETS_TOP)/final.def $(BUMP_ARGS) --out $(SETS_BUMPS)
+
+check-bump-sources-sets32:
+	@mkdir -p $(SETS_CHECKS)
+	@$(PYTHON) scripts/bump_sources.py --def $(SETS_TOP)/final.def $(BUMP_ARGS) --out $(SETS_CHECKS)/bumps.toml
+	@cmp -s $(SETS_CHECKS)/bumps.toml $(SETS_BUMPS) || \
+	  { echo "bump-sources: $(SETS_BUMPS) does not match the grid of the derivative's top"; exit 1; }
+	@echo "bump-sources: $(SETS_BUMPS) matches the grid of the derivative's top"

@@ -53,3 +53,31 @@ reason = "scan flops are swapped in and chains stitched by location after global
 
 [power]
 workload = "test=workload"
+
+# GOALS
+# Written before the first sign-off run of the derivative's partition. The outline is the one
+# that the plan derives at 53% starting utilization with the SRAM footprint (120.15 um square,
+# 14,436.02 um^2). Cells and cell area come from the flow's final count of the layout (12,163
+# cells, 1,785.1 um^2, 24 spare groups). Power is predicted from release 2.0's 17.418 mW: the
+# SRAMs' views carry the same power tables as the 64-word macro, so their 13.7 mW stay, and the
+# logic's 3.7 mW grows with the cell area (0.6%) and with the longer weight and result wires of
+# the larger core (about 10%), so 17.8 mW.
+[[goal]]
+figure = "die_area_um2"
+max = 14437
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 30
+
+[[goal]]
+figure = "placed_cells"
+max = 12180
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1795
+
+[[goal]]
+figure = "power_mw"
+max = 17.9

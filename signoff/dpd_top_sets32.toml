@@ -1,4 +1,4 @@
-include = "signoff/dpd_top_sets32.limits.toml"
+include = ["signoff/dpd_top_sets32.limits.toml", "signoff/dpd_top_sets32.bumps.toml"]
 design = "build/derivative/sets32/design.json"
 
 # The 32-set derivative's top, laid out anew on its own outline from the patched RTL of release
@@ -65,3 +65,30 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words and the interface ignores the byte offset in address bits 1:0"
 
+
+# GOALS
+# Written before the first sign-off run of the derivative's top. The outline is the one that
+# the plan derives from the partition pitch, the channels and the keep-out (579.798 x 256.5 um,
+# 148,718.19 um^2). Cells and cell area come from the flow's final count of the layout (14,523
+# cells, 1,878.0 um^2, 20 spare groups). Power is eight partitions at the predicted 17.8 mW and
+# the top's own logic, 3.7 mW in release 2.0, grown by its cell area (0.7%) and by buses 18%
+# longer, so about 4.3 mW and 146.7 mW in all.
+[[goal]]
+figure = "die_area_um2"
+max = 148719
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 30
+
+[[goal]]
+figure = "placed_cells"
+max = 14540
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1890
+
+[[goal]]
+figure = "power_mw"
+max = 147.0

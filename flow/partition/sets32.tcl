@@ -2,6 +2,10 @@
 # The derivative keeps the spare plan and the input hold budgets of release 2.0.
 source flow/partition/spares.tcl
 
+# The derivative's logic spreads over a larger core (7,913 um^2 less the SRAMs, against 5,690),
+# and 16 groups left a cell 44 um from its nearest group against the limit of 32 um.
+set spare_groups 24
+
 # SRAM
 set sram_master fakeram7_256x256
 set macro_lefs [list $platform_dir/lef/$sram_master.lef]

@@ -109,6 +109,8 @@ early-top: $(TOP)/place.odb $(foreach corner,SS TT FF,$(PARTITION_VIEWS)/dpd_par
 # views carry. The sign-off target runs the back end with PARTITION_VIEWS=$(PART)/views.
 .PHONY: clock-top route-top eco-top finish-top gds-top check-final-top backend-top signoff-top
 
+# A variant may add to the tree stage in a file of its own.
+TOP_CLOCK := $(or $(wildcard flow/top/$(TOP_VARIANT)_clock.tcl),flow/top/clock.tcl)
 TOP_SHIFT_SDC := $(if $(filter sets32,$(TOP_VARIANT)),constraints/dpd_top.sets32.shift.sdc,constraints/dpd_top.shift.sdc)
 TOP_BACK := $(TOP_FLOW) $(PARTITION_VIEWS)/dpd_partition_FF.lib
 TOP_SUMMARY := $(TOP)/reports/final_summary.txt
@@ -123,10 +125,10 @@ backend-top: check-final-top gds-top
 $(TOP)/cts.hash: $(TOP)/place.odb FORCE
 	@test "$(PARTITION_VIEWS)" != "$(TOP)/early_views" || \
 	  { echo "cts: the early partition views have no clock latency; set PARTITION_VIEWS=$(PART)/views"; exit 1; }
-	$(call input_hash,$(TOP)/place.def flow/top/clock.tcl $(TOP_BACK),'$(PNR_VERSION)' $(THREADS))
+	$(call input_hash,$(TOP)/place.def $(sort $(TOP_CLOCK) flow/top/clock.tcl) $(TOP_BACK),'$(PNR_VERSION)' $(THREADS))
 
 $(TOP)/cts.odb: $(TOP)/cts.hash
-	$(call logged,$(call place_and_route,flow/top/clock.tcl),$(TOP)/logs/cts.log)
+	$(call logged,$(call place_and_route,$(TOP_CLOCK)),$(TOP)/logs/cts.log)
 	@cat $(TOP)/reports/cts_summary.txt
 	@grep '^hold_buffers' $(TOP)/reports/cts_clock.rpt
 

@@ -4,6 +4,10 @@
 source flow/top/spares.tcl
 unset released_def
 
+# The derivative's channels are 18% longer, and 12 groups left a cell 60 um from its nearest
+# group against the limit of 55 um, 16 groups 57 um.
+set spare_groups 20
+
 # SRAM
 set sram_master fakeram7_256x256
 set macro_lefs [list $platform_dir/lef/$sram_master.lef $partition_views/$partition_master.lef]

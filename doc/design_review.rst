@@ -604,3 +604,105 @@ the requirements and that plan. The plan was changed for each finding.
        outside.
      - the hand-off constraint check of release 3.0 (``make check-handoff-speed-grade``); the
        crossing slack at fixed skews at 1,818 ps (``make port-skew-figures-speed-grade``)
+
+Review of release 4.0
+---------------------
+
+The job of the 32-set derivative was read, before it was filed, by one reader with the
+requirements, the released plan and the job (H1 to H3). The plan's section for the derivative
+was then read, before any layout was kept, by a fresh reader with only the requirements and
+the plan (K1 to K9). The plan and the interface were changed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A correct derivative fails the released cases as they stand: every case reads ID
+       (0x4450_4402 in the 2.1 revision), and ``workload`` reads ADDR as 0 after 64 commits,
+       which the 8-bit address makes 0x40.
+     - medium
+     - ADDR advances mod 256, and a derivative revision of the released cases' bus actions is
+       generated from the model, with stimulus and ``dout`` unchanged.
+     - the derivative's bench runs of every released case on that revision; a model with the
+       64-word wrap fails the revised ``workload`` (``make check-sets32-wrap``)
+   * - H2
+     - The derivative can end with scan enable nets of about 50 loads while every listed
+       check passes, since the released tree stage lets timing repair rebuild that tree.
+     - medium
+     - The derivative's partition takes the grade's tree stage, and its top a tree stage that
+       repairs the tree again with the fanout limit set (the first top read 46 loads).
+     - the layout check of both final databases (``make check-layout-sets32``), seen to fail
+       on the 2.0 partition's final database (53)
+   * - H3
+     - Outlines derived from the SRAM's Liberty area come out about 1% small, so a die area
+       goal taken from them fails a correct layout; the released plan quoted the Liberty area
+       beside a core that came from the footprint.
+     - low
+     - Both outlines derived from the LEF footprint, the released derivation corrected.
+     - the floorplan's printed core (115.83 um) and starting utilization 52.9% in the layout
+       check; the ``die_area_um2`` goals of both sign-off runs
+   * - K1
+     - The goals 14,436 and 148,718 um^2 lie under the exact outlines (14,436.02 and
+       148,718.19), so a layout that matches the plan fails its goal.
+     - medium
+     - Goals at the outline rounded up to the next square micron, 14,437 and 148,719.
+     - the ``die_area_um2`` goals of both sign-off runs
+   * - K2
+     - A host that loads 64 words twice with one ADDR write gets sets 8 to 15 on the
+       derivative and sets 0 to 7 on release 2.1, so the claimed equality with 2.1 fails; ADDR
+       reads differ from 2.1 whenever the address has passed 63, not only after 64 commits.
+     - medium
+     - The interface states the host's conditions for equal results (ADDR written before a
+       load that follows 64 commits) and the reads that differ.
+     - the derivative's bench runs of every released case, with their ``dout`` unchanged
+   * - K3
+     - The change list widened seven set registers of the input stage where eight carry the
+       set to the repeater, so PA state 8 would run with set 0.
+     - medium
+     - The list names the set of the vector register; all eight are 5 bits in the RTL.
+     - the case with the PA state changing every sample over all 32 values, each set loaded
+       with distinct weights
+   * - K4
+     - With the logic area up from 5,690 to 7,913 um^2, 16 spare groups cannot meet the 32 um
+       reach (35 to 39 um expected).
+     - medium
+     - 24 groups in the partition; the first layout with 16 read 44.0 um. The top's longer
+       channels took 20 groups (60 um with 12, 57 um with 16).
+     - the spare check of both final databases (``make spare-check-sets32``)
+   * - K5
+     - The interface carried over the allowance of 28.0 ps early and 36.8 ps late on
+       ``axi_clk``, a figure of another layout, while the derivative is timed with 25 ps.
+     - medium
+     - The derivative allows 25 ps either way, the skew that it is timed with.
+     - sign-off of the derivative's top with the port skew; the crossing slack at fixed skews
+       (``make port-skew-figures-sets32``)
+   * - K6
+     - Under the transfer rules a word takes 25 ``axi_clk`` cycles, not 17, so a bank takes
+       12.8 us; a frame timer set to the load time alone misses the arm.
+     - medium
+     - The interface and plan give 25 cycles a word, 12.8 us a bank, and a frame-timer minimum
+       that adds the swap window, the shift and arm requests and D (12.9 us).
+     - the bench's print of the time of a full 256-word load
+   * - K7
+     - The plan had the budget check count every corner from the partition's FF insertion, so
+       an SS arrival would read 39.5 ps late and pass wrongly.
+     - low
+     - Each corner's arrivals count from that corner's mean register clock arrival.
+     - ``make budget-check-sets32``
+   * - K8
+     - Loading only the changed sets into one bank, then other sets into the other, brings a
+       set updated one load earlier back from the older copy after the second swap.
+     - low
+     - The interface states that a partial load must rewrite every set of the last two loads.
+     - not covered by a test; a rule of the interface
+   * - K9
+     - The figure of pins under each macro in option C was 130, where the spans give about 85.
+     - low
+     - Corrected; the choice of option A stands.
+     - the plan's derivation

@@ -359,12 +359,27 @@ ignored-strobe count included. The differences are these.
        advances by one, mod 256, after each word that is executed, so a sequential load of 256
        words fills all 32 sets and the address then reads 0 again.
 
-A sample with set k reads the words at ``{k, pass}`` of its bank. With ``frame_pa_state[4:3]``
-at 0 and bits 7:6 of every ADDR write at 0 the derivative computes exactly what release 2.1
-computes, sample for sample. Its register reads differ by design only in ID and in ADDR after
-64 or more sequential commits (0x40 where release 2.1 reads 0).
+A sample with set k reads the words at ``{k, pass}`` of its bank. The derivative computes
+exactly what release 2.1 computes, sample for sample, for a host that keeps
+``frame_pa_state[4:3]`` and bits 7:6 of every ADDR write at 0 and writes ADDR before any load
+that follows 64 commits, since release 2.1 wraps the address from 63 to 0 and the derivative
+goes on to 64. Its register reads differ by design in ID, and in ADDR once the address has
+passed 63: after n commits from 0 the derivative reads n mod 256 where release 2.1 reads
+n mod 64 (0x40 against 0 after 64).
+
+A bank holds what was last written to it. A host that loads only the sets that it changes
+must therefore write into the shadow bank every set changed since that bank was last active,
+which is the sets of the last two loads, or a set updated one load earlier comes back from
+the older copy after the next swap.
 
 A full reload of one bank is 256 words of eight staging writes each. With the master ready at
-every edge, a write of STAGE0 to STAGE6 takes two ``axi_clk`` cycles from one address handshake
-to the next and the committing write of STAGE7 three, so a word takes 17 cycles and a bank
-4,352 cycles, 8.7 us at 500 MHz, against 2.2 us for the 64 words of the released part.
+every edge, a write of STAGE0 to STAGE6 takes three ``axi_clk`` cycles from one address
+handshake to the next (the write takes effect and ``BVALID`` rises at the edge after the
+handshake, the response handshake takes the next edge, and the address of the next write is
+taken at the edge after that), and the committing write of STAGE7 four, because the core side
+answers it first. A word takes 25 cycles and a bank 6,400 cycles, 12.8 us at 500 MHz, against
+3.2 us for the 64 words of the released part.
+
+The derivative is timed with ``axi_clk`` 25 ps early and late at its port, so it allows the
+rising edge of ``axi_clk`` up to 25 ps before or after that of ``clk``, in place of the
+allowance of Integration.

@@ -1150,7 +1150,8 @@ to a copy. Every change widens the set or the word address.
      - ``frame_pa_state[4:0]``; the set of the vector repeater and the word address of the
        weight repeater widen to 5 and 8 bits
    * - ``dpd_input_stage``
-     - the sampled set and its six-stage delay line widen to 5 bits
+     - the set register at the input, its six-stage delay line and the set of the vector
+       register widen to 5 bits, eight registers in all
    * - ``dpd_axi_slave``
      - ADDR is 8 bits and advances mod 256; ID reads 0x4450_5302
    * - ``dpd_loader``
@@ -1165,13 +1166,16 @@ to a copy. Every change widens the set or the word address.
    * - ``dpd_sram_256x256``
      - new wrapper around ``fakeram7_256x256``, as ``dpd_sram_64x256``
 
-The schedule, the word layout and the arithmetic do not change, so the sets add 2 x 5 + 2 x 8
-flops to the top's repeaters and 12 flops to each partition. The simulation model of the SRAM
+The schedule, the word layout and the arithmetic do not change, so the wider set and address
+add 16 flops to the input stage, 2 x 2 + 2 x 2 to the top's repeaters and address registers,
+and 12 to each partition. The simulation model of the SRAM
 is ``sim/fakeram7_256x256.v``.
 
-A full reload of one bank takes 256 words of 17 ``axi_clk`` cycles at best, 4,352 cycles or
-8.7 us at 500 MHz (interface, section "32-set derivative"). The frame timer must leave at least
-that much between the swaps of a host that reloads all 32 sets each time.
+A full reload of one bank takes 256 words of 25 ``axi_clk`` cycles at best, 6,400 cycles or
+12.8 us at 500 MHz (interface, section "32-set derivative"), four times the 3.2 us of the 64-word
+load. A host that reloads all 32 sets between two strobes needs, after a swap, the 32-cycle swap
+window, the 256 words, the shift and arm requests (4 cycles each) and the two cycles of D, so
+the frame timer must leave at least 12.9 us between strobes, and more for any polling.
 
 Partition size
 ~~~~~~~~~~~~~~
@@ -1195,8 +1199,8 @@ the choice is where that strip goes.
   (R0), pin edges facing a 45.3 um spine between the halos. ``rd_out`` is the band nearest the
   30 um strip at the pin edge, and the lanes fill the spine and the strip.
 - C: the SRAMs in the south corners above a 10 um channel for the pin wiring, the 20 um strip
-  at the north edge. ``rd_out`` then lies nearer the pins, but about 130 of the south-edge pins
-  lie under each macro and must run under it in the channel, on M2 and M4 only.
+  at the north edge. ``rd_out`` then lies nearer the pins, but about 85 of the south-edge pins lie
+  under each macro and must run under it in the channel, on M2 and M4 only.
 - Rotated macros are not considered, since the pins are M4 shapes and would land on an edge
   that M4 runs along.
 
@@ -1235,10 +1239,13 @@ M5 straps at 5.4 um over the SRAM's M4 supply bars, M1 and M2 rails), with 0.5% 
 budget. The rows beside each SRAM halo on the spine side are fed from one side for up to 5.4 um
 over the 84 um height, so the derivative takes the grade's tree stage, which moves tree buffers
 out of those stubs, repairs the scan enable tree to 32 loads after timing repair, and brings the
-spare group nearest the SRAM clock buffers, at the top of the spine, within reach. There are 16
-spare groups with the mix and reach of release 2.0 (32 um to a group, 20 um to a spare flop),
-three scan chains of about 650 flops, the input hold budgets of release 1.3, and at most 28%
-SLVT.
+spare group nearest the SRAM clock buffers, at the top of the spine, within reach. The spares
+keep the mix and reach limits of release 2.0 (32 um to a group, 20 um to a spare flop), but the
+logic area, the core less both SRAMs, grows from 5,690 to 7,913 um^2. At 16 groups the even
+tiling is 15.7 um and, at the 2.2 to 2.5 times that the partition's shape gives, the reach
+35 to 39 um. The first layout with 16 groups read 44.0 um, so the partition takes 24 groups
+(12.8 um tiling, 28 to 32 um expected), about 2.9% of its cells. The plan also keeps three scan
+chains of about 650 flops, the input hold budgets of release 1.3, and at most 28% SLVT.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -1271,17 +1278,21 @@ row that no channel serves, so the two rows stay. The top's M8 and M9 mesh is th
 (2.0 um straps at 12 um for each rail), and its bump list is written from its own final DEF as a
 48 um array for each rail (``signoff/dpd_top_sets32.bumps.toml``), with 2.5% of the IR budget.
 ``frame_pa_state[4:0]`` joins ``frame_swap`` on the south edge of the pocket. The top is timed
-with the port skew of release 1.2 (25 ps either way on ``axi_clk``) from its first placement, has
-its own 12 spare groups, and its ECO holds every partition input to the 1.3 hold budgets,
-counted from the derivative partition's mean register clock arrival in its FF view. That
-insertion delay is a figure of the partition's layout. It is stated in the release record, and
-the budget check on the routed top counts from it at every corner.
+with the port skew of release 1.2 (25 ps either way on ``axi_clk``) from its first placement, so
+the derivative allows ``axi_clk`` 25 ps early or late at its port, the skew that it is timed
+with. Its spare groups keep the top's mix and limits (55 um to a group, 45 um to a spare
+flop). Its channels are 18% longer than the released top's, and 12 groups left a cell 60 um
+from a group and 16 groups 57 um, so the top takes 20. Its ECO holds every partition input to
+the 1.3 hold budgets, counted from the derivative partition's mean register clock arrival in
+its FF view. That insertion delay is a figure of the partition's layout and is stated in the
+release record for FF, TT and SS, and the budget check on the routed top counts each corner's
+arrivals from that corner's mean.
 
 Goals
 ~~~~~
 
 The sign-off configurations ``signoff/dpd_partition_sets32.toml`` and
 ``signoff/dpd_top_sets32.toml`` include the derivative's limits. Their goals are written before
-the first sign-off run of each: ``die_area_um2`` at most the outline derived above (14,436 and
-148,718 um^2), ``bench_latency_cycles`` at most 30, and cells, cell area and workload power
+the first sign-off run of each: ``die_area_um2`` at most the outline derived above, rounded up
+to the next square micron (14,436.02 and 148,718.19 um^2, so 14,437 and 148,719), ``bench_latency_cycles`` at most 30, and cells, cell area and workload power
 predicted from the layouts. Power rests on the typical-only SRAM view and is an estimate.

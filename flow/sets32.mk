@@ -70,3 +70,143 @@ check-bump-sources-sets32:
 	@cmp -s $(SETS_CHECKS)/bumps.toml $(SETS_BUMPS) || \
 	  { echo "bump-sources: $(SETS_BUMPS) does not match the grid of the derivative's top"; exit 1; }
 	@echo "bump-sources: $(SETS_BUMPS) matches the grid of the derivative's top"
+
+# SIGN-OFF OF THE DERIVATIVE
+SETS_PART_SIGNOFF := build/signoff/dpd_partition_$(SETS_VARIANT)
+SETS_SIGNOFF := build/signoff/dpd_top_$(SETS_VARIANT)
+sets32_mode_sdc = constraints/dpd_top.$(SETS_VARIANT).$(1).sdc
+
+.PHONY: signoff-partition-sets32 signoff-top-sets32
+signoff-partition-sets32:
+	signoff run signoff/dpd_partition_$(SETS_VARIANT).toml -j $(THREADS) --out $(SETS_PART_SIGNOFF)
+
+signoff-top-sets32:
+	signoff run signoff/dpd_top_$(SETS_VARIANT).toml -j $(THREADS) --out $(SETS_SIGNOFF)
+
+# OWN CHECKS OF THE DERIVATIVE
+# The checks of the 2.1 top, on the derivative's sign-off netlists and parasitics, with its mode
+# constraints, SRAM model and limits.
+SETS_FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-sets32-$(mode)-$(corner)))
+SETS_SKEW_RUNS := clock-skew-sets32-SS clock-skew-sets32-FF
+SETS_FIGURE_RUNS := $(foreach corner,SS TT FF,port-skew-figures-sets32-$(corner))
+SETS_ARRIVALS := $(foreach mode,func shift,$(foreach corner,$(BUDGET_CORNERS),$(SETS_CHECKS)/arrival/arrival_$(mode)_$(corner).tsv))
+SETS_SRAM_MODEL := sim/fakeram7_256x256.v
+
+.PHONY: own-checks-sets32 flat-timing-sets32 $(SETS_FLAT_RUNS) budget-check-sets32 partition-clock-sets32 \
+        scan-shift-sets32 xprop-sets32 clock-skew-sets32 $(SETS_SKEW_RUNS) final-counts-sets32 \
+        check-layout-sets32 spare-check-sets32 port-skew-figures-sets32 $(SETS_FIGURE_RUNS) check-sets32-checks
+
+own-checks-sets32: flat-timing-sets32 budget-check-sets32 scan-shift-sets32 xprop-sets32 clock-skew-sets32 \
+                   final-counts-sets32 check-layout-sets32 check-bump-sources-sets32 spare-check-sets32 \
+                   port-skew-figures-sets32
+
+flat-timing-sets32: $(SETS_FLAT_RUNS)
+
+$(SETS_FLAT_RUNS): flat-timing-sets32-%:
+	$(call logged,PARTITION_VARIANT=$(SETS_VARIANT) FLAT_TOP=dpd_top FLAT_MODE=$(word 1,$(subst -, ,$*)) \
+	  FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_SDC=$(call sets32_mode_sdc,$(word 1,$(subst -, ,$*))) \
+	  FLAT_NETLISTS="$(SETS_SIGNOFF)/layout/final.v $(SETS_PART_SIGNOFF)/layout/final.v" \
+	  FLAT_SPEF=$(SETS_SIGNOFF)/parasitics/$(word 2,$(subst -, ,$*)).spef \
+	  FLAT_BLOCK_SPEFS="dpd_partition $(SETS_PART_SIGNOFF)/parasitics/$(word 2,$(subst -, ,$*)).spef" \
+	  FLAT_EXTRA_SDC=$(PORT_SDC) FLAT_REPORTS=$(SETS_CHECKS)/timing \
+	  $(call place_and_route,scripts/flat_timing.tcl),$(SETS_CHECKS)/logs/flat_$(subst -,_,$*).log)
+	@cat $(SETS_CHECKS)/timing/flat_$(subst -,_,$*).txt
+	@grep -h '^flat_timing' $(SETS_CHECKS)/logs/flat_$(subst -,_,$*).log
+
+# Every partition input must arrive no earlier than the 1.3 budgets, counted at each corner from
+# the derivative partition's mean register clock arrival at that corner, in both modes.
+budget-check-sets32: $(SETS_ARRIVALS)
+	@$(PYTHON) scripts/arrival_table.py --budget-sdc $(BUDGET_SDC) $^
+
+$(SETS_CHECKS)/arrival/partition_clock_%.txt: $(SETS_PART)/final.def scripts/partition_clock_mean.tcl
+	$(call logged,PARTITION_VARIANT=$(SETS_VARIANT) MEAN_CORNER=$* MEAN_PARTITION=$(SETS_PART) \
+	  MEAN_SDC=$(SETS_VIEWS)/dpd_partition.views.sdc MEAN_OUT=$@ \
+	  $(call place_and_route,scripts/partition_clock_mean.tcl),$(SETS_CHECKS)/logs/partition_clock_$*.log)
+
+$(SETS_CHECKS)/arrival/arrival_%.tsv: $(foreach corner,$(BUDGET_CORNERS),$(SETS_CHECKS)/arrival/partition_clock_$(corner).txt) \
+                                    $(SETS_SIGNOFF)/report.json scripts/partition_arrival.tcl $(PORT_SDC)
+	@mkdir -p $(@D)
+	$(call logged,TOP_VARIANT=$(SETS_VARIANT) PARTITION_VARIANT=$(SETS_VARIANT) PARTITION_VIEWS=$(SETS_VIEWS) \
+	  ARRIVAL_MODE=$(call budget_arrival_part,1) ARRIVAL_CORNER=$(call budget_arrival_part,2) \
+	  ARRIVAL_SDC=$(call sets32_mode_sdc,$(call budget_arrival_part,1)) \
+	  ARRIVAL_NETLIST=$(SETS_SIGNOFF)/layout/final.v ARRIVAL_SPEF=$(SETS_SIGNOFF)/parasitics/$(call budget_arrival_part,2).spef \
+	  ARRIVAL_PARTITION_MEAN=$(SETS_CHECKS)/arrival/partition_clock_$(call budget_arrival_part,2).txt ARRIVAL_OUT=$@ \
+	  $(call place_and_route,scripts/partition_arrival.tcl),$(SETS_CHECKS)/logs/arrival_$*.log)
+	@grep -h '^partition_arrival' $(SETS_CHECKS)/logs/arrival_$*.log
+
+# The partition's clock insertion that the release record states, the mean register clock
+# arrival of its final layout at each corner.
+partition-clock-sets32: $(foreach corner,$(BUDGET_CORNERS),$(SETS_CHECKS)/arrival/partition_clock_$(corner).txt)
+	@cat $^
+
+scan-shift-sets32:
+	$(call logged,scripts/scan_shift --design $(SETS_DESIGN) --netlist $(SETS_TOP)/final.v \
+	  --netlist $(SETS_PART)/final.v --model $(SETS_SRAM_MODEL) --cells $(KIT)/verilog/stdcell \
+	  --simulator tools/simulate.sh --out $(SETS_CHECKS)/scan_top,$(SETS_CHECKS)/logs/scan_top.log)
+	@grep -h '^scan_shift' $(SETS_CHECKS)/logs/scan_top.log
+
+xprop-sets32:
+	$(call logged,scripts/xprop --design $(SETS_DESIGN) --model sim/ICGx1_ASAP7_75t_R.v \
+	  --model $(SETS_SRAM_MODEL) --bench $(SETS_SRC)/tests/xprop_tb.sv --simulator tools/simulate.sh \
+	  --out $(SETS_CHECKS)/xprop,$(SETS_CHECKS)/logs/xprop.log)
+	@grep -h '^XPROP' $(SETS_CHECKS)/logs/xprop.log
+
+clock-skew-sets32: $(SETS_SKEW_RUNS)
+
+$(SETS_SKEW_RUNS): clock-skew-sets32-%:
+	$(call logged,TOP_VARIANT=$(SETS_VARIANT) PARTITION_VARIANT=$(SETS_VARIANT) PARTITION_VIEWS=$(SETS_VIEWS) \
+	  SKEW_CORNER=$* SKEW_SDC=$(call sets32_mode_sdc,func) \
+	  SKEW_DB=$(SETS_SIGNOFF)/layout/final.v SKEW_SPEF=$(SETS_SIGNOFF)/parasitics/$*.spef \
+	  SKEW_REPORTS=$(SETS_CHECKS)/timing $(call place_and_route,scripts/clock_skew.tcl),$(SETS_CHECKS)/logs/skew_$*.log)
+	@cat $(SETS_CHECKS)/timing/skew_$*.txt
+	@grep -h '^clock_skew' $(SETS_CHECKS)/logs/skew_$*.log
+
+# Cell counts, cell list and SLVT share of both final netlists
+final-counts-sets32: $(SETS_TOP)/reports/final_count.rpt $(SETS_PART)/reports/final_count.rpt
+	@cat $^
+
+# Outline, keep-out, pin sides, macros, chains, layers and the scan enable tree of both final
+# databases
+check-layout-sets32:
+	$(call logged,PARTITION_VARIANT=$(SETS_VARIANT) CHECK_STAGE=final \
+	  $(call place_and_route,scripts/check_layout.tcl),$(SETS_CHECKS)/logs/check_layout_partition.log)
+	@grep '^check_layout' $(SETS_CHECKS)/logs/check_layout_partition.log
+	$(call logged,PARTITION_VARIANT=$(SETS_VARIANT) TOP_VARIANT=$(SETS_VARIANT) PARTITION_VIEWS=$(SETS_VIEWS) \
+	  CHECK_DESIGN=top CHECK_STAGE=final CHECK_DB=$(SETS_TOP)/final.odb \
+	  $(call place_and_route,scripts/check_layout.tcl),$(SETS_CHECKS)/logs/check_layout.log)
+	@grep '^check_layout' $(SETS_CHECKS)/logs/check_layout.log
+
+# Spares of both levels, with the mix and reach limits of release 2.0 and the flop counts of the
+# derivative's groups
+SETS_PART_SPARE_LIMITS := SPARE_MIN_FLOPS=19 SPARE_LOGIC_REACH_UM=32 SPARE_FLOP_REACH_UM=20
+SETS_TOP_SPARE_LIMITS := SPARE_MIN_FLOPS=9 SPARE_LOGIC_REACH_UM=55 SPARE_FLOP_REACH_UM=45
+
+spare-check-sets32:
+	$(call logged,PARTITION_VARIANT=$(SETS_VARIANT) SPARE_SETUP=flow/partition/setup.tcl SPARE_DB=$(SETS_PART)/final.odb \
+	  SPARE_REPORT=$(SETS_CHECKS)/spares_partition.rpt $(SETS_PART_SPARE_LIMITS) \
+	  $(call place_and_route,scripts/spare_check.tcl),$(SETS_CHECKS)/logs/spares_partition.log)
+	@grep -h '^spare_check' $(SETS_CHECKS)/logs/spares_partition.log
+	$(call logged,TOP_VARIANT=$(SETS_VARIANT) PARTITION_VARIANT=$(SETS_VARIANT) PARTITION_VIEWS=$(SETS_VIEWS) \
+	  SPARE_SETUP=flow/top/setup.tcl SPARE_DB=$(SETS_TOP)/final.odb SPARE_REPORT=$(SETS_CHECKS)/spares_top.rpt \
+	  $(SETS_TOP_SPARE_LIMITS) $(call place_and_route,scripts/spare_check.tcl),$(SETS_CHECKS)/logs/spares_top.log)
+	@grep -h '^spare_check' $(SETS_CHECKS)/logs/spares_top.log
+
+# Crossing slack with axi_clk 25 ps early, on time and 25 ps late at its port, one corner a
+# session
+port-skew-figures-sets32: $(SETS_FIGURE_RUNS)
+	@cat $(foreach corner,SS TT FF,$(SETS_CHECKS)/figures/skew_$(corner).txt)
+
+$(SETS_FIGURE_RUNS): port-skew-figures-sets32-%:
+	$(call logged,TOP_VARIANT=$(SETS_VARIANT) PARTITION_VARIANT=$(SETS_VARIANT) PARTITION_VIEWS=$(SETS_VIEWS) \
+	  SKEW_CORNER=$* SKEW_SDC=$(call sets32_mode_sdc,func) SKEW_NETLIST=$(SETS_SIGNOFF)/layout/final.v \
+	  SKEW_SPEF=$(SETS_SIGNOFF)/parasitics/$*.spef SKEW_VALUES="-25 0 25" SKEW_OUT=$(SETS_CHECKS)/figures/skew_$*.txt \
+	  $(call place_and_route,scripts/port_skew_slack.tcl),$(SETS_CHECKS)/logs/figures_$*.log)
+	@grep -h '^port_skew_slack' $(SETS_CHECKS)/logs/figures_$*.log
+
+# BAD INPUTS
+# The layout check must fail on the 2.0 partition's final database, whose scan enable tree
+# reads 53 loads, and the spare check on the derivative's partition with the 16 groups' reach.
+check-sets32-checks:
+	$(call expect_failure,PARTITION_VARIANT=$(SPARE_VARIANT) CHECK_STAGE=final \
+	  $(call place_and_route,scripts/check_layout.tcl),check_layout_spares_final,^check_layout FAIL scan_enable_tree,1)
+	@echo "check-sets32-checks: the layout check failed on the 2.0 partition's scan enable tree"

@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-2.1 handoff-2.0 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-views handoff-reports handoff-timing \
+.PHONY: handoff handoff-sets32 handoff-2.1 handoff-2.0 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-views handoff-reports handoff-timing \
         handoff-files check-handoff-checks picture-top
 
 # RELEASE 2.0
@@ -55,8 +55,12 @@ HANDOFF_GAP_LIMIT ?=
 # with its extra file. Left empty, the hand-off is built as up to release 2.1.
 HANDOFF_TOP_FUNC_SDC ?=
 HANDOFF_SIGNOFF_VIEWS ?=
+
+# From release 4.0 both levels' mode files may be copies of their own (constraints/<level>.
+# <variant>.<mode>.sdc) for the variant named here. Left empty, the released files serve.
+HANDOFF_MODE_VARIANT ?=
 handoff_mode_sdc = $(if $(filter func,$(2)),$(if $(filter dpd_top,$(1)),$(or $(HANDOFF_TOP_FUNC_SDC),$(TOP_SDC)),$(PART_SDC)),\
-                     constraints/$(1).$(2).sdc)
+                     constraints/$(1)$(if $(HANDOFF_MODE_VARIANT),.$(HANDOFF_MODE_VARIANT)).$(2).sdc)
 
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_LEVELS := dpd_top dpd_partition
@@ -90,6 +94,16 @@ endif
 
 ifneq ($(HANDOFF_TOP_FUNC_SDC),)
 $(HANDOFF_SDC_DIR)/dpd_top.func.sdc: $(HANDOFF_TOP_FUNC_SDC) $(HANDOFF_TOP_EXTRA_SDC)
+	@mkdir -p $(@D)
+	awk 'FNR == 1 && NR > 1 { print "" } { print }' $^ > $@
+endif
+
+ifneq ($(HANDOFF_MODE_VARIANT),)
+$(HANDOFF_SDC_DIR)/dpd_partition.shift.sdc: $(call handoff_mode_sdc,dpd_partition,shift) $(PART_VARIANT_SDC)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(HANDOFF_SDC_DIR)/dpd_top.shift.sdc: $(call handoff_mode_sdc,dpd_top,shift) $(HANDOFF_TOP_EXTRA_SDC)
 	@mkdir -p $(@D)
 	awk 'FNR == 1 && NR > 1 { print "" } { print }' $^ > $@
 endif
@@ -128,6 +142,23 @@ handoff:
 	@test "$(GRADE_PART)" = build/dpd_partition_$(GRADE_VARIANT) || \
 	  { echo "handoff: $(GRADE_PART) is not the folder of the partition variant $(GRADE_VARIANT)"; exit 1; }
 	$(MAKE) --no-print-directory PARTITION_VARIANT=$(GRADE_VARIANT) handoff-release
+
+# Release 4.0, the 32-set derivative, is its own top and partition, with their own mode files,
+# timing models from the sign-off runs and the port skew.
+handoff-sets32: export HANDOFF := build/handoff-sets32
+handoff-sets32: export HANDOFF_WORK := build/h_handoff-sets32
+handoff-sets32: export HANDOFF_TOP := $(SETS_TOP)
+handoff-sets32: export HANDOFF_TOP_SIGNOFF := $(SETS_SIGNOFF)
+handoff-sets32: export HANDOFF_FLAT := $(SETS_CHECKS)/timing
+handoff-sets32: export HANDOFF_PART_SIGNOFF := $(SETS_PART_SIGNOFF)
+handoff-sets32: export HANDOFF_TOP_FUNC_SDC := constraints/dpd_top.$(SETS_VARIANT).func.sdc
+handoff-sets32: export HANDOFF_MODE_VARIANT := $(SETS_VARIANT)
+handoff-sets32: export HANDOFF_SIGNOFF_VIEWS := 1
+handoff-sets32: export HANDOFF_SPEF_CORNERS := SS FF
+handoff-sets32: export HANDOFF_TOP_EXTRA_SDC := $(PORT_SDC)
+handoff-sets32: export HANDOFF_GAP_LIMIT := 1
+handoff-sets32:
+	$(MAKE) --no-print-directory PARTITION_VARIANT=$(SETS_VARIANT) TOP_VARIANT=$(SETS_VARIANT) handoff-release
 
 # Release 2.1 is the 2.0 top after its metal-only ECO, and release 2.0 the spares top, each
 # beside the spares partition. That partition must be the one that the partition variant

@@ -49,7 +49,7 @@ global_route -end_incremental
 # fail on every path from axi_clk to clk. The repair may leave those misses, or it takes its
 # setup gains back, and hold is repaired on extracted wires after the detailed route.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 20 -hold_margin -30
+repair_timing -setup -setup_margin 20 -hold_margin -30 {*}[expr {[info exists route_setup_options] ? $route_setup_options : {}}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

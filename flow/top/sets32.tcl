@@ -22,3 +22,9 @@ set stage_sdc_files [concat $sdc_files flow/top/crossing_hold_later.sdc]
 
 # HOLD BUDGETS
 set budget_mean_file build/dpd_partition_sets32/views/partition_clock_FF.txt
+
+# ROUTING
+# On the first layout the setup repair on global routes took out the buffer behind the port
+# frame_pa_state[2], which left the port driving logic directly. The repair of this stage keeps
+# every buffer.
+set route_setup_options {-skip_buffer_removal}

@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 LATENCY = 30
 SWAP_DELAY = 2
 WINDOW = 32
-WORDS = 64
+SETS = 8                 # weight sets per bank of the released part
 
 # AXI timing assumed by the case files (core cycles from start to response)
 WRITE_TIME = 20
@@ -14,10 +14,11 @@ SLVERR = 2
 EITHER = 15
 
 # The ID's low byte is the block revision. Revision 2 (release 2.1) also stops the
-# ignored-strobe count at 255, where revision 1 wraps it.
+# ignored-strobe count at 255, where revision 1 wraps it. The upper bytes tell the part by its
+# sets per bank, and the 32-set derivative has the function of revision 2.
 RELEASES = ('1.0', '1.1', '1.2', '1.3', '2.0', '2.1')
 RELEASED = '2.0'
-ID_BASE = 0x44504400
+ID_BASES = {8: 0x44504400, 32: 0x44505300}
 
 
 def revision(release=RELEASED):
@@ -26,8 +27,16 @@ def revision(release=RELEASED):
     return 2 if RELEASES.index(release) >= RELEASES.index('2.1') else 1
 
 
-def id_value(release=RELEASED):
-    return ID_BASE | revision(release)
+def check_part(release, sets):
+    if sets not in ID_BASES:
+        raise ValueError(f'no part holds {sets} sets')
+    if sets != SETS and revision(release) < 2:
+        raise ValueError(f'the {sets}-set part has no release {release}')
+
+
+def id_value(release=RELEASED, sets=SETS):
+    check_part(release, sets)
+    return ID_BASES[sets] | revision(release)
 
 
 def count_ignored(count, release=RELEASED):
@@ -239,9 +248,11 @@ class Line:
     i: int = 0
     q: int = 0
 
+    # Set bits 4:3 stand above the released layout, so a released line packs as before.
     def pack(self):
-        return ((self.rst_n << 38) | (self.axi_rst_n << 37) | (self.swap << 36) | (self.pa_state << 33)
-                | (self.valid << 32) | ((self.i & 0xFFFF) << 16) | (self.q & 0xFFFF))
+        assert 0 <= self.pa_state < 32
+        return (((self.pa_state >> 3) << 40) | (self.rst_n << 38) | (self.axi_rst_n << 37) | (self.swap << 36)
+                | ((self.pa_state & 7) << 33) | (self.valid << 32) | ((self.i & 0xFFFF) << 16) | (self.q & 0xFFFF))
 
 
 @dataclass
@@ -381,10 +392,15 @@ class Result:
 
 
 class Engine:
-    def __init__(self, trace_samples=(), release=RELEASED):
+    # address_words sets the ADDR modulus apart from the bank size, for a model with a wrong wrap.
+    def __init__(self, trace_samples=(), release=RELEASED, sets=SETS, address_words=None):
+        check_part(release, sets)
         self.trace_samples = set(trace_samples)
         self.release = release
-        self.banks = [[None] * WORDS, [None] * WORDS]
+        self.sets = sets
+        self.words = 8 * sets
+        self.address_words = address_words or self.words
+        self.banks = [[None] * self.words, [None] * self.words]
         self.poisoned = set()
         self.commits = []
 
@@ -422,7 +438,7 @@ class Engine:
     def read_register(self, action, t):
         register = action.register
         if register == REG_ID:
-            return id_value(self.release), OKAY, ()
+            return id_value(self.release, self.sets), OKAY, ()
         if register == REG_CTRL:
             return self.shadow_shift, OKAY, ('shadow',)
         if register == REG_ADDR:
@@ -446,7 +462,7 @@ class Engine:
         register = action.register
         if register == REG_ADDR:
             if action.wstrb & 1:
-                self.address = action.data & 63
+                self.address = action.data & (self.address_words - 1)
             return OKAY
         if REG_STAGE <= register < REG_COMMIT:
             index = (register - REG_STAGE) >> 2
@@ -482,7 +498,7 @@ class Engine:
             self.banks[target][self.address] = word
             self.poisoned.discard((target, self.address))
             self.commits.append((target, self.address, action))
-            self.address = (self.address + 1) % WORDS
+            self.address = (self.address + 1) % self.address_words
             return OKAY
         if register == REG_CTRL:
             if refused:
@@ -583,6 +599,8 @@ class Engine:
                     action.fields = ()
 
             # sample
+            if line.pa_state >= self.sets:
+                raise ScenarioError(f'PA state {line.pa_state} at {t} selects no set of {self.sets}')
             if in_reset:
                 self.taps = []
                 continue

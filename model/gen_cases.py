@@ -1,3 +1,4 @@
+import argparse
 import os
 import sys
 
@@ -10,6 +11,8 @@ import dpd_model as m
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.environ.get('CASES_DIR', os.path.join(ROOT, 'tests', 'cases'))
 REVISED = 'revision2'
+SETS32 = 'sets32'
+SETS32_REVISED = os.path.join(SETS32, 'revision')
 MASK32 = 0xFFFFFFFF
 FULL_SCALE = np.array([32767, -32767, -32768])
 
@@ -257,10 +260,14 @@ def odd(t):
 # CASE BUILDER
 
 class Case:
-    def __init__(self, name, seed, purpose, release=m.RELEASED):
+    address_words = None     # ADDR modulus of the model, the bank size unless set
+
+    def __init__(self, name, seed, purpose, release=m.RELEASED, sets=m.SETS):
         self.name = name
         self.purpose = purpose
         self.release = release
+        self.sets = sets
+        self.id = m.id_value(release, sets)
         self.rng = np.random.default_rng(seed)
         self.lines = [m.Line(rst_n=0, axi_rst_n=0) for _ in range(8)]
         self.resets = [m.Reset(True, 0, 8), m.Reset(False, 0, 8)]
@@ -384,15 +391,22 @@ class Case:
         self.grow(max(length, self.done + 8))
         count = len(self.lines)
         traced = range(count) if trace else ()
-        self.result = m.Engine(trace_samples=traced, release=self.release).run(self.lines, self.actions)
+        engine = m.Engine(trace_samples=traced, release=self.release, sets=self.sets,
+                          address_words=self.address_words)
+        self.result = engine.run(self.lines, self.actions)
         return self
+
+    @property
+    def words(self):
+        return 8 * self.sets
 
     def write_files(self, folder):
         base = os.path.join(folder, self.name)
         with open(base + '.len.hex', 'w') as out:
             out.write(f'{len(self.lines):08x}\n')
+        digits = 10 if self.sets == m.SETS else 11
         with open(base + '.stim.hex', 'w') as out:
-            out.writelines(f'{line.pack():010x}\n' for line in self.lines)
+            out.writelines(f'{line.pack():0{digits}x}\n' for line in self.lines)
         with open(base + '.expect.hex', 'w') as out:
             for check, (valid, yi, yq) in zip(self.result.checks, self.result.outputs):
                 value = check << 40 | valid << 32 | (yi & 0xFFFF) << 16 | yq & 0xFFFF
@@ -404,13 +418,17 @@ class Case:
             out.writelines(f'{action.pack():048x}\n' for action in self.actions)
             out.write('0' * 48 + '\n')
 
-    def revised(self, build):
-        """The same case under the rule of release 2.1, which changes register reads alone."""
-        later = build('2.1')
+    def revised(self, build, release='2.1', sets=m.SETS, reads=None):
+        """The same case under a later rule, which changes register reads alone. With reads given,
+        only the reads of those registers may differ."""
+        later = build(release, sets)
         assert [line.pack() for line in later.lines] == [line.pack() for line in self.lines]
         assert (later.result.outputs, later.result.checks) == (self.result.outputs, self.result.checks)
         assert [(a.op, a.addr, a.begin, a.deadline) for a in later.actions] == \
             [(a.op, a.addr, a.begin, a.deadline) for a in self.actions]
+        if reads is not None:
+            for old, new in zip(self.actions, later.actions):
+                assert old.pack() == new.pack() or (new.op == 'read' and new.register in reads), new.note
         return later
 
 
@@ -427,16 +445,17 @@ def edit_word(rng, word):
 
 # SCENARIOS
 
-def workload(release=m.RELEASED):
+def workload(release=m.RELEASED, bank_sets=m.SETS):
     case = Case('workload', 101,
-                'throughput and the 30-cycle latency on back-to-back samples, all 64 words, set changes', release)
+                'throughput and the 30-cycle latency on back-to-back samples, all 64 words, set changes',
+                release, bank_sets)
     rng = case.rng
     rows = feature_rows(*gaussian(rng, 1500, -12), 0)
     sets = [trained_set(rng, 0, rows) for _ in range(8)]
 
-    case.read(m.REG_ID, start=16, value=m.id_value(case.release), note='id')
+    case.read(m.REG_ID, start=16, value=case.id, note='id')
     case.load(words_of(sets), 0)
-    case.read(m.REG_ADDR, value=0, note='address wrapped after 64 words')
+    case.read(m.REG_ADDR, value=64 % case.words, note='address after 64 words')
     e = case.swap(0)
 
     count = 2200
@@ -445,9 +464,10 @@ def workload(release=m.RELEASED):
     return case.finish(e + m.SWAP_DELAY + count + m.LATENCY + 8)
 
 
-def bubbles(release=m.RELEASED):
+def bubbles(release=m.RELEASED, bank_sets=m.SETS):
     case = Case('bubbles', 202,
-                'invalid slots enter the taps as zero, set change on every sample, mixed AW/W order', release)
+                'invalid slots enter the taps as zero, set change on every sample, mixed AW/W order',
+                release, bank_sets)
     rng = case.rng
     sets = [0, 3, 5, 6]
     rows = feature_rows(*gaussian(rng, 1500, -18), 1)
@@ -457,7 +477,7 @@ def bubbles(release=m.RELEASED):
     for offset, k in zip((0, 1, 2, -1), sets):
         image[k].sh2 = int(np.clip(image[k].sh2 + offset, 0, 15))
 
-    case.read(m.REG_ID, start=16, value=m.id_value(case.release), note='id')
+    case.read(m.REG_ID, start=16, value=case.id, note='id')
     for k in sets:
         case.load(image[k].words(), 8 * k, mixed=True)
     case.read(m.REG_ADDR, value=56, note='address after set 6')
@@ -468,11 +488,11 @@ def bubbles(release=m.RELEASED):
     return case.finish(end + m.LATENCY + 8)
 
 
-def swaps(release=m.RELEASED):
+def swaps(release=m.RELEASED, bank_sets=m.SETS):
     case = Case('swaps', 303,
                 'swap on the exact sample at both parities, refusals, overrun, ignored count and its '
                 'wrap, wide strobe, address and STAGE7 after refusal, commit across a swap, arm in the '
-                'window', release)
+                'window', release, bank_sets)
     rng = case.rng
     sets = [2, 5]
     rows = feature_rows(*gaussian(rng, 1500, -24), 2)
@@ -480,7 +500,7 @@ def swaps(release=m.RELEASED):
     b = {k: trained_set(rng, 2, rows).words() for k in sets}
 
     # image A, ignored strobes meanwhile
-    case.read(m.REG_ID, start=16, value=m.id_value(case.release), note='id')
+    case.read(m.REG_ID, start=16, value=case.id, note='id')
     first = case.done
     case.load(a[2], 16)
     case.load(a[5], 40)
@@ -566,15 +586,15 @@ def swaps(release=m.RELEASED):
     return case.finish(end + m.LATENCY + 8)
 
 
-def shift_swap(release=m.RELEASED):
+def shift_swap(release=m.RELEASED, bank_sets=m.SETS):
     case = Case('shift_swap', 404,
                 'all four taps scaled with the newest shift at every swap (2 to 1, then 1 to 7 and '
-                'others)', release)
+                'others)', release, bank_sets)
     rng = case.rng
     rows = feature_rows(*gaussian(rng, 1500, -24), 2)
     words = trained_set(rng, 2, rows).words()
 
-    case.read(m.REG_ID, start=16, value=m.id_value(case.release), note='id')
+    case.read(m.REG_ID, start=16, value=case.id, note='id')
     case.load(words, 48)
     edges = [case.swap(2, parity=0)]
     case.load(words, 48, start=edges[-1] + 40)
@@ -598,16 +618,16 @@ def shift_swap(release=m.RELEASED):
     return case.finish(end + m.LATENCY + 8)
 
 
-def core_reset(release=m.RELEASED):
+def core_reset(release=m.RELEASED, bank_sets=m.SETS):
     case = Case('core_reset', 505,
                 'core reset in traffic and after 5 and 6 words, bank 0 after reset, dout_valid low until '
-                'the next swap, requests cut by the reset, first cycle after release', release)
+                'the next swap, requests cut by the reset, first cycle after release', release, bank_sets)
     rng = case.rng
     sets = [0, 1]
     rows = feature_rows(*gaussian(rng, 1500, -15), 1)
     image = {name: [trained_set(rng, 1, rows).words() for _ in sets] for name in 'ABCDE'}
 
-    case.read(m.REG_ID, start=16, value=m.id_value(case.release), note='id')
+    case.read(m.REG_ID, start=16, value=case.id, note='id')
     case.load(image['A'][0] + image['A'][1], 0)
     e1 = case.swap(1, parity=0)
 
@@ -649,16 +669,16 @@ def core_reset(release=m.RELEASED):
     return case.finish(end + m.LATENCY + 8)
 
 
-def axi_reset(release=m.RELEASED):
+def axi_reset(release=m.RELEASED, bank_sets=m.SETS):
     case = Case('axi_reset', 606,
                 'AXI reset after 3 and 4 words and while armed, samples and core state kept, first cycle '
-                'after release', release)
+                'after release', release, bank_sets)
     rng = case.rng
     sets = [0, 1]
     rows = feature_rows(*gaussian(rng, 1500, -18), 2)
     image = {name: [trained_set(rng, 2, rows).words() for _ in sets] for name in 'ABCD'}
 
-    case.read(m.REG_ID, start=16, value=m.id_value(case.release), note='id')
+    case.read(m.REG_ID, start=16, value=case.id, note='id')
     case.load(image['A'][0] + image['A'][1], 0)
     e1 = case.swap(2, parity=0)
     case.load(image['B'][0] + image['B'][1], 0, start=e1 + 40)
@@ -714,10 +734,10 @@ def alternate_swaps(case, first_bank, second_bank, sets, hold):
     return end
 
 
-def extremes(release=m.RELEASED):
+def extremes(release=m.RELEASED, bank_sets=m.SETS):
     case = Case('extremes', 707,
                 'output saturation, hidden clipping, every sh1/sh2/sh3 value, every input shift on both '
-                'banks, distinct biases, ignored lanes and fields', release)
+                'banks, distinct biases, ignored lanes and fields', release, bank_sets)
     rng = case.rng
     biases = distinct_biases(rng, 16)
     order = [rng.permutation(16).tolist() for _ in range(3)]
@@ -726,7 +746,7 @@ def extremes(release=m.RELEASED):
         control = dict(sh1=order[0][k], sh2=order[1][k], sh3=order[2][k], align=k % 6, align_sel=(k // 6) % 2)
         sets.append(directed_set(rng, biases[k], control))
 
-    case.read(m.REG_ID, start=16, value=m.id_value(case.release), note='id')
+    case.read(m.REG_ID, start=16, value=case.id, note='id')
     end = alternate_swaps(case, sets[:8], sets[8:], list(range(8)), 100)
     case.finish(end + m.LATENCY + 8, trace=True)
 
@@ -758,9 +778,10 @@ def coverage(case, loaded):
     return seen
 
 
-def align(release=m.RELEASED):
+def align(release=m.RELEASED, bank_sets=m.SETS):
     case = Case('align', 808,
-                'alignment 0 to 5 towards either sum, distinct biases, every input shift on both banks', release)
+                'alignment 0 to 5 towards either sum, distinct biases, every input shift on both banks',
+                release, bank_sets)
     rng = case.rng
     combos = [(0, 0), (1, 1), (0, 2), (1, 3), (0, 4), (1, 5), (1, 0), (0, 1), (1, 2), (0, 3), (1, 4), (0, 5)]
     biases = distinct_biases(rng, len(combos))
@@ -777,7 +798,7 @@ def align(release=m.RELEASED):
         calibrate(weight_set, rows)
         sets.append(weight_set)
 
-    case.read(m.REG_ID, start=16, value=m.id_value(case.release), note='id')
+    case.read(m.REG_ID, start=16, value=case.id, note='id')
     end = alternate_swaps(case, sets[:6], sets[6:], list(range(6)), 120)
     case.finish(end + m.LATENCY + 8, trace=True)
 
@@ -798,16 +819,16 @@ def calibrate(weight_set, rows):
         weight_set.sh3 += 1
 
 
-def ignored_count(release='2.1'):
+def ignored_count(release='2.1', bank_sets=m.SETS):
     case = Case('ignored_count', 909,
                 'count held at 255 over 305 ignored strobes and more, clear at 255 with a strobe in its cycle '
                 'and alone, clear with a strobe one cycle before, core reset in mid-count, ID of revision 2',
-                release)
+                release, bank_sets)
     rng = case.rng
     rows = feature_rows(*gaussian(rng, 1500, -18), 1)
     words = trained_set(rng, 1, rows).words()
 
-    case.read(m.REG_ID, start=16, value=m.id_value(release), note='id')
+    case.read(m.REG_ID, start=16, value=case.id, note='id')
     case.load(words, 32)
     e1 = case.swap(1, parity=0)
 
@@ -840,7 +861,7 @@ def ignored_count(release='2.1'):
     case.read(m.REG_STATUS, start=q1, value=0, note='count cleared by the core reset')
     case.strobe_train(3)
     case.read(m.REG_STATUS, start=case.quiet(), value=status(ignored=3), note='count after the core reset')
-    case.read(m.REG_ID, value=m.id_value(release), note='id after the core reset')
+    case.read(m.REG_ID, value=case.id, note='id after the core reset')
 
     end = case.done + 200
     case.traffic(20, bursty_mostly(rng, end - 20, -18, [4]))
@@ -850,28 +871,226 @@ def ignored_count(release='2.1'):
 CASES_BUILT = [workload, bubbles, swaps, shift_swap, core_reset, axi_reset, extremes, align, ignored_count]
 
 
+# SCENARIOS OF THE 32-SET DERIVATIVE
+
+def all_sets(release='2.1', bank_sets=32):
+    case = Case('all_sets', 1101,
+                'all 256 words in one sequential load with distinct weights in every set, ADDR back at 0, '
+                'each set in turn from 0 up to 31 and down again', release, bank_sets)
+    rng = case.rng
+    rows = feature_rows(*gaussian(rng, 1500, -12), 0)
+    weight_sets = [trained_set(rng, 0, rows) for _ in range(case.sets)]
+    words = words_of(weight_sets)
+    assert len(set(words)) == case.words
+
+    case.read(m.REG_ID, start=16, value=case.id, note='id')
+    case.load(words, 0)
+    case.read(m.REG_ADDR, value=0, note='address wrapped after 256 words')
+    e = case.swap(0)
+
+    # 40 samples a set give every partition five of each
+    order = list(range(case.sets)) + list(range(case.sets - 1, -1, -1))
+    states = np.repeat(order, 40)
+    i, q = gaussian(rng, len(states), -12)
+    case.traffic(e + m.SWAP_DELAY, (np.ones(len(states), dtype=int), i, q, states))
+    case.read(m.REG_STATUS, start=e + 40, value=status(bank=1, loaded=1), note='status after swap')
+    return case.finish(e + m.SWAP_DELAY + len(states) + m.LATENCY + 8)
+
+
+def set_changes(release='2.1', bank_sets=32):
+    case = Case('set_changes', 1202,
+                'PA state changing on every sample over all 32 values, 0 to 31 and 31 to 0 included, sets '
+                'loaded out of order with mixed AW/W order, bursts with junk in invalid slots', release, bank_sets)
+    rng = case.rng
+    rows = feature_rows(*gaussian(rng, 1500, -18), 1)
+    weight_sets = [trained_set(rng, 1, rows) for _ in range(case.sets)]
+
+    case.read(m.REG_ID, start=16, value=case.id, note='id')
+    for k in rng.permutation(case.sets).tolist():
+        case.load(weight_sets[k].words(), 8 * k, mixed=True)
+    e = case.swap(1, parity=1)
+
+    steps = [0, case.sets - 1] * 12 + list(range(case.sets)) + list(range(case.sets - 2, -1, -1))
+    for _ in range(40):
+        order = rng.permutation(case.sets).tolist()
+        if order[0] == steps[-1]:
+            order = order[1:] + order[:1]
+        steps += order
+    steps = np.array(steps)
+    assert np.all(steps[1:] != steps[:-1])
+    i, q = gaussian(rng, len(steps), -18)
+    start = e + m.SWAP_DELAY
+    case.traffic(start, (np.ones(len(steps), dtype=int), i, q, steps))
+    tail = bursty(rng, 1600, -18, list(range(case.sets)))
+    case.traffic(start + len(steps), tail)
+    return case.finish(start + len(steps) + len(tail[0]) + m.LATENCY + 8)
+
+
+def shadow_set31(release='2.1', bank_sets=32):
+    case = Case('shadow_set31', 1303,
+                'set 31 loaded into the shadow bank while samples run on sets 3, 12 and 30, swapped in on the '
+                'exact sample, then loaded into the other bank and swapped back, ADDR wrapping after word 255',
+                release, bank_sets)
+    rng = case.rng
+    others = [3, 12, 30]
+    rows = feature_rows(*gaussian(rng, 1500, -15), 2)
+    first = {k: trained_set(rng, 2, rows).words() for k in others}
+    second = {k: trained_set(rng, 2, rows).words() for k in others + [31]}
+    third = trained_set(rng, 2, rows).words()
+
+    case.read(m.REG_ID, start=16, value=case.id, note='id')
+    for k in others:
+        case.load(first[k], 8 * k)
+    e1 = case.swap(2, parity=0)
+
+    # set 31 last, so that the address wraps
+    for k in others + [31]:
+        case.load(second[k], 8 * k, start=e1 + 40 if k == others[0] else 0)
+    case.read(m.REG_ADDR, value=0, note='address wrapped after word 255')
+    e2 = case.swap(3, parity=1)
+
+    case.load(third, 8 * 31, start=e2 + 40)
+    case.read(m.REG_ADDR, value=0, note='address wrapped again')
+    e3 = case.swap(2, parity=0)
+    case.read(m.REG_STATUS, start=e3 + 40, value=status(bank=1, loaded=1, shift=2), note='status after swap back')
+    end = e3 + 600
+
+    count = e2 + m.SWAP_DELAY - 20
+    i, q = gaussian(rng, count, -15)
+    case.traffic(20, (np.ones(count, dtype=int), i, q, held_states(rng, count, others, 20, 60)))
+    count = end - (e2 + m.SWAP_DELAY)
+    case.traffic(e2 + m.SWAP_DELAY, bursty_mostly(rng, count, -15, others + [31]))
+
+    # the first sample of each new bank takes set 31, and the one before it a set of the old bank
+    case.lines[e2 + m.SWAP_DELAY - 1].pa_state = 30
+    for e in (e2, e3):
+        case.lines[e + m.SWAP_DELAY].valid = 1
+        case.lines[e + m.SWAP_DELAY].pa_state = 31
+    case.lines[e3 + m.SWAP_DELAY - 1].valid = 1
+    case.lines[e3 + m.SWAP_DELAY - 1].pa_state = 31
+    return case.finish(end + m.LATENCY + 8)
+
+
+def wide_address(release='2.1', bank_sets=32):
+    case = Case('wide_address', 1404,
+                'ADDR written and read at 8 bits under WSTRB, loads across words 63, 127 and 191 and the wrap '
+                'from 255 to 0, refused commit at an address with bits 7:6 set, samples on every set so loaded',
+                release, bank_sets)
+    rng = case.rng
+    loaded = [7, 8, 15, 16, 23, 24, 31, 0]
+    rows = feature_rows(*gaussian(rng, 1500, -15), 1)
+    image = {k: trained_set(rng, 1, rows).words() for k in loaded}
+    spare = trained_set(rng, 1, rows).words()
+
+    case.read(m.REG_ID, start=16, value=case.id, note='id')
+
+    # register alone
+    case.write(m.REG_ADDR, MASK32, note='all ones')
+    case.read(m.REG_ADDR, value=0xFF, note='eight bits')
+    case.write(m.REG_ADDR, 0x5A5A5AC5, wstrb=0x1, mode=1, note='low byte')
+    case.read(m.REG_ADDR, value=0xC5, note='low byte written')
+    case.write(m.REG_ADDR, 0xFFFFFF3A, wstrb=0xE, mode=2, note='upper bytes alone')
+    case.read(m.REG_ADDR, value=0xC5, note='upper bytes ignored')
+    case.write(m.REG_ADDR, 0x7F, note='bit 7 low')
+    case.read(m.REG_ADDR, value=0x7F, note='bit 7 low read')
+
+    # loads across the boundaries of the smaller part and the wrap
+    for low, high in ((7, 8), (15, 16), (23, 24)):
+        case.load(image[low] + image[high], 8 * low)
+        case.read(m.REG_ADDR, value=8 * high + 8, note=f'address past word {8 * high - 1}')
+    case.load(image[31], 8 * 31)
+    case.read(m.REG_ADDR, value=0, note='address wrapped after word 255')
+    case.load(image[0])
+    case.read(m.REG_ADDR, value=8, note='load went on at word 0')
+
+    # refusal
+    case.write(m.REG_ADDR, 0xD3, note='address of a refused commit')
+    case.write(m.REG_ARM, 1, expect=m.OKAY, note='arm')
+    case.stage(spare[0])
+    case.commit(spare[0], expect=m.SLVERR, note='commit while armed')
+    case.read(m.REG_ADDR, value=0xD3, note='address kept after refusal')
+    case.write(m.REG_ARM, 0, expect=m.OKAY, note='disarm')
+    case.commit(spare[0], note='retried commit')
+    case.read(m.REG_ADDR, value=0xD4, note='address after retry')
+
+    e = case.swap(1, parity=0)
+    end = e + 2400
+    i, q = gaussian(rng, end - 20, -15)
+    case.traffic(20, (np.ones(end - 20, dtype=int), i, q, rng.choice(loaded, end - 20)))
+    return case.finish(end + m.LATENCY + 8)
+
+
+def resets32(release='2.1', bank_sets=32):
+    case = Case('resets32', 1505,
+                'core reset, then AXI reset, each alone in traffic on sets 9, 22 and 31 and in a load of a set '
+                'above 7, ADDR kept at 8 bits by the core reset and cleared by the AXI reset, first cycle after '
+                'each release', release, bank_sets)
+    rng = case.rng
+    used = [31, 9, 22]
+    rows = feature_rows(*gaussian(rng, 1500, -15), 1)
+    image = {name: {k: trained_set(rng, 1, rows).words() for k in used} for name in 'ABCD'}
+
+    case.read(m.REG_ID, start=16, value=case.id, note='id')
+    for k in used:
+        case.load(image['A'][k], 8 * k)
+    e1 = case.swap(1, parity=0)
+
+    # core reset in traffic, odd cycle
+    r1 = odd(e1 + 300)
+    q1 = case.core_reset(r1, 10)
+    case.write(m.REG_CTRL, 5, start=r1 - 4, expect=m.EITHER, in_flight=True, note='shift write cut by reset')
+    case.read(m.REG_ADDR, start=q1, value=0xB8, note='first cycle after core reset, address kept')
+    case.read(m.REG_STATUS, value=0, note='bank 0 after core reset')
+    case.write(m.REG_ARM, 1, expect=m.OKAY, note='arm without reload')
+    e2 = case.strobe(case.done + 4)
+
+    # core reset after five words of set 31, even cycle
+    case.load(image['B'][31][:5], 8 * 31, start=e2 + 40)
+    r2 = even(case.done + 4)
+    q2 = case.core_reset(r2, 12)
+    case.read(m.REG_ADDR, start=q2, value=0xFD, note='first cycle after core reset, address kept')
+    case.read(m.REG_STAGE, value=image['B'][31][4] & MASK32, note='staging kept')
+    case.read(m.REG_STATUS, value=0, note='bank 0 after core reset')
+    case.load(image['C'][31], 8 * 31)
+    e3 = case.swap(3, parity=1)
+
+    # AXI reset in traffic, odd cycle
+    r3 = odd(e3 + 300)
+    q3 = case.axi_reset(r3, 9)
+    case.read(m.REG_ADDR, start=q3, value=0, note='first cycle after AXI reset, address cleared')
+    case.read(m.REG_STATUS, start=case.quiet(), value=status(bank=1, loaded=1, shift=3), note='core side kept')
+
+    # AXI reset after three words of set 22, even cycle
+    case.load(image['D'][22][:3], 8 * 22)
+    r4 = even(case.done + 4)
+    q4 = case.axi_reset(r4, 8)
+    case.read(m.REG_ADDR, start=q4, value=0, note='first cycle after AXI reset, address cleared')
+    case.read(m.REG_STAGE + 8, value=0, note='staging cleared')
+    for k in [22, 9, 31]:
+        case.load(image['D'][k], 8 * k)
+    case.read(m.REG_ADDR, value=0, note='address wrapped after word 255')
+    e4 = case.swap(5, parity=0)
+    case.read(m.REG_STATUS, start=e4 + 40, value=status(bank=0, loaded=1, shift=5), note='after the swap')
+
+    end = e4 + 400
+    case.traffic(20, bursty_mostly(rng, end - 20, -15, used))
+    for release_line in (q1, q2):
+        case.lines[release_line].valid = 1
+    return case.finish(end + m.LATENCY + 8)
+
+
+CASES_SETS32 = [all_sets, set_changes, shadow_set31, wide_address, resets32]
+
+
 # FILES
 
-def readme(cases):
+def readme(cases, title, text):
     rows = [('Case', 'Cycles', 'Valid outputs', 'Swaps', 'AXI actions', 'Checks')]
     for case in cases:
         summary = case.result.summary
         rows.append((f'``{case.name}``', f'{summary["cycles"]:,}', f'{summary["valid outputs"]:,}',
-                     str(summary['swaps']), str(summary['actions']), case.purpose))
-    lines = [
-        'Test cases',
-        '==========',
-        '',
-        'The case files here are generated by ``model/gen_cases.py`` from the bit-exact model with fixed',
-        'seeds (``python3 model/gen_cases.py``), so they are regenerated rather than edited. Each case has',
-        'a length, port stimulus, bus actions with deadlines and expected responses, and the expected',
-        '``dout`` of every core cycle. The deadlines assume that a write takes at most 20 core cycles and',
-        'a read at most 12. Only the output in the cycle where ``rst_n`` falls and the two cycles after',
-        'it is left unchecked.',
-        '',
-        'Release 2.1 reads the ID as 0x4450_4402 and stops the ignored-strobe count at 255. Its bench',
-        f'takes the bus actions of a case from ``{REVISED}/`` where that folder has them, generated with the',
-        'rule of 2.1, and shares the other files. ``ignored_count`` is a case of release 2.1 alone.',
+                     str(summary['swaps']), f'{summary["actions"]:,}', case.purpose))
+    lines = [title, '=' * len(title), ''] + text + [
         '',
         '.. list-table::',
         '   :header-rows: 1',
@@ -884,25 +1103,76 @@ def readme(cases):
     return '\n'.join(lines) + '\n'
 
 
+RELEASED_TEXT = [
+    'The case files here are generated by ``model/gen_cases.py`` from the bit-exact model with fixed',
+    'seeds (``python3 model/gen_cases.py``), so they are regenerated rather than edited. Each case has',
+    'a length, port stimulus, bus actions with deadlines and expected responses, and the expected',
+    '``dout`` of every core cycle. The deadlines assume that a write takes at most 20 core cycles and',
+    'a read at most 12. Only the output in the cycle where ``rst_n`` falls and the two cycles after',
+    'it is left unchecked.',
+    '',
+    'Release 2.1 reads the ID as 0x4450_4402 and stops the ignored-strobe count at 255. Its bench',
+    f'takes the bus actions of a case from ``{REVISED}/`` where that folder has them, generated with the',
+    'rule of 2.1, and shares the other files. ``ignored_count`` is a case of release 2.1 alone.',
+]
+
+SETS32_TEXT = [
+    'These cases belong to the 32-set derivative. ``model/gen_cases.py`` writes them with the model',
+    'in derivative mode (32 sets, the rule of release 2.1), in the format of the released cases. A',
+    'stimulus line carries bits 4:3 of the PA state in bits 41:40, above the released layout, so',
+    'its lines have eleven hex digits and a released line reads as one with those bits at 0.',
+    '',
+    'The derivative bench takes the bus actions of a released case from ``revision/``, generated in',
+    'derivative mode, and shares the other files. They differ from those of release 2.1 only in',
+    'the ID reads (0x4450_5302) and in the ADDR read of ``workload`` after 64 commits (0x40).',
+]
+
+
 def main():
-    names = sys.argv[1:]
-    os.makedirs(os.path.join(CASES, REVISED), exist_ok=True)
+    parser = argparse.ArgumentParser()
+    parser.add_argument('names', nargs='*', help='cases to write, all by default')
+    parser.add_argument('--address-words', type=int, help='ADDR modulus of the model in place of the bank size')
+    args = parser.parse_args()
+    Case.address_words = args.address_words
+
+    def chosen(builders):
+        return [build for build in builders if not args.names or build.__name__ in args.names]
+
+    # Revision 2 of a released case is compared with the case, the derivative's with revision 2.
+    for folder in (REVISED, SETS32_REVISED):
+        os.makedirs(os.path.join(CASES, folder), exist_ok=True)
     cases = []
-    for build in CASES_BUILT:
-        if names and build.__name__ not in names:
-            continue
+    for build in chosen(CASES_BUILT):
         case = build()
         case.write_files(CASES)
+        later = case
         if m.revision(case.release) == 1:
-            case.revised(build).write_actions(os.path.join(CASES, REVISED))
+            later = case.revised(build)
+            later.write_actions(os.path.join(CASES, REVISED))
+        derived = later.revised(build, later.release, 32, reads=(m.REG_ID, m.REG_ADDR))
+        derived.write_actions(os.path.join(CASES, SETS32_REVISED))
         cases.append(case)
-        summary = case.result.summary
-        print(f'{case.name:12s} {summary["cycles"]:6d} cycles {summary["valid outputs"]:5d} valid outputs '
-              f'{summary["swaps"]:2d} swaps {summary["actions"]:4d} actions {summary["refused"]:2d} refused')
-    if not names:
+        report(case)
+    if not args.names:
         with open(os.path.join(CASES, 'README.rst'), 'w') as out:
-            out.write(readme(cases))
-    print(f'total {sum(len(c.lines) for c in cases)} cycles')
+            out.write(readme(cases, 'Test cases', RELEASED_TEXT))
+
+    derived = []
+    for build in chosen(CASES_SETS32):
+        case = build()
+        case.write_files(os.path.join(CASES, SETS32))
+        derived.append(case)
+        report(case)
+    if not args.names:
+        with open(os.path.join(CASES, SETS32, 'README.rst'), 'w') as out:
+            out.write(readme(derived, 'Cases of the 32-set derivative', SETS32_TEXT))
+    print(f'total {sum(len(c.lines) for c in cases + derived)} cycles')
+
+
+def report(case):
+    summary = case.result.summary
+    print(f'{case.name:13s} {summary["cycles"]:6d} cycles {summary["valid outputs"]:5d} valid outputs '
+          f'{summary["swaps"]:2d} swaps {summary["actions"]:4d} actions {summary["refused"]:2d} refused')
 
 
 if __name__ == '__main__':

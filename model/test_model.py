@@ -291,3 +291,76 @@ def test_strobe_racing_clear_is_rejected():
     lines[actions[0].event].swap = 1
     with pytest.raises(m.ScenarioError):
         m.Engine().run(lines, actions)
+
+
+# SET COUNT
+
+def test_part_by_set_count():
+    assert m.id_value('2.1', 32) == 0x44505302
+    assert m.id_value('2.1', 8) == 0x44504402
+    for release, sets in (('2.1', 16), ('2.0', 32), ('1.1', 32)):
+        with pytest.raises(ValueError):
+            m.id_value(release, sets)
+    with pytest.raises(ValueError):
+        m.Engine(release='2.0', sets=32)
+
+
+def test_line_packs_high_set_bits_above_released_layout():
+    for state in range(8):
+        line = m.Line(pa_state=state, valid=1, i=-2, q=3)
+        assert line.pack() == (0b11 << 37) | (state << 33) | (1 << 32) | (0xFFFE << 16) | 3
+    line = m.Line(pa_state=29)
+    assert line.pack() >> 40 == 3 and (line.pack() >> 33) & 7 == 5
+    assert line.pack() & ~(3 << 40) == m.Line(pa_state=5).pack()
+
+
+def load_actions(address, words, start):
+    actions = [m.Action('write', m.REG_ADDR, address, start=start)]
+    for word in words:
+        for index in range(8):
+            actions.append(m.Action('write', m.REG_STAGE + 4 * index, (word >> 32 * index) & 0xFFFFFFFF))
+    return actions
+
+
+@pytest.mark.parametrize('sets, address_words, after_64, top', [(8, None, 0x00, 0x3F), (32, None, 0x40, 0xFF),
+                                                                 (32, 64, 0x00, 0x3F)])
+def test_address_wraps_with_set_count(sets, address_words, after_64, top):
+    actions = load_actions(0, range(64), 16) + [m.Action('read', m.REG_ADDR),
+                                                m.Action('write', m.REG_ADDR, 0xFFFFFFFF),
+                                                m.Action('read', m.REG_ADDR)]
+    actions += load_actions(top, [7], 0)[1:] + [m.Action('read', m.REG_ADDR)]
+    m.schedule(actions, [])
+    lines = [m.Line(rst_n=0, axi_rst_n=0) for _ in range(8)]
+    lines += [m.Line() for _ in range(actions[-1].deadline + 8 - len(lines))]
+    m.Engine(release='2.1', sets=sets, address_words=address_words).run(lines, actions)
+    reads = [action.rdata for action in actions if action.op == 'read']
+    assert reads == [after_64, top, 0]
+
+
+def run_set(sets, state, address):
+    """Output of one sample (x[0] = 16) of the given set, with a set loaded at the address whose
+    skip weight is 64 and whose second bias is the address."""
+    weight_set = zero_set()
+    weight_set.skip[0][0] = 64
+    weight_set.b3 = [0, address]
+    actions = load_actions(address, weight_set.words(), 16)
+    actions += [m.Action('write', m.REG_CTRL, 0), m.Action('write', m.REG_ARM, 1)]
+    m.schedule(actions, [])
+    strobe = actions[-1].deadline + 4
+    lines = [m.Line(rst_n=0, axi_rst_n=0) for _ in range(8)]
+    lines += [m.Line() for _ in range(strobe + 60 - len(lines))]
+    lines[strobe].swap = 1
+    sample = strobe + m.SWAP_DELAY
+    lines[sample] = m.Line(valid=1, i=4096, pa_state=state)
+    result = m.Engine(release='2.1', sets=sets).run(lines, actions)
+    return result.outputs[sample + m.LATENCY]
+
+
+def test_sample_reads_words_of_its_set():
+    assert run_set(32, 31, 248) == (1, 1024, 248)
+    assert run_set(32, 8, 64) == (1, 1024, 64)
+    assert run_set(8, 7, 56) == (1, 1024, 56)
+    with pytest.raises(m.ScenarioError):
+        run_set(32, 30, 248)
+    with pytest.raises(m.ScenarioError):
+        run_set(8, 31, 56)

@@ -166,6 +166,7 @@ include flow/top/spares.mk
 include flow/top/count_saturate.mk
 include flow/speed_grade.mk
 include flow/sets32.mk
+include flow/sets32_function.mk
 include tools/equivalence_top.mk
 
 # CONTINUOUS INTEGRATION
@@ -201,7 +202,8 @@ ci-flow-partition: grade-descriptions
 	$(GRADE_MAKE) ci-flow equivalence-partition early-partition
 
 ci: check-model check-cases check-celllist function-partition function-top function-result-reset function-port-skew \
-    function-hold-budget function-spares function-count-saturate function-speed-grade ci-flow-partition place-top check-timing-top check-layout-top early-top
+    function-hold-budget function-spares function-count-saturate function-speed-grade function-sets32 ci-flow-partition \
+    check-sets32-wrap ci-flow-sets32 place-top check-timing-top check-layout-top early-top
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/pictures.mk

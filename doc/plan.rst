@@ -1204,8 +1204,8 @@ the choice is where that strip goes.
 - Rotated macros are not considered, since the pins are M4 shapes and would land on an edge
   that M4 runs along.
 
-Both were placed from the same synthesis and judged at placement (run record of the
-derivative's layouts):
+Both were placed from the same synthesis with the same settings and judged at placement
+(``make sram-paths-sets32``, run record of the derivative's layouts):
 
 .. list-table::
    :header-rows: 1
@@ -1213,18 +1213,18 @@ derivative's layouts):
    * - figure at placement
      - A
      - C
-   * - worst setup slack (accumulate of an output lane)
-     - +10.0 ps
-     - +9.4 ps
+   * - worst setup slack
+     - +9.1 ps (multiply)
+     - +8.3 ps (accumulate of an output lane)
    * - SRAM read to the weight register
-     - +587.6 ps
-     - +596.3 ps
+     - +586.3 ps
+     - +597.7 ps
    * - weight register to its loads
-     - +690.3 ps
-     - +717.6 ps
+     - +689.5 ps
+     - +716.6 ps
    * - sequencer to SRAM address
-     - +348.5 ps
-     - +367.4 ps
+     - +348.2 ps
+     - +365.5 ps
 
 In both the lanes gather in the spine next to ``rd_out``, and neither SRAM path binds. We keep
 A: it needs no pin channel under the macros, every pin reaches the spine over the open south

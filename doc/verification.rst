@@ -434,3 +434,196 @@ measured on the grade's top at 1,818 ps at SS, TT and FF (``make port-skew-figur
 The equivalence check and the gate-level runs of the grade's top are those of the sign-off,
 against the synthesis of the 2.1 patched RTL, since the top's netlist is the 2.1 netlist. No
 RTL changed, so no new mutant or review of RTL was needed.
+
+Release 4.0: 32-set derivative
+------------------------------
+
+The derivative holds 32 weight sets per bank (*Fafe-DPD interface*, 32-set derivative). Its
+copy takes the patches of releases 1.1 and 2.1 and then ``derivative/sets32/rtl.patch`` and
+``tb.patch``. The bench patch was written from the interface, not from the RTL patch.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+The model takes the set count as an option, 8 by default, so every released case regenerates
+byte for byte. With 32 sets the word address is ``{set, pass}`` of eight bits, ADDR counts mod
+256, the PA state has five bits and ID reads 0x4450_5302. The model refuses a sample whose set
+does not exist and a 32-set part with a rule older than release 2.1.
+
+A stimulus line carries ``frame_pa_state[4:3]`` in bits 41:40, above the released layout, so a
+released line reads as one with those bits at 0. The bench widens its stimulus to 44 bits and
+reads the released files unchanged.
+
+The generator writes the derivative's bus actions of all nine released cases into
+``tests/cases/sets32/revision/``. It checks that the stimulus, the outputs and the timing of
+every action equal those of release 2.1, and that an action differs only where it reads ID or
+ADDR. Every case reads ID, and ``workload`` reads ADDR after its 64 commits (0x40 where 2.1
+reads 0). ``make check-cases`` compares the whole of ``tests/cases/``, the derivative's folder
+included, with the generator's output. The new cases are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - case
+     - cycles
+     - what it checks
+   * - ``all_sets``
+     - 43,664
+     - one sequential load of all 256 words with distinct weights in every set, ADDR read 0
+       after it, then each set in turn for 40 samples, 0 up to 31 and down again
+   * - ``set_changes``
+     - 44,680
+     - the 32 sets loaded in random order with mixed AW/W order, then a new set on every sample:
+       0 and 31 alternating, both ramps and 40 shuffled rounds of all 32 values, then bursts with
+       junk in the invalid slots
+   * - ``shadow_set31``
+     - 11,304
+     - set 31 loaded into the shadow bank at words 248 to 255 while samples run on sets 3, 12
+       and 30, then swapped in with set 31 on the first sample of the new bank and set 30 on the
+       last of the old one. Set 31 is then loaded into the other bank and swapped back, with set
+       31 on both sides of the swap
+   * - ``wide_address``
+     - 13,282
+     - ADDR written with all ones, under WSTRB byte 0 alone and the upper bytes alone, loads
+       across words 63, 127 and 191, the wrap after word 255 with the load going on at word 0,
+       a refused commit at 0xD3 that keeps ADDR, samples on the eight sets so loaded
+   * - ``resets32``
+     - 11,892
+     - a core reset in traffic on sets 9, 22 and 31 and one after five words of set 31 (ADDR
+       read 0xB8 and 0xFD after them), then an AXI reset in traffic and one after three words of
+       set 22 (ADDR read 0), each followed by an access in the first cycle after its release
+
+Bench runs
+~~~~~~~~~~
+
+Both levels have twelve runs, the sign-off's limit. A run may play several cases in turn
+(``+test=core_reset+axi_reset+resets32``). Each case starts at an even cycle after one or two
+lines with both resets low, since its actions assume the ``axi_clk`` phase of its line numbers.
+The derivative's cases stand in ``tests/cases/sets32/``, and a released case takes its actions
+from ``tests/cases/sets32/revision/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - level
+     - runs
+   * - top
+     - ``workload``, ``bubbles``, ``swaps``, ``shift_swap``, ``core_reset+axi_reset+resets32``,
+       ``extremes``, ``align``, ``protocol``, ``reset_swap``, ``short_reset``, ``ignored_count``,
+       ``all_sets+set_changes+shadow_set31+wide_address``
+   * - partition
+     - the nine released runs, ``all_sets``, ``set_changes+shadow_set31``,
+       ``wide_address+resets32``
+
+The ``protocol`` run reads ADDR at eight bits (0xFF after all ones, 0xC7 after a write of byte 0
+alone) and commits at words 63 and 255, and ``reset_swap`` and ``short_reset`` play the
+derivative's actions of ``workload``. The ``workload`` run is the released case, so ``FIGURE
+gsps`` and the activity for power come from sets 0 to 7.
+
+The bench prints the time of a sequential load of a whole bank, from the ADDR write to the
+response of the 256th commit (``FIGURE bank_load_ns``). In ``all_sets`` it takes 12,806 core
+cycles, 12.8 us at 1.0 GHz: three ``axi_clk`` cycles for each staging write and four for each
+commit, the 6,400 cycles that the interface derives, and three for the ADDR write.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Both configurations were run with ``signoff run CONFIG --only lock,design,bench,coverage,mutants``
+on the patched copy, as ``make function-sets32`` runs them, and their mutants again with
+``--seed 2``. All runs of a level take under 2 s of simulation (1.2 s at the top, 1.3 s at the
+partition).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - configuration
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+   * - ``dpd_top_sets32``
+     - 99.6% (513 of 515)
+     - 99.5% (209 of 210)
+     - 30 of 30
+     - 19 of 20
+   * - ``dpd_partition_sets32``
+     - 100% (175 of 175)
+     - 100% (95 of 95)
+     - 30 of 30
+     - 20 of 20
+   * - ``dpd_top_sets32``, seed 2
+     -
+     -
+     - 30 of 30
+     - 20 of 20
+   * - ``dpd_partition_sets32``, seed 2
+     -
+     -
+     - 29 of 30
+     - 20 of 20
+
+The lines left at the top are ``dpd_cordic.v`` lines 114 and 115, as in release 2.1. Three
+mutants survived in all:
+
+- ``dpd_sequencer.v`` line 158, the enable of ``previous_shift2`` inverted (top, first draw). It
+  is the survivor of the released top, reasoned above: loads come exactly every eight cycles.
+- ``dpd_sequencer.v`` line 157, the output of ``current_shift2[3]`` inverted (partition, seed 2).
+  The register's hold path takes the inverted output, so the bit flips in every cycle between
+  two loads of word 0. Those come exactly every eight cycles, so the copy that
+  ``previous_shift2`` takes at the next load is always right, and only ``previous_shift2``
+  reads the register. It cannot be reached for the same reason as the first.
+- ``dpd_loader.v`` line 79, ``~reset_n`` stuck at 0 in the answer of a request (top, seed 2). A
+  request that reaches the core side in reset is then answered OKAY and not executed, and the
+  AXI side counts the word. The ``protocol`` run cut commits with core resets from 2 to 5 cycles
+  after the first VALID and took either answer. It now starts at 0 cycles, where the request is
+  sent at the edge at which the core side enters reset, and requires SLVERR there. The mutant
+  fails it, and the seed-2 draw of the top then catches 20 of 20.
+
+Eight hand edits of lines that the RTL patch changes were each run in the simulator with the
+derivative's bench, and each failed it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - edit
+     - runs that fail
+   * - ADDR counts mod 64, the wrap of review finding H1
+     - ``workload`` (ADDR 0 after 64 commits), ``protocol``, both runs of the new cases
+   * - an ADDR write keeps bits 5:0
+     - ``protocol``, both runs of the new cases
+   * - an ADDR read gives bits 5:0
+     - ``workload``, ``protocol``, both runs of the new cases
+   * - ID of release 2.1
+     - every run
+   * - ``frame_pa_state[4:3]`` dropped at the input register
+     - both runs of the new cases
+   * - bit 3 of the set lost at the end of the set delay line
+     - both runs of the new cases
+   * - bit 4 of the previous sample's set stuck at 0 in the sequencer
+     - both runs of the new cases
+   * - bit 3 of the set in the SRAM read address stuck at 0
+     - both runs of the new cases
+
+``workload`` and ``protocol`` pass with the four edits of the set bits, as they must, since the
+released cases keep the set below 8.
+
+Review finding H1 is covered by ``make check-sets32-wrap``. The generator with the
+model's ADDR wrapping at 64 words (``--address-words 64``) must fail on ``workload``, whose
+derivative actions intend 0x40 after 64 commits, and the derivative's bench must fail on a copy
+of those actions with that read at 0 (``read of 08 gave 00000040, expected 00000000``). The
+generator as it is must write the committed actions, and the bench must pass on them.
+
+Not checked here:
+
+- The gate-level runs of the derivative's netlists, which the sign-off runs on the same bench.
+- Traffic on sets 8 to 31 in the power workload. The ``workload`` run stays the released case,
+  so bits 7:6 of the SRAM addresses do not toggle in the activity that power takes.
+- Resets of one edge with sets above 7. ``reset_swap`` and ``short_reset`` play the released
+  workload, and ``resets32`` holds each reset for 8 to 12 cycles.
+- The four-state check, whose bench ties ``frame_pa_state`` to a 3-bit zero that the 5-bit port
+  extends.
+- The SRAM's behavioural model (``sim/fakeram7_256x256.v``), which all runs take as it is.

@@ -210,3 +210,67 @@ check-sets32-checks:
 	$(call expect_failure,PARTITION_VARIANT=$(SPARE_VARIANT) CHECK_STAGE=final \
 	  $(call place_and_route,scripts/check_layout.tcl),check_layout_spares_final,^check_layout FAIL scan_enable_tree,1)
 	@echo "check-sets32-checks: the layout check failed on the 2.0 partition's scan enable tree"
+
+# CONTINUOUS INTEGRATION
+# The derivative's partition through global placement, its equivalence with the patched RTL and
+# the early sign-off of its placement.
+.PHONY: ci-flow-sets32
+ci-flow-sets32: derivative-source-sets32
+	$(SETS_MAKE) ci-flow equivalence-partition early-partition
+
+# PICTURES
+# The placed partition of the kept floorplan (SRAMs in the north corners), the trial with the
+# SRAMs in the south corners above a 10 um pin channel, placed from the same synthesis, and the
+# placed top. make runs-pictures-sets32 copies them to runs/pictures.
+SETS_TRIAL := build/dpd_partition_sets32_south
+SETS_PICTURES := build/h_pictures/sets32
+SETS_PICTURE_FILES := $(addprefix $(SETS_PICTURES)/,sets32_partition_place.png sets32_partition_place_south.png \
+                        sets32_top_place.png)
+
+.PHONY: pictures-sets32 runs-pictures-sets32 place-trial-sets32
+pictures-sets32: $(SETS_PICTURE_FILES)
+
+place-trial-sets32: $(SETS_TRIAL)/place.def
+
+$(SETS_TRIAL)/place.def: $(SETS_PART)/synth.v flow/partition/floorplan.tcl flow/partition/place.tcl flow/partition/sets32.tcl
+	@mkdir -p $(SETS_TRIAL)/logs $(SETS_TRIAL)/reports
+	cp $(SETS_PART)/synth.v $(SETS_TRIAL)/synth.v
+	$(call logged,SRAM_PIN_CHANNEL=10.0 PARTITION_VARIANT=$(SETS_VARIANT) \
+	  $(call place_and_route,flow/partition/floorplan.tcl),$(SETS_TRIAL)/logs/floorplan.log)
+	$(call logged,SRAM_PIN_CHANNEL=10.0 PARTITION_VARIANT=$(SETS_VARIANT) \
+	  $(call place_and_route,flow/partition/place.tcl),$(SETS_TRIAL)/logs/place.log)
+	@cat $(SETS_TRIAL)/reports/place_summary.txt
+
+sets32_picture = QT_QPA_PLATFORM=offscreen $(1) PICTURE_DEF=$(2) PICTURE_WIDTH=$(3) PICTURE_PNG=$(4) timeout 900 \
+                 openroad -exit -no_init -no_splash -threads 4 scripts/unit_picture.tcl
+
+define sets32_picture_rule
+	@mkdir -p $(SETS_PICTURES)/logs
+	$(call logged,$(call sets32_picture,$(1),$(2),$(3),$@),$(SETS_PICTURES)/logs/$(notdir $(@:.png=.log)))
+	@size=$$(stat -c %s $@); test $$size -lt 200000 || { echo "picture: $@ has $$size bytes"; rm $@; exit 1; }
+endef
+
+$(SETS_PICTURES)/sets32_partition_place.png: $(SETS_PART)/place.def scripts/unit_picture.tcl
+	$(call sets32_picture_rule,PARTITION_VARIANT=$(SETS_VARIANT) PICTURE_SETUP=flow/partition/setup.tcl,$<,480)
+
+$(SETS_PICTURES)/sets32_partition_place_south.png: $(SETS_TRIAL)/place.def scripts/unit_picture.tcl
+	$(call sets32_picture_rule,PARTITION_VARIANT=$(SETS_VARIANT) PICTURE_SETUP=flow/partition/setup.tcl,$<,480)
+
+$(SETS_PICTURES)/sets32_top_place.png: $(SETS_TOP)/place.def scripts/unit_picture.tcl
+	$(call sets32_picture_rule,TOP_VARIANT=$(SETS_VARIANT) PARTITION_VARIANT=$(SETS_VARIANT) PARTITION_VIEWS=$(SETS_VIEWS) \
+	  PICTURE_SETUP=flow/top/setup.tcl,$<,560)
+
+runs-pictures-sets32: $(SETS_PICTURE_FILES)
+	@mkdir -p runs/pictures
+	cp $^ runs/pictures/
+
+# SRAM PATHS AT PLACEMENT
+# Worst setup slack at placement overall and through the SRAM's read, weight, address and write
+# paths, for the kept floorplan and the trial.
+.PHONY: sram-paths-sets32
+sram-paths-sets32: $(SETS_PART)/place.odb $(SETS_TRIAL)/place.def
+	$(call logged,PARTITION_VARIANT=$(SETS_VARIANT) $(call place_and_route,scripts/sram_paths.tcl),$(SETS_CHECKS)/logs/sram_paths_north.log)
+	@grep -h '^sram_paths' $(SETS_CHECKS)/logs/sram_paths_north.log
+	$(call logged,SRAM_PIN_CHANNEL=10.0 PARTITION_VARIANT=$(SETS_VARIANT) \
+	  $(call place_and_route,scripts/sram_paths.tcl),$(SETS_CHECKS)/logs/sram_paths_south.log)
+	@grep -h '^sram_paths' $(SETS_CHECKS)/logs/sram_paths_south.log

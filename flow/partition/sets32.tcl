@@ -15,3 +15,12 @@ set macro_libs [list $platform_dir/lib/NLDM/$sram_master.lib]
 # The derivative's own copies of the mode constraints name its SRAM.
 set sdc_files [list constraints/dpd_partition.sets32.func.sdc $variant_sdc]
 set mode_sdcs [dict create func constraints/dpd_partition.sets32.func.sdc shift constraints/dpd_partition.sets32.shift.sdc]
+
+# FLOORPLAN TRIAL
+# The trial with both SRAMs in the south corners above a pin channel (option C of the plan) is
+# placed in a folder of its own.
+if {[info exists ::env(SRAM_PIN_CHANNEL)]} {
+    set sram_pin_channel $::env(SRAM_PIN_CHANNEL)
+    set build_dir build/dpd_partition_sets32_south
+    set reports_dir $build_dir/reports
+}

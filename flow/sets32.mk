@@ -145,11 +145,16 @@ scan-shift-sets32:
 	  --simulator tools/simulate.sh --out $(SETS_CHECKS)/scan_top,$(SETS_CHECKS)/logs/scan_top.log)
 	@grep -h '^scan_shift' $(SETS_CHECKS)/logs/scan_top.log
 
+# The released bench with resets of eight cycles, and the copy of release 2.1 with one-edge resets
 xprop-sets32:
 	$(call logged,scripts/xprop --design $(SETS_DESIGN) --model sim/ICGx1_ASAP7_75t_R.v \
-	  --model $(SETS_SRAM_MODEL) --bench $(SETS_SRC)/tests/xprop_tb.sv --simulator tools/simulate.sh \
+	  --model $(SETS_SRAM_MODEL) --bench tests/xprop_tb.sv --simulator tools/simulate.sh \
 	  --out $(SETS_CHECKS)/xprop,$(SETS_CHECKS)/logs/xprop.log)
 	@grep -h '^XPROP' $(SETS_CHECKS)/logs/xprop.log
+	$(call logged,scripts/xprop --design $(SETS_DESIGN) --model sim/ICGx1_ASAP7_75t_R.v \
+	  --model $(SETS_SRAM_MODEL) --bench $(SETS_SRC)/tests/xprop_tb.sv --simulator tools/simulate.sh \
+	  --out $(SETS_CHECKS)/xprop_short,$(SETS_CHECKS)/logs/xprop_short.log)
+	@grep -h '^XPROP' $(SETS_CHECKS)/logs/xprop_short.log
 
 clock-skew-sets32: $(SETS_SKEW_RUNS)
 

@@ -23,6 +23,8 @@ signoff:
 	$(MAKE) $(SAT_BUILD)/final.gds synth-count-saturate equivalence-count-saturate
 	$(MAKE) partition-speed-grade
 	$(MAKE) grade-descriptions top-speed-grade
+	$(MAKE) partition-sets32
+	$(MAKE) top-sets32
 	@mkdir -p $(CHECKS)/logs; failed=; \
 	for level in dpd_partition dpd_partition_hold_budget dpd_partition_spares dpd_top dpd_top_result_reset; do \
 	  $(call signoff_level,$$level); \
@@ -35,6 +37,8 @@ signoff:
 	$(call signoff_level,dpd_top_count_saturate); \
 	$(call signoff_level,dpd_partition_speed_grade); \
 	$(call signoff_level,dpd_top_speed_grade); \
+	$(call signoff_level,dpd_partition_sets32); \
+	$(call signoff_level,dpd_top_sets32); \
 	$(MAKE) -k check-own-checks own-checks || failed="$$failed own-checks"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-eco-checks own-checks-result-reset || failed="$$failed own-checks-result-reset"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-port-skew-checks own-checks-port-skew || failed="$$failed own-checks-port-skew"; \
@@ -46,8 +50,9 @@ signoff:
 	  eco-paths-count-saturate mask-layers-count-saturate || failed="$$failed own-checks-count-saturate"; \
 	$(MAKE) -k check-speed-grade-checks own-checks-speed-grade measure-speed-grade paths-speed-grade || \
 	  failed="$$failed own-checks-speed-grade"; \
+	$(MAKE) -k check-sets32-checks own-checks-sets32 || failed="$$failed own-checks-sets32"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the 1.0, 1.3, 2.0 and 3.0 partitions, the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1 and 3.0 tops and the own checks passed"
+	echo "signoff: the 1.0, 1.3, 2.0, 3.0 and 4.0 partitions, the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 3.0 and 4.0 tops and the own checks passed"
 
 # One sign-off run, inside the shell loop above, which gathers the levels that did not pass.
 signoff_level = echo "signoff: $(1), log in $(CHECKS)/logs/signoff_$(1).log"; \

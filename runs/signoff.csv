@@ -27,6 +27,21 @@ dpd_partition_hold_budget,setup_slack_ns,0.032587
 dpd_partition_hold_budget,synth_cells,10824
 dpd_partition_hold_budget,timed_endpoints,8912
 dpd_partition_hold_budget,wire_length_um,82848.1
+dpd_partition_sets32,bench_bank_load_ns,12806
+dpd_partition_sets32,bench_gsps,1
+dpd_partition_sets32,bench_latency_cycles,30
+dpd_partition_sets32,cell_area_um2,1785.13
+dpd_partition_sets32,core_area_um2,13416.6
+dpd_partition_sets32,die_area_um2,14436
+dpd_partition_sets32,excepted_endpoints,0
+dpd_partition_sets32,exceptions,2
+dpd_partition_sets32,hold_slack_ns,0.008393
+dpd_partition_sets32,period_ns,1
+dpd_partition_sets32,power_mw,17.4577
+dpd_partition_sets32,setup_slack_ns,0.035174
+dpd_partition_sets32,synth_cells,10742
+dpd_partition_sets32,timed_endpoints,8952
+dpd_partition_sets32,wire_length_um,104545
 dpd_partition_spares,bench_gsps,1
 dpd_partition_spares,bench_latency_cycles,30
 dpd_partition_spares,cell_area_um2,1775.23

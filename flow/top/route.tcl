@@ -49,7 +49,23 @@ global_route -end_incremental
 # fail on every path from axi_clk to clk. The repair may leave those misses, or it takes its
 # setup gains back, and hold is repaired on extracted wires after the detailed route.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 20 -hold_margin -30 {*}[expr {[info exists route_setup_options] ? $route_setup_options : {}}]
+set port_buffers {}
+if {[info exists route_keep_port_buffers] && $route_keep_port_buffers} {
+    foreach port [get_ports * -filter "direction != inout"] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match BUF* [get_property $cell ref_name]]} {
+                lappend port_buffers $cell
+            }
+        }
+    }
+    set_dont_touch $port_buffers
+}
+repair_timing -setup -setup_margin 20 -hold_margin -30
+if {[llength $port_buffers] > 0} {
+    unset_dont_touch $port_buffers
+    puts "route: [llength $port_buffers] port buffers kept through setup repair"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -25,6 +25,6 @@ set budget_mean_file build/dpd_partition_sets32/views/partition_clock_FF.txt
 
 # ROUTING
 # On the first layout the setup repair on global routes took out the buffer behind the port
-# frame_pa_state[2], which left the port driving logic directly. The repair of this stage keeps
-# every buffer.
-set route_setup_options {-skip_buffer_removal}
+# frame_pa_state[2], which left the port driving logic directly. The buffers at the ports are
+# held through that repair.
+set route_keep_port_buffers 1

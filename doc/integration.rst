@@ -813,6 +813,58 @@ skew. Timed with those views in place of the partitions, from the hand-off's top
 and constraints, the 3.0 top gives 19.6 ps of setup slack at SS and 3.9 ps of hold slack at FF,
 the flat check's figures (``make check-handoff-speed-grade``).
 
+32-set derivative
+-----------------
+
+Release 4.0 is a derivative with 32 weight sets per bank, for a transmitter that adapts its PA
+over more operating states than eight. It is a block of its own, with its own outline, pins,
+bumps and hand-off (``make handoff-sets32``, into ``build/handoff-sets32``). Function, clocks,
+resets, modes, port budgets, latency and the register map are those of release 2.1 but for the
+items below (*Fafe-DPD interface*, section "32-set derivative").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - derivative
+   * - ID (0x00)
+     - 0x4450_5302, which software reads to tell the derivative from the eight-set part
+       (0x4450_4402)
+   * - PA state
+     - ``frame_pa_state[4:0]``, on the south edge of the pocket beside ``frame_swap``, taken
+       with the sample and its set for that sample, with the 500 ps input budget of the frame
+       control
+   * - ADDR (0x08)
+     - 8 bits, ``{set[4:0], pass[2:0]}``, advancing mod 256
+   * - full load of one bank
+     - 256 words, 12.8 us at 500 MHz with the master ready at every edge; at least 12.9 us
+       between strobes for a host that reloads all sets between them
+   * - top outline
+     - 579.798 x 256.500 um (148,718 um^2), the keep-out at x 519.798 to 579.798, y 196.5 to
+       256.5; M1 to M7 for signals, M8 and M9 for power
+   * - partition
+     - 120.15 um square, two ``fakeram7_256x256`` each, eight copies as in release 2.0 (south
+       row MX, north row R0, pin edges facing the middle channel)
+   * - pins
+     - the edges of the released top: samples and clocks west, AXI, frame control and scan
+       south, ``dout`` east below the keep-out
+   * - bumps
+     - a 48 um array for each rail on the M9 straps, VDD from (24.16, 105.84) and VSS from
+       (42.16, 81.84), 72 VDD and 60 VSS pads of 16 um (``signoff/dpd_top_sets32.bumps.toml``,
+       written from the final DEF by ``make bump-sources-sets32``)
+   * - skew between the clock ports
+     - ``axi_clk`` within 25 ps of ``clk`` either way, the skew that the derivative is timed
+       with
+   * - partition clock insertion
+     - mean register clock arrival 92.7 ps at FF, 106.9 ps at TT and 133.8 ps at SS inside the
+       partition (release 2.0: 87.7 and 127.8 ps); the top's trees are balanced to it
+
+The derivative computes what release 2.1 computes, sample for sample, for a host that keeps the
+upper PA state bits and ADDR bits 7:6 at 0 and writes ADDR before a load that follows 64
+commits. A host that loads only changed sets must rewrite in the shadow bank every set of the
+last two loads.
+
 What was checked
 ----------------
 

@@ -7,9 +7,13 @@
 # early gets a chain of delay buffers in front of it. The first buffer is credited with less,
 # since its sharp output speeds the pin's transition.
 set budgets {}
+set budget_line {^set_input_delay .* -min ([0-9.]+) \[get_ports \{?([^\]\}]+)\}?\]}
+if {[info exists budget_bus_pins] && $budget_bus_pins} {
+    set budget_line {^set_input_delay .* -min ([0-9.]+) \[get_ports \{?([^\}]+?)\}?\]$}
+}
 set handle [open $budget_sdc]
 foreach line [split [read $handle] "\n"] {
-    if {[regexp {^set_input_delay .* -min ([0-9.]+) \[get_ports \{?([^\]\}]+)\}?\]} $line -> value ports]} {
+    if {[regexp $budget_line $line -> value ports]} {
         foreach port $ports {
             lappend budgets $port $value
         }
@@ -28,8 +32,15 @@ if {[llength $fields] != 2 || [lindex $fields 0] ne "FF" || ![string is double -
 }
 set partition_mean [lindex $fields 1]
 
+# The released reading stops each list of ports at its first bracket, and in a glob the
+# brackets of a bus pattern (smp_vec[*]) form a set that matches the one character "*", so no
+# bus pin gets a budget. A variant that sets budget_bus_pins reads each list whole, takes the
+# brackets as they are written and holds the bus pins to their budgets too.
 proc budget_of {port budgets} {
     foreach {pattern value} $budgets {
+        if {[info exists ::budget_bus_pins] && $::budget_bus_pins} {
+            set pattern [string map {[ \\[ ] \\]} $pattern]
+        }
         if {[string match $pattern $port]} {
             return $value
         }

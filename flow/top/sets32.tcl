@@ -28,3 +28,8 @@ set budget_mean_file build/dpd_partition_sets32/views/partition_clock_FF.txt
 # frame_pa_state[2], which left the port driving logic directly. The buffers at the ports are
 # held through that repair.
 set route_keep_port_buffers 1
+
+# The ECO holds the bus pins of the partitions to their budgets too. The released ECO matched
+# only the single-bit pins, and the first derivative top delivered one sample bit 38.1 ps after
+# the partition's mean clock arrival at FF against a budget of 45 ps.
+set budget_bus_pins 1

@@ -941,6 +941,16 @@ flat timing +19.6 ps and +3.9 ps, the inputs delivered at or after their budgets
 (2.172% and 2.300% together, estimates), 28 chains shifting, the spare checks of both levels,
 DRC and LVS. Its outline, pins, abstract and top netlist are those of release 2.1.
 
+Release 4.0, the 32-set derivative, passed the same list on its own outlines in the clean run at
+commit ``1cc8481``: SIGNOFF PASS for its partition and top (partition +35.2 ps setup and +8.4 ps
+hold, top +66.6 ps and +6.4 ps), flat timing +35.0 ps and +7.4 ps with the port skew, the
+inputs delivered at or after their budgets (weights 38.0 ps, samples 50.4 ps, reset 93.1 ps at
+FF), crossing skew 21.5 and 19.5 ps, static drop 0.273% and 0.269% in the partition and 1.323%
+and 1.373% at the top at its own bumps (1.596% and 1.642% together, estimates), 28 chains
+shifting, the spare checks of both levels, DRC and LVS. At fixed port skews it takes ``axi_clk``
+up to 32.4 ps early and 38.7 ps late at FF (7.4 ps of crossing hold slack at 25 ps early), more
+than the 25 ps that it allows.
+
 The following were not checked:
 
 - The layout check on the final database of the 1.0 top. CI runs it on the placed top, and

@@ -1286,7 +1286,10 @@ from a group and 16 groups 57 um, so the top takes 20. Its ECO holds every parti
 the 1.3 hold budgets, counted from the derivative partition's mean register clock arrival in
 its FF view. That insertion delay is a figure of the partition's layout and is stated in the
 release record for FF, TT and SS, and the budget check on the routed top counts each corner's
-arrivals from that corner's mean.
+arrivals from that corner's mean. The released ECO reads only the single-bit pins of the
+budget list, so the derivative's ECO reads the bus pins too. The top's tree stage repairs the
+scan enable tree again with the fanout limit set after its timing repair, as the partition's
+does, and the setup repair on global routes holds the buffers at the top's ports.
 
 Goals
 ~~~~~

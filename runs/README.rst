@@ -379,3 +379,30 @@ a run, named by date and subject.
      - 0
      - 0
      - 13,728 / 1,865 (3.0 top), 12,244 / 1,837 (3.0 partition)
+   * - `2026-12-22-sets32-layout <2026-12-22-sets32-layout.rst>`_
+     - partition (4.0)
+     - placement, floorplans A and C
+     - +9.1 (A), +8.3 (C)
+     - 0
+     - not timed (ideal clock)
+     - not routed
+     - not routed
+     - 10,742 / 1,505.5 (synthesis)
+   * - `2026-12-22-sets32-layout <2026-12-22-sets32-layout.rst>`_
+     - partition (4.0)
+     - GDS, full sign-off: SIGNOFF PASS
+     - +35.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 12,163 / 1,785.1 (final)
+   * - `2026-12-22-sets32-layout <2026-12-22-sets32-layout.rst>`_
+     - top (4.0)
+     - GDS, full sign-off: SIGNOFF PASS
+     - +66.6 (clk)
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 14,474 / 1,874.7 (final)

@@ -145,6 +145,22 @@ dpd_top_result_reset,setup_slack_ns,0.083054
 dpd_top_result_reset,synth_cells,7552
 dpd_top_result_reset,timed_endpoints,14340
 dpd_top_result_reset,wire_length_um,442295
+dpd_top_sets32,bench_bank_load_ns,12806
+dpd_top_sets32,bench_gsps,1
+dpd_top_sets32,bench_latency_cycles,30
+dpd_top_sets32,cell_area_um2,1874.68
+dpd_top_sets32,core_area_um2,145124
+dpd_top_sets32,die_area_um2,148718
+dpd_top_sets32,excepted_endpoints,8
+dpd_top_sets32,exceptions,6
+dpd_top_sets32,hold_slack_ns,0.006447
+dpd_top_sets32,max_delays_ns,1
+dpd_top_sets32,period_ns,1
+dpd_top_sets32,power_mw,143.443
+dpd_top_sets32,setup_slack_ns,0.06657
+dpd_top_sets32,synth_cells,7625
+dpd_top_sets32,timed_endpoints,14500
+dpd_top_sets32,wire_length_um,509025
 dpd_top_spares,bench_gsps,1
 dpd_top_spares,bench_latency_cycles,30
 dpd_top_spares,cell_area_um2,1864.94

@@ -8,7 +8,8 @@ MAC array, with its weights in two 64x256 SRAMs (active and shadow). A merge sta
 sample order, so the block returns one predistorted sample per cycle, exactly 30 cycles after
 its input. Weights are loaded over AXI4-Lite into the shadow banks of all partitions at once
 and swapped in by a frame-timer strobe. Release 3.0 is a 1.1 GHz speed grade of the same block,
-one sample per 909 ps cycle.
+one sample per 909 ps cycle. Release 4.0 is a derivative with 32 weight sets in each bank,
+selected by a 5-bit PA state, on 256x256 SRAMs and new outlines for both levels.
 
 ![the routed top of releases 2.1 and 3.0, the spares in use in red and the rerouted nets in yellow](runs/pictures/eco_top.png)
 
@@ -26,7 +27,8 @@ handoff` builds its views and CI passes. Release 2.1 is named by the commit of i
 at which every configuration but the 2.1 top passed and that top is SIGNOFF OPEN on one item of
 the tool (see Status): it is released with that item open, not signed off. Release 3.0 is named
 by the commit of its clean run, at which both 3.0 configurations and every configuration of 2.0
-and before passed and the 2.1 top stayed OPEN as released.
+and before passed and the 2.1 top stayed OPEN as released. Release 4.0 likewise, with both
+derivative configurations.
 
 | release | commit | what changed | verdicts |
 |---|---|---|---|
@@ -37,15 +39,35 @@ and before passed and the 2.1 top stayed OPEN as released.
 | 2.0 | `e4f8da5` | both levels laid out again with spare cell groups for metal-only changes (design review S1 to S6): the partition from its RTL with the 1.3 hold budgets and 16 groups, the top from the 1.1 RTL on the released floorplan and pins with the port skew from its first timing and 12 groups; hand-off SPEF from the sign-off's extraction and hand-off SDC with the port skew; function as 1.1 | SIGNOFF PASS 1.0, 1.3 and 2.0 partitions (29 checks), 1.0, 1.1, 1.2, 1.3 and 2.0 tops (30 checks), own checks pass on the 2.0 top, hand-off built, CI pass ([record](runs/2026-12-22-release-2.0.rst)) |
 | 2.1 | `7f7bf0f` | metal-only functional ECO on the routed 2.0 top from five spare cells: the ignored-strobe count in STATUS[15:8] saturates at 255 and ID reads 0x4450_4402; no cell added, removed, moved or resized, 11 nets rerouted, M2 to M5 and V1 to V4 changed, no base layer; RTL and bench changes as patches in [eco/count_saturate](eco/count_saturate); partition as 2.0 | SIGNOFF PASS for every configuration of 2.0 and before; **SIGNOFF OPEN** for the 2.1 top (29 checks pass, the goal `cells_added` open on a pending row with a 'tool:' reason, the mask layer check standing in); own checks pass on the 2.1 top, hand-off built, CI pass ([record](runs/2026-12-22-release-2.1.rst)) |
 | 3.0 | `76e6a73` | 1.1 GHz speed grade (`clk` 909 ps, `axi_clk` 1,818 ps, still half of `clk`): the partition laid out again from its RTL at 909 ps in the 2.0 outline, pins and spare plan; the routed 2.1 top unchanged (DEF hash), streamed and timed with it; function as 2.1 | SIGNOFF PASS for every configuration of 2.0 and before and for both 3.0 configurations (partition 29 checks, top 30 checks); the 2.1 top SIGNOFF OPEN as released; own checks pass on the 3.0 top, hand-off built, CI pass ([record](runs/2026-12-22-release-3.0.rst)) |
+| 4.0 | `1cc8481` | 32-set derivative: 32 weight sets in each bank selected by `frame_pa_state[4:0]`, ADDR at 8 bits mod 256, ID 0x4450_5302, two `fakeram7_256x256` per partition; both levels laid out anew on new outlines (partition 120.15 um square, top 579.8 x 256.5 um) with their own bumps; RTL and bench changes as patches in [derivative/sets32](derivative/sets32) after those of 2.1 (design review H1 to H3, K1 to K9) | SIGNOFF PASS for both 4.0 configurations (partition 28 checks, top 29 checks) and for every configuration of 3.0 and before as released (the 2.1 top OPEN on its tool row); own checks pass on the 4.0 top, hand-off built, CI pass ([record](runs/2026-12-23-release-4.0.rst)) |
 
 Earlier releases stay buildable: the RTL and bench of 1.0 are frozen, the 1.1 and 2.1 patches
 and the released constraints are unchanged, the released partitions and tops rebuild byte for
 byte, `make signoff` still rebuilds and signs off every earlier top, and `make handoff-2.1`,
 `make handoff-2.0`, `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1` and `make
 handoff-1.0` build their views, equal by hash to those built at the release commits (SPEF date
-lines aside). Release 2.1 stays the part for 1.0 GHz, and release 3.0 is the part for 1.1 GHz.
+lines aside). Release 2.1 stays the part for 1.0 GHz with eight sets, release 3.0 is the part
+for 1.1 GHz, and release 4.0 is the 1.0 GHz part with 32 sets, with its own hand-off (`make
+handoff-sets32`).
 
 ## Status
+
+**Release 4.0, the 32-set derivative, is signed off: SIGNOFF PASS for its partition and its
+top.** One clean `make signoff` from a fresh clone (empty `build/`, empty `HOME`) at commit
+`1cc8481` rebuilt every released level byte for byte, laid out the derivative's partition
+(variant `sets32`, 120.15 um square at 52.9% starting utilization, two `fakeram7_256x256` in the
+north corners) and its top (579.8 x 256.5 um, the released arrangement with 11.61 um channels)
+from the patched RTL of release 2.1, and gave SIGNOFF PASS for both, with the bench's workload at
+1.0 GS/s, the 30-cycle latency, the released cases giving the released outputs on the
+derivative, the derivative's own cases over all 32 sets, and a full bank load of 12.8 us. Every
+own check passed on the 4.0 top: flat timing in both modes at SS and FF with the port skew
+(+35.0 ps setup, +7.4 ps hold), the partition input budget check counted from the derivative
+partition's own clock arrival, scan shift through all 28 chains, the four-state checks, crossing
+skew 21.5 and 19.5 ps, cell counts and cell list, the layout checks of both final databases
+with the scan enable tree at 32 loads, the bump sources, the spare checks of both levels, the
+crossing slack at fixed port skews and the bad inputs (records
+[2026-12-23-release-4.0](runs/2026-12-23-release-4.0.rst),
+[2026-12-22-sets32-layout](runs/2026-12-22-sets32-layout.rst)).
 
 **Release 3.0, the 1.1 GHz speed grade, is signed off: SIGNOFF PASS for its partition and its
 top at 909 ps.** One clean `make signoff` from a fresh clone (empty `build/`, empty `HOME`) at
@@ -89,13 +111,15 @@ signed off as it was.
 Still open, as the run records list them:
 
 - The 2.1 top's goal `cells_added` (above), the one row of [signoff/pending](signoff/pending).
+- The derivative's workload run, which gives the activity for power, is the released case on
+  sets 0 to 7, so the SRAM address bits 7:6 never toggle in it; its power is somewhat low.
 - Power and IR drop rest on the SRAM's typical-only view (estimates). The sign-off adds 4 mW to
   each SRAM on top of the 2.8 mW of its view, so each counts about 6.8 mW.
 - One mutant of the ECO, 2.0 and 2.1 tops' control draw survives (two of the 1.0 top's),
   reasoned unreachable in [doc/verification.rst](doc/verification.rst). The draw left the lines
   that 2.1 changes alone; eight hand mutants of them each fail the case `ignored_count`.
 - The rtl check rests 451 of 6,398 compare points of the 2.0 partition (the accumulators) on
-  random cycles, not on a proof, and 470 of the 3.0 partition's.
+  random cycles, not on a proof, 470 of the 3.0 partition's and 457 of the 4.0 partition's.
 - The hand-off's SS and FF parasitics of each level are one extraction, as sign-off makes it
   with one set of RC rules. Up to release 2.1 the hand-off Liberty views are written from the
   flow's own extraction without the port skew; those of 3.0 from the sign-off's parasitics with
@@ -103,7 +127,12 @@ Still open, as the run records list them:
 - The 2.0 partition's final scan enable tree has nets of up to 53 loads by the layout check of
   its final database (its record gave 41), over the 32 that its placement keeps. Slew and
   capacitance pass sign-off. The 3.0 partition keeps 32.
-- No test patterns are made here; the chip's patterns must be generated on the 2.1 netlist.
+- No test patterns are made here; the chip's patterns must be generated on the 2.1 netlist (the
+  4.0 netlist for the derivative).
+- The ECO of the 2.0 top, which 2.1 and 3.0 keep, held only the single-bit partition inputs to
+  their hold budgets, since it reads each list of ports only up to its first bracket. The budget
+  checks of the 2.0, 2.1 and 3.0 tops passed, so no released top delivers an input early. The
+  released tops keep that ECO as it was, and the 4.0 top's reads the bus pins too.
 - After an AXI reset of one edge, a transfer presented at the first `axi_clk` edge that samples
   `axi_rst_n` high is dropped; the interface states the AXI4 rule that forbids it (design review
   E1).
@@ -121,7 +150,8 @@ The table gives the targets of the requirements against the figures of the clean
 `7f7bf0f` (figures in `runs/signoff.csv`), timed with 25 ps of skew between the clock ports:
 the partition of release 2.0, which release 2.1 keeps, with release 1.3's figure in brackets,
 and the top of release 2.1, with release 2.0's figure in brackets, where the two are compared,
-and release 3.0's partition and top at 1.1 GHz from the clean run at commit `76e6a73`. The last column names the check that measured
+release 3.0's partition and top at 1.1 GHz from the clean run at commit `76e6a73`, and the 4.0
+derivative's partition and top from the clean run at commit `1cc8481`. The last column names the check that measured
 each figure; the project's own checks are described in [doc/verification.rst](doc/verification.rst).
 Power and IR drop rest on the SRAM's typical-only view and are estimates.
 
@@ -131,36 +161,36 @@ The design is smaller than the requirements estimated. A partition synthesizes t
 unit is at full width, and the requirements forbid logic added to reach a size, so `LANES` stays
 at 24 and the planned sizes are 11,000 and 7,500 (*Fafe-DPD design plan*, Area and cell list).
 
-| target | required | partition (releases 2.0 and 2.1) | top (release 2.1) | speed grade (release 3.0) | run |
-|---|---|---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | +34.1 ps (+32.6) | +110.9 ps (+110.9) | 1.1 GHz (909 ps): partition +23.2 ps, top +19.9 ps | signoff slack |
-| hold at FF (and SS, TT) | slack >= 0 | +8.3 ps (+9.2) | +4.1 ps (+4.0) | partition +10.3 ps, top +4.1 ps | signoff slack |
-| skew between the `clk` and `axi_clk` ports | 25 ps either way (release 1.2) |  | timed in from the first placement; at fixed skews, up to 28.9 ps early and 40.9 ps late at FF (not measured) | timed in; at fixed skews at 1,818 ps, up to 28.9 ps early and 40.9 ps late at FF | signoff slack, `make port-skew-figures-count-saturate` |
-| flat timing across both levels | slack >= 0 |  | setup +33.9 ps (SS), hold +3.9 ps (FF), with the port skew (+33.9, +3.9) | setup +19.6 ps (SS), hold +3.9 ps (FF), with the port skew | `scripts/flat_timing.tcl` |
-| partition input hold budgets | weights 30, samples 45, reset 75 ps (release 1.3) |  | delivered: 31.1, 53.9, 86.6 ps at FF (31.1, 53.9, 86.6) | delivered: 32.3, 55.7, 88.7 ps at FF; partition clock 1.4 ps earlier at FF (window -25 to +1.1 ps) | `scripts/partition_arrival.tcl`, `scripts/arrival_table.py` |
-| clk to axi_clk skew at crossing registers | <= 30 ps (plan) |  | 24.4 ps (SS), 22.4 ps (FF) (24.4, 22.4) | 24.4 ps (SS), 22.4 ps (FF) | `scripts/clock_skew.tcl` |
-| AXI clock | 500 MHz, divided from `clk` |  | met (in the setup figure) | 550 MHz, half of `clk` (the grade needs it so) | signoff slack |
-| scan shift | 100 MHz, chains <= 1,000 flops | 3 chains of 648 to 649 | 4 chains of 346 to 569; all 28 shift | as 2.1; all 28 chains shift | signoff shift mode, `scripts/scan_shift` |
-| port budgets | din 400, dout 450, AXI 1,000, frame 500 ps | 600 ps own budget | met | absolute budgets kept; partition inputs 660 ps (scan 680 ps), outputs 600 ps | signoff sdc, slack |
-| throughput | 1 GS/s |  | 1.0 GS/s | 1.1 GS/s (goal 1.1) | bench `workload` |
-| latency | <= 44 cycles | 20 (pin to pin) | 30 | 30 | bench, every sample |
-| reset | a reset of one clock edge (release 1.1) |  | core and AXI resets of one edge taken | as 2.1 | bench `short_reset`, four-state check |
-| outline | square / about 2:1 | 97.74 um square (9,553 um^2) | 491.3 x 211.7 um (2.32:1, 103,997 um^2) | 2.0 outline and pins, abstract byte for byte | signoff goals |
-| utilization | 53% at start | 53.0% start, 56.3% final |  | 53.4% start, 56.7% final | signoff placement |
-| routing layers | M1-M5 / M1-M7, M8-M9 power | M2-M5 signals, M5 pins | M2-M7 signals, M9 pins | as 2.0 | signoff routing |
-| channels | <= 12 um |  | 11.988 um | as 2.1 | `scripts/check_layout.tcl` |
-| NE keep-out | 60 x 60 um, no cells, no M1-M7 |  | blockages in place, empty | as 2.1 | `scripts/check_layout.tcl` |
-| static IR drop | 3% in all (0.5% + 2.5%) | 0.344% VDD, 0.339% VSS (0.395%, 0.382%) | 1.762% VDD, 1.897% VSS at the plan's bumps (1.762%, 1.897%) | partition 0.291% VDD, 0.275% VSS; top 1.881% VDD, 2.025% VSS (at 1.1 GHz) | signoff ir (estimates) |
-| banned cells | 0 in every final netlist | 0 | 0 | 0, 0 | `scripts/cell_count.py` |
-| SLVT share | <= 28% | 12.4% (15.0%) | 9.2% (9.2%) | partition 16.1%, top 9.2% | `scripts/cell_count.py` |
-| DRC, LVS | no error beyond a stock block's | pass | pass | pass, pass | signoff drc, lvs |
-| coverage, mutants | 90% lines and branches | 100%, 100%; mutants all caught | 99.6%, 99.5%; one reasoned survivor | as 2.1 (same RTL and bench) | signoff |
-| spare cells (release 2.0) | planned mix, count and reach, restricted list | 239 in 16 groups, reach 29.3 um (32) and 13.7 um to a flop (20) | 177 in 12 groups; 5 in use from 2.1, 172 left, reach 44.8 um (55) and 37.9 um to a flop (45), as in 2.0 | partition 240 in 16 groups, reach 29.1 um and 12.4 um to a flop; top as 2.1 | `scripts/spare_check.tcl` |
-| partition hold buffers behind input pins | at most 22, predicted (release 1.3) | 9 (9) |  | 14 | `scripts/hold_buffers.tcl` |
-| crossing hold buffers (release 2.0) | report against release 1.2 |  | 561 (570: 142 and the port_skew ECO's 428) | as 2.1 | `scripts/hold_crossing.tcl` |
-| cells, cell area | goals predicted before the first sign-off run | 12,012 (goal 12,020), 1,775.2 um^2 (1,785); 11,773 and 1,749.2 um^2 without spares (11,741, 1,754.2) | 13,728, goal 13,728 (13,728); 13,551 without spares | partition 12,244 (goal 12,300), 1,837.2 um^2 (1,845); top 13,728 (goal 13,728) | signoff goals |
-| power on the workload | goals predicted before the first sign-off run | 17.418 mW (17.54; 17.480) | 143.02 mW with the partitions (goal 143.1; 143.02) | at 1.1 GHz: partition 18.595 mW (goal 18.6), top 152.8 mW (goal 153.0) | signoff power (estimate) |
-| metal-only change (release 2.1) | no cell added, removed, moved or resized; base layers equal |  | none added, removed, moved or resized (`cells_added` reads 1, tool row); 11 nets rerouted (goal 11); M2 to M5 and V1 to V4 differ, no base layer | top unchanged from 2.1 (DEF hash) | signoff frozen and goals, `scripts/mask_layers.py` |
+| target | required | partition (releases 2.0 and 2.1) | top (release 2.1) | speed grade (release 3.0) | 32-set derivative (release 4.0) | run |
+|---|---|---|---|---|---|---|
+| core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | +34.1 ps (+32.6) | +110.9 ps (+110.9) | 1.1 GHz (909 ps): partition +23.2 ps, top +19.9 ps | 1.0 GHz: partition +35.2 ps, top +66.6 ps | signoff slack |
+| hold at FF (and SS, TT) | slack >= 0 | +8.3 ps (+9.2) | +4.1 ps (+4.0) | partition +10.3 ps, top +4.1 ps | partition +8.4 ps, top +6.4 ps | signoff slack |
+| skew between the `clk` and `axi_clk` ports | 25 ps either way (release 1.2) |  | timed in from the first placement; at fixed skews, up to 28.9 ps early and 40.9 ps late at FF (not measured) | timed in; at fixed skews at 1,818 ps, up to 28.9 ps early and 40.9 ps late at FF | timed in from the first placement; at fixed skews, up to 32.4 ps early and 38.7 ps late at FF | signoff slack, `make port-skew-figures-count-saturate` |
+| flat timing across both levels | slack >= 0 |  | setup +33.9 ps (SS), hold +3.9 ps (FF), with the port skew (+33.9, +3.9) | setup +19.6 ps (SS), hold +3.9 ps (FF), with the port skew | setup +35.0 ps (SS), hold +7.4 ps (FF), with the port skew | `scripts/flat_timing.tcl` |
+| partition input hold budgets | weights 30, samples 45, reset 75 ps (release 1.3) |  | delivered: 31.1, 53.9, 86.6 ps at FF (31.1, 53.9, 86.6) | delivered: 32.3, 55.7, 88.7 ps at FF; partition clock 1.4 ps earlier at FF (window -25 to +1.1 ps) | delivered: 38.0, 50.4, 93.1 ps at FF, counted from the derivative partition's own clock arrival (92.7 ps at FF) | `scripts/partition_arrival.tcl`, `scripts/arrival_table.py` |
+| clk to axi_clk skew at crossing registers | <= 30 ps (plan) |  | 24.4 ps (SS), 22.4 ps (FF) (24.4, 22.4) | 24.4 ps (SS), 22.4 ps (FF) | 21.5 ps (SS), 19.5 ps (FF) | `scripts/clock_skew.tcl` |
+| AXI clock | 500 MHz, divided from `clk` |  | met (in the setup figure) | 550 MHz, half of `clk` (the grade needs it so) | 500 MHz, met | signoff slack |
+| scan shift | 100 MHz, chains <= 1,000 flops | 3 chains of 648 to 649 | 4 chains of 346 to 569; all 28 shift | as 2.1; all 28 chains shift | partition 3 chains of 651, top 4 of 348 to 576; all 28 shift | signoff shift mode, `scripts/scan_shift` |
+| port budgets | din 400, dout 450, AXI 1,000, frame 500 ps | 600 ps own budget | met | absolute budgets kept; partition inputs 660 ps (scan 680 ps), outputs 600 ps | as 2.1; `frame_pa_state[4:0]` at 500 ps | signoff sdc, slack |
+| throughput | 1 GS/s |  | 1.0 GS/s | 1.1 GS/s (goal 1.1) | 1.0 GS/s; a bank loads in 12.8 us | bench `workload` |
+| latency | <= 44 cycles | 20 (pin to pin) | 30 | 30 | 30 | bench, every sample |
+| reset | a reset of one clock edge (release 1.1) |  | core and AXI resets of one edge taken | as 2.1 | as 2.1, and each reset alone in mid-traffic and mid-load with 32 sets | bench `short_reset`, four-state check |
+| outline | square / about 2:1 | 97.74 um square (9,553 um^2) | 491.3 x 211.7 um (2.32:1, 103,997 um^2) | 2.0 outline and pins, abstract byte for byte | partition 120.15 um square (14,436 um^2, goal 14,437); top 579.8 x 256.5 um (2.26:1, 148,718 um^2, goal 148,719) | signoff goals |
+| utilization | 53% at start | 53.0% start, 56.3% final |  | 53.4% start, 56.7% final | 52.9% start, 54.9% final | signoff placement |
+| routing layers | M1-M5 / M1-M7, M8-M9 power | M2-M5 signals, M5 pins | M2-M7 signals, M9 pins | as 2.0 | as 2.0 | signoff routing |
+| channels | <= 12 um |  | 11.988 um | as 2.1 | 11.610 um in the rows, 11.880 um between them | `scripts/check_layout.tcl` |
+| NE keep-out | 60 x 60 um, no cells, no M1-M7 |  | blockages in place, empty | as 2.1 | blockages in place, empty | `scripts/check_layout.tcl` |
+| static IR drop | 3% in all (0.5% + 2.5%) | 0.344% VDD, 0.339% VSS (0.395%, 0.382%) | 1.762% VDD, 1.897% VSS at the plan's bumps (1.762%, 1.897%) | partition 0.291% VDD, 0.275% VSS; top 1.881% VDD, 2.025% VSS (at 1.1 GHz) | partition 0.273% VDD, 0.269% VSS; top 1.323% VDD, 1.373% VSS at its own bumps | signoff ir (estimates) |
+| banned cells | 0 in every final netlist | 0 | 0 | 0, 0 | 0, 0 | `scripts/cell_count.py` |
+| SLVT share | <= 28% | 12.4% (15.0%) | 9.2% (9.2%) | partition 16.1%, top 9.2% | partition 15.2%, top 8.4% | `scripts/cell_count.py` |
+| DRC, LVS | no error beyond a stock block's | pass | pass | pass, pass | pass, pass | signoff drc, lvs |
+| coverage, mutants | 90% lines and branches | 100%, 100%; mutants all caught | 99.6%, 99.5%; one reasoned survivor | as 2.1 (same RTL and bench) | partition 100%, 100%, all mutants caught; top 99.6%, 99.5%, one reasoned survivor | signoff |
+| spare cells (release 2.0) | planned mix, count and reach, restricted list | 239 in 16 groups, reach 29.3 um (32) and 13.7 um to a flop (20) | 177 in 12 groups; 5 in use from 2.1, 172 left, reach 44.8 um (55) and 37.9 um to a flop (45), as in 2.0 | partition 240 in 16 groups, reach 29.1 um and 12.4 um to a flop; top as 2.1 | partition 355 in 24 groups, reach 24.8 um and 11.4 um to a flop; top 289 in 20 groups, reach 52.4 um and 36.0 um to a flop | `scripts/spare_check.tcl` |
+| partition hold buffers behind input pins | at most 22, predicted (release 1.3) | 9 (9) |  | 14 | not counted | `scripts/hold_buffers.tcl` |
+| crossing hold buffers (release 2.0) | report against release 1.2 |  | 561 (570: 142 and the port_skew ECO's 428) | as 2.1 | not counted | `scripts/hold_crossing.tcl` |
+| cells, cell area | goals predicted before the first sign-off run | 12,012 (goal 12,020), 1,775.2 um^2 (1,785); 11,773 and 1,749.2 um^2 without spares (11,741, 1,754.2) | 13,728, goal 13,728 (13,728); 13,551 without spares | partition 12,244 (goal 12,300), 1,837.2 um^2 (1,845); top 13,728 (goal 13,728) | partition 12,163 (goal 12,180), 1,785.1 um^2 (1,795); top 14,474 (goal 14,540), 1,874.7 um^2 (1,890) | signoff goals |
+| power on the workload | goals predicted before the first sign-off run | 17.418 mW (17.54; 17.480) | 143.02 mW with the partitions (goal 143.1; 143.02) | at 1.1 GHz: partition 18.595 mW (goal 18.6), top 152.8 mW (goal 153.0) | partition 17.458 mW (goal 17.9), top 143.44 mW (goal 147.0) | signoff power (estimate) |
+| metal-only change (release 2.1) | no cell added, removed, moved or resized; base layers equal |  | none added, removed, moved or resized (`cells_added` reads 1, tool row); 11 nets rerouted (goal 11); M2 to M5 and V1 to V4 differ, no base layer | top unchanged from 2.1 (DEF hash) | not applicable (laid out anew) | signoff frozen and goals, `scripts/mask_layers.py` |
 
 ## Using it
 
@@ -175,7 +205,7 @@ verdict is the project's sign-off.
 | `make ci` | the test command that CI runs (below) |
 | `make place-partition`, `make place-top` | each level from RTL through placement, into `build/` |
 | `make backend-partition` | partition clock tree, routing, fill, GDS and timing views |
-| `make signoff` | both levels from a clean checkout to GDS, the partitions of releases 1.3, 2.0 and 3.0, the two ECOs on the routed 1.0 and 1.1 tops, the top of release 2.0 and its metal-only ECO of release 2.1, the 3.0 top, the sign-off command on the four partitions and the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1 and 3.0 tops, and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, the partitions of releases 1.3, 2.0 and 3.0, the two ECOs on the routed 1.0 and 1.1 tops, the top of release 2.0 and its metal-only ECO of release 2.1, the 3.0 top, both levels of the 4.0 derivative, the sign-off command on the five partitions and the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 3.0 and 4.0 tops, and the project's own checks |
 | `make eco-result-reset` | the ECO of release 1.1 on the routed 1.0 top (after the 1.0 top is built), into `build/eco/result_reset/` |
 | `make eco-port-skew` | the ECO of release 1.2 on the routed 1.1 top (after the 1.1 top's sign-off), into `build/eco/port_skew/` |
 | `make measure-port-skew`, `make port-skew-figures` | the 1.1 top timed with the port skew, and the crossing slack of the 1.2 top with `axi_clk` 25 ps early, on time and late |
@@ -200,6 +230,10 @@ verdict is the project's sign-off.
 | `make own-checks-speed-grade`, `make check-speed-grade-checks` | the own checks of the 3.0 top at the grade's clocks, the insertion check, and their bad inputs (after the 3.0 sign-off runs) |
 | `make measure-speed-grade`, `make paths-speed-grade` | setup endpoints by class at 909 ps on the 2.0 partition and the 2.1 top, and on the 3.0 levels (after `make signoff`) |
 | `make runs-pictures-speed-grade` | placement picture of the 3.0 partition with its spares, into `runs/pictures/` |
+| `make partition-sets32`, `make top-sets32` | the derivative's partition and top (variants `sets32`) from the patched RTL, into `build/dpd_partition_sets32/` and `build/dpd_top_sets32/` |
+| `make own-checks-sets32`, `make check-sets32-checks`, `make check-sets32-wrap` | the own checks of the 4.0 top and partition, and their bad inputs (after the 4.0 sign-off runs) |
+| `make handoff-sets32` | the release 4.0 hand-off, as that of 3.0, in `build/handoff-sets32/` (after `make signoff`) |
+| `make sram-paths-sets32`, `make runs-pictures-sets32` | the SRAM paths at placement of the kept floorplan and the trial, and the derivative's placement pictures into `runs/pictures/` |
 | `make bump-sources` | the bump array of the top's IR analysis, written from the final grid into `signoff/dpd_top.bumps.toml` |
 
 `make ci` runs the model's self-checks, checks that the committed cases are the generator's
@@ -219,6 +253,11 @@ the function of 2.1 at 909 ps, so CI runs `signoff run --only lock,design,bench`
 top's configuration, whose design description gives the bench 909 ps and the throughput figure
 of 1.1 GS/s, and `--only lock,design` under the 3.0 partition's. The 3.0 partition takes its
 pins from the 2.0 partition's final DEF, so CI builds that partition to its final database
-first. CI took 669 s (11 minutes) on this machine at commit `d3bd6bd`. The ECOs and the 2.0,
-2.1 and 3.0 tops need the routed 1.0 top, which CI does not build, so CI runs no early check on
-them.
+first. Release 4.0 changes the function, so CI applies its patches after those of 2.1, runs
+`signoff run --only lock,design,bench,coverage,mutants` under both derivative configurations,
+checks that a model with the 64-word address wrap fails the derivative's `workload` (`make
+check-sets32-wrap`), and takes the derivative's partition through global placement with its
+timing and layout checks, its equivalence proof against the patched RTL and `signoff run
+--early`. CI took 1,147 s (19 minutes) on this machine at commit `8103ea7`, beside other runs.
+The ECOs and the 2.0, 2.1, 3.0 and 4.0 tops need the routed 1.0 top, which CI does not build, so
+CI runs no early check on them.

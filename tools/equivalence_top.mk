@@ -78,3 +78,48 @@ $(SAT_EQUIV)/passed: $(SAT_EQUIV)/inputs.hash
 	  $(SAT_BUILD)/final.v $(SAT_BUILD)/synth_stages,$(SAT_BUILD)/logs/equivalence.log)
 	@tail -n 1 $(SAT_BUILD)/logs/equivalence.log
 	@touch $@
+
+# The derivative's top (release 4.0) is proved against its patched RTL with the same job, on
+# the derivative partition's views, and its partition's final netlist against the partition's
+# patched RTL as the placed one is in CI.
+.PHONY: equivalence-sets32 equivalence-partition-sets32
+
+SETS_EQUIV := $(SETS_TOP)/equivalence
+SETS_LIB := $(SETS_VIEWS)/dpd_partition_SS.lib
+
+equivalence-sets32: $(SETS_EQUIV)/passed
+
+$(SETS_EQUIV)/inputs.hash: $(SETS_TOP)/final.odb $(SETS_TOP)/synth.v FORCE
+	$(call input_hash,$(SETS_TOP)/final.v $(SETS_TOP)/synth.v $(SETS_DESIGN) \
+	  $(SETS_SRC)/rtl/*.v $(SETS_LIB) tools/equivalence_top.sh,'$(EQUIV_VERSION)' '$(SYNTH_VERSION)' $(STD_LIBS))
+
+$(SETS_EQUIV)/passed: export LIB_FILES := $(STD_LIBS) $(SETS_LIB)
+$(SETS_EQUIV)/passed: export CLOCKS := clk axi_clk
+$(SETS_EQUIV)/passed: export REMOVED_PORTS := scan_out
+$(SETS_EQUIV)/passed: export CONSTANTS := {scan_en: 0}
+$(SETS_EQUIV)/passed: export ALLOWED_FINDINGS := x
+$(SETS_EQUIV)/passed: export THREADS := $(THREADS)
+$(SETS_EQUIV)/passed: export WALL_SECONDS := 600
+$(SETS_EQUIV)/passed: $(SETS_EQUIV)/inputs.hash
+	@rm -f $@
+	$(call logged,RTL_FILES="$(call design_files,$(SETS_DESIGN))" tools/equivalence_top.sh $(SETS_EQUIV)/run dpd_top \
+	  $(SETS_TOP)/final.v $(SETS_TOP)/synth_stages,$(SETS_TOP)/logs/equivalence.log)
+	@tail -n 1 $(SETS_TOP)/logs/equivalence.log
+	@touch $@
+
+SETS_PART_EQUIV := $(SETS_PART)/equivalence_final
+
+equivalence-partition-sets32: $(SETS_PART_EQUIV)/passed
+
+$(SETS_PART_EQUIV)/passed: export RTL_FILES = $(call design_files,$(SETS_PART_DESIGN))
+$(SETS_PART_EQUIV)/passed: export LIB_FILES := $(STD_LIBS) $(LIB_DIR)/fakeram7_256x256.lib
+$(SETS_PART_EQUIV)/passed: export CLOCKS := clk
+$(SETS_PART_EQUIV)/passed: export REMOVED_PORTS := scan_out
+$(SETS_PART_EQUIV)/passed: export CONSTANTS := {scan_en: 0}
+$(SETS_PART_EQUIV)/passed: $(SETS_PART)/final.odb
+	@rm -f $@
+	@mkdir -p $(@D)
+	$(call logged,tools/equivalence.sh $(SETS_PART_EQUIV)/run dpd_partition $(SETS_PART)/final.v \
+	  $(SETS_PART)/synth_stages,$(SETS_PART)/logs/equivalence_final.log)
+	@tail -n 1 $(SETS_PART)/logs/equivalence_final.log
+	@touch $@

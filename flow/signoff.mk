@@ -24,7 +24,7 @@ signoff:
 	$(MAKE) partition-speed-grade
 	$(MAKE) grade-descriptions top-speed-grade
 	$(MAKE) partition-sets32
-	$(MAKE) top-sets32
+	$(MAKE) top-sets32 equivalence-sets32 equivalence-partition-sets32
 	@mkdir -p $(CHECKS)/logs; failed=; \
 	for level in dpd_partition dpd_partition_hold_budget dpd_partition_spares dpd_top dpd_top_result_reset; do \
 	  $(call signoff_level,$$level); \

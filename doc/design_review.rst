@@ -638,7 +638,7 @@ the plan (K1 to K9). The plan and the interface were changed for each finding.
      - The derivative's partition takes the grade's tree stage, and its top a tree stage that
        repairs the tree again with the fanout limit set (the first top read 46 loads).
      - the layout check of both final databases (``make check-layout-sets32``), seen to fail
-       on the 2.0 partition's final database (53)
+       on the 2.0 partition's final database (53, ``make check-sets32-checks``)
    * - H3
      - Outlines derived from the SRAM's Liberty area come out about 1% small, so a die area
        goal taken from them fails a correct layout; the released plan quoted the Liberty area
@@ -688,7 +688,7 @@ the plan (K1 to K9). The plan and the interface were changed for each finding.
      - medium
      - The interface and plan give 25 cycles a word, 12.8 us a bank, and a frame-timer minimum
        that adds the swap window, the shift and arm requests and D (12.9 us).
-     - the bench's print of the time of a full 256-word load
+     - the bench's figure ``bank_load_ns`` of a full 256-word load (12,806 ns)
    * - K7
      - The plan had the budget check count every corner from the partition's FF insertion, so
        an SS arrival would read 39.5 ps late and pass wrongly.

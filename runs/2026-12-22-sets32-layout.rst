@@ -126,9 +126,39 @@ The floorplan script printed a 579.798 x 256.500 um die, channels of 11.610 um i
      - only the buffers at the ports are held through that repair (227 of them)
      - +58.6 / +7.5
      - 14,453, 8.4%
+     - SIGNOFF PASS, but the budget check found a sample bit 38.1 ps after the partition's mean
+       clock arrival at FF, under its 45 ps budget
+   * - t7
+     - the ECO holds the partitions' bus pins to their budgets too (23 buffers on 18 pins)
+     - +58.6 / +7.5
+     - 14,474, 8.4%
      - kept
 
 The setup repair on global routes took out ``max_length6433``, the buffer that the tree stage's
 repair had put behind ``frame_pa_state[2]``, so the port drove an AND gate directly. Holding
 only the port buffers as ``dont_touch`` for that repair keeps them and leaves the rest of the
 repair as it was.
+
+The sign-off of t7 gave SIGNOFF PASS, 29 checks::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed   (setup +66.6 ps, hold +6.4 ps)
+    PASS  ir           2 of 2 items passed     (1.3234 % VDD, 1.3731 % VSS, at most 2.5)
+    PASS  goals        7 of 7 items passed     (cells 14474, 1874.7 um^2, 143.44 mW)
+    SIGNOFF PASS dpd_top_sets32: 29 passed
+
+Partition input budgets
+-----------------------
+
+The budget check on t6, the first signed-off top, found one sample bit early::
+
+    arrival_table FAIL sample func FF: 38.1 ps at u_partition_1/smp_vec[56], under the budget of 45 ps
+
+The top's ECO had added buffers only in front of ``u_partition_6/rst_n``. Its reading of the
+budget constraints stops each list of ports at the first bracket (``smp_set[*``), and in a Tcl
+glob the brackets of ``smp_vec[*]`` match only the character ``*``, so no bus pin of the
+partitions ever had a budget in the ECO. Timed the ECO's way on the final database, that pin
+read 40.6 ps. The released tops keep the ECO as it was, since their budget checks passed; the
+derivative sets ``budget_bus_pins``, which reads each list whole and matches the brackets as
+written. The ECO then added 23 buffers on 18 pins, and the budget check passed: weights 38.0 ps,
+samples 50.4 ps and reset 93.1 ps at FF against 30, 45 and 75 ps.

@@ -942,7 +942,7 @@ flat timing +19.6 ps and +3.9 ps, the inputs delivered at or after their budgets
 DRC and LVS. Its outline, pins, abstract and top netlist are those of release 2.1.
 
 Release 4.0, the 32-set derivative, passed the same list on its own outlines in the clean run at
-commit ``1cc8481``: SIGNOFF PASS for its partition and top (partition +35.2 ps setup and +8.4 ps
+commit ``1028d89``: SIGNOFF PASS for its partition and top (partition +35.2 ps setup and +8.4 ps
 hold, top +66.6 ps and +6.4 ps), flat timing +35.0 ps and +7.4 ps with the port skew, the
 inputs delivered at or after their budgets (weights 38.0 ps, samples 50.4 ps, reset 93.1 ps at
 FF), crossing skew 21.5 and 19.5 ps, static drop 0.273% and 0.269% in the partition and 1.323%

@@ -406,3 +406,14 @@ a run, named by date and subject.
      - 0
      - 0
      - 14,474 / 1,874.7 (final)
+   * - `2026-12-23-release-4.0 <2026-12-23-release-4.0.rst>`_
+     - all, clean ``make signoff`` at ``1028d89`` (release 4.0)
+     - GDS, full sign-off: SIGNOFF PASS for the 4.0 partition and top and for every
+       configuration of 3.0 and before; the 2.1 top SIGNOFF OPEN as released; own checks pass;
+       hand-offs built, those of 3.0 to 1.0 equal to the ones rebuilt at ``76e6a73``; CI pass
+     - +66.6 (4.0 top), +35.2 (4.0 partition)
+     - 0
+     - +6.4 (4.0 top), +8.4 (4.0 partition)
+     - 0
+     - 0
+     - 14,474 / 1,874.7 (4.0 top), 12,163 / 1,785.1 (4.0 partition)

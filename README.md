@@ -39,11 +39,11 @@ derivative configurations.
 | 2.0 | `e4f8da5` | both levels laid out again with spare cell groups for metal-only changes (design review S1 to S6): the partition from its RTL with the 1.3 hold budgets and 16 groups, the top from the 1.1 RTL on the released floorplan and pins with the port skew from its first timing and 12 groups; hand-off SPEF from the sign-off's extraction and hand-off SDC with the port skew; function as 1.1 | SIGNOFF PASS 1.0, 1.3 and 2.0 partitions (29 checks), 1.0, 1.1, 1.2, 1.3 and 2.0 tops (30 checks), own checks pass on the 2.0 top, hand-off built, CI pass ([record](runs/2026-12-22-release-2.0.rst)) |
 | 2.1 | `7f7bf0f` | metal-only functional ECO on the routed 2.0 top from five spare cells: the ignored-strobe count in STATUS[15:8] saturates at 255 and ID reads 0x4450_4402; no cell added, removed, moved or resized, 11 nets rerouted, M2 to M5 and V1 to V4 changed, no base layer; RTL and bench changes as patches in [eco/count_saturate](eco/count_saturate); partition as 2.0 | SIGNOFF PASS for every configuration of 2.0 and before; **SIGNOFF OPEN** for the 2.1 top (29 checks pass, the goal `cells_added` open on a pending row with a 'tool:' reason, the mask layer check standing in); own checks pass on the 2.1 top, hand-off built, CI pass ([record](runs/2026-12-22-release-2.1.rst)) |
 | 3.0 | `76e6a73` | 1.1 GHz speed grade (`clk` 909 ps, `axi_clk` 1,818 ps, still half of `clk`): the partition laid out again from its RTL at 909 ps in the 2.0 outline, pins and spare plan; the routed 2.1 top unchanged (DEF hash), streamed and timed with it; function as 2.1 | SIGNOFF PASS for every configuration of 2.0 and before and for both 3.0 configurations (partition 29 checks, top 30 checks); the 2.1 top SIGNOFF OPEN as released; own checks pass on the 3.0 top, hand-off built, CI pass ([record](runs/2026-12-22-release-3.0.rst)) |
-| 4.0 | `1cc8481` | 32-set derivative: 32 weight sets in each bank selected by `frame_pa_state[4:0]`, ADDR at 8 bits mod 256, ID 0x4450_5302, two `fakeram7_256x256` per partition; both levels laid out anew on new outlines (partition 120.15 um square, top 579.8 x 256.5 um) with their own bumps; RTL and bench changes as patches in [derivative/sets32](derivative/sets32) after those of 2.1 (design review H1 to H3, K1 to K9) | SIGNOFF PASS for both 4.0 configurations (partition 28 checks, top 29 checks) and for every configuration of 3.0 and before as released (the 2.1 top OPEN on its tool row); own checks pass on the 4.0 top, hand-off built, CI pass ([record](runs/2026-12-23-release-4.0.rst)) |
+| 4.0 | `1028d89` | 32-set derivative: 32 weight sets in each bank selected by `frame_pa_state[4:0]`, ADDR at 8 bits mod 256, ID 0x4450_5302, two `fakeram7_256x256` per partition; both levels laid out anew on new outlines (partition 120.15 um square, top 579.8 x 256.5 um) with their own bumps; RTL and bench changes as patches in [derivative/sets32](derivative/sets32) after those of 2.1 (design review H1 to H3, K1 to K9) | SIGNOFF PASS for both 4.0 configurations (partition 28 checks, top 29 checks) and for every configuration of 3.0 and before as released (the 2.1 top OPEN on its tool row); own checks pass on the 4.0 top, hand-off built, CI pass ([record](runs/2026-12-23-release-4.0.rst)) |
 
 Earlier releases stay buildable: the RTL and bench of 1.0 are frozen, the 1.1 and 2.1 patches
 and the released constraints are unchanged, the released partitions and tops rebuild byte for
-byte, `make signoff` still rebuilds and signs off every earlier top, and `make handoff-2.1`,
+byte, `make signoff` still rebuilds and signs off every earlier top, and `make handoff` (3.0), `make handoff-2.1`,
 `make handoff-2.0`, `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1` and `make
 handoff-1.0` build their views, equal by hash to those built at the release commits (SPEF date
 lines aside). Release 2.1 stays the part for 1.0 GHz with eight sets, release 3.0 is the part
@@ -54,7 +54,7 @@ handoff-sets32`).
 
 **Release 4.0, the 32-set derivative, is signed off: SIGNOFF PASS for its partition and its
 top.** One clean `make signoff` from a fresh clone (empty `build/`, empty `HOME`) at commit
-`1cc8481` rebuilt every released level byte for byte, laid out the derivative's partition
+`1028d89` rebuilt every released level byte for byte, laid out the derivative's partition
 (variant `sets32`, 120.15 um square at 52.9% starting utilization, two `fakeram7_256x256` in the
 north corners) and its top (579.8 x 256.5 um, the released arrangement with 11.61 um channels)
 from the patched RTL of release 2.1, and gave SIGNOFF PASS for both, with the bench's workload at
@@ -151,7 +151,7 @@ The table gives the targets of the requirements against the figures of the clean
 the partition of release 2.0, which release 2.1 keeps, with release 1.3's figure in brackets,
 and the top of release 2.1, with release 2.0's figure in brackets, where the two are compared,
 release 3.0's partition and top at 1.1 GHz from the clean run at commit `76e6a73`, and the 4.0
-derivative's partition and top from the clean run at commit `1cc8481`. The last column names the check that measured
+derivative's partition and top from the clean run at commit `1028d89`. The last column names the check that measured
 each figure; the project's own checks are described in [doc/verification.rst](doc/verification.rst).
 Power and IR drop rest on the SRAM's typical-only view and are estimates.
 
@@ -258,6 +258,6 @@ first. Release 4.0 changes the function, so CI applies its patches after those o
 checks that a model with the 64-word address wrap fails the derivative's `workload` (`make
 check-sets32-wrap`), and takes the derivative's partition through global placement with its
 timing and layout checks, its equivalence proof against the patched RTL and `signoff run
---early`. CI took 1,147 s (19 minutes) on this machine at commit `8103ea7`, beside other runs.
+--early`. CI took 1,003 s (17 minutes) on this machine at commit `1028d89`, beside another run.
 The ECOs and the 2.0, 2.1, 3.0 and 4.0 tops need the routed 1.0 top, which CI does not build, so
 CI runs no early check on them.

@@ -55,3 +55,7 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 44
+
+[[goal]]
+figure = "die_area_um2"
+max = 148719

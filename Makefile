@@ -74,6 +74,7 @@ PART_NAME := dpd_partition$(if $(PARTITION_VARIANT),_$(PARTITION_VARIANT))
 PART := build/$(PART_NAME)
 # The derivative's partition RTL is a patched copy, which make writes before the partition flow.
 PART_DESIGN_sets32 := build/derivative/sets32/dpd_partition.json
+PART_DESIGN_low_power := build/eco/low_power/dpd_partition.json
 PART_DESIGN := $(or $(PART_DESIGN_$(PARTITION_VARIANT)),designs/dpd_partition.json)
 PART_RTL := $(if $(wildcard $(PART_DESIGN)),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PART_DESIGN)"))["files"]))'))
 # The speed grade replaces the mission-mode constraints and keeps the outline of release 2.0,
@@ -84,10 +85,14 @@ PART_RTL := $(if $(wildcard $(PART_DESIGN)),$(shell $(PYTHON) -c 'import json; p
 MODE_SDC_speed_grade := constraints/dpd_partition.speed_grade.func.sdc
 MODE_SDC_sets32 := constraints/dpd_partition.sets32.func.sdc
 PART_SDC := $(or $(MODE_SDC_$(PARTITION_VARIANT)),constraints/dpd_partition.func.sdc)
-PART_FLOORPLAN := $(or $(wildcard flow/partition/$(PARTITION_VARIANT)_floorplan.tcl),flow/partition/floorplan.tcl)
-# The 32-set derivative takes the grade's tree and routing stages.
+# Release 2.2 (low_power) takes the grade's floorplan in the outline and pins of release 2.0.
+FLOORPLAN_STAGE_low_power := flow/partition/speed_grade_floorplan.tcl
+PART_FLOORPLAN := $(or $(wildcard flow/partition/$(PARTITION_VARIANT)_floorplan.tcl),$(FLOORPLAN_STAGE_$(PARTITION_VARIANT)),flow/partition/floorplan.tcl)
+# The 32-set derivative and release 2.2 take the grade's tree and routing stages.
 CLOCK_STAGE_sets32 := flow/partition/speed_grade_clock.tcl
 ROUTE_STAGE_sets32 := flow/partition/speed_grade_route.tcl
+CLOCK_STAGE_low_power := flow/partition/speed_grade_clock.tcl
+ROUTE_STAGE_low_power := flow/partition/speed_grade_route.tcl
 PART_CLOCK := $(or $(wildcard flow/partition/$(PARTITION_VARIANT)_clock.tcl),$(CLOCK_STAGE_$(PARTITION_VARIANT)),flow/partition/clock.tcl)
 PART_ROUTE := $(or $(wildcard flow/partition/$(PARTITION_VARIANT)_route.tcl),$(ROUTE_STAGE_$(PARTITION_VARIANT)),flow/partition/route.tcl)
 PART_FINISH := $(or $(wildcard flow/partition/$(PARTITION_VARIANT)_finish.tcl),flow/partition/finish.tcl)
@@ -95,11 +100,13 @@ PART_FINISH := $(or $(wildcard flow/partition/$(PARTITION_VARIANT)_finish.tcl),f
 VARIANT_SDC_spares := constraints/dpd_partition.hold_budget.sdc
 VARIANT_SDC_speed_grade := constraints/dpd_partition.hold_budget.sdc
 VARIANT_SDC_sets32 := constraints/dpd_partition.hold_budget.sdc
+VARIANT_SDC_low_power := constraints/dpd_partition.hold_budget.sdc
 PART_VARIANT_SDC := $(if $(PARTITION_VARIANT),$(or $(VARIANT_SDC_$(PARTITION_VARIANT)),constraints/dpd_partition.$(PARTITION_VARIANT).sdc))
 PART_FLOW := flow/partition/setup.tcl $(wildcard flow/lib/*.tcl) $(PART_SDC) $(CELLLIST)/dont_use.patterns \
              $(if $(PARTITION_VARIANT),flow/partition/$(PARTITION_VARIANT).tcl $(PART_VARIANT_SDC)) \
              $(if $(filter speed_grade,$(PARTITION_VARIANT)),flow/partition/spares.tcl build/dpd_partition_spares/final.def) \
-             $(if $(filter sets32,$(PARTITION_VARIANT)),flow/partition/spares.tcl)
+             $(if $(filter sets32,$(PARTITION_VARIANT)),flow/partition/spares.tcl) \
+             $(if $(filter low_power,$(PARTITION_VARIANT)),flow/partition/spares.tcl build/dpd_partition_spares/final.def)
 
 synth-partition: $(PART)/reports/synth_count.rpt
 floorplan-partition: $(PART)/floorplan.odb
@@ -167,6 +174,8 @@ include flow/top/count_saturate.mk
 include flow/speed_grade.mk
 include flow/sets32.mk
 include flow/sets32_function.mk
+include flow/low_power.mk
+include flow/gate_activity.mk
 include tools/equivalence_top.mk
 
 # CONTINUOUS INTEGRATION

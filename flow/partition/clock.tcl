@@ -30,12 +30,29 @@ set_wire_rc -clock -layer M5
 # taken off before the tree and fed afterwards from the trunk below the root buffer, through
 # a buffer of their own beside the pin. That clocks them 20 to 30 ps ahead of the registers,
 # and the hold buffers left, about 480, sit almost all behind the input ports.
+# Where a clock gate drives an SRAM's clock pin, the gate's clock input is taken off instead,
+# and the gate itself, moved beside the pin, is the buffer fed from the trunk.
 set block [ord::get_db_block]
 set srams {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {
         lappend srams $inst
-        [$inst findITerm clk] disconnect
+        set gate ""
+        foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate ne "" && ![string match ICG* [[$gate getMaster] getName]]} {
+            error "[$inst getName]/clk is driven by [$gate getName], which is no clock gate"
+        }
+        dict set sram_gates $inst $gate
+        if {$gate eq ""} {
+            [$inst findITerm clk] disconnect
+        } else {
+            [$gate findITerm CLK] disconnect
+        }
     }
 }
 
@@ -63,9 +80,16 @@ set dbu [$block getDbUnitsPerMicron]
 set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 foreach inst $srams {
     set pin [$inst findITerm clk]
-    $pin connect $trunk
+    set gate [dict get $sram_gates $inst]
     lassign [$pin getAvgXY] found x y
     set beside [expr {$x < $centre ? 3.0 : -3.0}]
+    if {$gate ne ""} {
+        [$gate findITerm CLK] connect $trunk
+        $gate setLocation [expr {$x + round($beside * $dbu)}] $y
+        puts "clock: [$inst getName]/clk gated by [$gate getName], fed from [$trunk getName]"
+        continue
+    }
+    $pin connect $trunk
     set name [string map {. _} [$inst getName]]_clock
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins [$inst getName]/clk] \
         -location [list [expr {double($x) / $dbu + $beside}] [expr {double($y) / $dbu}]] \

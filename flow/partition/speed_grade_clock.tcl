@@ -73,7 +73,7 @@ puts "clock: $moved tree buffers moved out of rail stubs"
 
 # SPARE GROUP AT THE SRAM CLOCK BUFFERS
 # The groups follow the mean of the logic placed before the tree, but the tree stage puts each
-# SRAM's clock buffer beside the macro's clock pin, at the far end of the spine and above its
+# SRAM's clock buffer (or clock gate) beside the macro's clock pin, at the far end of the spine and above its
 # last logic. The group nearest the two buffers is moved toward them until both lie within
 # 28 um of its centre, 4 um inside the reach limit. The spine holds no logic there to displace.
 proc spare_distance {point places} {
@@ -84,12 +84,16 @@ proc spare_distance {point places} {
 
 set buffers {}
 foreach inst $srams {
-    set name [string map {. _} [$inst getName]]_clock
-    set found [lsearch -all -inline -glob [lmap other [$block getInsts] {$other getName}] $name*]
-    if {[llength $found] != 1} {
-        error "spares: [llength $found] clock buffers named $name"
+    set driver ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
     }
-    lappend buffers [spare_center [$block findInst [lindex $found 0]] $dbu]
+    if {$driver eq ""} {
+        error "spares: no driver on the clock pin of [$inst getName]"
+    }
+    lappend buffers [spare_center $driver $dbu]
 }
 set middle [list [expr {([lindex $buffers 0 0] + [lindex $buffers 1 0]) / 2.0}] \
                  [expr {([lindex $buffers 0 1] + [lindex $buffers 1 1]) / 2.0}]]

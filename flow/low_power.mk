@@ -156,7 +156,7 @@ $(LOWP_CHECKS)/arrival/arrival_%.tsv: $(foreach corner,$(BUDGET_CORNERS),$(LOWP_
 
 # The plan's clock insertion window: the new partition's mean register clock arrival against
 # that of release 2.0, at FF and SS.
-LOWP_WINDOWS := --window FF:-25:1.1 --window SS:-120:150
+LOWP_WINDOWS := --window FF:-35.8:1.1 --window SS:-84.9:44.2
 
 partition-clock-low-power: $(foreach corner,FF SS,$(LOWP_CHECKS)/arrival/partition_clock_$(corner).txt \
                                                   $(SPARE_CHECKS)/arrival/partition_clock_$(corner).txt)
@@ -168,16 +168,34 @@ scan-shift-low-power:
 	  --simulator tools/simulate.sh --out $(LOWP_CHECKS)/scan_top,$(LOWP_CHECKS)/logs/scan_top.log)
 	@grep -h '^scan_shift' $(LOWP_CHECKS)/logs/scan_top.log
 
-# The released bench with resets of eight cycles, and the copy of release 2.1 with one-edge resets
+# The released bench with resets of eight cycles, and the copy of release 2.1 with one-edge
+# resets, each wrapped by the harness that also holds every SRAM gate's enable and gated clock
+# to 0 or 1 once its partition has taken the reset.
+LOWP_XPROP = scripts/xprop --design $(LOWP_DESIGN) --model sim/ICGx1_ASAP7_75t_R.v --model sim/fakeram7_64x256.v \
+             --harness tests/xprop_gates_tb.sv --simulator tools/simulate.sh
+
 xprop-low-power: eco-source-low-power
-	$(call logged,scripts/xprop --design $(LOWP_DESIGN) --model sim/ICGx1_ASAP7_75t_R.v \
-	  --model sim/fakeram7_64x256.v --bench tests/xprop_tb.sv --simulator tools/simulate.sh \
-	  --out $(LOWP_CHECKS)/xprop,$(LOWP_CHECKS)/logs/xprop.log)
+	$(call logged,$(LOWP_XPROP) --bench tests/xprop_tb.sv --out $(LOWP_CHECKS)/xprop,$(LOWP_CHECKS)/logs/xprop.log)
 	@grep -h '^XPROP' $(LOWP_CHECKS)/logs/xprop.log
-	$(call logged,scripts/xprop --design $(LOWP_DESIGN) --model sim/ICGx1_ASAP7_75t_R.v \
-	  --model sim/fakeram7_64x256.v --bench $(LOWP_SRC)/tests/xprop_tb.sv --simulator tools/simulate.sh \
+	$(call logged,$(LOWP_XPROP) --bench $(LOWP_SRC)/tests/xprop_tb.sv \
 	  --out $(LOWP_CHECKS)/xprop_short,$(LOWP_CHECKS)/logs/xprop_short.log)
 	@grep -h '^XPROP' $(LOWP_CHECKS)/logs/xprop_short.log
+
+# BAD INPUTS
+# The four-state harness must fail on a copy whose bank 0 gate is enabled by the read select
+# alone, a register that reset leaves unknown.
+LOWP_XPROP_BAD := $(LOWP_CHECKS)/xprop_bad
+
+.PHONY: check-low-power-checks
+check-low-power-checks: eco-source-low-power
+	@rm -rf $(LOWP_XPROP_BAD) && mkdir -p $(LOWP_XPROP_BAD)
+	@sed 's/wire         bank0_access = bank0_write | bank0_read;/wire         bank0_access = bank0_write | ~read_bank;/' \
+	  $(LOWP_SRC)/rtl/dpd_weight_bank.v > $(LOWP_XPROP_BAD)/dpd_weight_bank.v
+	@! cmp -s $(LOWP_SRC)/rtl/dpd_weight_bank.v $(LOWP_XPROP_BAD)/dpd_weight_bank.v
+	$(call expect_failure,$(LOWP_XPROP) --bench tests/xprop_tb.sv \
+	  $(addprefix --rtl ,$(subst $(LOWP_SRC)/rtl/dpd_weight_bank.v,$(LOWP_XPROP_BAD)/dpd_weight_bank.v,$(call design_files,$(LOWP_DESIGN)))) \
+	  --out $(LOWP_XPROP_BAD)/run,xprop_gates,^XPROP FAIL gates,1)
+	@echo "check-low-power-checks: the four-state harness failed on an enable from an unreset register"
 
 clock-skew-low-power: $(LOWP_SKEW_RUNS)
 
@@ -257,3 +275,34 @@ runs-pictures-low-power:
 	@mkdir -p runs/pictures
 	$(PYTHON) scripts/spare_picture.py --def $(LOWP_PART)/final.def $(addprefix --lef ,$(SPARE_PICTURE_LEFS)) \
 	  --out runs/pictures/partition_low_power.png --width 360
+
+# PATHS BY CLASS
+# Endpoints by class with the worst path of each, setup at SS and hold at FF and SS, on sign-off
+# netlists and parasitics at 1.0 GHz: before, the signed-off 2.0 partition alone and flat in the
+# 2.1 top; after, the same for 2.2. Classes name the clock gate enables and the SRAM inputs.
+LOWP_MEASURE := $(LOWP_DIR)/measure
+LOWP_PATH_BOUND := 300
+lowp_paths = PATHS_TOP=$(strip $(1)) PATHS_CORNER=$(strip $(2)) PATHS_DELAY=$(strip $(3)) \
+             PATHS_NETLISTS="$(strip $(4))" PATHS_SPEF=$(strip $(5)) PATHS_BLOCK_SPEFS="$(strip $(6))" \
+             PATHS_SDC="$(strip $(7))" PATHS_SLACK_MAX=$(LOWP_PATH_BOUND) PATHS_OUT=$(strip $(8)) \
+             $(call place_and_route,scripts/path_classes.tcl)
+LOWP_PATH_RUNS := $(foreach release,2.1 2.2,$(foreach check,SS-max FF-min SS-min,paths-low-power-$(release)-$(check)))
+lowp_part_signoff = $(if $(filter 2.1,$(1)),$(SPARE_PART_SIGNOFF),$(LOWP_PART_SIGNOFF))
+lowp_top_signoff = $(if $(filter 2.1,$(1)),$(SAT_SIGNOFF),$(LOWP_SIGNOFF))
+
+.PHONY: paths-low-power $(LOWP_PATH_RUNS)
+paths-low-power: $(LOWP_PATH_RUNS)
+
+# One corner a session, partition alone and flat in the top.
+$(LOWP_PATH_RUNS): paths-low-power-%:
+	$(call logged,$(call lowp_paths,dpd_partition,$(call lowp_run_part,2),$(call lowp_run_part,3),\
+	  $(call lowp_part_signoff,$(call lowp_run_part,1))/layout/final.v,\
+	  $(call lowp_part_signoff,$(call lowp_run_part,1))/parasitics/$(call lowp_run_part,2).spef,,\
+	  constraints/dpd_partition.func.sdc $(BUDGET_SDC),$(LOWP_MEASURE)/partition_$*.tsv),$(LOWP_MEASURE)/logs/partition_$*.log)
+	$(call logged,$(call lowp_paths,dpd_top,$(call lowp_run_part,2),$(call lowp_run_part,3),\
+	  $(call lowp_top_signoff,$(call lowp_run_part,1))/layout/final.v $(call lowp_part_signoff,$(call lowp_run_part,1))/layout/final.v,\
+	  $(call lowp_top_signoff,$(call lowp_run_part,1))/parasitics/$(call lowp_run_part,2).spef,\
+	  dpd_partition $(call lowp_part_signoff,$(call lowp_run_part,1))/parasitics/$(call lowp_run_part,2).spef,\
+	  $(TOP_SDC) $(PORT_SDC),$(LOWP_MEASURE)/flat_$*.tsv),$(LOWP_MEASURE)/logs/flat_$*.log)
+	@$(PYTHON) scripts/path_table.py --level partition --title "partition $*" $(LOWP_MEASURE)/partition_$*.tsv
+	@$(PYTHON) scripts/path_table.py --level top --title "flat $*" $(LOWP_MEASURE)/flat_$*.tsv

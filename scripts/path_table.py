@@ -10,6 +10,7 @@ import sys
 # the copy's instance path.
 PARTITION_CLASSES = [
     ("clock gates", None, r"u_icg/ENA$"),
+    ("SRAM inputs", None, r"u_sram_bank\d\.u_macro/"),
     ("partition pins", r"^[^/.]+(\[\d+\])?$", None),
     ("partition pins", None, r"^[^/.]+(\[\d+\])?$"),
     ("SRAM read into the weight register", r"u_sram_bank\d\.u_macro/", None),

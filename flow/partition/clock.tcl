@@ -31,7 +31,9 @@ set_wire_rc -clock -layer M5
 # a buffer of their own beside the pin. That clocks them 20 to 30 ps ahead of the registers,
 # and the hold buffers left, about 480, sit almost all behind the input ports.
 # Where a clock gate drives an SRAM's clock pin, the gate's clock input is taken off instead,
-# and the gate itself, moved beside the pin, is the buffer fed from the trunk.
+# and the gate itself, moved beside the pin, is the buffer fed from the trunk. It is sized to
+# ICGx5 LVT, whose delay into the pin (51 ps at SS, 28 ps at FF) is the buffer's, so the SRAM
+# keeps the clock arrival of an ungated one.
 set block [ord::get_db_block]
 set srams {}
 set sram_gates {}
@@ -84,6 +86,7 @@ foreach inst $srams {
     lassign [$pin getAvgXY] found x y
     set beside [expr {$x < $centre ? 3.0 : -3.0}]
     if {$gate ne ""} {
+        $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
         [$gate findITerm CLK] connect $trunk
         $gate setLocation [expr {$x + round($beside * $dbu)}] $y
         puts "clock: [$inst getName]/clk gated by [$gate getName], fed from [$trunk getName]"

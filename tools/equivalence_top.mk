@@ -123,3 +123,47 @@ $(SETS_PART_EQUIV)/passed: $(SETS_PART)/final.odb
 	  $(SETS_PART)/synth_stages,$(SETS_PART)/logs/equivalence_final.log)
 	@tail -n 1 $(SETS_PART)/logs/equivalence_final.log
 	@touch $@
+
+# Release 2.2 keeps the routed 2.1 top, which is proved against the 2.2 patched RTL on the 2.2
+# partition's views, and its partition's final netlist against the partition's patched RTL.
+.PHONY: equivalence-low-power equivalence-partition-low-power
+
+LOWP_EQUIV := $(LOWP_TOP)/equivalence
+LOWP_LIB := $(LOWP_VIEWS)/dpd_partition_SS.lib
+
+equivalence-low-power: $(LOWP_EQUIV)/passed
+
+$(LOWP_EQUIV)/inputs.hash: $(LOWP_TOP)/final.odb FORCE
+	$(call input_hash,$(LOWP_TOP)/final.v $(SAT_BUILD)/synth.v $(LOWP_DESIGN) \
+	  $(LOWP_SRC)/rtl/*.v $(LOWP_LIB) tools/equivalence_top.sh,'$(EQUIV_VERSION)' '$(SYNTH_VERSION)' $(STD_LIBS))
+
+$(LOWP_EQUIV)/passed: export LIB_FILES := $(STD_LIBS) $(LOWP_LIB)
+$(LOWP_EQUIV)/passed: export CLOCKS := clk axi_clk
+$(LOWP_EQUIV)/passed: export REMOVED_PORTS := scan_out
+$(LOWP_EQUIV)/passed: export CONSTANTS := {scan_en: 0}
+$(LOWP_EQUIV)/passed: export ALLOWED_FINDINGS := x
+$(LOWP_EQUIV)/passed: export THREADS := $(THREADS)
+$(LOWP_EQUIV)/passed: export WALL_SECONDS := 600
+$(LOWP_EQUIV)/passed: $(LOWP_EQUIV)/inputs.hash
+	@rm -f $@
+	$(call logged,RTL_FILES="$(call design_files,$(LOWP_DESIGN))" tools/equivalence_top.sh $(LOWP_EQUIV)/run dpd_top \
+	  $(LOWP_TOP)/final.v $(SAT_BUILD)/synth_stages,$(LOWP_TOP)/logs/equivalence.log)
+	@tail -n 1 $(LOWP_TOP)/logs/equivalence.log
+	@touch $@
+
+LOWP_PART_EQUIV := $(LOWP_PART)/equivalence_final
+
+equivalence-partition-low-power: $(LOWP_PART_EQUIV)/passed
+
+$(LOWP_PART_EQUIV)/passed: export RTL_FILES = $(call design_files,$(LOWP_PART_DESIGN))
+$(LOWP_PART_EQUIV)/passed: export LIB_FILES := $(STD_LIBS) $(LIB_DIR)/fakeram7_64x256.lib
+$(LOWP_PART_EQUIV)/passed: export CLOCKS := clk
+$(LOWP_PART_EQUIV)/passed: export REMOVED_PORTS := scan_out
+$(LOWP_PART_EQUIV)/passed: export CONSTANTS := {scan_en: 0}
+$(LOWP_PART_EQUIV)/passed: $(LOWP_PART)/final.odb
+	@rm -f $@
+	@mkdir -p $(@D)
+	$(call logged,tools/equivalence.sh $(LOWP_PART_EQUIV)/run dpd_partition $(LOWP_PART)/final.v \
+	  $(LOWP_PART)/synth_stages,$(LOWP_PART)/logs/equivalence_final.log)
+	@tail -n 1 $(LOWP_PART)/logs/equivalence_final.log
+	@touch $@

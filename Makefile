@@ -210,9 +210,11 @@ ci-flow-partition: grade-descriptions
 	$(SPARE_MAKE) $(SPARE_PART)/final.odb
 	$(GRADE_MAKE) ci-flow equivalence-partition early-partition
 
+# Of the partition variants, CI takes the latest, release 2.2, through global placement.
 ci: check-model check-cases check-celllist function-partition function-top function-result-reset function-port-skew \
-    function-hold-budget function-spares function-count-saturate function-speed-grade function-sets32 ci-flow-partition \
-    check-sets32-wrap ci-flow-sets32 place-top check-timing-top check-layout-top early-top
+    function-hold-budget function-spares function-count-saturate function-speed-grade function-sets32 \
+    check-sets32-wrap function-low-power gate-activity check-gate-activity-checks xprop-low-power \
+    check-low-power-checks ci-flow-low-power place-top check-timing-top check-layout-top early-top
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/pictures.mk

@@ -7,7 +7,7 @@ GATE_ACTIVITY_THREADS := 4
 GATE_ACTIVITY = scripts/gate_activity --design $(LOWP_DESIGN) --bench tests/gate_activity_tb.sv \
   --simulator $(CHECK_SIMULATOR) --threads $(GATE_ACTIVITY_THREADS)
 GATE_ACTIVITY_PARTITION ?= build/dpd_partition_low_power/final.v
-GATE_ACTIVITY_TOP ?= build/eco/count_saturate/final.v
+GATE_ACTIVITY_TOP ?= $(LOWP_TOP)/final.v
 
 .PHONY: gate-activity check-gate-activity-checks gate-activity-netlists
 
@@ -23,7 +23,7 @@ check-gate-activity-checks: eco-source-low-power
 	@grep -h '^gate_activity' $(GATE_ACTIVITY_OUT)/logs/gate_activity_bad.log
 
 # The netlists are not built here: the 2.2 partition comes from its own layout run, and the top
-# is the routed 2.1 top, unchanged.
+# is the routed 2.1 top, unchanged, as the 2.2 top folder holds it.
 gate-activity-netlists: eco-source-low-power
 	$(call logged,$(GATE_ACTIVITY) --netlist $(GATE_ACTIVITY_TOP) --netlist $(GATE_ACTIVITY_PARTITION) \
 	  --cells $(CELL_MODELS) --model sim/fakeram7_64x256.v \

@@ -28,12 +28,13 @@ $(LOWP_PART_DESIGN): $(LOWP_DESIGN)
 	$(PYTHON) scripts/eco_design.py --design $(LOWP_SRC)/designs/dpd_partition.json --source $(LOWP_SRC) --out $@
 
 # FUNCTION
-# The bench of release 2.1 on the patched RTL, at both levels.
+# The bench of release 2.1 on the patched RTL, at both levels, with coverage and mutants at the
+# partition, which holds the whole change. The top's mutants and coverage run in make signoff.
 .PHONY: function-low-power
 function-low-power: eco-source-low-power
 	signoff run signoff/dpd_partition_$(LOWP_VARIANT).toml --only lock,design,bench,coverage,mutants \
 	  --out build/ci/function_partition_$(LOWP_VARIANT) -j $(THREADS)
-	signoff run signoff/dpd_top_$(LOWP_VARIANT).toml --only lock,design,bench,coverage,mutants \
+	signoff run signoff/dpd_top_$(LOWP_VARIANT).toml --only lock,design,bench \
 	  --out build/ci/function_top_$(LOWP_VARIANT) -j $(THREADS)
 
 # PARTITION
@@ -306,3 +307,20 @@ $(LOWP_PATH_RUNS): paths-low-power-%:
 	  $(TOP_SDC) $(PORT_SDC),$(LOWP_MEASURE)/flat_$*.tsv),$(LOWP_MEASURE)/logs/flat_$*.log)
 	@$(PYTHON) scripts/path_table.py --level partition --title "partition $*" $(LOWP_MEASURE)/partition_$*.tsv
 	@$(PYTHON) scripts/path_table.py --level top --title "flat $*" $(LOWP_MEASURE)/flat_$*.tsv
+
+# HAND-OFF
+# Release 2.2 is the routed 2.1 top unchanged beside the 2.2 partition, with the released
+# constraints, the port skew and timing models from the sign-off runs.
+.PHONY: handoff-2.2
+handoff-2.2: export HANDOFF := build/handoff-2.2
+handoff-2.2: export HANDOFF_WORK := build/h_handoff-2.2
+handoff-2.2: export HANDOFF_TOP := $(LOWP_TOP)
+handoff-2.2: export HANDOFF_TOP_SIGNOFF := $(LOWP_SIGNOFF)
+handoff-2.2: export HANDOFF_FLAT := $(LOWP_CHECKS)/timing
+handoff-2.2: export HANDOFF_PART_SIGNOFF := $(LOWP_PART_SIGNOFF)
+handoff-2.2: export HANDOFF_SIGNOFF_VIEWS := 1
+handoff-2.2: export HANDOFF_SPEF_CORNERS := SS FF
+handoff-2.2: export HANDOFF_TOP_EXTRA_SDC := $(PORT_SDC)
+handoff-2.2: export HANDOFF_GAP_LIMIT := 1
+handoff-2.2:
+	$(MAKE) --no-print-directory PARTITION_VARIANT=$(LOWP_VARIANT) handoff-release

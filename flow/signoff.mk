@@ -25,6 +25,8 @@ signoff:
 	$(MAKE) grade-descriptions top-speed-grade
 	$(MAKE) partition-sets32
 	$(MAKE) top-sets32 equivalence-sets32 equivalence-partition-sets32
+	$(MAKE) partition-low-power
+	$(MAKE) top-low-power equivalence-low-power equivalence-partition-low-power
 	@mkdir -p $(CHECKS)/logs; failed=; \
 	for level in dpd_partition dpd_partition_hold_budget dpd_partition_spares dpd_top dpd_top_result_reset; do \
 	  $(call signoff_level,$$level); \
@@ -39,6 +41,8 @@ signoff:
 	$(call signoff_level,dpd_top_speed_grade); \
 	$(call signoff_level,dpd_partition_sets32); \
 	$(call signoff_level,dpd_top_sets32); \
+	$(call signoff_level,dpd_partition_low_power); \
+	$(call signoff_level,dpd_top_low_power); \
 	$(MAKE) -k check-own-checks own-checks || failed="$$failed own-checks"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-eco-checks own-checks-result-reset || failed="$$failed own-checks-result-reset"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-port-skew-checks own-checks-port-skew || failed="$$failed own-checks-port-skew"; \
@@ -51,8 +55,10 @@ signoff:
 	$(MAKE) -k check-speed-grade-checks own-checks-speed-grade measure-speed-grade paths-speed-grade || \
 	  failed="$$failed own-checks-speed-grade"; \
 	$(MAKE) -k check-sets32-checks own-checks-sets32 || failed="$$failed own-checks-sets32"; \
+	$(MAKE) -k check-low-power-checks check-gate-activity-checks own-checks-low-power gate-activity-netlists \
+	  paths-low-power || failed="$$failed own-checks-low-power"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the 1.0, 1.3, 2.0, 3.0 and 4.0 partitions, the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 3.0 and 4.0 tops and the own checks passed"
+	echo "signoff: the 1.0, 1.3, 2.0, 2.2, 3.0 and 4.0 partitions, the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 2.2, 3.0 and 4.0 tops and the own checks passed"
 
 # One sign-off run, inside the shell loop above, which gathers the levels that did not pass.
 signoff_level = echo "signoff: $(1), log in $(CHECKS)/logs/signoff_$(1).log"; \

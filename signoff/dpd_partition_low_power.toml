@@ -64,3 +64,19 @@ from_ns = 10346
 to_ns = 12576
 
 # GOALS
+# Written before the first sign-off run of the partition. Power over the traffic window is
+# predicted from the 2.0 partition's 20.653 mW in that window, less the idle shadow bank's clock
+# (2.69 mW in the SRAM's view) and 0.02 mW of its clock net, so 17.94 mW, with 0.16 mW allowed
+# for the new layout's repair buffers and placement (2% of its 6.9 mW of logic and tree). The
+# outline is that of release 2.0 (97.74 um square, 9,553.1 um^2).
+[[goal]]
+figure = "power_mw"
+max = 18.1
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 30
+
+[[goal]]
+figure = "die_area_um2"
+max = 9554

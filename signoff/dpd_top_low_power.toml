@@ -77,3 +77,23 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "registers are 32-bit words and the interface ignores the byte offset in address bits 1:0"
 
 # TARGETS OF RELEASE 2.2
+# Written before the first sign-off run of the top. Power over the traffic window: eight times
+# the partition's goal of 18.1 mW, the top's own 7.475 mW of the 2.1 top in that window (172.699
+# mW less eight 2.0 partitions of 20.653 mW) and the partition's allowance of 0.16 mW, so
+# 152.435 mW. The top's cells are those of release 2.1 and its outline that of release 2.0
+# (491.292 x 211.68 um, 103,996.7 um^2).
+[[goal]]
+figure = "power_mw"
+max = 152.5
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 30
+
+[[goal]]
+figure = "placed_cells"
+max = 13728
+
+[[goal]]
+figure = "die_area_um2"
+max = 103997

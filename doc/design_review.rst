@@ -706,3 +706,161 @@ the plan (K1 to K9). The plan and the interface were changed for each finding.
      - low
      - Corrected; the choice of option A stands.
      - the plan's derivation
+
+Review of release 2.2
+---------------------
+
+The job of release 2.2 was read, before it was filed, by one reader with the requirements, the
+released plan and a draft of the job (P1 to P7). The plan's section *SRAM clock gates* was then
+read, before any layout, by two fresh readers with only the requirements and the plan (L1 to
+L12, merged where both found the same fault). The plan was changed for each finding that holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A goal on the whole ``workload`` run credits savings that do not exist in service: 82%
+       of the run is the load, in which a gate on each SRAM's own accesses reads about 12.5 mW
+       for the partition, while in service only the shadow bank can be stopped, about 2.7 mW.
+       The same dilution lowers every released power and drop figure.
+     - high
+     - Power and drop measured and signed off over the traffic window.
+     - the measure record's two windows; the 2.2 sign-off's power and drop on the traffic
+       window
+   * - P2
+     - A gate enable that drops its bank select clocks both SRAMs on every access; every
+       output, the equivalence and the sign-off's mutants stay clean, and the saving is lost.
+     - medium
+     - The gate activity check.
+     - ``make gate-activity``, ``make gate-activity-netlists`` and the check's listed bad
+       inputs (``make check-gate-activity-checks``)
+   * - P3
+     - Most of the saving rests on the SRAM view's unconditioned clock energy, which a
+       production macro may not have, so a budget figure would overstate the saving.
+     - medium
+     - The saving split in the plan, the records and the integration notes.
+     - the measure and release records' split; integration notes
+   * - P4
+     - A top goal set on its own lets the top's figure drift from the partition's.
+     - low
+     - The top's goal is eight partition goals, the top's own share and the allowance.
+     - the top's ``power_mw`` goal
+   * - P5
+     - An SS late bound from setup slack alone would pass a tree that delivers a weight input
+       under its hold budget at SS.
+     - low
+     - Each bound the tightest of setup, hold and the input budgets.
+     - ``make partition-clock-low-power``, ``make budget-check-low-power``
+   * - P6
+     - An enable taken from a partition input is timed 56 ps optimistic in the partition's own
+       run, since the top delivers samples up to about 656 ps at SS.
+     - low
+     - The plan gives the enables' figures from the measured arrivals.
+     - flat timing at SS (``make flat-timing-low-power``)
+   * - P7
+     - The draft overstated the shadow bank's write rate.
+     - low
+     - A word takes 25 ``axi_clk`` cycles, so at most one write in 50 core cycles.
+     - the gate activity counts (64 writes in ``workload``)
+   * - L1
+     - The SRAM clocks come from the trunk and do not move with the registers' tree, so a tree
+       25 ps earlier at FF (inside the first window of 35.8 ps) takes the SRAM input hold from
+       +20.7 to -4.3 ps and sends hold repair onto some 530 SRAM inputs. At SS the bound of
+       84.9 ps left the SRAM inputs 2.1 ps, under the 8 ps repair margin.
+     - medium
+     - The window takes the SRAM input hold less the repair margin: 12.7 ps earlier at FF,
+       79.0 ps at SS. A check measures each SRAM's clock arrival against the mean.
+     - ``make partition-clock-low-power``, ``make sram-clock-low-power``, the latter seen to
+       fail on an SRAM clocked 20 ps later (``make check-low-power-checks``)
+   * - L2
+     - The window had no TT row, its SS late bound took the weights alone while the scan
+       inputs had 38.4 ps at SS and 16.3 ps at TT, and it allowed the tree past the plan's
+       150 ps of partition insertion at SS (127.8 + 44.2 ps).
+     - low
+     - A TT row; every interface at every corner; SS later by at most 22.2 ps.
+     - ``make partition-clock-low-power``
+   * - L3
+     - With the sample enable at +52 ps after the 656 ps arrivals, a tree 56 ps earlier at SS
+       would pass the window and leave that enable failing; the partition is constrained at
+       600 ps, below what the top delivers.
+     - medium
+     - Not a fault as measured: the 656 ps arrivals are sample and weight bus bits, while the
+       two enables keep +355.4 and +386.2 ps flat across the 2.1 top at SS. The plan gives
+       those figures and counts them in the SS bound; the partition keeps the released budget.
+     - flat timing at SS (``make flat-timing-low-power``)
+   * - L4
+     - The load-window saving of 5.36 mW contradicts a schedule that reads a word in every
+       slot, valid or not.
+     - medium
+     - The plan states that reads are issued only for valid samples (released RTL); with no
+       valid sample in the load window, bank 0 is idle. Cells save 0.04 mW there, not 0.02.
+     - the gate activity counts of ``workload`` (bank 0 clocked only in reset); the load
+       window's power in the release record
+   * - L5
+     - If the drop analysis took the SRAM as its fixed 4 mW, the view's clock saving would not
+       reach the drop; and scaling the drop by total power is unfounded, since the saving sits
+       at one macro.
+     - low
+     - The plan states that the 4 mW is added to the view's power in both checks (the
+       measured macro power is 8 mW plus the views'), and predicts the drop between the
+       released traffic figure and that figure scaled by power.
+     - the 2.2 sign-off's drop on the traffic window
+   * - L6
+     - "Edges against accesses" would fail a correct design in reset and shift, and counts
+       from time 0 are undefined.
+     - medium
+     - The rule is an edge exactly when ``ce_in`` was high, ``rst_n_pin`` low or ``scan_en``
+       high before it, compared cycle by cycle from the first cycle at which it is known.
+     - ``make gate-activity``
+   * - L7
+     - The four-state check sees only control outputs, so an enable from an unreset register
+       would pass it.
+     - medium
+     - Both reset benches run inside a harness that holds every SRAM gate's enable and gated
+       clock to 0 or 1 after the partition's reset.
+     - ``make xprop-low-power``, seen to fail on an enable from the unreset read select
+       (``make check-low-power-checks``)
+   * - L8
+     - Mutants of an enable term change only power and survive, and one that removes the
+       reset term can never be killed by the bench.
+     - medium
+     - Such mutants are set aside by the sign-off as changes of a RAM's pins while idle; the
+       gate activity check is their test, with each class among its bad inputs. The reset term
+       stays, since every gate sits behind the one wrapper.
+     - ``make check-gate-activity-checks``; the top's mutant 93 (the gate's reset stuck on),
+       set aside by the sign-off, is the bad input of an enable stuck at 1
+   * - L9
+     - The gate's clock lead was given as 40 ps at SS; the SRAM's lead and the gate's delay
+       put it at 71 to 86 ps.
+     - low
+     - Corrected to about 86 ps, about 850 ps for the enable.
+     - the clock gates class of ``make paths-low-power-2.2-SS-max``
+   * - L10
+     - 2% of 6.9 mW is 0.138 mW, not 0.16 mW; the load figure was 11.37 where the terms give
+       11.35 mW.
+     - low
+     - The allowance given as 0.14 mW for the layout and 0.02 mW for the gate cells; the load
+       figure corrected.
+     - the partition's ``power_mw`` goal
+   * - L11
+     - The 3.0 plan's window took its SS late bound from setup alone, and its class table gave
+       the gate enables +17.3 ps, a figure of the partition alone at the 600 ps budget.
+     - low
+     - No fault of the released part: its budget check passed at SS on every interface and its
+       flat timing with the real arrivals passed (+19.6 ps). The 3.0 section stays as released;
+       2.2 derives each bound as P5 asks.
+     - the 3.0 release record's budget check and flat timing
+   * - L12
+     - The patches sit in ``eco/`` although the partition is laid out again, not changed on
+       its database.
+     - low
+     - Kept: ``eco/`` holds every patch set of the 1.0 GHz part that make applies to a copy,
+       and the plan says that 2.2 is laid out from the patched RTL. The job asks for a layout
+       from RTL, so an ECO on the 2.0 database was not taken.
+     - the plan's section *SRAM clock gates*

@@ -1320,15 +1320,22 @@ the case.
 
 The Liberty view of ``fakeram7_64x256`` gives its ``clk`` pin 1.345 pJ on each edge, rising and
 falling, with no condition on ``ce_in``, and a ``ce_in`` toggle 0.013 pJ. An SRAM therefore
-draws 2.69 mW at 1.0 GHz from its clock alone, whether it is accessed or not. In service every
-slot reads the active bank, eight reads in eight cycles, while the shadow bank is written only
-during a load, one word in at least 50 core cycles. The shadow bank's clock is therefore the one
-large power in service that the function does not need.
+draws 2.69 mW at 1.0 GHz from its clock alone, whether it is accessed or not. The sign-off adds
+a fixed 4 mW to each SRAM instance on top of its view's power, in the power figure and in the
+drop analysis alike.
+
+A partition starts a sample every eight cycles, valid or not, but its sequencer issues an SRAM
+read only for a valid sample: the read enable of each slot is ANDed with the valid tag of the
+sample that the pass belongs to (released RTL). In sustained traffic every slot therefore reads
+the active bank, one word in every cycle, while the shadow bank is written only during a load,
+one word in at least 50 core cycles. With no valid sample, as in the load window, neither bank
+is read. The idle banks' clocks are the one large power that the function does not need.
 
 RTL change
 ~~~~~~~~~~
 
-The RTL is release 2.1 with the patches in ``eco/low_power``, which make applies to a copy.
+The RTL is release 2.1 with the patches in ``eco/low_power``, which make applies to a copy as
+it does the patches of releases 1.1 and 2.1. The partition is laid out again from that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1345,65 +1352,103 @@ The RTL is release 2.1 with the patches in ``eco/low_power``, which make applies
 
 Each enable is ``(write_enable & bank select) | (read_enable & bank select)``, taken from the
 weight pin registers (``wgt_we_pin``, ``wgt_bank_pin``) and the sequencer's read registers
-(``read_enable``, ``read_bank``). No new enable comes from a partition input. The wrapper ORs
-``~rst_n_pin`` into the enable, so both SRAMs are clocked while the partition is in reset, and
-its test enable on ``scan_en`` opens both gates in shift mode, as every other gate. The gate's
-latch takes the enable while ``clk`` is low, so the SRAM sees a rising edge exactly in the cycles
-in which its ``ce_in`` is high, and no edge otherwise. The model of the macro holds ``rd_out``
-while it is idle, and the weight register reads the selected bank's ``rd_out`` in every cycle,
-so every output, cycle for cycle, is that of release 2.1. Every enable is 0 or 1 after a reset
-of any length, since ``wgt_we_pin`` and ``read_enable`` are reset and each select is ANDed with
-them.
+(``read_enable``, ``read_bank``). No new enable comes from a partition input. Every clock gate of
+the design sits behind the wrapper, which ORs the domain's reset into the enable and takes
+``scan_en`` on the cell's test enable. So both SRAMs are clocked while ``rst_n_pin`` is low and
+in shift mode, as in release 2.1. The gate's latch takes the enable while ``clk`` is low, so an
+SRAM sees a rising edge of ``clk`` exactly when ``ce_in`` was high, ``rst_n_pin`` low or
+``scan_en`` high before that edge, and no edge otherwise. The model of the macro holds ``rd_out``
+while it is idle, and the weight register reads the bank that the last read selected, so every
+output, cycle for cycle, is that of release 2.1. Every enable is 0 or 1 once the partition has
+taken a reset of any length, since ``wgt_we_pin`` and ``read_enable`` are reset and each select is
+ANDed with them. Before the first reset the enables are unknown, as every register is.
 
-A gate that opens in more cycles than it must changes only power, which neither the bench nor
-the mutants see. The gate activity check (``scripts/gate_activity``, verification notes) counts
-the clock edges at every SRAM and every gate output in ``workload``, ``swaps``, ``core_reset``
-and ``axi_reset``, on the patched RTL and on the final netlists, against the accesses.
+A gate that opens in more cycles than it must changes only power. The bench cannot see it, and
+the sign-off sets such mutants aside as changes of a RAM's pins while idle. The gate activity
+check (``scripts/gate_activity``, in CI) is their test. It runs ``workload``, ``swaps``,
+``core_reset`` and ``axi_reset`` on the patched RTL and on the final netlists and, from the first
+cycle at which the rule above is known, compares every SRAM clock pin and every gate output with
+that rule in every cycle. An extra or a missing edge fails. Its bad inputs are each enable term
+stuck at 0 and at 1, each bank select inverted and the reset term lost. The four-state check
+runs both reset benches (eight cycles and one edge) inside a harness that also holds both gates'
+enables and gated clocks of every partition to 0 or 1 once the partition has taken the reset.
 
 Clock tree and timing
 ~~~~~~~~~~~~~~~~~~~~~
 
 Since release 1.0 each SRAM's clock pin is taken off before the tree and fed from the trunk
-below the root buffer through a BUFx4 SLVT of its own beside the pin, which clocks the macro
-20 to 30 ps ahead of the registers and keeps hold repair off the 50 ps hold of its inputs. In
-release 2.2 the gate takes that buffer's place. The tree stage takes the gate's clock input off
-before the tree, feeds it from the trunk afterwards, and moves the gate beside the SRAM's clock
-pin. The wrapper holds ``ICGx1`` RVT, which would take 179 ps at SS into the 25 fF of the
-macro's clock pin. The tree stage sizes each SRAM gate to ``ICGx5`` LVT, 51 ps at SS and 28 ps
-at FF into that load, as the buffer does (51 and 29 ps). The SRAM's clock arrival, and with it
-the setup and hold of its pins, therefore stays that of release 2.0. On the signed-off 2.0
-partition the SRAM inputs had +20.7 ps of hold at FF and +87.0 ps at SS, and +225 ps of setup at
-SS, and the read into the weight register over +300 ps. The enable of a new gate starts at a
-register clocked at the mean arrival and must arrive before the gate's clock, which comes
-straight from the trunk some 40 ps earlier at SS, so about 900 ps of the period remain for two
-gates of logic and a wire across the spine.
+below the root buffer through a BUFx4 SLVT of its own beside the pin. On the 2.0 partition that
+clocks the macro 25.0 ps ahead of the mean register clock arrival at FF, 27.9 ps at TT and
+35.2 ps at SS, and keeps hold repair off the 50 ps hold of its inputs. In release 2.2 the gate
+takes that buffer's place. The tree stage takes the gate's clock input off before the tree,
+feeds it from the trunk afterwards, and moves the gate beside the SRAM's clock pin. The wrapper
+holds ``ICGx1`` RVT, which would take 179 ps at SS into the 25 fF of the macro's clock pin. The
+tree stage sizes each SRAM gate to ``ICGx5`` LVT, 51 ps at SS and 28 ps at FF into that load, as
+the buffer does (51 and 29 ps). The SRAM's clock arrival against the registers, and with it the
+setup and hold of its pins, therefore stays that of release 2.0 as long as the registers' tree
+lands inside the window below. On the signed-off 2.0 partition the SRAM inputs had +20.7 ps of
+hold at FF, +44.9 ps at TT and +87.0 ps at SS, +225.0 ps of setup at SS, and the read into the
+weight register over +300 ps. A check on the final layout (``make sram-clock-low-power``)
+measures each SRAM's clock arrival against the mean at FF, TT and SS, and fails if it moves later
+than release 2.0's by more than that hold slack less the 8 ps repair margin (12.7, 36.9 and
+79.0 ps) or earlier by more than 200 ps.
+
+The enable of a new gate starts at a register clocked at the mean arrival and must arrive
+before the gate's own clock, which comes from the trunk about 86 ps before the mean at SS (the
+SRAM pin's 35 ps lead and the gate's 51 ps), so about 850 ps of the period remain for two gates
+of logic and a wire across the spine.
 
 The gates that take an enable from a partition input are the released ones, ``u_sample_gate``
 (``smp_load``) and ``u_weight_gate`` (``wgt_we``). The partition's own run times them with the
-600 ps input budget (+108.3 ps at SS on the 2.0 partition). The routed 2.1 top delivers samples
-up to 656 ps after the partition's mean register clock arrival at SS and weights up to 643 ps,
-so with those arrivals the worst such enable keeps about +52 ps. Flat timing across the top at
-SS times them with the real arrivals.
+600 ps input budget (+108.3 ps at SS on the 2.0 partition). The latest inputs that the routed
+2.1 top delivers are sample and weight bus bits, up to 656 ps after the partition's mean at SS.
+The two enables themselves arrive far earlier: flat across the 2.1 top at SS they keep +355.4 ps
+(``smp_load``) and +386.2 ps (``wgt_we``). Flat timing at SS times every enable with the real
+arrivals.
 
 Clock insertion target
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The top's paths into and out of the partitions were timed against the 2.0 partition's mean
-register clock arrival (87.7 ps at FF, 127.8 ps at SS, 101.5 ps at TT, in sessions of its
-views). A new tree moves every partition input arrival, counted from the mean, and every
-output launch by the same amount. Each bound of the window is the tighter of the setup slack
-and the hold budget at that corner, measured on the signed-off 2.1 top with the 2.0 partitions
-at 1.0 GHz (``make paths-low-power-2.1-SS-max`` and ``-FF-min``, ``make
-budget-check-count-saturate``):
+register clock arrival (87.7 ps at FF, 101.5 ps at TT, 127.8 ps at SS, in sessions of its
+views). A new tree moves every partition input arrival, counted from the mean, and every output
+launch by the same amount, and it moves the registers against the SRAMs, whose clocks come from
+the trunk. Each bound is the tightest of the setup slack, the hold slack and the input hold
+budgets at that corner, measured on the signed-off 2.1 top with the 2.0 partitions at 1.0 GHz
+(``make paths-low-power-2.1-SS-max`` and ``-FF-min``, ``-TT-min``, ``-SS-min``, ``make
+budget-check-count-saturate``). The earliest input of each interface arrives after the mean by:
 
-- Later at FF: the earliest weight input arrives 31.1 ps after the mean against its budget of
-  30 ps, so 1.1 ps. The hops out of the partitions have setup slack over 300 ps at FF.
-- Earlier at FF: the hops out of the partitions have +35.8 ps of hold at FF, so 35.8 ps. The
-  hops in have setup slack over 300 ps.
-- Later at SS: the earliest weight input arrives 74.2 ps after the mean against 30 ps, so
-  44.2 ps. The hops out have setup slack over 300 ps.
-- Earlier at SS: the hops out have +84.9 ps of hold and the hops in +213.3 ps of setup, so
-  84.9 ps.
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - weights (budget 30)
+     - samples (45)
+     - reset (75)
+     - scan (0)
+   * - FF
+     - 31.1 ps
+     - 53.9 ps
+     - 86.6 ps
+     - 2.6 ps
+   * - TT
+     - 47.3 ps
+     - 78.9 ps
+     - 122.0 ps
+     - 16.3 ps
+   * - SS
+     - 74.2 ps
+     - 113.1 ps
+     - 184.7 ps
+     - 38.4 ps
+
+- Later: the least margin over its budget at each corner, 1.1 ps at FF (weights), 16.3 ps at
+  TT (scan) and 38.4 ps at SS (scan), and at SS also the limit of 150 ps of partition insertion
+  (Budgets), 150 - 127.8 = 22.2 ps. The hops out of the partitions have setup slack over 300 ps.
+- Earlier: the hold slack of the hops out of the partitions (+35.8 ps at FF, +53.8 ps at TT,
+  +84.9 ps at SS) and of the SRAM inputs less the 8 ps repair margin (12.7, 36.9 and 79.0 ps),
+  and at SS the setup slack of the hops in (+213.3 ps) and of the gate enables from partition
+  inputs (+355.4 ps).
 
 .. list-table::
    :header-rows: 1
@@ -1414,26 +1459,24 @@ budget-check-count-saturate``):
      - later by at most
    * - FF
      - 87.7 ps
-     - 35.8 ps
+     - 12.7 ps
      - 1.1 ps
+   * - TT
+     - 101.5 ps
+     - 36.9 ps
+     - 16.3 ps
    * - SS
      - 127.8 ps
-     - 84.9 ps
-     - 44.2 ps
+     - 79.0 ps
+     - 22.2 ps
 
-The tree is built as in release 2.0, with the grade's tree stage (the scan enable tree repaired
-to 32 loads after timing repair, tree buffers moved out of the rail stubs beside the SRAM halos,
-and the spare group nearest the SRAM clock drivers brought within reach).
-
-Scan and reset
-~~~~~~~~~~~~~~
-
-In shift mode ``scan_en`` opens both gates, so the SRAMs are clocked as in release 2.1, and the
-gates hold no scan flop. The chains, their lengths and the scan enable tree are those of the
-2.0 layout rules: three chains of about 650 flops, nets of at most 32 loads. A gate's enable
-after a reset of any length is 1 while ``rst_n_pin`` is low and then follows the reset
-registers, so neither a gate enable nor a gated clock is unknown after reset, which the
-four-state checks show with both reset benches.
+The FF bound of 1.1 ps is tight because the released ECO of the 2.0 top held only the
+single-bit partition inputs to their budgets. The tree is built as in release 2.0, from the same
+placement rules, so it should land within a picosecond of it. Should it land later at FF, the
+fix (a tree with a later root buffer, or an ECO of the top's bus pins as release 4.0 made) goes
+into this plan first. The tree stage is the grade's: the scan enable tree is repaired to 32 loads
+after timing repair, tree buffers are moved out of the rail stubs beside the SRAM halos, and
+the spare group nearest the SRAM clock drivers is brought within reach.
 
 Layout
 ~~~~~~
@@ -1441,26 +1484,29 @@ Layout
 The partition is laid out again from the patched RTL at 1.0 GHz as the variant ``low_power``,
 in the outline of release 2.0 (97.74 um square, 346 rows), with the pins placed as the 2.0 DEF
 has them, the spare plan of release 2.0, the input hold budgets of release 1.3 as minimum input
-delays, and the released mission-mode constraints. Its abstract must equal the 2.0 partition's
-byte for byte. The routed 2.1 top is taken unchanged, checked by the hash of its DEF, streamed
-with the new partition and timed with its views, with the port skew of 25 ps either way. Should
-the new views break a top path, or the top's drop at traffic exceed 2.5%, the fix goes into
-this plan first and the top then changes only by a scripted ECO with its own goals and frozen
-table.
+delays, and the released mission-mode constraints with their 600 ps input budget. Its sign-off
+keeps the ports, pins, pin order and outline of the 2.0 partition, and its abstract must equal
+the 2.0 partition's byte for byte. Three chains of about 650 flops, scan enable nets of at most
+32 loads and at most 28% SLVT hold as in release 2.0. The routed 2.1 top is taken unchanged,
+checked by the hash of its DEF, streamed with the new partition and timed with its views, with
+the port skew of 25 ps either way. Should the new views break a top path, or the top's drop at
+traffic exceed 2.5%, the fix goes into this plan first and the top then changes only by a
+scripted ECO with its own goals and frozen table.
 
 Predicted power and drop
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The released figures over each window come from the sign-off's power and drop checks on the
 released databases, with only the window added (run record *Power at sustained traffic*). In
-the traffic window the shadow bank is never accessed and the active bank is read in every
-cycle, so the gates take one SRAM's clock, 2.69 mW, off each partition. In the load window
+the traffic window the shadow bank is never accessed and the active bank is read in nearly
+every cycle, so the gates take one SRAM's clock, 2.69 mW, off each partition. In the load window
 bank 0 is idle and bank 1 takes 64 writes in 10,336 cycles, so the gates take off nearly both,
-2 x 2.69 - 64 / 10,336 x 2.69 = 5.36 mW. The gates replace the two SRAM clock buffers, and the
-stopped clock net of the idle bank saves about 0.02 mW of switching, so the standard cells and
-the tree change by about 0.02 mW. The sign-off's fixed 4 mW for each SRAM stays in every
-figure. The top's own logic is unchanged, so the top saves eight times the partition's saving.
-All figures rest on the SRAM's typical-only view and are estimates.
+2 x 2.69 - 64 / 10,336 x 2.69 = 5.36 mW. The gates replace the two SRAM clock buffers, and each
+stopped clock net of an idle bank saves about 0.02 mW of switching, so the standard cells and
+the tree save about 0.02 mW in the traffic window and 0.04 mW in the load window. The sign-off's
+fixed 4 mW for each SRAM stays in every figure. The top's own logic is unchanged, so the top
+saves eight times the partition's saving. All figures rest on the SRAM's typical-only view and
+are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1477,30 +1523,29 @@ All figures rest on the SRAM's typical-only view and are estimates.
      - 0.02 mW
    * - partition, load window
      - 16.748 mW
-     - 11.37 mW
+     - 11.35 mW
      - 5.36 mW
-     - 0.02 mW
+     - 0.04 mW
    * - top, traffic window
      - 172.699 mW (own share 7.475 mW)
      - 151.0 mW
      - 21.5 mW
      - 0.2 mW
-   * - partition drop, traffic window
-     - 0.391%
-     - 0.34%
-     -
-     -
-   * - top drop, traffic window
-     - 2.250%
-     - 1.97%
-     -
-     -
+   * - top, load window
+     - 136.859 mW (own share 2.871 mW)
+     - 93.7 mW
+     - 42.9 mW
+     - 0.3 mW
 
 The saving of the SRAM view's clock energy holds only for a macro that also draws its clock
-energy while ``ce_in`` is low. A production macro that gates its own clock internally saves
-little of it, so a supply plan must take the released figure less the cells' saving for such a
-macro. The drop is predicted in proportion to the power of each level, since the grid and the
-bumps do not change.
+energy while ``ce_in`` is low. A production macro that gates its own clock inside saves little
+of it, so a supply plan for such a macro must take the released figure less the cells' saving.
+
+The drop falls only where the current falls, at the idle SRAM of each partition and the rails
+that feed it, while the worst drop may lie elsewhere. So we predict the drop of each level at
+traffic at most its released traffic-window figure (0.391% for the partition, 2.250% at the
+top), and no lower than those figures scaled by total power (0.34% and 1.97%), both within the
+0.5% and 2.5% shares.
 
 Goals
 ~~~~~
@@ -1508,9 +1553,10 @@ Goals
 The configurations ``signoff/dpd_partition_low_power.toml`` and ``signoff/dpd_top_low_power.toml``
 include the released limits of each level and sign off power and drop over the traffic window.
 Their goals are written before the first sign-off run of each. ``power_mw`` of the partition is
-the prediction, 17.94 mW, with 0.16 mW allowed for a new layout's repair buffers and placement
-(2% of the 6.9 mW of logic and tree), so 18.1 mW. That of the top is eight times the partition's
-goal plus the top's own traffic share of 7.475 mW plus the same allowance, 152.435 mW, so 152.5 mW. Both lie
-below the targets of release 2.2 (2.4 mW below 20.653 mW and 19 mW below 172.699 mW, so
-18.253 and 153.699 mW). ``bench_latency_cycles`` is at most 30, ``die_area_um2`` at most the 2.0
+the prediction, 17.94 mW, with 0.16 mW allowed: 2% of the 6.9 mW of logic and tree (0.14 mW)
+for a new layout's repair buffers and placement, and 0.02 mW for the gate cells against the
+buffers they replace. That is 18.1 mW. The top's is eight times the partition's goal plus the
+top's own traffic share of 7.475 mW plus the same allowance, 152.435 mW, so 152.5 mW. Both lie
+below the targets of release 2.2 (2.4 mW below 20.653 mW and 19 mW below 172.699 mW, so 18.253
+and 153.699 mW). ``bench_latency_cycles`` is at most 30, ``die_area_um2`` at most the 2.0
 outline, and cells and cell area are predicted from the layout.

@@ -120,7 +120,7 @@ lowp_run_part = $(word $(1),$(subst -, ,$*))
 own-checks-low-power: flat-timing-low-power budget-check-low-power partition-clock-low-power \
                       scan-shift-low-power xprop-low-power clock-skew-low-power final-counts-low-power \
                       check-layout-low-power check-layout-partition-low-power check-bump-sources-low-power \
-                      spare-check-low-power hold-buffers-low-power port-skew-figures-low-power
+                      spare-check-low-power hold-buffers-low-power port-skew-figures-low-power sram-clock-low-power
 
 flat-timing-low-power: $(LOWP_FLAT_RUNS)
 
@@ -156,11 +156,11 @@ $(LOWP_CHECKS)/arrival/arrival_%.tsv: $(foreach corner,$(BUDGET_CORNERS),$(LOWP_
 	@grep -h '^partition_arrival' $(LOWP_CHECKS)/logs/arrival_$*.log
 
 # The plan's clock insertion window: the new partition's mean register clock arrival against
-# that of release 2.0, at FF and SS.
-LOWP_WINDOWS := --window FF:-35.8:1.1 --window SS:-84.9:44.2
+# that of release 2.0, at FF, TT and SS.
+LOWP_WINDOWS := --window FF:-12.7:1.1 --window TT:-36.9:16.3 --window SS:-79.0:22.2
 
-partition-clock-low-power: $(foreach corner,FF SS,$(LOWP_CHECKS)/arrival/partition_clock_$(corner).txt \
-                                                  $(SPARE_CHECKS)/arrival/partition_clock_$(corner).txt)
+partition-clock-low-power: $(foreach corner,FF TT SS,$(LOWP_CHECKS)/arrival/partition_clock_$(corner).txt \
+                                                     $(SPARE_CHECKS)/arrival/partition_clock_$(corner).txt)
 	@$(PYTHON) scripts/insertion_check.py --target $(SPARE_CHECKS)/arrival --layout $(LOWP_CHECKS)/arrival $(LOWP_WINDOWS)
 
 scan-shift-low-power:
@@ -184,7 +184,8 @@ xprop-low-power: eco-source-low-power
 
 # BAD INPUTS
 # The four-state harness must fail on a copy whose bank 0 gate is enabled by the read select
-# alone, a register that reset leaves unknown.
+# alone, a register that reset leaves unknown, and the SRAM clock check on a bank 0 clock that
+# stands 20 ps later against the registers than in release 2.0.
 LOWP_XPROP_BAD := $(LOWP_CHECKS)/xprop_bad
 
 .PHONY: check-low-power-checks
@@ -196,7 +197,10 @@ check-low-power-checks: eco-source-low-power
 	$(call expect_failure,$(LOWP_XPROP) --bench tests/xprop_tb.sv \
 	  $(addprefix --rtl ,$(subst $(LOWP_SRC)/rtl/dpd_weight_bank.v,$(LOWP_XPROP_BAD)/dpd_weight_bank.v,$(call design_files,$(LOWP_DESIGN)))) \
 	  --out $(LOWP_XPROP_BAD)/run,xprop_gates,^XPROP FAIL gates,1)
-	@echo "check-low-power-checks: the four-state harness failed on an enable from an unreset register"
+	$(call expect_failure,$(PYTHON) scripts/sram_clock_check.py --target tests/cases/sram_clock_bad/target \
+	  --layout tests/cases/sram_clock_bad/layout --window FF:-200:12.7,sram_clock_check,^sram_clock_check FAIL FF bank0,1)
+	@echo "check-low-power-checks: the four-state harness failed on an enable from an unreset register, and the"
+	@echo "check-low-power-checks: SRAM clock check on an SRAM clocked 20 ps later against the registers"
 
 clock-skew-low-power: $(LOWP_SKEW_RUNS)
 
@@ -278,7 +282,7 @@ runs-pictures-low-power:
 	  --out runs/pictures/partition_low_power.png --width 360
 
 # PATHS BY CLASS
-# Endpoints by class with the worst path of each, setup at SS and hold at FF and SS, on sign-off
+# Endpoints by class with the worst path of each, setup at SS and hold at FF, SS and TT, on sign-off
 # netlists and parasitics at 1.0 GHz: before, the signed-off 2.0 partition alone and flat in the
 # 2.1 top; after, the same for 2.2. Classes name the clock gate enables and the SRAM inputs.
 LOWP_MEASURE := $(LOWP_DIR)/measure
@@ -287,7 +291,7 @@ lowp_paths = PATHS_TOP=$(strip $(1)) PATHS_CORNER=$(strip $(2)) PATHS_DELAY=$(st
              PATHS_NETLISTS="$(strip $(4))" PATHS_SPEF=$(strip $(5)) PATHS_BLOCK_SPEFS="$(strip $(6))" \
              PATHS_SDC="$(strip $(7))" PATHS_SLACK_MAX=$(LOWP_PATH_BOUND) PATHS_OUT=$(strip $(8)) \
              $(call place_and_route,scripts/path_classes.tcl)
-LOWP_PATH_RUNS := $(foreach release,2.1 2.2,$(foreach check,SS-max FF-min SS-min,paths-low-power-$(release)-$(check)))
+LOWP_PATH_RUNS := $(foreach release,2.1 2.2,$(foreach check,SS-max FF-min SS-min TT-min,paths-low-power-$(release)-$(check)))
 lowp_part_signoff = $(if $(filter 2.1,$(1)),$(SPARE_PART_SIGNOFF),$(LOWP_PART_SIGNOFF))
 lowp_top_signoff = $(if $(filter 2.1,$(1)),$(SAT_SIGNOFF),$(LOWP_SIGNOFF))
 
@@ -324,3 +328,26 @@ handoff-2.2: export HANDOFF_TOP_EXTRA_SDC := $(PORT_SDC)
 handoff-2.2: export HANDOFF_GAP_LIMIT := 1
 handoff-2.2:
 	$(MAKE) --no-print-directory PARTITION_VARIANT=$(LOWP_VARIANT) handoff-release
+
+# SRAM CLOCK ARRIVAL
+# Each SRAM's clock comes from the trunk through its gate, beside the tree. Its arrival against
+# the mean register clock arrival must stay that of release 2.0 within the hold slack of the
+# SRAM inputs less the repair margin (later) and their setup slack at SS (earlier).
+LOWP_SRAM_WINDOWS := --window FF:-200:12.7 --window TT:-200:36.9 --window SS:-200:79.0
+sram_clock_file = $(1)/sram/sram_clock_$(2).txt
+
+$(SPARE_CHECKS)/sram/sram_clock_%.txt: $(SPARE_PART)/final.def scripts/sram_clock_arrival.tcl
+	$(call logged,PARTITION_VARIANT=$(SPARE_VARIANT) SRAM_CORNER=$* SRAM_PARTITION=$(SPARE_PART) \
+	  SRAM_SDC=$(SPARE_VIEWS)/dpd_partition.views.sdc SRAM_OUT=$@ \
+	  $(call place_and_route,scripts/sram_clock_arrival.tcl),$(SPARE_CHECKS)/logs/sram_clock_$*.log)
+
+$(LOWP_CHECKS)/sram/sram_clock_%.txt: $(LOWP_PART)/final.def scripts/sram_clock_arrival.tcl
+	$(call logged,PARTITION_VARIANT=$(LOWP_VARIANT) SRAM_CORNER=$* SRAM_PARTITION=$(LOWP_PART) \
+	  SRAM_SDC=$(LOWP_VIEWS)/dpd_partition.views.sdc SRAM_OUT=$@ \
+	  $(call place_and_route,scripts/sram_clock_arrival.tcl),$(LOWP_CHECKS)/logs/sram_clock_$*.log)
+
+.PHONY: sram-clock-low-power
+sram-clock-low-power: $(foreach corner,FF TT SS,$(call sram_clock_file,$(SPARE_CHECKS),$(corner)) \
+                                                $(call sram_clock_file,$(LOWP_CHECKS),$(corner)))
+	@cat $^
+	@$(PYTHON) scripts/sram_clock_check.py --target $(SPARE_CHECKS)/sram --layout $(LOWP_CHECKS)/sram $(LOWP_SRAM_WINDOWS)

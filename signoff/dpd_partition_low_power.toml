@@ -80,3 +80,13 @@ max = 30
 [[goal]]
 figure = "die_area_um2"
 max = 9554
+
+# Cells and cell area from the flow's final count of the first layout (12,205 cells,
+# 1,796.4 um^2), with 15 cells and 10 um^2 allowed, as release 4.0 allowed them.
+[[goal]]
+figure = "placed_cells"
+max = 12220
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1806

@@ -177,6 +177,7 @@ include flow/sets32_function.mk
 include flow/low_power.mk
 include flow/gate_activity.mk
 include tools/equivalence_top.mk
+include flow/power_measure.mk
 
 # CONTINUOUS INTEGRATION
 # The model and its self-checks run on the system Python, which carries NumPy and pytest.

@@ -627,3 +627,93 @@ Not checked here:
 - The four-state check, whose bench ties ``frame_pa_state`` to a 3-bit zero that the 5-bit port
   extends.
 - The SRAM's behavioural model (``sim/fakeram7_256x256.v``), which all runs take as it is.
+
+Release 2.2: SRAM clock gates
+-----------------------------
+
+Release 2.2 puts a clock gate in front of each weight SRAM of every partition (plan, *SRAM
+clock gates*). Its copy takes the patches of releases 1.1 and 2.1 and then
+``eco/low_power/rtl.patch``, which adds the gates, and ``tb.patch``, which gives the partition's
+configuration the three runs that release 2.1 added at the top (``reset_swap``,
+``short_reset``, ``ignored_count``). The bench and cases are those of release 2.1 unchanged, and
+every released output must come out sample for sample.
+
+Function, coverage and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only lock,design,bench,coverage,mutants`` under both 2.2 configurations passed
+on the patched RTL (``make function-low-power`` at commit ``b6b5cb8``, CI runs the partition's
+in full and the top's bench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - bench runs
+     - all modules
+     - control logic
+   * - ``dpd_partition_low_power``
+     - 15 of 15
+     - 30 of 30 caught (one equivalent replaced)
+     - 20 of 20 caught (one equivalent replaced)
+   * - ``dpd_top_low_power``
+     - 16 of 16
+     - 30 of 30 caught
+     - 19 of 20 caught, 2 set aside, 1 survivor
+
+The top's survivor is mutant 97, the enable of ``previous_shift2`` inverted, the survivor of the
+released tops reasoned above. The sign-off set two mutants aside by its rule, without proof:
+93, the gate's reset stuck asserted in ``u_bank0_gate`` of partition 0, which keeps that SRAM
+clocked in every cycle and changes only its pins while idle, and 96, the slot history
+(``load_delay``) kept through a partition reset in released sequencer RTL, which changes only
+reads that no output uses. Mutant 93 is of the kind of the gate activity check's bad inputs (an
+enable stuck at 1). Mutant 96 is not caught by any check here: the reads it adds are accesses
+with ``ce_in`` high, so the gate activity check counts them as due.
+
+Gate activity
+~~~~~~~~~~~~~
+
+A gate that opens in more cycles than it must changes only power, so neither the bench nor the
+mutants can see it. ``scripts/gate_activity`` runs ``workload``, ``swaps``, ``core_reset`` and
+``axi_reset`` inside ``tests/gate_activity_tb.sv``, which instantiates the bench and counts the
+rising edges at the clock pin of all 16 SRAMs and at the output of each gate. An SRAM's clock
+must rise at a ``clk`` edge exactly when its ``ce_in`` was high before that edge, the partition's
+``rst_n`` port as registered once on ``clk`` was low, or ``scan_en`` was high. Every cycle is
+compared from the first at which that rule is known (cycle 4), and every extra or missing edge,
+and any unknown value after it, fails the run. On the patched RTL (``make gate-activity``) and on
+the final netlists (``make gate-activity-netlists``: the routed 2.1 top with the 2.2 partition)
+every SRAM is clocked exactly on its accesses and resets. In ``workload`` (12,579 cycles
+compared) the bank in service takes 2,200 reads, 64 writes and 8 reset edges, and the other
+bank only its 8 reset edges; without the gates each would see all 12,579.
+
+The check failed on all 13 edits of ``tests/cases/gate_activity_bad.txt`` (``make
+check-gate-activity-checks``, in CI): each bank gate's read or write enable term stuck at 0 and
+at 1, each read and write select inverted, and the reset term lost. The five edits that only add
+or drop edges (the four stuck at 1 and the lost reset term) pass the bench and fail only here.
+
+Four-state checks
+~~~~~~~~~~~~~~~~~
+
+``make xprop-low-power`` runs both reset benches, the released one with resets of eight cycles
+and the 2.1 copy with resets of one edge, on the patched RTL inside ``tests/xprop_gates_tb.sv``.
+The harness also holds the enable and the gated clock of both gates of every partition to 0 or
+1 at every falling edge once that partition has taken the reset (6,464 and 6,416 samples). It
+failed on a copy whose bank 0 gate is enabled by the read select alone, a register that reset
+leaves unknown (``make check-low-power-checks``).
+
+Own checks of the 2.2 top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks-low-power`` runs every own check of the 2.1 top on the 2.2 sign-off netlists
+and parasitics, with the released constraints: flat timing in both modes at SS and FF with the
+port skew, the partition input budget check at FF, TT and SS, scan shift through all 28 chains,
+crossing skew, cell counts with the SLVT share of each level, the layout checks of the top and
+of the final partition, the bump sources, the spare check of both levels, the partition's hold
+buffers, the crossing slack at fixed port skews, the insertion check with the plan's window
+(``make partition-clock-low-power``) and the SRAM clock check (``make sram-clock-low-power``).
+The SRAM clock check measures each SRAM's clock arrival against the partition's mean register
+clock arrival at FF, TT and SS and fails if it moves later than in release 2.0 by more than the
+SRAM inputs' hold slack less the repair margin. It failed on an SRAM clocked 20 ps later
+(``tests/cases/sram_clock_bad``). The final partition netlist and the routed top are each proved
+equal to the 2.2 patched RTL (``make equivalence-partition-low-power``, ``make
+equivalence-low-power``).

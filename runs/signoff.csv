@@ -27,6 +27,20 @@ dpd_partition_hold_budget,setup_slack_ns,0.032587
 dpd_partition_hold_budget,synth_cells,10824
 dpd_partition_hold_budget,timed_endpoints,8912
 dpd_partition_hold_budget,wire_length_um,82848.1
+dpd_partition_low_power,bench_gsps,1
+dpd_partition_low_power,bench_latency_cycles,30
+dpd_partition_low_power,cell_area_um2,1796.4
+dpd_partition_low_power,core_area_um2,8727.3
+dpd_partition_low_power,die_area_um2,9553.11
+dpd_partition_low_power,excepted_endpoints,0
+dpd_partition_low_power,exceptions,2
+dpd_partition_low_power,hold_slack_ns,0.008533
+dpd_partition_low_power,period_ns,1
+dpd_partition_low_power,power_mw,17.8916
+dpd_partition_low_power,setup_slack_ns,0.029818
+dpd_partition_low_power,synth_cells,10797
+dpd_partition_low_power,timed_endpoints,8916
+dpd_partition_low_power,wire_length_um,86749.3
 dpd_partition_sets32,bench_bank_load_ns,12806
 dpd_partition_sets32,bench_gsps,1
 dpd_partition_sets32,bench_latency_cycles,30
@@ -115,6 +129,21 @@ dpd_top_hold_budget,setup_slack_ns,0.082845
 dpd_top_hold_budget,synth_cells,7552
 dpd_top_hold_budget,timed_endpoints,14340
 dpd_top_hold_budget,wire_length_um,442639
+dpd_top_low_power,bench_gsps,1
+dpd_top_low_power,bench_latency_cycles,30
+dpd_top_low_power,cell_area_um2,1864.94
+dpd_top_low_power,core_area_um2,100979
+dpd_top_low_power,die_area_um2,103997
+dpd_top_low_power,excepted_endpoints,8
+dpd_top_low_power,exceptions,6
+dpd_top_low_power,hold_slack_ns,0.004062
+dpd_top_low_power,max_delays_ns,1
+dpd_top_low_power,period_ns,1
+dpd_top_low_power,power_mw,150.608
+dpd_top_low_power,setup_slack_ns,0.091707
+dpd_top_low_power,synth_cells,7572
+dpd_top_low_power,timed_endpoints,14340
+dpd_top_low_power,wire_length_um,443655
 dpd_top_port_skew,bench_gsps,1
 dpd_top_port_skew,bench_latency_cycles,30
 dpd_top_port_skew,cell_area_um2,1855.25

@@ -9,6 +9,12 @@ pocket at the southwest corner and the merge stage in a pocket at the northeast 
 of the interface specification (*Fafe-DPD interface*), which stays the reference for behaviour
 at the ports.
 
+Release 2.2 is the 1.0 GHz part with each weight SRAM clocked only in the cycles that access
+it. It keeps the ports, pins, outline, abstract and routed top of release 2.1 and draws 22 mW
+less at sustained traffic, and its power and drop are stated for the block in service, not as
+an average over a run that is mostly weight load (see SRAM clock gates). Its views are collected
+by ``make handoff-2.2``.
+
 Release 3.0 is the 1.1 GHz speed grade of the block, for transmitters whose DAC interpolator
 runs at 1.1 GS/s. It takes ``clk`` at 909 ps and ``axi_clk`` at 1,818 ps, half of ``clk``, with the
 function, register map, latency and ports of release 2.1. Its top is the routed 2.1 top
@@ -864,6 +870,147 @@ The derivative computes what release 2.1 computes, sample for sample, for a host
 upper PA state bits and ADDR bits 7:6 at 0 and writes ADDR before a load that follows 64
 commits. A host that loads only changed sets must rewrite in the shadow bank every set of the
 last two loads.
+
+SRAM clock gates
+----------------
+
+Release 2.2 is the 1.0 GHz part with each weight SRAM clocked only in the cycles that access it
+(plan, *SRAM clock gates*). Its function, register map (ID 0x4450_4402), ports, pins, outline,
+abstract, clocks, port budgets, port skew, latency, power grid and bumps are those of release
+2.1, and its top is the routed 2.1 top unchanged. Its views are collected by ``make
+handoff-2.2`` (into ``build/handoff-2.2``) and replace those of 2.1 without a change on the
+chip's side. The chip's scan patterns must be generated on the 2.2 partition netlist with the
+2.1 top.
+
+Power at sustained traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure of release 2.1 and before averages the whole ``workload`` run, 82% of which is the
+weight load before the swap. The chip's supply and power budget must take the traffic-window
+figures: the block in service, from the first valid sample in to the last sample out. The
+sign-off adds a fixed 4 mW to each SRAM on top of its view's power, 8 mW in every partition's
+figure, which no design change removes. All figures rest on the SRAM's typical-only view and
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, mW
+     - 2.0 partition, load
+     - 2.2 partition, load
+     - 2.0 partition, traffic
+     - 2.2 partition, traffic
+   * - total (``power_mw``)
+     - 16.748
+     - 11.373
+     - 20.653
+     - 17.892
+   * - SRAMs, with the fixed 8 mW (``macro_power_mw``)
+     - 13.638
+     - 8.277
+     - 13.755
+     - 11.023
+   * - registers (``sequential_power_mw``)
+     - 2.064
+     - 2.015
+     - 3.190
+     - 3.110
+   * - logic (``combinational_power_mw``)
+     - 0.177
+     - 0.192
+     - 2.839
+     - 2.856
+   * - clock tree and gates (``clock_power_mw``)
+     - 0.870
+     - 0.890
+     - 0.869
+     - 0.902
+   * - leakage (``leakage_power_mw``, SRAMs included)
+     - 0.282
+     - 0.289
+     - 0.274
+     - 0.279
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, mW
+     - 2.1 top, load
+     - 2.2 top, load
+     - 2.1 top, traffic
+     - 2.2 top, traffic
+   * - total (``power_mw``)
+     - 136.859
+     - 93.853
+     - 172.699
+     - 150.608
+   * - eight partitions, at their own runs
+     - 133.988
+     - 90.982
+     - 165.224
+     - 143.133
+   * - the top's own cells
+     - 2.871
+     - 2.871
+     - 7.475
+     - 7.475
+   * - of which clock tree
+     - 1.193
+     - 1.193
+     - 1.188
+     - 1.188
+
+In service the 2.2 partition saves 2.761 mW and the top 22.091 mW. Of the partition's saving,
+2.732 mW is the clock energy of the idle SRAM's view (1.345 pJ on each edge of ``clk``, with no
+condition on ``ce_in``), and 0.029 mW is the cells' and the tree's. That part holds only for a
+macro that also draws its clock energy while ``ce_in`` is low; a production macro that gates its
+own clock inside would save little of it, and its supply plan should then take the 2.1 figures
+less about 0.03 mW per partition. The static drop at traffic is 0.289% (VDD) and 0.284% (VSS)
+in the partition and 1.811% and 1.949% at the top, within the shares of 0.5% and 2.5%.
+
+The traffic-window figures of the released levels, for blocks already on a chip (run record
+*Power at sustained traffic*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - released figure (whole run)
+     - traffic window
+     - drop at traffic, VDD / VSS
+   * - 2.0 and 2.1 partition
+     - 17.418 mW
+     - 20.653 mW
+     - 0.391% / 0.360%
+   * - 2.0 and 2.1 top
+     - 143.019 mW
+     - 172.699 mW
+     - 2.091% / 2.250%
+   * - 3.0 partition (1.1 GHz)
+     - 18.595 mW
+     - 22.512 mW
+     - 0.296% / 0.290%
+   * - 3.0 top (1.1 GHz)
+     - 152.796 mW
+     - 188.314 mW
+     - 2.279% / 2.452%
+   * - 4.0 partition
+     - 17.458 mW
+     - 20.707 mW
+     - 0.273% / 0.286%
+   * - 4.0 top
+     - 143.443 mW
+     - 173.473 mW
+     - 1.571% / 1.632%
+
+Timing
+~~~~~~
+
+The 2.2 partition's mean register clock arrival is 88.4 ps at FF, 101.9 ps at TT and 127.6 ps at
+SS (2.0: 87.7, 101.5, 127.8 ps), inside the window that the routed top's budgets allow. Its
+SRAMs are clocked 21 to 29 ps ahead of it. Its views give the top +91.7 ps of setup at SS, on
+a partition's scan output to the top's ``scan_out`` port, and +4.1 ps of hold at FF; flat across
+both levels the block has +29.2 ps of setup at SS and +3.9 ps of hold at FF with the port skew.
 
 What was checked
 ----------------

@@ -9,7 +9,9 @@ sample order, so the block returns one predistorted sample per cycle, exactly 30
 its input. Weights are loaded over AXI4-Lite into the shadow banks of all partitions at once
 and swapped in by a frame-timer strobe. Release 3.0 is a 1.1 GHz speed grade of the same block,
 one sample per 909 ps cycle. Release 4.0 is a derivative with 32 weight sets in each bank,
-selected by a 5-bit PA state, on 256x256 SRAMs and new outlines for both levels.
+selected by a 5-bit PA state, on 256x256 SRAMs and new outlines for both levels. Release 2.2 is
+the 1.0 GHz part with each weight SRAM clocked only in the cycles that access it, which takes
+22 mW off the block at sustained traffic.
 
 ![the routed top of releases 2.1 and 3.0, the spares in use in red and the rerouted nets in yellow](runs/pictures/eco_top.png)
 
@@ -51,6 +53,30 @@ for 1.1 GHz, and release 4.0 is the 1.0 GHz part with 32 sets, with its own hand
 handoff-sets32`).
 
 ## Status
+
+**Release 2.2, SRAM clock gates, is built and both its configurations give SIGNOFF PASS in
+development runs; the clean run that releases it is pending (see below).** The 2.2 partition
+(variant `low_power`) is laid out from the 2.1 RTL with the patches in
+[eco/low_power](eco/low_power), in the outline, pins and spare plan of release 2.0 with an
+abstract equal to 2.0's byte for byte, and the routed 2.1 top is kept unchanged (DEF hash) and
+streamed with it. Power and drop are signed off over the traffic window of the workload, from
+the first valid sample in to the last sample out. At traffic the partition draws 17.892 mW
+against 20.653 mW for the 2.0 partition (2.761 mW less, target 2.4) and the top 150.608 mW
+against 172.699 mW for the 2.1 top (22.091 mW less, target 19), with drops of 0.289% / 0.284%
+and 1.811% / 1.949% (VDD / VSS). Of the saving, 2.732 mW per partition rests on the SRAM view's
+clock energy, which the view charges on every edge whether the macro is accessed or not, and
+0.029 mW is the cells' and the tree's (run records
+[2026-12-23-power-measure](runs/2026-12-23-power-measure.rst),
+[2026-12-23-low-power-layout](runs/2026-12-23-low-power-layout.rst)). The own checks of the 2.1
+top pass on the 2.2 top, with the gate activity check, which holds every SRAM clock edge to the
+accesses in four bench runs on the RTL and the final netlists, the four-state check of the gates
+after reset, the insertion window and the SRAM clock arrival check.
+
+**Every released power and drop figure is a whole-run average, and the whole run is 82% weight
+load.** At sustained traffic every released level draws 19% to 23% more than its released
+figure. Every traffic-window drop stays within its share; the 3.0 top reaches 2.452% on VSS
+against 2.5% (run record [2026-12-23-power-measure](runs/2026-12-23-power-measure.rst), table
+below).
 
 **Release 4.0, the 32-set derivative, is signed off: SIGNOFF PASS for its partition and its
 top.** One clean `make signoff` from a fresh clone (empty `build/`, empty `HOME`) at commit
@@ -110,7 +136,16 @@ signed off as it was.
 
 Still open, as the run records list them:
 
+- Release 2.2 is not released until one clean `make signoff` from a fresh clone gives SIGNOFF
+  PASS for both 2.2 configurations and every released configuration as released, and the
+  hand-offs of the earlier releases rebuild equal to theirs.
 - The 2.1 top's goal `cells_added` (above), the one row of [signoff/pending](signoff/pending).
+- The 2.2 saving rests almost whole on the SRAM view's clock energy (2.732 of 2.761 mW per
+  partition), which holds only for a macro that also draws that energy while `ce_in` is low
+  ([doc/integration.rst](doc/integration.rst), SRAM clock gates).
+- One control mutant of the 2.2 top that the sign-off sets aside by its rule, 96 (the
+  sequencer's slot history kept through a partition reset, released RTL), adds SRAM reads that
+  no output uses; the gate activity check counts them as accesses, so no check here catches it.
 - The derivative's workload run, which gives the activity for power, is the released case on
   sets 0 to 7, so the SRAM address bits 7:6 never toggle in it; its power is somewhat low.
 - Power and IR drop rest on the SRAM's typical-only view (estimates). The sign-off adds 4 mW to
@@ -128,7 +163,7 @@ Still open, as the run records list them:
   its final database (its record gave 41), over the 32 that its placement keeps. Slew and
   capacitance pass sign-off. The 3.0 partition keeps 32.
 - No test patterns are made here; the chip's patterns must be generated on the 2.1 netlist (the
-  4.0 netlist for the derivative).
+  4.0 netlist for the derivative, the 2.2 partition netlist with the 2.1 top for 2.2).
 - The ECO of the 2.0 top, which 2.1 and 3.0 keep, held only the single-bit partition inputs to
   their hold budgets, since it reads each list of ports only up to its first bracket. The budget
   checks of the 2.0, 2.1 and 3.0 tops passed, so no released top delivers an input early. The
@@ -144,14 +179,18 @@ item that release 2.0 left open.
 
 The RTL of release 1.0 is frozen (RTL freeze at commit `cf2a2c3`), releases 1.1 and 2.0 change
 the top's RTL only through [eco/result_reset](eco/result_reset), release 2.1 through
-[eco/count_saturate](eco/count_saturate) after those, and the other releases do not change it. 
+[eco/count_saturate](eco/count_saturate) after those, release 2.2 the partition's RTL through
+[eco/low_power](eco/low_power) after those, release 4.0 through
+[derivative/sets32](derivative/sets32), and release 3.0 does not change it.
 
 The table gives the targets of the requirements against the figures of the clean run at commit
 `7f7bf0f` (figures in `runs/signoff.csv`), timed with 25 ps of skew between the clock ports:
 the partition of release 2.0, which release 2.1 keeps, with release 1.3's figure in brackets,
 and the top of release 2.1, with release 2.0's figure in brackets, where the two are compared,
 release 3.0's partition and top at 1.1 GHz from the clean run at commit `76e6a73`, and the 4.0
-derivative's partition and top from the clean run at commit `1028d89`. The last column names the check that measured
+derivative's partition and top from the clean run at commit `1028d89`, and release 2.2's partition
+and top from their sign-off runs at commit `c3139af`, with the traffic-window figures of the
+released levels measured on their released databases (`make measure-power`). The last column names the check that measured
 each figure; the project's own checks are described in [doc/verification.rst](doc/verification.rst).
 Power and IR drop rest on the SRAM's typical-only view and are estimates.
 
@@ -161,36 +200,39 @@ The design is smaller than the requirements estimated. A partition synthesizes t
 unit is at full width, and the requirements forbid logic added to reach a size, so `LANES` stays
 at 24 and the planned sizes are 11,000 and 7,500 (*Fafe-DPD design plan*, Area and cell list).
 
-| target | required | partition (releases 2.0 and 2.1) | top (release 2.1) | speed grade (release 3.0) | 32-set derivative (release 4.0) | run |
-|---|---|---|---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | +34.1 ps (+32.6) | +110.9 ps (+110.9) | 1.1 GHz (909 ps): partition +23.2 ps, top +19.9 ps | 1.0 GHz: partition +35.2 ps, top +66.6 ps | signoff slack |
-| hold at FF (and SS, TT) | slack >= 0 | +8.3 ps (+9.2) | +4.1 ps (+4.0) | partition +10.3 ps, top +4.1 ps | partition +8.4 ps, top +6.4 ps | signoff slack |
-| skew between the `clk` and `axi_clk` ports | 25 ps either way (release 1.2) |  | timed in from the first placement; at fixed skews, up to 28.9 ps early and 40.9 ps late at FF (not measured) | timed in; at fixed skews at 1,818 ps, up to 28.9 ps early and 40.9 ps late at FF | timed in from the first placement; at fixed skews, up to 32.4 ps early and 38.7 ps late at FF | signoff slack, `make port-skew-figures-count-saturate` |
-| flat timing across both levels | slack >= 0 |  | setup +33.9 ps (SS), hold +3.9 ps (FF), with the port skew (+33.9, +3.9) | setup +19.6 ps (SS), hold +3.9 ps (FF), with the port skew | setup +35.0 ps (SS), hold +7.4 ps (FF), with the port skew | `scripts/flat_timing.tcl` |
-| partition input hold budgets | weights 30, samples 45, reset 75 ps (release 1.3) |  | delivered: 31.1, 53.9, 86.6 ps at FF (31.1, 53.9, 86.6) | delivered: 32.3, 55.7, 88.7 ps at FF; partition clock 1.4 ps earlier at FF (window -25 to +1.1 ps) | delivered: 38.0, 50.4, 93.1 ps at FF, counted from the derivative partition's own clock arrival (92.7 ps at FF) | `scripts/partition_arrival.tcl`, `scripts/arrival_table.py` |
-| clk to axi_clk skew at crossing registers | <= 30 ps (plan) |  | 24.4 ps (SS), 22.4 ps (FF) (24.4, 22.4) | 24.4 ps (SS), 22.4 ps (FF) | 21.5 ps (SS), 19.5 ps (FF) | `scripts/clock_skew.tcl` |
-| AXI clock | 500 MHz, divided from `clk` |  | met (in the setup figure) | 550 MHz, half of `clk` (the grade needs it so) | 500 MHz, met | signoff slack |
-| scan shift | 100 MHz, chains <= 1,000 flops | 3 chains of 648 to 649 | 4 chains of 346 to 569; all 28 shift | as 2.1; all 28 chains shift | partition 3 chains of 651, top 4 of 348 to 576; all 28 shift | signoff shift mode, `scripts/scan_shift` |
-| port budgets | din 400, dout 450, AXI 1,000, frame 500 ps | 600 ps own budget | met | absolute budgets kept; partition inputs 660 ps (scan 680 ps), outputs 600 ps | as 2.1; `frame_pa_state[4:0]` at 500 ps | signoff sdc, slack |
-| throughput | 1 GS/s |  | 1.0 GS/s | 1.1 GS/s (goal 1.1) | 1.0 GS/s; a bank loads in 12.8 us | bench `workload` |
-| latency | <= 44 cycles | 20 (pin to pin) | 30 | 30 | 30 | bench, every sample |
-| reset | a reset of one clock edge (release 1.1) |  | core and AXI resets of one edge taken | as 2.1 | as 2.1, and each reset alone in mid-traffic and mid-load with 32 sets | bench `short_reset`, four-state check |
-| outline | square / about 2:1 | 97.74 um square (9,553 um^2) | 491.3 x 211.7 um (2.32:1, 103,997 um^2) | 2.0 outline and pins, abstract byte for byte | partition 120.15 um square (14,436 um^2, goal 14,437); top 579.8 x 256.5 um (2.26:1, 148,718 um^2, goal 148,719) | signoff goals |
-| utilization | 53% at start | 53.0% start, 56.3% final |  | 53.4% start, 56.7% final | 52.9% start, 54.9% final | signoff placement |
-| routing layers | M1-M5 / M1-M7, M8-M9 power | M2-M5 signals, M5 pins | M2-M7 signals, M9 pins | as 2.0 | as 2.0 | signoff routing |
-| channels | <= 12 um |  | 11.988 um | as 2.1 | 11.610 um in the rows, 11.880 um between them | `scripts/check_layout.tcl` |
-| NE keep-out | 60 x 60 um, no cells, no M1-M7 |  | blockages in place, empty | as 2.1 | blockages in place, empty | `scripts/check_layout.tcl` |
-| static IR drop | 3% in all (0.5% + 2.5%) | 0.344% VDD, 0.339% VSS (0.395%, 0.382%) | 1.762% VDD, 1.897% VSS at the plan's bumps (1.762%, 1.897%) | partition 0.291% VDD, 0.275% VSS; top 1.881% VDD, 2.025% VSS (at 1.1 GHz) | partition 0.273% VDD, 0.269% VSS; top 1.323% VDD, 1.373% VSS at its own bumps | signoff ir (estimates) |
-| banned cells | 0 in every final netlist | 0 | 0 | 0, 0 | 0, 0 | `scripts/cell_count.py` |
-| SLVT share | <= 28% | 12.4% (15.0%) | 9.2% (9.2%) | partition 16.1%, top 9.2% | partition 15.2%, top 8.4% | `scripts/cell_count.py` |
-| DRC, LVS | no error beyond a stock block's | pass | pass | pass, pass | pass, pass | signoff drc, lvs |
-| coverage, mutants | 90% lines and branches | 100%, 100%; mutants all caught | 99.6%, 99.5%; one reasoned survivor | as 2.1 (same RTL and bench) | partition 100%, 100%, all mutants caught; top 99.6%, 99.5%, one reasoned survivor | signoff |
-| spare cells (release 2.0) | planned mix, count and reach, restricted list | 239 in 16 groups, reach 29.3 um (32) and 13.7 um to a flop (20) | 177 in 12 groups; 5 in use from 2.1, 172 left, reach 44.8 um (55) and 37.9 um to a flop (45), as in 2.0 | partition 240 in 16 groups, reach 29.1 um and 12.4 um to a flop; top as 2.1 | partition 355 in 24 groups, reach 24.8 um and 11.4 um to a flop; top 289 in 20 groups, reach 52.4 um and 36.0 um to a flop | `scripts/spare_check.tcl` |
-| partition hold buffers behind input pins | at most 22, predicted (release 1.3) | 9 (9) |  | 14 | not counted | `scripts/hold_buffers.tcl` |
-| crossing hold buffers (release 2.0) | report against release 1.2 |  | 561 (570: 142 and the port_skew ECO's 428) | as 2.1 | not counted | `scripts/hold_crossing.tcl` |
-| cells, cell area | goals predicted before the first sign-off run | 12,012 (goal 12,020), 1,775.2 um^2 (1,785); 11,773 and 1,749.2 um^2 without spares (11,741, 1,754.2) | 13,728, goal 13,728 (13,728); 13,551 without spares | partition 12,244 (goal 12,300), 1,837.2 um^2 (1,845); top 13,728 (goal 13,728) | partition 12,163 (goal 12,180), 1,785.1 um^2 (1,795); top 14,474 (goal 14,540), 1,874.7 um^2 (1,890) | signoff goals |
-| power on the workload | goals predicted before the first sign-off run | 17.418 mW (17.54; 17.480) | 143.02 mW with the partitions (goal 143.1; 143.02) | at 1.1 GHz: partition 18.595 mW (goal 18.6), top 152.8 mW (goal 153.0) | partition 17.458 mW (goal 17.9), top 143.44 mW (goal 147.0) | signoff power (estimate) |
-| metal-only change (release 2.1) | no cell added, removed, moved or resized; base layers equal |  | none added, removed, moved or resized (`cells_added` reads 1, tool row); 11 nets rerouted (goal 11); M2 to M5 and V1 to V4 differ, no base layer | top unchanged from 2.1 (DEF hash) | not applicable (laid out anew) | signoff frozen and goals, `scripts/mask_layers.py` |
+| target | required | partition (releases 2.0 and 2.1) | top (release 2.1) | speed grade (release 3.0) | 32-set derivative (release 4.0) | SRAM clock gates (release 2.2) | run |
+|---|---|---|---|---|---|---|---|
+| core clock, setup at SS with OCV | 1.0 GHz, slack >= 0 | +34.1 ps (+32.6) | +110.9 ps (+110.9) | 1.1 GHz (909 ps): partition +23.2 ps, top +19.9 ps | 1.0 GHz: partition +35.2 ps, top +66.6 ps | 1.0 GHz: partition +29.8 ps, top +91.7 ps | signoff slack |
+| hold at FF (and SS, TT) | slack >= 0 | +8.3 ps (+9.2) | +4.1 ps (+4.0) | partition +10.3 ps, top +4.1 ps | partition +8.4 ps, top +6.4 ps | partition +8.5 ps, top +4.1 ps | signoff slack |
+| skew between the `clk` and `axi_clk` ports | 25 ps either way (release 1.2) |  | timed in from the first placement; at fixed skews, up to 28.9 ps early and 40.9 ps late at FF (not measured) | timed in; at fixed skews at 1,818 ps, up to 28.9 ps early and 40.9 ps late at FF | timed in from the first placement; at fixed skews, up to 32.4 ps early and 38.7 ps late at FF | timed in; at fixed skews, up to 28.9 ps early and 40.9 ps late at FF | signoff slack, `make port-skew-figures-count-saturate` |
+| flat timing across both levels | slack >= 0 |  | setup +33.9 ps (SS), hold +3.9 ps (FF), with the port skew (+33.9, +3.9) | setup +19.6 ps (SS), hold +3.9 ps (FF), with the port skew | setup +35.0 ps (SS), hold +7.4 ps (FF), with the port skew | setup +29.2 ps (SS), hold +3.9 ps (FF), with the port skew | `scripts/flat_timing.tcl` |
+| partition input hold budgets | weights 30, samples 45, reset 75 ps (release 1.3) |  | delivered: 31.1, 53.9, 86.6 ps at FF (31.1, 53.9, 86.6) | delivered: 32.3, 55.7, 88.7 ps at FF; partition clock 1.4 ps earlier at FF (window -25 to +1.1 ps) | delivered: 38.0, 50.4, 93.1 ps at FF, counted from the derivative partition's own clock arrival (92.7 ps at FF) | delivered: 30.6, 53.2, 86.6 ps at FF, counted from the 2.2 partition's own mean (88.4 ps at FF, window -12.7 to +1.1 ps) | `scripts/partition_arrival.tcl`, `scripts/arrival_table.py` |
+| clk to axi_clk skew at crossing registers | <= 30 ps (plan) |  | 24.4 ps (SS), 22.4 ps (FF) (24.4, 22.4) | 24.4 ps (SS), 22.4 ps (FF) | 21.5 ps (SS), 19.5 ps (FF) | 24.4 ps (SS), 22.4 ps (FF) | `scripts/clock_skew.tcl` |
+| AXI clock | 500 MHz, divided from `clk` |  | met (in the setup figure) | 550 MHz, half of `clk` (the grade needs it so) | 500 MHz, met | 500 MHz, met | signoff slack |
+| scan shift | 100 MHz, chains <= 1,000 flops | 3 chains of 648 to 649 | 4 chains of 346 to 569; all 28 shift | as 2.1; all 28 chains shift | partition 3 chains of 651, top 4 of 348 to 576; all 28 shift | partition 3 chains of 648 to 649; all 28 shift | signoff shift mode, `scripts/scan_shift` |
+| port budgets | din 400, dout 450, AXI 1,000, frame 500 ps | 600 ps own budget | met | absolute budgets kept; partition inputs 660 ps (scan 680 ps), outputs 600 ps | as 2.1; `frame_pa_state[4:0]` at 500 ps | as 2.1 | signoff sdc, slack |
+| throughput | 1 GS/s |  | 1.0 GS/s | 1.1 GS/s (goal 1.1) | 1.0 GS/s; a bank loads in 12.8 us | 1.0 GS/s | bench `workload` |
+| latency | <= 44 cycles | 20 (pin to pin) | 30 | 30 | 30 | 30 | bench, every sample |
+| reset | a reset of one clock edge (release 1.1) |  | core and AXI resets of one edge taken | as 2.1 | as 2.1, and each reset alone in mid-traffic and mid-load with 32 sets | as 2.1; every SRAM gate enable and gated clock at 0 or 1 after reset | bench `short_reset`, four-state check |
+| outline | square / about 2:1 | 97.74 um square (9,553 um^2) | 491.3 x 211.7 um (2.32:1, 103,997 um^2) | 2.0 outline and pins, abstract byte for byte | partition 120.15 um square (14,436 um^2, goal 14,437); top 579.8 x 256.5 um (2.26:1, 148,718 um^2, goal 148,719) | 2.0 outline and pins, abstract byte for byte | signoff goals |
+| utilization | 53% at start | 53.0% start, 56.3% final |  | 53.4% start, 56.7% final | 52.9% start, 54.9% final | 53.0% start, 56.2% final | signoff placement |
+| routing layers | M1-M5 / M1-M7, M8-M9 power | M2-M5 signals, M5 pins | M2-M7 signals, M9 pins | as 2.0 | as 2.0 | as 2.0 | signoff routing |
+| channels | <= 12 um |  | 11.988 um | as 2.1 | 11.610 um in the rows, 11.880 um between them | as 2.1 | `scripts/check_layout.tcl` |
+| NE keep-out | 60 x 60 um, no cells, no M1-M7 |  | blockages in place, empty | as 2.1 | blockages in place, empty | as 2.1 | `scripts/check_layout.tcl` |
+| static IR drop | 3% in all (0.5% + 2.5%) | 0.344% VDD, 0.339% VSS (0.395%, 0.382%) | 1.762% VDD, 1.897% VSS at the plan's bumps (1.762%, 1.897%) | partition 0.291% VDD, 0.275% VSS; top 1.881% VDD, 2.025% VSS (at 1.1 GHz) | partition 0.273% VDD, 0.269% VSS; top 1.323% VDD, 1.373% VSS at its own bumps | at traffic: partition 0.289% VDD, 0.284% VSS; top 1.811% VDD, 1.949% VSS | signoff ir (estimates) |
+| banned cells | 0 in every final netlist | 0 | 0 | 0, 0 | 0, 0 | 0, 0 | `scripts/cell_count.py` |
+| SLVT share | <= 28% | 12.4% (15.0%) | 9.2% (9.2%) | partition 16.1%, top 9.2% | partition 15.2%, top 8.4% | partition 14.3%, top 9.2% | `scripts/cell_count.py` |
+| DRC, LVS | no error beyond a stock block's | pass | pass | pass, pass | pass, pass | pass, pass | signoff drc, lvs |
+| coverage, mutants | 90% lines and branches | 100%, 100%; mutants all caught | 99.6%, 99.5%; one reasoned survivor | as 2.1 (same RTL and bench) | partition 100%, 100%, all mutants caught; top 99.6%, 99.5%, one reasoned survivor | partition 100%, 100%, all mutants caught; top 99.6%, 99.5%, one reasoned survivor, two set aside | signoff |
+| spare cells (release 2.0) | planned mix, count and reach, restricted list | 239 in 16 groups, reach 29.3 um (32) and 13.7 um to a flop (20) | 177 in 12 groups; 5 in use from 2.1, 172 left, reach 44.8 um (55) and 37.9 um to a flop (45), as in 2.0 | partition 240 in 16 groups, reach 29.1 um and 12.4 um to a flop; top as 2.1 | partition 355 in 24 groups, reach 24.8 um and 11.4 um to a flop; top 289 in 20 groups, reach 52.4 um and 36.0 um to a flop | partition 240 in 16 groups, reach 28.8 um and 13.6 um to a flop; top as 2.1 | `scripts/spare_check.tcl` |
+| partition hold buffers behind input pins | at most 22, predicted (release 1.3) | 9 (9) |  | 14 | not counted | 5 | `scripts/hold_buffers.tcl` |
+| crossing hold buffers (release 2.0) | report against release 1.2 |  | 561 (570: 142 and the port_skew ECO's 428) | as 2.1 | not counted | as 2.1 | `scripts/hold_crossing.tcl` |
+| cells, cell area | goals predicted before the first sign-off run | 12,012 (goal 12,020), 1,775.2 um^2 (1,785); 11,773 and 1,749.2 um^2 without spares (11,741, 1,754.2) | 13,728, goal 13,728 (13,728); 13,551 without spares | partition 12,244 (goal 12,300), 1,837.2 um^2 (1,845); top 13,728 (goal 13,728) | partition 12,163 (goal 12,180), 1,785.1 um^2 (1,795); top 14,474 (goal 14,540), 1,874.7 um^2 (1,890) | partition 12,205 (goal 12,220), 1,796.4 um^2 (1,806); top 13,728 (goal 13,728) | signoff goals |
+| power on the workload | goals predicted before the first sign-off run | 17.418 mW (17.54; 17.480) | 143.02 mW with the partitions (goal 143.1; 143.02) | at 1.1 GHz: partition 18.595 mW (goal 18.6), top 152.8 mW (goal 153.0) | partition 17.458 mW (goal 17.9), top 143.44 mW (goal 147.0) | over the traffic window: partition 17.892 mW (goal 18.1), top 150.608 mW (goal 152.5) | signoff power (estimate) |
+| power at sustained traffic (traffic window of the workload, release 2.2) | goals of 2.2; the released figures measured | 20.653 mW (whole run 17.418) | 172.699 mW (whole run 143.019) | partition 22.512 mW (18.595), top 188.314 mW (152.796) | partition 20.707 mW (17.458), top 173.473 mW (143.443) | partition 17.892 mW, top 150.608 mW | `make measure-power`, signoff power (estimates) |
+| static IR drop at sustained traffic, VDD / VSS | 0.5% partition, 2.5% top | 0.391% / 0.360% | 2.091% / 2.250% | partition 0.296% / 0.290%, top 2.279% / 2.452% | partition 0.273% / 0.286%, top 1.571% / 1.632% | partition 0.289% / 0.284%, top 1.811% / 1.949% | `make measure-power`, signoff ir (estimates) |
+| power saving at sustained traffic (release 2.2) | partition 2.4 mW, top 19 mW below 2.0 and 2.1 |  |  |  |  | partition 2.761 mW (2.732 of it the SRAM view's clock), top 22.091 mW | signoff power (estimates) |
+| metal-only change (release 2.1) | no cell added, removed, moved or resized; base layers equal |  | none added, removed, moved or resized (`cells_added` reads 1, tool row); 11 nets rerouted (goal 11); M2 to M5 and V1 to V4 differ, no base layer | top unchanged from 2.1 (DEF hash) | not applicable (laid out anew) | top unchanged from 2.1 (DEF hash) | signoff frozen and goals, `scripts/mask_layers.py` |
 
 ## Using it
 
@@ -205,7 +247,7 @@ verdict is the project's sign-off.
 | `make ci` | the test command that CI runs (below) |
 | `make place-partition`, `make place-top` | each level from RTL through placement, into `build/` |
 | `make backend-partition` | partition clock tree, routing, fill, GDS and timing views |
-| `make signoff` | both levels from a clean checkout to GDS, the partitions of releases 1.3, 2.0 and 3.0, the two ECOs on the routed 1.0 and 1.1 tops, the top of release 2.0 and its metal-only ECO of release 2.1, the 3.0 top, both levels of the 4.0 derivative, the sign-off command on the five partitions and the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 3.0 and 4.0 tops, and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, the partitions of releases 1.3, 2.0, 2.2 and 3.0, the two ECOs on the routed 1.0 and 1.1 tops, the top of release 2.0 and its metal-only ECO of release 2.1, the 2.2 and 3.0 tops, both levels of the 4.0 derivative, the sign-off command on the six partitions and the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 2.2, 3.0 and 4.0 tops, and the project's own checks |
 | `make eco-result-reset` | the ECO of release 1.1 on the routed 1.0 top (after the 1.0 top is built), into `build/eco/result_reset/` |
 | `make eco-port-skew` | the ECO of release 1.2 on the routed 1.1 top (after the 1.1 top's sign-off), into `build/eco/port_skew/` |
 | `make measure-port-skew`, `make port-skew-figures` | the 1.1 top timed with the port skew, and the crossing slack of the 1.2 top with `axi_clk` 25 ps early, on time and late |
@@ -234,14 +276,21 @@ verdict is the project's sign-off.
 | `make own-checks-sets32`, `make check-sets32-checks`, `make check-sets32-wrap` | the own checks of the 4.0 top and partition, and their bad inputs (after the 4.0 sign-off runs) |
 | `make handoff-sets32` | the release 4.0 hand-off, as that of 3.0, in `build/handoff-sets32/` (after `make signoff`) |
 | `make sram-paths-sets32`, `make runs-pictures-sets32` | the SRAM paths at placement of the kept floorplan and the trial, and the derivative's placement pictures into `runs/pictures/` |
+| `make partition-low-power`, `make top-low-power` | the partition of release 2.2 (variant `low_power`) from the patched RTL, into `build/dpd_partition_low_power/`, and the 2.2 top, the routed 2.1 top by hash with it, into `build/low_power/top/` |
+| `make own-checks-low-power`, `make check-low-power-checks` | the own checks of the 2.2 top and partition with the insertion window and the SRAM clock arrival check, and their bad inputs (after the 2.2 sign-off runs) |
+| `make gate-activity`, `make gate-activity-netlists`, `make check-gate-activity-checks` | every SRAM clock edge against the accesses in four bench runs, on the patched RTL and on the final netlists, and the 13 bad inputs |
+| `make measure-power`, `make measure-power-low-power` | power and drop of every released level, and of 2.2, over the traffic and load windows of the workload, with tables by group and unit (after `make signoff`) |
+| `make paths-low-power` | endpoints by class, setup at SS and hold at FF, TT and SS, on the 2.0 partition and 2.1 top and on the 2.2 levels (after `make signoff`) |
+| `make handoff-2.2` | the release 2.2 hand-off, as that of 3.0 at 1.0 GHz with the released constraints, in `build/handoff-2.2/` (after `make signoff`) |
+| `make runs-pictures-low-power` | placement picture of the 2.2 partition with its spares, into `runs/pictures/` |
 | `make bump-sources` | the bump array of the top's IR analysis, written from the final grid into `signoff/dpd_top.bumps.toml` |
 
 `make ci` runs the model's self-checks, checks that the committed cases are the generator's
 output, checks the restricted cell list, runs `signoff run --only
 lock,design,bench,coverage,mutants` on both levels and on the patched copy of release 1.1 after
-checking that its patches apply to the frozen files exactly, takes the partition of release 3.0
+checking that its patches apply to the frozen files exactly, takes the partition of release 2.2
 (spares included) through global placement with its timing and layout checks and proves the
-placed netlist equal to the RTL, takes the top through placement on early partition views, and
+placed netlist equal to its RTL, takes the top through placement on early partition views, and
 runs `signoff run --early` on both levels. Releases 1.2, 1.3 and 2.0 have the function of
 release 1.1 (the same patched RTL and bench, and the partition's own RTL and bench), so CI runs
 no second function check for them, only `signoff run --only lock,design` under their
@@ -251,13 +300,21 @@ configurations (the 1.2 top, the 1.3 and 2.0 partitions and the 1.3 and 2.0 tops
 `ignored_count` and the 2.1 reads of the released cases on the 2.1 patched RTL. Release 3.0 has
 the function of 2.1 at 909 ps, so CI runs `signoff run --only lock,design,bench` under the 3.0
 top's configuration, whose design description gives the bench 909 ps and the throughput figure
-of 1.1 GS/s, and `--only lock,design` under the 3.0 partition's. The 3.0 partition takes its
-pins from the 2.0 partition's final DEF, so CI builds that partition to its final database
-first. Release 4.0 changes the function, so CI applies its patches after those of 2.1, runs
-`signoff run --only lock,design,bench,coverage,mutants` under both derivative configurations,
-checks that a model with the 64-word address wrap fails the derivative's `workload` (`make
-check-sets32-wrap`), and takes the derivative's partition through global placement with its
-timing and layout checks, its equivalence proof against the patched RTL and `signoff run
---early`. CI took 1,003 s (17 minutes) on this machine at commit `1028d89`, beside another run.
+of 1.1 GS/s, and `--only lock,design` under the 3.0 partition's. Release 4.0 changes the
+function, so CI applies its patches after those of 2.1, runs `signoff run --only
+lock,design,bench,coverage,mutants` under both derivative configurations and checks that a
+model with the 64-word address wrap fails the derivative's `workload` (`make
+check-sets32-wrap`). Release 2.2 changes the partition's function, so CI applies its patches after those
+of 2.1, runs `signoff run --only lock,design,bench,coverage,mutants` under the 2.2 partition's
+configuration and `--only lock,design,bench` under the 2.2 top's (the top's coverage and
+mutants run in `make signoff`), the gate activity check on the patched RTL with its bad inputs,
+the four-state check with the gates' harness, the bad inputs of the SRAM clock check and of the
+window scripts, and takes the 2.2 partition through global placement with its timing and layout
+checks, its equivalence proof against the patched RTL and `signoff run --early`. The 2.2
+partition takes its pins from the 2.0 partition's final DEF, so CI builds that partition to its
+final database first. To stay near 20
+minutes CI takes only the latest partition variant through placement, so the 3.0 and 4.0
+partitions' flows are no longer in CI; their function checks are, and `make signoff` lays both
+out. CI took 1,003 s (17 minutes) on this machine at commit `1028d89`, beside another run.
 The ECOs and the 2.0, 2.1, 3.0 and 4.0 tops need the routed 1.0 top, which CI does not build, so
 CI runs no early check on them.

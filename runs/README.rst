@@ -417,3 +417,23 @@ a run, named by date and subject.
      - 0
      - 0
      - 14,474 / 1,874.7 (4.0 top), 12,163 / 1,785.1 (4.0 partition)
+   * - `2026-12-23-power-measure <2026-12-23-power-measure.rst>`_
+     - released 2.0 and 3.0 partitions, 4.0 partition, 2.0, 2.1, 3.0 and 4.0 tops
+     - power and drop over the traffic and load windows of the workload on the released
+       databases; every drop within its share, the 3.0 top at 2.452% (VSS) at traffic
+     -
+     -
+     -
+     -
+     -
+     - as released
+   * - `2026-12-23-low-power-layout <2026-12-23-low-power-layout.rst>`_
+     - partition of release 2.2 (``low_power``) and the routed 2.1 top with it
+     - GDS, sign-off runs: SIGNOFF PASS for both; own checks pass; 17.892 and 150.608 mW at
+       traffic
+     - +29.8 (partition), +91.7 (top), +29.2 (flat)
+     - 0
+     - +8.5 (partition), +4.1 (top), +3.9 (flat)
+     - 0
+     - 0
+     - 12,205 / 1,796.4 (partition)

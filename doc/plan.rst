@@ -1489,7 +1489,10 @@ keeps the ports, pins, pin order and outline of the 2.0 partition, and its abstr
 the 2.0 partition's byte for byte. Three chains of about 650 flops, scan enable nets of at most
 32 loads and at most 28% SLVT hold as in release 2.0. The routed 2.1 top is taken unchanged,
 checked by the hash of its DEF, streamed with the new partition and timed with its views, with
-the port skew of 25 ps either way. Should the new views break a top path, or the top's drop at
+the port skew of 25 ps either way. The sign-off's frozen table of the top cannot start from the
+2.1 top itself, since the command refuses a start that is the final layout ("frozen.start is
+the final layout itself"), so it compares with the 2.0 top that the 2.1 ECO started from, as
+release 3.0 does, and make holds the 2.1 top to its hash. Should the new views break a top path, or the top's drop at
 traffic exceed 2.5%, the fix goes into this plan first and the top then changes only by a
 scripted ECO with its own goals and frozen table.
 

@@ -328,6 +328,8 @@ Integration
   arm, and wait for a strobe before ``dout_valid`` rises.
 - A word committed in the first cycles after a core reset ends still reaches every partition,
   because the partitions leave reset before the weight bus can carry it.
+- Release 2.2 changes nothing at the ports, the partition pins or the register map. Its SRAM
+  clock gates are seen only in power.
 
 32-set derivative
 -----------------

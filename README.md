@@ -294,27 +294,27 @@ placed netlist equal to its RTL, takes the top through placement on early partit
 runs `signoff run --early` on both levels. Releases 1.2, 1.3 and 2.0 have the function of
 release 1.1 (the same patched RTL and bench, and the partition's own RTL and bench), so CI runs
 no second function check for them, only `signoff run --only lock,design` under their
-configurations (the 1.2 top, the 1.3 and 2.0 partitions and the 1.3 and 2.0 tops). Release
-2.1 changes the function, so CI applies its patches after the 1.1 patches and runs `signoff run
+configurations (the 1.2 top, the 1.3 and 2.0 partitions and the 1.3 and 2.0 tops). Release 2.1
+changes the function, so CI applies its patches after the 1.1 patches and runs `signoff run
 --only lock,design,bench` under the 2.1 configuration, whose bench takes the case
 `ignored_count` and the 2.1 reads of the released cases on the 2.1 patched RTL. Release 3.0 has
 the function of 2.1 at 909 ps, so CI runs `signoff run --only lock,design,bench` under the 3.0
 top's configuration, whose design description gives the bench 909 ps and the throughput figure
 of 1.1 GS/s, and `--only lock,design` under the 3.0 partition's. Release 4.0 changes the
 function, so CI applies its patches after those of 2.1, runs `signoff run --only
-lock,design,bench,coverage,mutants` under both derivative configurations and checks that a
-model with the 64-word address wrap fails the derivative's `workload` (`make
-check-sets32-wrap`). Release 2.2 changes the partition's function, so CI applies its patches after those
-of 2.1, runs `signoff run --only lock,design,bench,coverage,mutants` under the 2.2 partition's
-configuration and `--only lock,design,bench` under the 2.2 top's (the top's coverage and
-mutants run in `make signoff`), the gate activity check on the patched RTL with its bad inputs,
-the four-state check with the gates' harness, the bad inputs of the SRAM clock check and of the
-window scripts, and takes the 2.2 partition through global placement with its timing and layout
-checks, its equivalence proof against the patched RTL and `signoff run --early`. The 2.2
-partition takes its pins from the 2.0 partition's final DEF, so CI builds that partition to its
-final database first. To stay near 20
-minutes CI takes only the latest partition variant through placement, so the 3.0 and 4.0
-partitions' flows are no longer in CI; their function checks are, and `make signoff` lays both
-out. CI took 1,003 s (17 minutes) on this machine at commit `1028d89`, beside another run.
+lock,design,bench,coverage,mutants` under both derivative configurations and checks that a model
+with the 64-word address wrap fails the derivative's `workload` (`make check-sets32-wrap`).
+Release 2.2 changes the partition's function, so CI applies its patches after those of 2.1, runs
+`signoff run --only lock,design,bench,coverage,mutants` under the 2.2 partition's configuration
+and `--only lock,design,bench` under the 2.2 top's (the top's coverage and mutants run in `make
+signoff`), the gate activity check on the patched RTL with its bad inputs, the four-state check
+with the gates' harness, the bad inputs of the SRAM clock check and of the window scripts, and
+takes the 2.2 partition through global placement with its timing and layout checks, its
+equivalence proof against the patched RTL and `signoff run --early`. The 2.2 partition takes its
+pins from the 2.0 partition's final DEF, so CI builds that partition to its final database
+first. To stay near 20 minutes CI takes only the latest partition variant through placement, so
+the 3.0 and 4.0 partitions' flows are no longer in CI; their function checks are, and `make
+signoff` lays both out. CI took 1,003 s (17 minutes) on this machine at commit `1028d89`, beside
+another run.
 The ECOs and the 2.0, 2.1, 3.0 and 4.0 tops need the routed 1.0 top, which CI does not build, so
 CI runs no early check on them.

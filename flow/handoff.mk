@@ -527,3 +527,42 @@ $(TOP)/images/route.png: $(TOP)/final.odb scripts/layout_picture.tcl
 	$(call logged,QT_QPA_PLATFORM=offscreen PARTITION_VIEWS=$(VIEWS) PICTURE_SETUP=flow/top/setup.tcl PICTURE_DEF=$(TOP)/final.def \
 	  PICTURE_WIDTH=560 PICTURE_PNG=$@ openroad -exit -no_init -no_splash -threads 1 scripts/layout_picture.tcl,$(TOP)/logs/picture.log)
 	@size=$$(stat -c %s $@); test $$size -lt 200000 || { echo "picture: $@ has $$size bytes"; rm $@; exit 1; }
+
+# HAND-OFF HASHES
+# runs/handoff.sha256 lists every file of each release's hand-off as built at a release commit
+# (written by scripts/handoff_hashes.py, SPEF without its *DATE line). After the hand-off
+# targets, each folder that it names must equal it, so that a clean run shows the earlier
+# releases' views unchanged without a second clean run at an older commit.
+HANDOFF_HASHES := runs/handoff.sha256
+HASH_CASE := tests/cases/handoff_hashes
+HASH_BAD := $(CHECKS)/handoff_hashes
+HASH_SPEF := $(HASH_BAD)/root/handoff-x/dpd_top/dpd_top_SS.spef
+HASH_NETLIST := $(HASH_BAD)/root/handoff-x/dpd_top/dpd_top.v
+.PHONY: check-handoff-hashes check-handoff-hashes-checks
+
+check-handoff-hashes:
+	$(PYTHON) scripts/handoff_hashes.py check $(HANDOFF_HASHES) --root build $(addprefix --only ,$(HANDOFF_HASH_FOLDERS))
+
+# A list written from a small hand-off passes, also after the SPEF's date alone changed; a
+# changed, missing or extra file, a missing folder and a line that is no hash each fail.
+check-handoff-hashes-checks:
+	@rm -rf $(HASH_BAD) && mkdir -p $(HASH_BAD)/root && cp -r $(HASH_CASE)/handoff-x $(HASH_BAD)/root/
+	@$(PYTHON) scripts/handoff_hashes.py write --root $(HASH_BAD)/root --out $(HASH_BAD)/list.sha256 handoff-x
+	@sed -i 's/^\*DATE .*/*DATE "Thu Dec 24 09:00:00 2026"/' $(HASH_SPEF)
+	@$(PYTHON) scripts/handoff_hashes.py check $(HASH_BAD)/list.sha256 --root $(HASH_BAD)/root
+	@cp $(HASH_NETLIST) $(HASH_BAD)/netlist.v && echo '// changed' >> $(HASH_NETLIST)
+	$(call expect_failure,$(PYTHON) scripts/handoff_hashes.py check $(HASH_BAD)/list.sha256 --root $(HASH_BAD)/root,\
+	  handoff_hashes_changed, differs handoff-x/dpd_top/dpd_top.v,1)
+	@rm $(HASH_NETLIST)
+	$(call expect_failure,$(PYTHON) scripts/handoff_hashes.py check $(HASH_BAD)/list.sha256 --root $(HASH_BAD)/root,\
+	  handoff_hashes_missing, missing handoff-x/dpd_top/dpd_top.v,1)
+	@cp $(HASH_BAD)/netlist.v $(HASH_NETLIST) && echo 'library (x) { }' > $(HASH_BAD)/root/handoff-x/dpd_top/extra.lib
+	$(call expect_failure,$(PYTHON) scripts/handoff_hashes.py check $(HASH_BAD)/list.sha256 --root $(HASH_BAD)/root,\
+	  handoff_hashes_extra, not listed handoff-x/dpd_top/extra.lib,1)
+	@rm $(HASH_BAD)/root/handoff-x/dpd_top/extra.lib
+	$(call expect_failure,$(PYTHON) scripts/handoff_hashes.py check $(HASH_BAD)/list.sha256 --root $(HASH_BAD)/root --only handoff-y,\
+	  handoff_hashes_folder,^handoff_hashes FAIL handoff-y: not in,1)
+	@cp $(HASH_BAD)/list.sha256 $(HASH_BAD)/garbled.sha256 && echo 'dpd_top.v 1234' >> $(HASH_BAD)/garbled.sha256
+	$(call expect_failure,$(PYTHON) scripts/handoff_hashes.py check $(HASH_BAD)/garbled.sha256 --root $(HASH_BAD)/root,\
+	  handoff_hashes_garbled,^handoff_hashes FAIL .*line 5: not,1)
+	@echo "check-handoff-hashes-checks: the list held after a date change and failed on each bad input"

@@ -1,0 +1,3 @@
+module dpd_top (input clk, output q);
+  assign q = clk;
+endmodule

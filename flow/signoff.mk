@@ -9,9 +9,20 @@ SIM_MODELS := sim/ICGx1_ASAP7_75t_R.v sim/fakeram7_64x256.v
 # SIGN-OFF
 # The top is rebuilt on the final partition views. Only a SIGNOFF PASS verdict counts, and a
 # failing step does not stop the later ones, so that one run reports all of them.
-# Each run writes its figures to the record (runs/signoff.csv), which is committed with the
-# run's record.
-SIGNOFF_ARGS ?= --record
+# The sign-off runs go in two waves, each with SIGNOFF_JOBS runs side by side on THREADS cores
+# each: the partitions, whose reports the tops read, and then the tops. The port-skew ECO starts
+# from the result-reset top's sign-off run, so that top's run comes first and the ECO is made
+# inside the port-skew top's rule. Runs side by side do not write runs/signoff.csv, so the
+# record check compares each run's figures with the committed ones. SIGNOFF_JOBS=1
+# SIGNOFF_ARGS=--record runs them one at a time and writes their figures instead.
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 2
+SIGNOFF_PARTITIONS := dpd_partition dpd_partition_hold_budget dpd_partition_spares dpd_partition_speed_grade \
+  dpd_partition_sets32 dpd_partition_low_power
+SIGNOFF_TOPS := dpd_top dpd_top_result_reset dpd_top_port_skew dpd_top_hold_budget dpd_top_spares \
+  dpd_top_count_saturate dpd_top_speed_grade dpd_top_sets32 dpd_top_low_power
+VERDICTS := $(CHECKS)/verdicts
+verdict_files = $(foreach level,$(1),$(VERDICTS)/$(level).txt)
 
 signoff:
 	$(MAKE) $(PART)/final.gds views-partition
@@ -27,22 +38,14 @@ signoff:
 	$(MAKE) top-sets32 equivalence-sets32 equivalence-partition-sets32
 	$(MAKE) partition-low-power
 	$(MAKE) top-low-power equivalence-low-power equivalence-partition-low-power
-	@mkdir -p $(CHECKS)/logs; failed=; \
-	for level in dpd_partition dpd_partition_hold_budget dpd_partition_spares dpd_top dpd_top_result_reset; do \
-	  $(call signoff_level,$$level); \
-	done; \
-	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(PORT_BUILD)/final.gds equivalence-port-skew || failed="$$failed port-skew-eco"; \
-	$(call signoff_level,dpd_top_port_skew); \
+	@rm -rf $(VERDICTS); mkdir -p $(VERDICTS) $(CHECKS)/logs; failed=; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) $(call verdict_files,$(SIGNOFF_PARTITIONS)) || failed="$$failed partitions"; \
 	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(BUDGET_BUILD)/final.gds || failed="$$failed hold-budget-gds"; \
-	$(call signoff_level,dpd_top_hold_budget); \
-	$(call signoff_level,dpd_top_spares); \
-	$(call signoff_level,dpd_top_count_saturate); \
-	$(call signoff_level,dpd_partition_speed_grade); \
-	$(call signoff_level,dpd_top_speed_grade); \
-	$(call signoff_level,dpd_partition_sets32); \
-	$(call signoff_level,dpd_top_sets32); \
-	$(call signoff_level,dpd_partition_low_power); \
-	$(call signoff_level,dpd_top_low_power); \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) $(call verdict_files,$(SIGNOFF_TOPS)) || failed="$$failed tops"; \
+	for level in $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS); do \
+	  if [ -f $(VERDICTS)/$$level.txt ]; then cat $(VERDICTS)/$$level.txt; else echo "signoff: $$level did not run"; fi; \
+	  grep -q '^SIGNOFF PASS' $(VERDICTS)/$$level.txt 2>/dev/null || failed="$$failed $$level"; \
+	done; \
 	$(MAKE) -k check-own-checks own-checks || failed="$$failed own-checks"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-eco-checks own-checks-result-reset || failed="$$failed own-checks-result-reset"; \
 	$(MAKE) -k PARTITION_VIEWS=$(VIEWS) check-port-skew-checks own-checks-port-skew || failed="$$failed own-checks-port-skew"; \
@@ -60,11 +63,25 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the 1.0, 1.3, 2.0, 2.2, 3.0 and 4.0 partitions, the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 2.2, 3.0 and 4.0 tops and the own checks passed"
 
-# One sign-off run, inside the shell loop above, which gathers the levels that did not pass.
-signoff_level = echo "signoff: $(1), log in $(CHECKS)/logs/signoff_$(1).log"; \
-  signoff run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_ARGS) > $(CHECKS)/logs/signoff_$(1).log 2>&1; \
-  tail -n 40 $(CHECKS)/logs/signoff_$(1).log; \
-  tail -n 1 $(CHECKS)/logs/signoff_$(1).log | grep -q '^SIGNOFF PASS' || failed="$$failed $(1)"
+# One sign-off run. Its verdict line goes into $(VERDICTS); a run that does not pass still
+# writes it, so that the other runs of its wave go on, and the loop above gathers them.
+$(VERDICTS)/%.txt:
+	@mkdir -p $(@D) $(CHECKS)/logs
+	@echo "signoff: $*, log in $(CHECKS)/logs/signoff_$*.log"
+	@signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_ARGS) > $(CHECKS)/logs/signoff_$*.log 2>&1; \
+	  tail -n 40 $(CHECKS)/logs/signoff_$*.log; tail -n 1 $(CHECKS)/logs/signoff_$*.log > $@
+
+# The tops read the partitions' reports; the port-skew ECO starts from the result-reset top's
+# sign-off run.
+$(call verdict_files,$(SIGNOFF_TOPS)): $(call verdict_files,$(SIGNOFF_PARTITIONS))
+$(VERDICTS)/dpd_top_port_skew.txt: $(VERDICTS)/dpd_top_result_reset.txt
+	@mkdir -p $(CHECKS)/logs
+	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(PORT_BUILD)/final.gds equivalence-port-skew > $(CHECKS)/logs/port_skew_eco.log 2>&1 || \
+	  { tail -n 20 $(CHECKS)/logs/port_skew_eco.log; echo "SIGNOFF FAIL dpd_top_port_skew: the ECO was not made" > $@; exit 1; }
+	@echo "signoff: dpd_top_port_skew, log in $(CHECKS)/logs/signoff_dpd_top_port_skew.log"
+	@signoff run signoff/dpd_top_port_skew.toml -j $(THREADS) --out $(SIGNOFF_OUT)/dpd_top_port_skew $(SIGNOFF_ARGS) \
+	  > $(CHECKS)/logs/signoff_dpd_top_port_skew.log 2>&1; \
+	  tail -n 40 $(CHECKS)/logs/signoff_dpd_top_port_skew.log; tail -n 1 $(CHECKS)/logs/signoff_dpd_top_port_skew.log > $@
 
 own-checks: flat-timing scan-shift xprop clock-skew final-counts
 

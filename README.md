@@ -48,14 +48,20 @@ and the released constraints are unchanged, the released partitions and tops reb
 byte, `make signoff` still rebuilds and signs off every earlier top, and `make handoff` (3.0), `make handoff-2.1`,
 `make handoff-2.0`, `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1` and `make
 handoff-1.0` build their views, equal by hash to those built at the release commits (SPEF date
-lines aside). Release 2.1 stays the part for 1.0 GHz with eight sets, release 3.0 is the part
+lines aside), which [runs/handoff.sha256](runs/handoff.sha256) lists (`make
+check-handoff-hashes`). Release 2.1 stays the part for 1.0 GHz with eight sets, release 3.0 is the part
 for 1.1 GHz, and release 4.0 is the 1.0 GHz part with 32 sets, with its own hand-off (`make
 handoff-sets32`).
 
 ## Status
 
 **Release 2.2, SRAM clock gates, is built and both its configurations give SIGNOFF PASS in
-development runs; the clean run that releases it is pending (see below).** The 2.2 partition
+development runs at commit `c3139af`; it is not released.** Its clean run was started on a
+replaced machine, on which it would have run past the session, and was stopped after six of its
+fifteen sign-off runs, all passing, with every rebuilt layout equal to its release by DEF hash
+(run record [2026-12-23-clean-run-2.2](runs/2026-12-23-clean-run-2.2.rst)). The hand-offs of
+releases 1.0 to 4.0 are now listed by hash in [runs/handoff.sha256](runs/handoff.sha256), so the
+next clean run checks them without a second clone. The 2.2 partition
 (variant `low_power`) is laid out from the 2.1 RTL with the patches in
 [eco/low_power](eco/low_power), in the outline, pins and spare plan of release 2.0 with an
 abstract equal to 2.0's byte for byte, and the routed 2.1 top is kept unchanged (DEF hash) and
@@ -137,8 +143,9 @@ signed off as it was.
 Still open, as the run records list them:
 
 - Release 2.2 is not released until one clean `make signoff` from a fresh clone gives SIGNOFF
-  PASS for both 2.2 configurations and every released configuration as released, and the
-  hand-offs of the earlier releases rebuild equal to theirs.
+  PASS for both 2.2 configurations and every released configuration as released, `make
+  check-handoff-hashes` passes after the hand-off targets and `make handoff-2.2` builds its
+  views. The clean run of this attempt was stopped (above).
 - The 2.1 top's goal `cells_added` (above), the one row of [signoff/pending](signoff/pending).
 - The 2.2 saving rests almost whole on the SRAM view's clock energy (2.732 of 2.761 mW per
   partition), which holds only for a macro that also draws that energy while `ce_in` is low
@@ -247,7 +254,7 @@ verdict is the project's sign-off.
 | `make ci` | the test command that CI runs (below) |
 | `make place-partition`, `make place-top` | each level from RTL through placement, into `build/` |
 | `make backend-partition` | partition clock tree, routing, fill, GDS and timing views |
-| `make signoff` | both levels from a clean checkout to GDS, the partitions of releases 1.3, 2.0, 2.2 and 3.0, the two ECOs on the routed 1.0 and 1.1 tops, the top of release 2.0 and its metal-only ECO of release 2.1, the 2.2 and 3.0 tops, both levels of the 4.0 derivative, the sign-off command on the six partitions and the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 2.2, 3.0 and 4.0 tops, and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, the partitions of releases 1.3, 2.0, 2.2 and 3.0, the two ECOs on the routed 1.0 and 1.1 tops, the top of release 2.0 and its metal-only ECO of release 2.1, the 2.2 and 3.0 tops, both levels of the 4.0 derivative, the sign-off command on the six partitions and then the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 2.2, 3.0 and 4.0 tops, two runs side by side (`SIGNOFF_JOBS`), each run's figures compared with `runs/signoff.csv` (`SIGNOFF_JOBS=1 SIGNOFF_ARGS=--record` writes them instead), and the project's own checks |
 | `make eco-result-reset` | the ECO of release 1.1 on the routed 1.0 top (after the 1.0 top is built), into `build/eco/result_reset/` |
 | `make eco-port-skew` | the ECO of release 1.2 on the routed 1.1 top (after the 1.1 top's sign-off), into `build/eco/port_skew/` |
 | `make measure-port-skew`, `make port-skew-figures` | the 1.1 top timed with the port skew, and the crossing slack of the 1.2 top with `axi_clk` 25 ps early, on time and late |
@@ -255,6 +262,7 @@ verdict is the project's sign-off.
 | `make measure-hold-budget` | the earliest arrival at every partition input on the routed 1.2 top, and the released partition's hold buffers by place (after `make signoff`) |
 | `make handoff` | the release 3.0 hand-off (the grade's partition with the 2.1 top): GDS, LEF, Liberty at SS, TT and FF written from the sign-off runs' layouts and parasitics, netlist, the sign-off's SPEF at SS and FF, and a stand-alone SDC per mode with the grade's clocks and the port skew, of the top and the partition, their timing, IR and cell-list reports, and a fresh-session timing of the views held within 1 ps of the flat check, in `build/handoff/` (after `make signoff`) |
 | `make handoff-2.1`, `make handoff-2.0` | the same for releases 2.1 and 2.0, with the Liberty views from the flow's extraction, in `build/handoff-2.1/` and `build/handoff-2.0/` |
+| `make check-handoff-hashes` | every file of the hand-offs of releases 1.0 to 4.0 against its hash in `runs/handoff.sha256`, as built at the 4.0 release commit (after the hand-off targets); `make check-handoff-hashes-checks` shows the check failing on its bad inputs |
 | `make check-handoff-speed-grade` | the 3.0 hand-off's clocks (909 ps, `axi_clk` half of `clk`) and AXI delays against the 2.1 hand-off, and its bad input (after both hand-offs) |
 | `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | the same for the earlier releases, with the flow's SPEF and the released SDC, in `build/handoff-1.3/` and the like |
 | `make pictures`, `make runs-pictures` | layout pictures shaded by unit and drop maps, and their copies in `runs/pictures/` |

@@ -534,7 +534,7 @@ $(TOP)/images/route.png: $(TOP)/final.odb scripts/layout_picture.tcl
 # targets, each folder that it names must equal it, so that a clean run shows the earlier
 # releases' views unchanged without a second clean run at an older commit.
 HANDOFF_HASHES := runs/handoff.sha256
-HASH_CASE := tests/cases/handoff_hashes
+HASH_CASE := tests/cases/handoff_hashes_bad
 HASH_BAD := $(CHECKS)/handoff_hashes
 HASH_SPEF := $(HASH_BAD)/root/handoff-x/dpd_top/dpd_top_SS.spef
 HASH_NETLIST := $(HASH_BAD)/root/handoff-x/dpd_top/dpd_top.v

@@ -437,3 +437,14 @@ a run, named by date and subject.
      - 0
      - 0
      - 12,205 / 1,796.4 (partition)
+   * - `2026-12-23-clean-run-2.2 <2026-12-23-clean-run-2.2.rst>`_
+     - all, clean ``make signoff`` at ``58f6e47``, stopped after six sign-off runs; hand-offs of
+       1.0 to 4.0 at ``1028d89``
+     - every layout rebuilt equal to its release by DEF hash; six sign-off runs SIGNOFF PASS as
+       released; hand-off hashes listed in ``runs/handoff.sha256``; 2.2 not released
+     -
+     -
+     -
+     -
+     -
+     - as released

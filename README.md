@@ -147,6 +147,7 @@ Still open, as the run records list them:
   check-handoff-hashes` passes after the hand-off targets and `make handoff-2.2` builds its
   views. The clean run of this attempt was stopped (above).
 - The 2.1 top's goal `cells_added` (above), the one row of [signoff/pending](signoff/pending).
+  Tried again on 2026-12-23 with the sign-off command 1.6d: it still reads 1.
 - The 2.2 saving rests almost whole on the SRAM view's clock energy (2.732 of 2.761 mW per
   partition), which holds only for a macro that also draws that energy while `ce_in` is low
   ([doc/integration.rst](doc/integration.rst), SRAM clock gates).

@@ -134,7 +134,9 @@ CI
 ``.ci/run`` from a fresh clone with an empty ``HOME`` passed at ``58f6e47`` in 2,218 s (37
 minutes) beside both clean runs, which is over the 20 minutes that CI must keep.
 At ``387e172``, with the hand-off hash check in it, it passed in 1,901 s (32 minutes) beside the
-second clone's last three top runs. @@CI@@
+second clone's last three top runs. At ``aaf174b``, with nothing else running, it passed in 1,637 s (27 minutes):
+over the 20 minutes on this machine, where at ``1028d89`` the machine of release 4.0 took
+1,003 s. The commits after ``aaf174b`` change documents only.
 
 Open
 ----

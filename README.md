@@ -146,6 +146,7 @@ Still open, as the run records list them:
   PASS for both 2.2 configurations and every released configuration as released, `make
   check-handoff-hashes` passes after the hand-off targets and `make handoff-2.2` builds its
   views. The clean run of this attempt was stopped (above).
+- CI takes 27 minutes on the current machine (1,637 s at `aaf174b`), over its 20 (see Commands).
 - The 2.1 top's goal `cells_added` (above), the one row of [signoff/pending](signoff/pending).
   Tried again on 2026-12-23 with the sign-off command 1.6d: it still reads 1.
 - The 2.2 saving rests almost whole on the SRAM view's clock energy (2.732 of 2.761 mW per
@@ -323,7 +324,8 @@ equivalence proof against the patched RTL and `signoff run --early`. The 2.2 par
 pins from the 2.0 partition's final DEF, so CI builds that partition to its final database
 first. To stay near 20 minutes CI takes only the latest partition variant through placement, so
 the 3.0 and 4.0 partitions' flows are no longer in CI; their function checks are, and `make
-signoff` lays both out. CI took 1,003 s (17 minutes) on this machine at commit `1028d89`, beside
-another run.
+signoff` lays both out. CI took 1,003 s (17 minutes) at commit `1028d89` on the machine of
+release 4.0. On the current, slower machine it took 1,637 s (27 minutes) at commit `aaf174b` with
+nothing else running, over the 20 minutes that it must keep; this is open.
 The ECOs and the 2.0, 2.1, 3.0 and 4.0 tops need the routed 1.0 top, which CI does not build, so
 CI runs no early check on them.

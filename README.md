@@ -146,7 +146,7 @@ Still open, as the run records list them:
   PASS for both 2.2 configurations and every released configuration as released, `make
   check-handoff-hashes` passes after the hand-off targets and `make handoff-2.2` builds its
   views. The clean run of this attempt was stopped (above).
-- CI takes 27 minutes on the current machine (1,637 s at `aaf174b`), over its 20 (see Commands).
+- CI takes 27 minutes on the current machine (1,637 s at `aaf174b`), over its 20 (see Using it).
 - The 2.1 top's goal `cells_added` (above), the one row of [signoff/pending](signoff/pending).
   Tried again on 2026-12-23 with the sign-off command 1.6d: it still reads 1.
 - The 2.2 saving rests almost whole on the SRAM view's clock energy (2.732 of 2.761 mW per

@@ -619,8 +619,10 @@ detail are in *Fafe-DPD interface*, sections Ordering rules and Integration.
        resume one ``axi_clk`` cycle after the core side leaves reset, and a word committed then
        still reaches every partition.
    * - ``axi_rst_n``
-     - Clears the AXI handshake, staging and address registers and executes no request. All
-       core state is kept, and samples flow on.
+     - Clears the AXI handshake, staging and address registers. A request handshaken before the
+       first edge that samples ``axi_rst_n`` low may still be executed (a commit then writes its
+       word), and the reset makes no request of its own. All other core state is kept, and
+       samples flow on.
      - An AXI access whose VALID rises after the first ``axi_clk`` edge that samples
        ``axi_rst_n`` high, as AXI4 requires.
 
@@ -653,7 +655,8 @@ staging registers unchanged, so the host retries by repeating the ``STAGE7`` wri
    * - armed, outside the window
      - Swap. The window opens for 32 core cycles.
    * - not armed, outside the window
-     - Ignored. The ignored count (``STATUS[15:8]``) increments, mod 256.
+     - Ignored. The ignored count (``STATUS[15:8]``) increments and stops at 255 (mod 256 in
+       releases 1.0 to 2.0).
    * - inside the window
      - Ignored. The sticky overrun bit (``STATUS[4]``) is set. An arm written in the window still
        arms the bank, and the first strobe after the window swaps.

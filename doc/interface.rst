@@ -97,6 +97,10 @@ on ``dout`` exactly 30 cycles later with ``dout_valid`` high. Every other cycle 
 ``dout_valid`` low and zero data, 30 cycles later. ``frame_pa_state`` is taken with the sample
 and may change between any two samples.
 
+When a core reset begins, the results due at the first ``clk`` edge that samples ``rst_n`` low
+and at the edge after it still appear on ``dout``. No result appears after them until an armed
+swap has made a loaded bank active again.
+
 Partition pins
 --------------
 
@@ -213,8 +217,9 @@ STATUS:
      - write 1 to clear the ignored-strobe count; reads 0
    * - 15:8
      - ignored
-     - count of strobes ignored while not armed, cleared by a core reset. From release 2.1 the
-       count stops at 255, which reads as 255 or more. Releases 1.0 to 2.0 count mod 256.
+     - count of strobes ignored while not armed and outside the swap window, cleared by a core
+       reset. From release 2.1 the count stops at 255, which reads as 255 or more. Releases 1.0
+       to 2.0 count mod 256.
    * - 18:16
      - shift
      - active input shift
@@ -242,10 +247,15 @@ The slave handles one write and one read at a time; a write and a read proceed i
   answered SLVERR. Address and data may arrive in either order or in the same cycle; the write
   is performed once both are held.
 - A write to ADDR or STAGE0 to STAGE6 takes effect at the ``axi_clk`` edge after the later of the
-  two handshakes, and ``BVALID`` rises with it.
+  two handshakes, and ``BVALID`` rises with it. A write to ID or to an unlisted offset is refused
+  at the same edge.
 - A request (CTRL, ARM, STATUS, STAGE7) is sent at that edge and executed by the core side
   within two core cycles; ``BVALID`` rises at the first ``axi_clk`` edge after the answer, with
-  OKAY or SLVERR. The next write is accepted only after the ``BREADY`` handshake.
+  OKAY or SLVERR. A request takes effect on CTRL, ARM and STATUS when the core side executes it,
+  after the edge at which it is sent and before the edge at which ``BVALID`` rises, so a read
+  handshaken in between returns either value. A commit answered OKAY changes STAGE7 and ADDR at
+  the edge at which ``BVALID`` rises. The next write is accepted only after the ``BREADY``
+  handshake.
 - ``ARREADY`` is high while no read is pending, under the same reset conditions as ``AWREADY``. Read data is taken
   at the edge of the ``AR`` handshake, and ``RVALID`` stays high until ``RREADY``.
 - Responses stay valid, with unchanged content, until accepted.
@@ -271,16 +281,22 @@ Ordering rules
    * - commit or shift write in the swap window
      - SLVERR; address and staging unchanged
    * - strobe during a commit
-     - if armed, the commit is refused; if not armed, the strobe is ignored and counted, and the
-       commit proceeds
-   * - strobe while not armed
+     - if armed, the commit is refused; if not armed and outside the swap window, the strobe is
+       ignored and counted, and the commit proceeds
+   * - strobe while not armed and outside the swap window
      - ignored, counted in STATUS[15:8]
-   * - two strobes within 32 cycles of a swap
-     - the second is ignored and sets overrun
+   * - strobe in the swap window, first seen at a ``clk`` edge from S + 2 to S + 33, where S is
+       the edge that first sees a swapping strobe
+     - ignored and sets overrun, and the count is unchanged. A strobe first seen at S + 34 or
+       later is judged as usual.
    * - ``frame_pa_state`` change between two samples
      - each sample uses the set sampled with it
    * - arm written while already armed, disarm while not armed
      - no change, OKAY
+   * - request and strobe
+     - a strobe first seen at or after the edge at which a request's ``BVALID`` rises comes after
+       the request. One seen earlier may come before or after it, with the outcome of that order.
+       The next two rows give the outcome where both fall in one cycle.
    * - arm write executed in the same cycle as a swap
      - the swap wins; the bank is left disarmed
    * - ignored or overrun strobe in the same cycle as the clear of its status field
@@ -294,8 +310,10 @@ Ordering rules
        OKAY in the last two cycles before the reset may not have been written, which the reload
        covers.
    * - AXI reset alone during a load
-     - staging, address and handshakes cleared, no word written; core side unchanged (banks,
-       status flags and the ignored-strobe count kept), samples flow on
+     - staging, address and handshakes cleared. A request handshaken before the first edge that
+       samples ``axi_rst_n`` low may still be executed (a commit then writes its word), and the
+       reset makes no request of its own. The core side is otherwise unchanged (banks, status
+       flags and the ignored-strobe count kept), and samples flow on.
    * - access in the first cycle after a reset ends
      - accepted and performed normally, for a reset of any length in release 1.1 and of the
        minimum lengths of Integration in release 1.0. An AXI access counts from the first

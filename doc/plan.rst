@@ -353,7 +353,8 @@ the arm bit. A rising edge of ``frame_swap`` with the bank armed then swaps:
   that first sees ``frame_swap`` high (D = 2);
 - the swap window opens at that same edge and stays open for 32 core cycles, which covers the
   last read of every sample tagged with the old bank (at most 24 cycles after the swap) and the
-  broadcast pipeline.
+  broadcast pipeline. With S the edge that first sees ``frame_swap`` high, a strobe first seen
+  at S + 2 to S + 33 is an overrun, and one first seen at S + 34 or later is judged as usual.
 
 ``frame_swap`` is ignored while the core reset is active, and a strobe held high across the end
 of a core reset is not a rising edge. An arm written inside the window arms the bank, so a
@@ -372,7 +373,8 @@ strobe still inside the window is an overrun and the first strobe after it swaps
    * - strobe, armed, outside the window
      - swap
    * - strobe, not armed, outside the window
-     - ignored; the ignored-strobe count increments (mod 256)
+     - ignored; the ignored-strobe count increments and stops at 255 (mod 256 in releases 1.0
+       to 2.0)
    * - strobe in the window
      - ignored; the sticky overrun bit is set
    * - strobe held high for several cycles
@@ -435,7 +437,7 @@ make that hold for the shortest reset (release 1.1):
 - A partition keeps sending results until its pin register has taken the reset. The top holds a
   copy of that register (``partition_pin_reset_n``), and the result repeaters' valid bits stay
   in reset while the core reset, ``partition_reset_n`` or the copy is low. So no result from
-  before a reset reaches ``dout``, however short the reset.
+  before a reset reaches ``dout`` after the reset has acted, however short the reset.
 - An AXI reset of one ``axi_clk`` edge clears the request toggle at the edge at which it ends.
   The loader takes a request only while ``axi_reset_n`` was also high one ``clk`` cycle before
   (``axi_reset_late_n``), so the cleared toggle is never taken for a request.
@@ -454,8 +456,9 @@ and the AXI reset for at least two ``axi_clk`` cycles.
        ``dout_valid`` low until an armed swap after the reset; the AXI slave accepts nothing;
        a request that was sent but not executed is answered SLVERR
    * - AXI reset alone
-     - AXI handshake, staging and address registers cleared; no request is executed; all
-       core-side state kept; the sample path runs on
+     - AXI handshake, staging and address registers cleared; a request handshaken before the
+       reset may still be executed (*Fafe-DPD interface*, Ordering rules); all other core-side
+       state kept; the sample path runs on
 
 The core side's copy of the request toggle follows the AXI side's toggle while either reset is
 active, and the AXI side's copy of the acknowledge follows likewise. So a reset on one side

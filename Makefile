@@ -176,6 +176,7 @@ include flow/sets32.mk
 include flow/sets32_function.mk
 include flow/low_power.mk
 include flow/gate_activity.mk
+include flow/axi_reset.mk
 include tools/equivalence_top.mk
 include flow/power_measure.mk
 
@@ -215,7 +216,8 @@ ci-flow-partition: grade-descriptions
 ci: check-model check-cases check-celllist function-partition function-top function-result-reset function-port-skew \
     function-hold-budget function-spares function-count-saturate function-speed-grade function-sets32 \
     check-sets32-wrap function-low-power gate-activity check-gate-activity-checks xprop-low-power \
-    check-low-power-checks check-power-measure-checks check-handoff-hashes-checks ci-flow-low-power place-top \
+    check-low-power-checks check-power-measure-checks check-handoff-hashes-checks function-axi-reset \
+    ci-flow-low-power place-top \
     check-timing-top check-layout-top early-top
 include flow/signoff.mk
 include flow/handoff.mk

@@ -1,0 +1,212 @@
+# AXI RESET RESPONSES
+# BVALID and RVALID are held low from the edge after the AXI reset port is first sampled low
+# until the synchronized reset has cleared them. One RTL patch serves every top that carries the
+# AXI slave. It is applied after the patches of release 2.2 for the 1.0 GHz part, after those of
+# release 2.1 for the speed grade, whose partition has the 2.1 function, and after those of
+# release 4.0 for the derivative. rtl/, tb/, the released cases and patches stay as they are.
+AXR_ECO := eco/axi_reset
+AXR_VARIANTS := low_power speed_grade sets32
+
+# The derivative's bench differs, so it takes a bench patch of its own.
+axr_patches_low_power := $(LOWP_PATCHES) $(AXR_ECO)/rtl.patch $(AXR_ECO)/tb.patch
+axr_patches_speed_grade := $(SAT_PATCHES) $(AXR_ECO)/rtl.patch $(AXR_ECO)/tb.patch
+axr_patches_sets32 := $(SETS_PATCHES) $(AXR_ECO)/rtl.patch $(AXR_ECO)/tb_sets32.patch
+axr_build = build/eco/axi_reset_$(1)
+
+.PHONY: eco-source-axi-reset $(addprefix eco-source-axi-reset-,$(AXR_VARIANTS))
+eco-source-axi-reset: $(addprefix eco-source-axi-reset-,$(AXR_VARIANTS))
+
+define axr_source
+eco-source-axi-reset-$(1): $(call axr_build,$(1))/design.json $(call axr_build,$(1))/dpd_partition.json
+
+$(call axr_build,$(1))/source.hash: FORCE
+	$$(call input_hash,$(axr_patches_$(1)) $(LOWP_FROZEN) scripts/eco_apply scripts/eco_design.py)
+
+$(call axr_build,$(1))/design.json: $(call axr_build,$(1))/source.hash
+	scripts/eco_apply $(call axr_build,$(1))/src $(axr_patches_$(1)) -- $(LOWP_FROZEN)
+	$$(PYTHON) scripts/eco_design.py --design $(call axr_build,$(1))/src/design.json \
+	  --source $(call axr_build,$(1))/src --out $$@
+
+$(call axr_build,$(1))/dpd_partition.json: $(call axr_build,$(1))/design.json
+	$$(PYTHON) scripts/eco_design.py --design $(call axr_build,$(1))/src/designs/dpd_partition.json \
+	  --source $(call axr_build,$(1))/src --out $$@
+endef
+$(foreach variant,$(AXR_VARIANTS),$(eval $(call axr_source,$(variant))))
+
+# ECO OF THE ROUTED 2.1 TOP
+# A metal-only change from spare cells, on the routed top that the 1.0 GHz part and the speed
+# grade share. It starts only from the routed 2.1 top, by the hash of its DEF, rewires spares in a
+# session of the routed database, puts back the start wiring of every net that it did not change,
+# and checks and times the result on the 2.0 partition's views, whose abstract those of 2.2 and
+# 3.0 equal.
+AXR_TOP := build/eco/axi_reset/top
+AXR_TOP_ENV := TOP_VARIANT=$(SPARE_VARIANT) PARTITION_VIEWS=$(SPARE_VIEWS) ECO_DIR=$(AXR_TOP) ECO_START=$(SAT_BUILD)
+
+.PHONY: eco-axi-reset
+eco-axi-reset: eco-count-saturate
+	$(MAKE) $(AXR_TOP)/final.odb
+
+$(AXR_TOP)/start.checked: FORCE
+	@mkdir -p $(@D)
+	@sha256sum --quiet -c $(GRADE_ECO)/top.sha256 || \
+	  { echo "eco: $(SAT_BUILD)/final.def is not the routed top of release 2.1"; exit 1; }
+	$(call input_hash,$(SAT_BUILD)/final.def $(SAT_BUILD)/final.odb $(GRADE_ECO)/top.sha256)
+
+$(AXR_TOP)/final.hash: $(AXR_TOP)/start.checked FORCE
+	$(call input_hash,$(AXR_TOP)/start.checked $(AXR_ECO)/rtl.patch flow/top/axi_reset.tcl \
+	  flow/top/axi_reset_finish.tcl flow/top/eco_lib.tcl flow/top/spare_lib.tcl scripts/def_splice.py \
+	  flow/top/setup.tcl flow/top/$(SPARE_VARIANT).tcl flow/lib/stage.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(PORT_SDC) \
+	  $(SPARE_VIEWS)/dpd_partition.lef $(SPARE_VIEWS)/dpd_partition_SS.lib $(SPARE_VIEWS)/dpd_partition_FF.lib \
+	  $(CELLLIST)/dont_use.patterns $(PNR_SETTINGS),'$(PNR_VERSION)' $(THREADS))
+
+$(AXR_TOP)/final.odb: export PNR_SETTINGS := $(PNR_SETTINGS)
+$(AXR_TOP)/final.odb: $(AXR_TOP)/final.hash
+	$(call logged,$(AXR_TOP_ENV) $(call place_and_route,flow/top/axi_reset.tcl),$(AXR_TOP)/logs/eco.log)
+	@grep -h '^eco' $(AXR_TOP)/logs/eco.log
+	$(call logged,$(PYTHON) scripts/def_splice.py --start $(SAT_BUILD)/final.def --routed $(AXR_TOP)/routed.def \
+	  --keep $(AXR_TOP)/rerouted_nets.txt --out $(AXR_TOP)/spliced.def,$(AXR_TOP)/logs/splice.log)
+	@cat $(AXR_TOP)/logs/splice.log
+	$(call logged,$(AXR_TOP_ENV) $(call place_and_route,flow/top/axi_reset_finish.tcl),$(AXR_TOP)/logs/finish.log)
+	@grep -h '^eco' $(AXR_TOP)/logs/finish.log
+	@cat $(AXR_TOP)/reports/final_summary.txt
+
+# SYNTHESIS OF THE PATCHED RTL
+# Sign-off compares each ECO netlist with a synthesis of its patched RTL, on the partition's
+# views. These netlists are never placed. The 1.0 GHz part and the speed grade have the same
+# top RTL, so the netlist of the first serves both.
+axr_rtl = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+axr_synth_lib_low_power := $(LOWP_VIEWS)/dpd_partition_SS.lib
+axr_synth_lib_sets32 := $(SETS_VIEWS)/dpd_partition_SS.lib
+axr_synth_sram_low_power := $(LIB_DIR)/fakeram7_64x256.lib
+axr_synth_sram_sets32 := $(LIB_DIR)/fakeram7_256x256.lib
+axr_synth_sdc_low_power := constraints/dpd_top.func.sdc
+axr_synth_sdc_sets32 := constraints/dpd_top.sets32.func.sdc
+
+.PHONY: synth-axi-reset
+synth-axi-reset: $(call axr_build,low_power)/synth.v $(call axr_build,sets32)/synth.v
+
+define axr_synth
+$(call axr_build,$(1))/synth.hash: $(call axr_build,$(1))/design.json $(CELLLIST)/dont_use.txt FORCE
+	$$(call input_hash,$(call axr_build,$(1))/design.json $(call axr_build,$(1))/src/rtl/*.v $(axr_synth_sdc_$(1)) \
+	  $(CELLLIST)/dont_use.patterns tools/synth.tcl $(axr_synth_lib_$(1)),'$$(SYNTH_VERSION)' $$(THREADS) \
+	  $$(STD_LIBS) $(axr_synth_sram_$(1)))
+
+$(call axr_build,$(1))/synth.v: export DESIGN_TOP := dpd_top
+$(call axr_build,$(1))/synth.v: export SDC_FILE := $(axr_synth_sdc_$(1))
+$(call axr_build,$(1))/synth.v: export SDC_DIR := /opt/signoff
+$(call axr_build,$(1))/synth.v: export LIB_FILES := $$(STD_LIBS)
+$(call axr_build,$(1))/synth.v: export MACRO_LIB_FILES := $(axr_synth_sram_$(1)) $(axr_synth_lib_$(1))
+$(call axr_build,$(1))/synth.v: export DONT_USE_FILE := $(CELLLIST)/dont_use.patterns
+$(call axr_build,$(1))/synth.v: export RESULTS_DIR := $(call axr_build,$(1))
+$(call axr_build,$(1))/synth.v: export REPORTS_DIR := $(call axr_build,$(1))/reports
+$(call axr_build,$(1))/synth.v: export THREADS := $$(THREADS)
+$(call axr_build,$(1))/synth.v: $(call axr_build,$(1))/synth.hash
+	$$(call logged,RTL_FILES="$$(call axr_rtl,$(call axr_build,$(1))/design.json)" $$(synthesize),$(call axr_build,$(1))/logs/synth.log)
+endef
+$(foreach variant,low_power sets32,$(eval $(call axr_synth,$(variant))))
+
+# ECO OF THE ROUTED 4.0 TOP
+# The same change on the derivative's routed top, started from it by the hash of its DEF.
+AXR_SETS_TOP := build/eco/axi_reset/top_sets32
+AXR_SETS_ENV := TOP_VARIANT=$(SETS_VARIANT) PARTITION_VIEWS=$(SETS_VIEWS) ECO_DIR=$(AXR_SETS_TOP) ECO_START=$(SETS_TOP)
+
+.PHONY: eco-axi-reset-sets32
+eco-axi-reset-sets32: top-sets32
+	$(MAKE) $(AXR_SETS_TOP)/final.odb
+
+$(AXR_SETS_TOP)/start.checked: FORCE
+	@mkdir -p $(@D)
+	@sha256sum --quiet -c $(AXR_ECO)/start_sets32.sha256 || \
+	  { echo "eco: $(SETS_TOP)/final.def is not the routed top of release 4.0"; exit 1; }
+	$(call input_hash,$(SETS_TOP)/final.def $(SETS_TOP)/final.odb $(AXR_ECO)/start_sets32.sha256)
+
+$(AXR_SETS_TOP)/final.hash: $(AXR_SETS_TOP)/start.checked FORCE
+	$(call input_hash,$(AXR_SETS_TOP)/start.checked $(AXR_ECO)/rtl.patch flow/top/axi_reset.tcl \
+	  flow/top/axi_reset_finish.tcl flow/top/eco_lib.tcl flow/top/spare_lib.tcl scripts/def_splice.py \
+	  flow/top/setup.tcl flow/top/spares.tcl flow/top/$(SETS_VARIANT).tcl flow/lib/stage.tcl \
+	  constraints/dpd_top.sets32.func.sdc constraints/dpd_top.sets32.shift.sdc $(PORT_SDC) \
+	  $(SETS_VIEWS)/dpd_partition.lef $(SETS_VIEWS)/dpd_partition_SS.lib $(SETS_VIEWS)/dpd_partition_FF.lib \
+	  $(CELLLIST)/dont_use.patterns $(PNR_SETTINGS),'$(PNR_VERSION)' $(THREADS))
+
+$(AXR_SETS_TOP)/final.odb: export PNR_SETTINGS := $(PNR_SETTINGS)
+$(AXR_SETS_TOP)/final.odb: $(AXR_SETS_TOP)/final.hash
+	$(call logged,$(AXR_SETS_ENV) $(call place_and_route,flow/top/axi_reset.tcl),$(AXR_SETS_TOP)/logs/eco.log)
+	@grep -h '^eco' $(AXR_SETS_TOP)/logs/eco.log
+	$(call logged,$(PYTHON) scripts/def_splice.py --start $(SETS_TOP)/final.def --routed $(AXR_SETS_TOP)/routed.def \
+	  --keep $(AXR_SETS_TOP)/rerouted_nets.txt --out $(AXR_SETS_TOP)/spliced.def,$(AXR_SETS_TOP)/logs/splice.log)
+	@cat $(AXR_SETS_TOP)/logs/splice.log
+	$(call logged,$(AXR_SETS_ENV) $(call place_and_route,flow/top/axi_reset_finish.tcl),$(AXR_SETS_TOP)/logs/finish.log)
+	@grep -h '^eco' $(AXR_SETS_TOP)/logs/finish.log
+	@cat $(AXR_SETS_TOP)/reports/final_summary.txt
+
+# TOPS OF RELEASES 2.3, 3.1 AND 4.1
+# Each configuration takes the ECO top's database, netlist, parasitics and spares in use, and
+# streams them with its own partition's layout. The 2.1 top was routed against the 2.0
+# partition's abstract, which those of 2.2 and 3.0 equal.
+AXR_TOP_FILES := final.def final.odb final.v final.spef spares_used.txt
+axr_top_dir = $(call axr_build,$(1))/top
+axr_eco_low_power := $(AXR_TOP)
+axr_eco_speed_grade := $(AXR_TOP)
+axr_eco_sets32 := $(AXR_SETS_TOP)
+axr_part_low_power := $(LOWP_PART)
+axr_part_speed_grade := $(GRADE_PART)
+axr_part_sets32 := $(SETS_PART)
+axr_routed_lef_low_power := $(SPARE_VIEWS)/dpd_partition.lef
+axr_routed_lef_speed_grade := $(SPARE_VIEWS)/dpd_partition.lef
+axr_routed_lef_sets32 := $(SETS_VIEWS)/dpd_partition.lef
+axr_sram_lef_low_power := $(KIT)/lef/fakeram7_64x256.lef
+axr_sram_lef_speed_grade := $(KIT)/lef/fakeram7_64x256.lef
+axr_sram_lef_sets32 := $(KIT)/lef/fakeram7_256x256.lef
+
+.PHONY: $(addprefix top-axi-reset-,$(AXR_VARIANTS))
+
+define axr_top
+top-axi-reset-$(1): $(call axr_top_dir,$(1))/final.gds
+
+$(call axr_top_dir,$(1))/final.hash: $(axr_eco_$(1))/final.odb FORCE
+	$$(call input_hash,$(addprefix $(axr_eco_$(1))/,$(AXR_TOP_FILES)))
+
+$(call axr_top_dir,$(1))/final.odb: $(call axr_top_dir,$(1))/final.hash
+	cp $(addprefix $(axr_eco_$(1))/,$(AXR_TOP_FILES)) $$(@D)/
+
+$(call axr_top_dir,$(1))/gds.hash: $(call axr_top_dir,$(1))/final.odb $(axr_part_$(1))/final.gds FORCE
+	$$(call input_hash,$(call axr_top_dir,$(1))/final.def $(axr_part_$(1))/final.gds scripts/gds_cells.py \
+	  scripts/gds_merge.py $$(KIT_GDS) $$(KIT)/lef/asap7_tech_1x_201209.lef $$(CELL_LEFS) $(axr_sram_lef_$(1)) \
+	  $(axr_part_$(1))/views/dpd_partition.lef $(axr_routed_lef_$(1)) $$(KIT)/KLayout/asap7.lyt)
+
+$(call axr_top_dir,$(1))/final.gds: $(call axr_top_dir,$(1))/gds.hash
+	@cmp -s $(axr_part_$(1))/views/dpd_partition.lef $(axr_routed_lef_$(1)) || \
+	  { echo "axi_reset: the partition's abstract differs from the one the top was routed with"; exit 1; }
+	$$(call logged,$$(PYTHON) scripts/gds_cells.py --require dpd_partition --out $(call axr_top_dir,$(1))/cells.gds \
+	  $(axr_part_$(1))/final.gds $$(KIT_GDS),$(call axr_top_dir,$(1))/logs/gds_cells.log)
+	$$(call logged,$$(PYTHON) scripts/gds_merge.py --def $(call axr_top_dir,$(1))/final.def \
+	  --tech $$(KIT)/KLayout/asap7.lyt $$(addprefix --lef ,$$(KIT)/lef/asap7_tech_1x_201209.lef $$(CELL_LEFS) \
+	  $(axr_sram_lef_$(1)) $(axr_part_$(1))/views/dpd_partition.lef) --gds $(call axr_top_dir,$(1))/cells.gds \
+	  --top dpd_top --out $$@,$(call axr_top_dir,$(1))/logs/gds.log)
+	@grep -h '^gds_' $(call axr_top_dir,$(1))/logs/gds_cells.log $(call axr_top_dir,$(1))/logs/gds.log
+endef
+$(foreach variant,$(AXR_VARIANTS),$(eval $(call axr_top,$(variant))))
+
+# The grade's description gives the bench and the power run its clocks.
+$(call axr_build,speed_grade)/grade_design.json: $(call axr_build,speed_grade)/design.json scripts/grade_design.py \
+                                                 $(GRADE_TOP_SDC)
+	$(PYTHON) scripts/grade_design.py --design $< --period $(GRADE_PERIOD_NS) --sdc $(GRADE_TOP_SDC) --out $@
+
+# SIGN-OFF
+# The command judges each top under its own configuration.
+axr_config_low_power := dpd_top_axi_reset
+axr_config_speed_grade := dpd_top_axi_reset_speed_grade
+axr_config_sets32 := dpd_top_axi_reset_sets32
+
+.PHONY: $(addprefix signoff-axi-reset-,$(AXR_VARIANTS))
+$(foreach variant,$(AXR_VARIANTS),$(eval signoff-axi-reset-$(variant): $(call axr_top_dir,$(variant))/final.gds ; \
+  signoff run signoff/$(axr_config_$(variant)).toml -j $$(THREADS) --out build/signoff/$(axr_config_$(variant))))
+
+# CONTINUOUS INTEGRATION
+# The patches must apply to the released files, and the benches with the new test must pass on
+# the patched RTL of the 1.0 GHz part and of the derivative. The grade has the part's RTL.
+.PHONY: function-axi-reset
+function-axi-reset: eco-source-axi-reset
+	signoff run signoff/dpd_top_axi_reset.toml --only lock,design,bench --out build/ci/function_axi_reset -j $(THREADS)
+	signoff run signoff/dpd_top_axi_reset_sets32.toml --only lock,design,bench \
+	  --out build/ci/function_axi_reset_sets32 -j $(THREADS)

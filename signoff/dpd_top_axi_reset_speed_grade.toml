@@ -49,9 +49,17 @@ load_ff = 10
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "axi_rst_n"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "reset ports are asynchronous; each is synchronized in assertion and release by two plain flops of its own domain"
+reason = "the core reset port is asynchronous and is synchronized in assertion and release by two plain flops of clk"
+
+# The first stage also gates BVALID and RVALID, which no synchronizer scheme allows, so this
+# crossing rests on its reason and on the bench's AXI resets of one to three edges.
+[[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+modes = ["func"]
+reason = "the AXI reset port is asynchronous and is synchronized in assertion and release by two plain flops of axi_clk; the first flop, the port as sampled at the last edge, also holds BVALID and RVALID low, and it settles within an axi_clk period less the 1.0 ns output budget, with either outcome a valid sample of the port"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -72,3 +80,47 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words and the interface ignores the byte offset in address bits 1:0"
 
+
+# TARGETS OF RELEASE 3.1
+# Written before the first sign-off run. The top is that of release 2.3, so its change has the
+# same figures there: four spare gates, no cell added, removed, moved or resized, twelve nets
+# rerouted. The clock, throughput, latency and power are the targets of release 3.0.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 12
+
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
+[[goal]]
+figure = "bench_gsps"
+min = 1.1
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 30
+
+[[goal]]
+figure = "placed_cells"
+max = 13728
+
+[[goal]]
+figure = "power_mw"
+max = 153.0

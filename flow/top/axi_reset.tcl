@@ -71,8 +71,9 @@ if {$source ne $first_n || !$inverted} {
 puts "eco: reset samples [$first getName] ([$first_n getName]) and [$second getName] ([$second_n getName])"
 
 # RESPONSE REGISTERS
-# Each response port is driven from the QN of its register through inverters and buffers. A
-# port buffer takes the new value at its input, so the register keeps its other loads.
+# Each response port is driven from the QN of its register through an inverter and a chain of
+# buffers. The first buffer of the chain takes the new value at its input, so the register keeps
+# its other loads. Where the inverter fed the chain alone, it is left driving a net of no load.
 foreach name {bvalid rvalid} {
     set port_net [[$block findBTerm s_axi_$name] getNet]
     set flop [find_flop "u_axi_slave.s_axi_$name*"]
@@ -83,8 +84,14 @@ foreach name {bvalid rvalid} {
     }
     set port_buffer($name) [driver $port_net]
     expect_master $port_buffer($name) BUF* "the port buffer of s_axi_$name"
-    if {[llength [loads [pin_net $port_buffer($name) A]]] < 2} {
-        error "eco: the input of [$port_buffer($name) getName] drives nothing else"
+    while {[llength [loads [pin_net $port_buffer($name) A]]] == 1
+           && [string match BUF* [master_name [driver [pin_net $port_buffer($name) A]]]]} {
+        set port_buffer($name) [driver [pin_net $port_buffer($name) A]]
+    }
+    set abandoned($name) {}
+    if {[llength [loads [pin_net $port_buffer($name) A]]] == 1} {
+        set abandoned($name) [driver [pin_net $port_buffer($name) A]]
+        expect_master $abandoned($name) INV* "the inverter before s_axi_$name"
     }
     set flop_of($name) $flop
     puts "eco: s_axi_$name from [$flop getName] ([$valid_n($name) getName]) through [$port_buffer($name) getName]"
@@ -131,6 +138,9 @@ foreach name {bvalid rvalid} {
     join_pin $response_gate($name) B $shown_n
     join_pin $response_gate($name) Y $response
     join_pin $port_buffer($name) A $response
+    if {$abandoned($name) ne ""} {
+        puts "eco: [$abandoned($name) getName] left without load"
+    }
 }
 
 foreach object [concat $touched_cells $touched_nets] {
@@ -156,7 +166,8 @@ foreach {spare served} $mapping {
 }
 close $handle
 
-# Outputs of the spares in use and of the port buffers, for the worst paths through them.
+# Outputs of the spares in use and of the first buffers to the ports, for the worst paths
+# through them.
 set handle [open $eco_dir/path_pins.txt w]
 foreach inst [list $shown_gate $shown_inverter $response_gate(bvalid) $response_gate(rvalid) \
                   $port_buffer(bvalid) $port_buffer(rvalid)] {

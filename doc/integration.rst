@@ -621,10 +621,13 @@ detail are in *Fafe-DPD interface*, sections Ordering rules and Integration.
    * - ``axi_rst_n``
      - Clears the AXI handshake, staging and address registers. A request handshaken before the
        first edge that samples ``axi_rst_n`` low may still be executed (a commit then writes its
-       word), and the reset makes no request of its own. All other core state is kept, and
-       samples flow on.
+       word), and the reset makes no request of its own. From releases 2.3, 3.1 and 4.1
+       ``BVALID`` and ``RVALID`` are low from the edge after the first one that samples
+       ``axi_rst_n`` low, and a response from before the reset is never offered after it. All
+       other core state is kept, and samples flow on.
      - An AXI access whose VALID rises after the first ``axi_clk`` edge that samples
-       ``axi_rst_n`` high, as AXI4 requires.
+       ``axi_rst_n`` high, as AXI4 requires. Its response is the first B or R transfer after
+       the reset (releases 2.3, 3.1 and 4.1).
 
 Any release order works. After a core reset the host must load the weights and the input shift
 again, arm, and wait for a strobe before ``dout_valid`` rises.

@@ -258,7 +258,8 @@ The slave handles one write and one read at a time; a write and a read proceed i
   handshake.
 - ``ARREADY`` is high while no read is pending, under the same reset conditions as ``AWREADY``. Read data is taken
   at the edge of the ``AR`` handshake, and ``RVALID`` stays high until ``RREADY``.
-- Responses stay valid, with unchanged content, until accepted.
+- Responses stay valid, with unchanged content, until accepted or until an AXI reset drops them
+  (Integration).
 
 Ordering rules
 --------------
@@ -312,8 +313,11 @@ Ordering rules
    * - AXI reset alone during a load
      - staging, address and handshakes cleared. A request handshaken before the first edge that
        samples ``axi_rst_n`` low may still be executed (a commit then writes its word), and the
-       reset makes no request of its own. The core side is otherwise unchanged (banks, status
-       flags and the ignored-strobe count kept), and samples flow on.
+       reset makes no request of its own. ``BVALID`` and ``RVALID`` are low from the edge after the
+       first one that samples ``axi_rst_n`` low, and no response to a transfer handshaken before
+       the reset is offered after it (releases 2.3, 3.1 and 4.1; Integration). The core side is
+       otherwise unchanged (banks, status flags and the ignored-strobe count kept), and samples
+       flow on.
    * - access in the first cycle after a reset ends
      - accepted and performed normally, for a reset of any length in release 1.1 and of the
        minimum lengths of Integration in release 1.0. An AXI access counts from the first
@@ -337,6 +341,14 @@ Integration
   while the synchronized AXI reset has not yet asserted, that is at the two ``axi_clk`` edges
   after ``axi_rst_n`` is first sampled low, is dropped by that reset without a response. After
   a reset of one edge this includes the first edge that samples ``axi_rst_n`` high.
+- In releases 2.3, 3.1 and 4.1 ``BVALID`` and ``RVALID`` are low from the ``axi_clk`` edge
+  after the first one that samples ``axi_rst_n`` low, whatever ``BREADY`` and ``RREADY`` do. A
+  response waiting at the reset, or one that the core side gives to a request handshaken before
+  it, is dropped and never offered after the reset, so the next B or R transfer answers a write
+  or read handshaken after the reset. A low pulse of ``axi_rst_n`` that no rising edge samples
+  has no effect. In releases 1.0 to 2.2, 3.0 and 4.0 the responses are cleared only when the
+  synchronized reset acts, two edges after the port is first sampled low, so after a reset of
+  one or two edges a response from before it can still be offered at the first edges after it.
 - Release 1.0 needs the core reset low for at least three ``clk`` cycles and the AXI reset for
   at least two ``axi_clk`` cycles. There a shorter core reset can let one or two results from
   before it reach ``dout``, because the partitions enter reset two cycles after the top's

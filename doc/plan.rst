@@ -445,6 +445,16 @@ make that hold for the shortest reset (release 1.1):
 Release 1.0 lacks both registers and needs the core reset low for at least three ``clk`` cycles
 and the AXI reset for at least two ``axi_clk`` cycles.
 
+The synchronized AXI reset clears ``BVALID`` and ``RVALID`` only two edges after the port is
+first sampled low, which for a reset of one or two edges is after the master has left reset.
+From releases 2.3, 3.1 and 4.1 both outputs are therefore gated by the two synchronizer stages:
+the first stage, which holds the port as the last edge sampled it, hides them from the edge after
+that sample, and the second keeps them hidden until the synchronized reset has cleared the
+response registers. The AW, W and AR channels stay on the synchronized reset, so a low pulse that
+no edge samples still has no effect. The first stage thus feeds logic besides the second, which
+the sign-off's synchronizer rule does not allow: the crossing is listed with its reason, and the
+bench resets the AXI side for one to three edges with a response waiting or a request on its way.
+
 .. list-table::
    :header-rows: 1
 

@@ -210,3 +210,84 @@ function-axi-reset: eco-source-axi-reset
 	signoff run signoff/dpd_top_axi_reset.toml --only lock,design,bench --out build/ci/function_axi_reset -j $(THREADS)
 	signoff run signoff/dpd_top_axi_reset_sets32.toml --only lock,design,bench \
 	  --out build/ci/function_axi_reset_sets32 -j $(THREADS)
+
+# OWN CHECKS OF RELEASES 2.3, 3.1 AND 4.1
+# Flat timing across the hierarchy in both modes at SS and FF with the port skew, on the sign-off
+# runs' netlists and parasitics; the four-state reset check on each patched RTL, with the
+# released bench's eight-cycle resets and the one-edge resets of release 1.1; scan shift through
+# every chain of the ECO tops; the cell counts and the spare check of the spares left.
+axr_checks = build/checks/axi_reset_$(1)
+axr_signoff = build/signoff/$(axr_config_$(1))
+axr_part_signoff_low_power := $(LOWP_PART_SIGNOFF)
+axr_part_signoff_speed_grade := $(GRADE_PART_SIGNOFF)
+axr_part_signoff_sets32 := $(SETS_PART_SIGNOFF)
+axr_mode_sdc_low_power = $(if $(filter func,$(1)),$(TOP_SDC),$(TOP_SHIFT_SDC))
+axr_mode_sdc_speed_grade = $(if $(filter func,$(1)),$(GRADE_TOP_SDC),$(TOP_SHIFT_SDC))
+axr_mode_sdc_sets32 = constraints/dpd_top.sets32.$(1).sdc
+axr_part_variant_sets32 := PARTITION_VARIANT=sets32
+axr_sram_model_low_power := sim/fakeram7_64x256.v
+axr_sram_model_speed_grade := sim/fakeram7_64x256.v
+axr_sram_model_sets32 := sim/fakeram7_256x256.v
+axr_harness_low_power := --harness tests/xprop_gates_tb.sv
+axr_count_lib_sets32 := --lib $(LIB_DIR)/fakeram7_256x256.lib
+axr_flat_runs = $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-axi-reset-$(1)-$(mode)-$(corner)))
+
+.PHONY: own-checks-axi-reset $(addprefix own-checks-axi-reset-,$(AXR_VARIANTS))
+own-checks-axi-reset: $(addprefix own-checks-axi-reset-,$(AXR_VARIANTS))
+
+define axr_own_checks
+.PHONY: flat-timing-axi-reset-$(1) $(call axr_flat_runs,$(1)) xprop-axi-reset-$(1) scan-shift-axi-reset-$(1) \
+        final-counts-axi-reset-$(1)
+own-checks-axi-reset-$(1): flat-timing-axi-reset-$(1) xprop-axi-reset-$(1) scan-shift-axi-reset-$(1) \
+                           final-counts-axi-reset-$(1)
+
+flat-timing-axi-reset-$(1): $(call axr_flat_runs,$(1))
+
+$(call axr_flat_runs,$(1)): flat-timing-axi-reset-$(1)-%:
+	$$(call logged,$(axr_part_variant_$(1)) FLAT_TOP=dpd_top FLAT_MODE=$$(word 1,$$(subst -, ,$$*)) \
+	  FLAT_CORNER=$$(word 2,$$(subst -, ,$$*)) FLAT_SDC=$$(call axr_mode_sdc_$(1),$$(word 1,$$(subst -, ,$$*))) \
+	  FLAT_NETLISTS="$(call axr_signoff,$(1))/layout/final.v $(axr_part_signoff_$(1))/layout/final.v" \
+	  FLAT_SPEF=$(call axr_signoff,$(1))/parasitics/$$(word 2,$$(subst -, ,$$*)).spef \
+	  FLAT_BLOCK_SPEFS="dpd_partition $(axr_part_signoff_$(1))/parasitics/$$(word 2,$$(subst -, ,$$*)).spef" \
+	  FLAT_EXTRA_SDC=$$(PORT_SDC) FLAT_REPORTS=$(call axr_checks,$(1))/timing \
+	  $$(call place_and_route,scripts/flat_timing.tcl),$(call axr_checks,$(1))/logs/flat_$$(subst -,_,$$*).log)
+	@cat $(call axr_checks,$(1))/timing/flat_$$(subst -,_,$$*).txt
+	@grep -h '^flat_timing' $(call axr_checks,$(1))/logs/flat_$$(subst -,_,$$*).log
+
+xprop-axi-reset-$(1): eco-source-axi-reset-$(1)
+	$$(call logged,scripts/xprop --design $(call axr_build,$(1))/design.json --model sim/ICGx1_ASAP7_75t_R.v \
+	  --model $(axr_sram_model_$(1)) $(axr_harness_$(1)) --bench tests/xprop_tb.sv --simulator tools/simulate.sh \
+	  --out $(call axr_checks,$(1))/xprop,$(call axr_checks,$(1))/logs/xprop.log)
+	@grep -h '^XPROP' $(call axr_checks,$(1))/logs/xprop.log
+	$$(call logged,scripts/xprop --design $(call axr_build,$(1))/design.json --model sim/ICGx1_ASAP7_75t_R.v \
+	  --model $(axr_sram_model_$(1)) $(axr_harness_$(1)) --bench $(call axr_build,$(1))/src/tests/xprop_tb.sv \
+	  --simulator tools/simulate.sh --out $(call axr_checks,$(1))/xprop_short,$(call axr_checks,$(1))/logs/xprop_short.log)
+	@grep -h '^XPROP' $(call axr_checks,$(1))/logs/xprop_short.log
+
+scan-shift-axi-reset-$(1):
+	$$(call logged,scripts/scan_shift --design $(call axr_build,$(1))/design.json --netlist $(call axr_top_dir,$(1))/final.v \
+	  --netlist $(axr_part_$(1))/final.v --model $(axr_sram_model_$(1)) --cells $$(KIT)/verilog/stdcell \
+	  --simulator tools/simulate.sh --out $(call axr_checks,$(1))/scan_top,$(call axr_checks,$(1))/logs/scan_top.log)
+	@grep -h '^scan_shift' $(call axr_checks,$(1))/logs/scan_top.log
+
+final-counts-axi-reset-$(1):
+	@mkdir -p $(call axr_checks,$(1))
+	@$$(CELL_COUNT) $(axr_count_lib_$(1)) --lib $(axr_part_$(1))/views/dpd_partition_SS.lib --top dpd_top $(call axr_top_dir,$(1))/final.v \
+	  > $(call axr_checks,$(1))/final_count.rpt || { cat $(call axr_checks,$(1))/final_count.rpt; exit 1; }
+	@cat $(call axr_checks,$(1))/final_count.rpt
+endef
+$(foreach variant,$(AXR_VARIANTS),$(eval $(call axr_own_checks,$(variant))))
+
+# Spares left on each ECO top, with those in use from the start and the ECO.
+.PHONY: spare-check-axi-reset
+own-checks-axi-reset: spare-check-axi-reset
+spare-check-axi-reset:
+	$(call logged,TOP_VARIANT=$(SPARE_VARIANT) PARTITION_VIEWS=$(SPARE_VIEWS) SPARE_SETUP=flow/top/setup.tcl \
+	  SPARE_DB=$(AXR_TOP)/final.odb SPARE_USED=$(AXR_TOP)/spares_used.txt SPARE_REPORT=$(call axr_checks,top)/spares_top.rpt \
+	  $(SPARE_TOP_LIMITS) $(call place_and_route,scripts/spare_check.tcl),$(call axr_checks,top)/logs/spares_top.log)
+	@grep -h '^spare_check' $(call axr_checks,top)/logs/spares_top.log
+	$(call logged,TOP_VARIANT=$(SETS_VARIANT) PARTITION_VARIANT=$(SETS_VARIANT) PARTITION_VIEWS=$(SETS_VIEWS) \
+	  SPARE_SETUP=flow/top/setup.tcl SPARE_DB=$(AXR_SETS_TOP)/final.odb SPARE_USED=$(AXR_SETS_TOP)/spares_used.txt \
+	  SPARE_REPORT=$(call axr_checks,top_sets32)/spares_top.rpt $(SETS_TOP_SPARE_LIMITS) \
+	  $(call place_and_route,scripts/spare_check.tcl),$(call axr_checks,top_sets32)/logs/spares_top.log)
+	@grep -h '^spare_check' $(call axr_checks,top_sets32)/logs/spares_top.log

@@ -20,7 +20,8 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_PARTITIONS := dpd_partition dpd_partition_hold_budget dpd_partition_spares dpd_partition_speed_grade \
   dpd_partition_sets32 dpd_partition_low_power
 SIGNOFF_TOPS := dpd_top dpd_top_result_reset dpd_top_port_skew dpd_top_hold_budget dpd_top_spares \
-  dpd_top_count_saturate dpd_top_speed_grade dpd_top_sets32 dpd_top_low_power
+  dpd_top_count_saturate dpd_top_speed_grade dpd_top_sets32 dpd_top_low_power dpd_top_axi_reset \
+  dpd_top_axi_reset_speed_grade dpd_top_axi_reset_sets32
 VERDICTS := $(CHECKS)/verdicts
 verdict_files = $(foreach level,$(1),$(VERDICTS)/$(level).txt)
 
@@ -38,6 +39,9 @@ signoff:
 	$(MAKE) top-sets32 equivalence-sets32 equivalence-partition-sets32
 	$(MAKE) partition-low-power
 	$(MAKE) top-low-power equivalence-low-power equivalence-partition-low-power
+	$(MAKE) eco-source-axi-reset
+	$(MAKE) top-axi-reset-low_power top-axi-reset-speed_grade top-axi-reset-sets32 synth-axi-reset \
+	  $(call axr_build,speed_grade)/grade_design.json
 	@rm -rf $(VERDICTS); mkdir -p $(VERDICTS) $(CHECKS)/logs; failed=; \
 	$(MAKE) -k -j $(SIGNOFF_JOBS) $(call verdict_files,$(SIGNOFF_PARTITIONS)) || failed="$$failed partitions"; \
 	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(BUDGET_BUILD)/final.gds || failed="$$failed hold-budget-gds"; \
@@ -60,8 +64,9 @@ signoff:
 	$(MAKE) -k check-sets32-checks own-checks-sets32 || failed="$$failed own-checks-sets32"; \
 	$(MAKE) -k check-low-power-checks check-gate-activity-checks own-checks-low-power gate-activity-netlists \
 	  paths-low-power || failed="$$failed own-checks-low-power"; \
+	$(MAKE) -k own-checks-axi-reset || failed="$$failed own-checks-axi-reset"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the 1.0, 1.3, 2.0, 2.2, 3.0 and 4.0 partitions, the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 2.2, 3.0 and 4.0 tops and the own checks passed"
+	echo "signoff: the 1.0, 1.3, 2.0, 2.2, 3.0 and 4.0 partitions, the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 2.2, 2.3, 3.0, 3.1, 4.0 and 4.1 tops and the own checks passed"
 
 # One sign-off run. Its verdict line goes into $(VERDICTS); a run that does not pass still
 # writes it, so that the other runs of its wave go on, and the loop above gathers them.

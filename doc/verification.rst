@@ -79,6 +79,20 @@ response per request, ready gating by the resets) and that ``dout`` is zero whil
 stage, no accumulator shared, every operand written four slots before it is read) and on the
 merge (at most one result per cycle).
 
+For releases 2.3, 3.1 and 4.1 the bench patches in ``eco/axi_reset`` add 24 AXI resets to the
+``protocol`` run, after its directed part and a reset of both domains. Each reset holds
+``axi_rst_n`` low at one, two or three ``axi_clk`` edges with a write or read response waiting
+(``BREADY`` or ``RREADY`` low until the first edge that samples the port high, or one edge
+longer), or with a CTRL write or a commit handshaken one or two edges before the port falls. A
+write and an ID read are raised right after the first edge that samples the port high. From the
+edge after the first one that samples the port low, ``BVALID`` and ``RVALID`` may be high only
+at the edges that answer those new transfers, and the read must return the ID. STATUS reads
+0x100 before the rounds, so stale read data cannot pass. The protocol monitor's rule that a
+response is held until accepted does not apply while the port is low or was low at the last
+edge. The rounds fail on the 2.1 and 4.0 RTL at edge A1 and pass with the patch, and they catch
+each of these hand mutants of the patch: the gate from the second stage alone, from the first
+stage alone, either output left ungated, and the ready outputs taken from the gated outputs.
+
 Coverage and mutants
 --------------------
 

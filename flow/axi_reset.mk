@@ -291,3 +291,27 @@ spare-check-axi-reset:
 	  SPARE_REPORT=$(call axr_checks,top_sets32)/spares_top.rpt $(SETS_TOP_SPARE_LIMITS) \
 	  $(call place_and_route,scripts/spare_check.tcl),$(call axr_checks,top_sets32)/logs/spares_top.log)
 	@grep -h '^spare_check' $(call axr_checks,top_sets32)/logs/spares_top.log
+
+# PICTURES
+# The routed 2.3 top and a close-up of the spares that the change takes, with those spares and the
+# rerouted nets highlighted. make runs-pictures-axi-reset copies them to runs/pictures.
+AXR_PICTURES := build/h_pictures/axi_reset
+AXR_WINDOWS := axi_reset_spares {0 50 90 115} axi_reset_top {0 0 491.292 211.68}
+
+.PHONY: pictures-axi-reset runs-pictures-axi-reset
+pictures-axi-reset: $(AXR_PICTURES)/axi_reset_spares.png
+
+$(AXR_PICTURES)/axi_reset_spares.png: $(AXR_TOP)/final.def scripts/eco_picture.tcl
+	@mkdir -p $(@D)
+	@grep -vxF -f $(SAT_BUILD)/spares_used.txt $(AXR_TOP)/spares_used.txt > $(@D)/spares_new.txt
+	$(call logged,QT_QPA_PLATFORM=offscreen PARTITION_VIEWS=$(SPARE_VIEWS) PICTURE_DEF=$< \
+	  PICTURE_CELLS=$(@D)/spares_new.txt PICTURE_NETS=$(AXR_TOP)/rerouted_nets.txt \
+	  PICTURE_WIDTH=420 PICTURE_DIR=$(@D) PICTURE_WINDOWS="$(AXR_WINDOWS)" timeout 900 \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/eco_picture.tcl,$(@D)/eco_picture.log)
+	@grep -h '^eco_picture' $(@D)/eco_picture.log
+	@for picture in $(@D)/axi_reset_spares.png $(@D)/axi_reset_top.png; do size=$$(stat -c %s $$picture); \
+	  test $$size -lt 200000 || { echo "picture: $$picture has $$size bytes"; rm $$picture; exit 1; }; done
+
+runs-pictures-axi-reset: pictures-axi-reset
+	@mkdir -p runs/pictures
+	cp $(AXR_PICTURES)/axi_reset_spares.png $(AXR_PICTURES)/axi_reset_top.png runs/pictures/

@@ -448,3 +448,12 @@ a run, named by date and subject.
      -
      -
      - as released
+   * - `2026-12-24-eco-axi-reset <2026-12-24-eco-axi-reset.rst>`_
+     - top (2.3, 4.1)
+     - metal-only ECO from four spares on the routed 2.1 and 4.0 tops; 2.3 sign-off run
+     - +92.8 (2.3, sign-off)
+     - 0
+     - +4.4 (2.3, sign-off)
+     - 0
+     - 0
+     - 13,728 (no cell added, 12 nets rerouted)

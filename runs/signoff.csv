@@ -99,6 +99,21 @@ dpd_top,setup_slack_ns,0.117506
 dpd_top,synth_cells,7541
 dpd_top,timed_endpoints,14332
 dpd_top,wire_length_um,442026
+dpd_top_axi_reset,bench_gsps,1
+dpd_top_axi_reset,bench_latency_cycles,30
+dpd_top_axi_reset,cell_area_um2,1864.94
+dpd_top_axi_reset,core_area_um2,100979
+dpd_top_axi_reset,die_area_um2,103997
+dpd_top_axi_reset,excepted_endpoints,8
+dpd_top_axi_reset,exceptions,6
+dpd_top_axi_reset,hold_slack_ns,0.004371
+dpd_top_axi_reset,max_delays_ns,1
+dpd_top_axi_reset,period_ns,1
+dpd_top_axi_reset,power_mw,150.61
+dpd_top_axi_reset,setup_slack_ns,0.092753
+dpd_top_axi_reset,synth_cells,7654
+dpd_top_axi_reset,timed_endpoints,14340
+dpd_top_axi_reset,wire_length_um,443792
 dpd_top_count_saturate,bench_gsps,1
 dpd_top_count_saturate,bench_latency_cycles,30
 dpd_top_count_saturate,cell_area_um2,1864.94

@@ -11,7 +11,9 @@ and swapped in by a frame-timer strobe. Release 3.0 is a 1.1 GHz speed grade of 
 one sample per 909 ps cycle. Release 4.0 is a derivative with 32 weight sets in each bank,
 selected by a 5-bit PA state, on 256x256 SRAMs and new outlines for both levels. Release 2.2 is
 the 1.0 GHz part with each weight SRAM clocked only in the cycles that access it, which takes
-22 mW off the block at sustained traffic.
+22 mW off the block at sustained traffic. Releases 2.3, 3.1 and 4.1, not yet released, are 2.2,
+3.0 and 4.0 with a metal-only change of their routed tops that holds `BVALID` and `RVALID` low
+from the edge after the AXI reset port is first sampled low.
 
 ![the routed top of releases 2.1 and 3.0, the spares in use in red and the rerouted nets in yellow](runs/pictures/eco_top.png)
 
@@ -54,6 +56,19 @@ for 1.1 GHz, and release 4.0 is the 1.0 GHz part with 32 sets, with its own hand
 handoff-sets32`).
 
 ## Status
+
+**Releases 2.3, 3.1 and 4.1 (AXI reset responses) are built and not released.** A response
+waiting at an AXI reset, or one that the core side gave to a request sent just before it, was
+offered to the master after a reset of one or two edges. The RTL patch in
+[eco/axi_reset](eco/axi_reset) hides both response valids from the edge after the port is first
+sampled low until the synchronized reset has cleared them, and the bench's protocol run adds 24
+AXI resets that fail on the 2.1 and 4.0 RTL and pass with the patch (in CI). The change is made
+in metal from four spare cells on the routed 2.1 top, which 2.3 (with the 2.2 partitions) and
+3.1 (with the 3.0 partitions) share, and on the routed 4.0 top: no cell added, removed, moved or
+resized, twelve nets rerouted on each. The 2.3 configuration gave SIGNOFF PASS in a development
+run (record [2026-12-24-eco-axi-reset](runs/2026-12-24-eco-axi-reset.rst)); the state of 3.1
+and 4.1 is in that record. The AXI reset port's crossing is listed with its reason and printed
+as not verified, since its first synchronizer stage now also gates the outputs.
 
 **Release 2.2, SRAM clock gates, is built and both its configurations give SIGNOFF PASS in
 development runs at commit `c3139af`; it is not released.** Its clean run was started on a
@@ -142,6 +157,9 @@ signed off as it was.
 
 Still open, as the run records list them:
 
+- Releases 2.3, 3.1 and 4.1 need a clean `make signoff` from a fresh clone, which now runs their
+  configurations, and hand-offs; until then the 1.0 GHz part, the grade and the derivative keep
+  the response fault of 2.2, 3.0 and 4.0 at a short AXI reset.
 - Release 2.2 is not released until one clean `make signoff` from a fresh clone gives SIGNOFF
   PASS for both 2.2 configurations and every released configuration as released, `make
   check-handoff-hashes` passes after the hand-off targets and `make handoff-2.2` builds its
@@ -190,7 +208,8 @@ The RTL of release 1.0 is frozen (RTL freeze at commit `cf2a2c3`), releases 1.1 
 the top's RTL only through [eco/result_reset](eco/result_reset), release 2.1 through
 [eco/count_saturate](eco/count_saturate) after those, release 2.2 the partition's RTL through
 [eco/low_power](eco/low_power) after those, release 4.0 through
-[derivative/sets32](derivative/sets32), and release 3.0 does not change it.
+[derivative/sets32](derivative/sets32), and release 3.0 does not change it. Releases 2.3, 3.1 and
+4.1 add [eco/axi_reset](eco/axi_reset) after the patches of 2.2, 2.1 and 4.0.
 
 The table gives the targets of the requirements against the figures of the clean run at commit
 `7f7bf0f` (figures in `runs/signoff.csv`), timed with 25 ps of skew between the clock ports:
@@ -256,7 +275,7 @@ verdict is the project's sign-off.
 | `make ci` | the test command that CI runs (below) |
 | `make place-partition`, `make place-top` | each level from RTL through placement, into `build/` |
 | `make backend-partition` | partition clock tree, routing, fill, GDS and timing views |
-| `make signoff` | both levels from a clean checkout to GDS, the partitions of releases 1.3, 2.0, 2.2 and 3.0, the two ECOs on the routed 1.0 and 1.1 tops, the top of release 2.0 and its metal-only ECO of release 2.1, the 2.2 and 3.0 tops, both levels of the 4.0 derivative, the sign-off command on the six partitions and then the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 2.2, 3.0 and 4.0 tops, two runs side by side (`SIGNOFF_JOBS`), each run's figures compared with `runs/signoff.csv` (`SIGNOFF_JOBS=1 SIGNOFF_ARGS=--record` writes them instead), and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, the partitions of releases 1.3, 2.0, 2.2 and 3.0, the two ECOs on the routed 1.0 and 1.1 tops, the top of release 2.0 and its metal-only ECO of release 2.1, the 2.2 and 3.0 tops, both levels of the 4.0 derivative, the metal-only ECOs of releases 2.3, 3.1 and 4.1, the sign-off command on the six partitions and then the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 2.2, 2.3, 3.0, 3.1, 4.0 and 4.1 tops, two runs side by side (`SIGNOFF_JOBS`), each run's figures compared with `runs/signoff.csv` (`SIGNOFF_JOBS=1 SIGNOFF_ARGS=--record` writes them instead), and the project's own checks |
 | `make eco-result-reset` | the ECO of release 1.1 on the routed 1.0 top (after the 1.0 top is built), into `build/eco/result_reset/` |
 | `make eco-port-skew` | the ECO of release 1.2 on the routed 1.1 top (after the 1.1 top's sign-off), into `build/eco/port_skew/` |
 | `make measure-port-skew`, `make port-skew-figures` | the 1.1 top timed with the port skew, and the crossing slack of the 1.2 top with `axi_clk` 25 ps early, on time and late |
@@ -293,6 +312,11 @@ verdict is the project's sign-off.
 | `make paths-low-power` | endpoints by class, setup at SS and hold at FF, TT and SS, on the 2.0 partition and 2.1 top and on the 2.2 levels (after `make signoff`) |
 | `make handoff-2.2` | the release 2.2 hand-off, as that of 3.0 at 1.0 GHz with the released constraints, in `build/handoff-2.2/` (after `make signoff`) |
 | `make runs-pictures-low-power` | placement picture of the 2.2 partition with its spares, into `runs/pictures/` |
+| `make eco-source-axi-reset`, `make function-axi-reset` | the patched sources of releases 2.3, 3.1 and 4.1 in `build/eco/axi_reset_*/`, and their benches (in CI) |
+| `make eco-axi-reset`, `make eco-axi-reset-sets32` | the metal-only ECO on the routed 2.1 and 4.0 tops, into `build/eco/axi_reset/` |
+| `make top-axi-reset-low_power`, `-speed_grade`, `-sets32`, `make synth-axi-reset` | the tops of 2.3, 3.1 and 4.1 streamed with their partitions, and the synthesis of the patched RTL that sign-off compares with |
+| `make signoff-axi-reset-low_power` (and the like), `make own-checks-axi-reset` | their sign-off runs and own checks (after the sign-off runs) |
+| `make runs-pictures-axi-reset` | the routed 2.3 top and the spares in use, into `runs/pictures/` |
 | `make bump-sources` | the bump array of the top's IR analysis, written from the final grid into `signoff/dpd_top.bumps.toml` |
 
 `make ci` runs the model's self-checks, checks that the committed cases are the generator's
@@ -324,8 +348,10 @@ equivalence proof against the patched RTL and `signoff run --early`. The 2.2 par
 pins from the 2.0 partition's final DEF, so CI builds that partition to its final database
 first. To stay near 20 minutes CI takes only the latest partition variant through placement, so
 the 3.0 and 4.0 partitions' flows are no longer in CI; their function checks are, and `make
-signoff` lays both out. CI took 1,003 s (17 minutes) at commit `1028d89` on the machine of
+signoff` lays both out. Releases 2.3, 3.1 and 4.1 change the top's function, so CI applies
+their patches and runs `signoff run --only lock,design,bench` under the 2.3 and 4.1
+configurations (3.1 has the RTL of 2.3). CI took 1,003 s (17 minutes) at commit `1028d89` on the machine of
 release 4.0. On the current, slower machine it took 1,637 s (27 minutes) at commit `aaf174b` with
 nothing else running, over the 20 minutes that it must keep; this is open.
-The ECOs and the 2.0, 2.1, 3.0 and 4.0 tops need the routed 1.0 top, which CI does not build, so
+The ECOs and the 2.0, 2.1, 3.0, 4.0 and later tops need the routed 1.0 top, which CI does not build, so
 CI runs no early check on them.

@@ -96,6 +96,24 @@ with ``--record``, passed:
    PASS  goals      12 of 12 items passed (power_mw 150.61, at most 152.5)
    SIGNOFF PASS dpd_top_axi_reset: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+Sign-off of release 4.1 (development run)
+----------------------------------------
+
+The 4.1 configuration (the ECO of the 4.0 top with the 4.0 partitions) ran once, with
+``--record``, beside three sign-off runs of the clean clone:
+
+.. code-block:: none
+
+   PASS  frozen     7 of 7 items passed (cells_added 0, nets_rerouted 12)
+   PASS  slack      36 of 36 items passed (setup +66.6 ps, hold +6.5 ps)
+   PASS  ir         drop 1.373 % (at most 2.5), at its own bumps
+   PASS  mutants    2 of 2 items passed; control survivors 94 and 95, the same two lines
+   PASS  goals      12 of 12 items passed (power_mw 143.44, at most 147.0)
+   SIGNOFF PASS dpd_top_axi_reset_sets32: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Flat timing across both levels with the port skew passed on the sign-off runs' netlists and
+parasitics: 2.3 setup +29.2 ps (SS) and hold +4.6 ps (FF), 4.1 setup +35.0 ps and hold +7.4 ps.
+
 Own checks on the development build: four-state reset check on the three patched RTLs (long and
 one-edge resets, the 2.2 gate harness included), scan shift through all 28 chains of both ECO
 tops, cell counts (SLVT 9.2% and 8.4%, no banned cell) and the spare check of both ECO tops
@@ -105,5 +123,9 @@ Not run
 -------
 
 - No clean ``make signoff`` has run with these configurations, so 2.3, 3.1 and 4.1 are not
-  released.
+  released, and no hand-off of them was built.
+- The 3.1 configuration (the 2.3 top with the 3.0 partitions at 909 ps) had its first run started
+  last in the session; its outcome is in the README, or the run did not finish in it.
+- The own checks of 3.1 and the partition input budget, crossing skew and port-skew figures of
+  all three were not run.
 - The design review of the plan was not repeated for this change.

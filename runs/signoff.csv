@@ -114,6 +114,22 @@ dpd_top_axi_reset,setup_slack_ns,0.092753
 dpd_top_axi_reset,synth_cells,7654
 dpd_top_axi_reset,timed_endpoints,14340
 dpd_top_axi_reset,wire_length_um,443792
+dpd_top_axi_reset_sets32,bench_bank_load_ns,12806
+dpd_top_axi_reset_sets32,bench_gsps,1
+dpd_top_axi_reset_sets32,bench_latency_cycles,30
+dpd_top_axi_reset_sets32,cell_area_um2,1874.68
+dpd_top_axi_reset_sets32,core_area_um2,145124
+dpd_top_axi_reset_sets32,die_area_um2,148718
+dpd_top_axi_reset_sets32,excepted_endpoints,8
+dpd_top_axi_reset_sets32,exceptions,6
+dpd_top_axi_reset_sets32,hold_slack_ns,0.006469
+dpd_top_axi_reset_sets32,max_delays_ns,1
+dpd_top_axi_reset_sets32,period_ns,1
+dpd_top_axi_reset_sets32,power_mw,143.444
+dpd_top_axi_reset_sets32,setup_slack_ns,0.066609
+dpd_top_axi_reset_sets32,synth_cells,7649
+dpd_top_axi_reset_sets32,timed_endpoints,14500
+dpd_top_axi_reset_sets32,wire_length_um,509226
 dpd_top_count_saturate,bench_gsps,1
 dpd_top_count_saturate,bench_latency_cycles,30
 dpd_top_count_saturate,cell_area_um2,1864.94

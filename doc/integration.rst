@@ -1104,6 +1104,13 @@ shifting, the spare checks of both levels, DRC and LVS. At fixed port skews it t
 up to 32.4 ps early and 38.7 ps late at FF (7.4 ps of crossing hold slack at 25 ps early), more
 than the 25 ps that it allows.
 
+Release 2.2 passed the same list in the clean run at commit ``db7e63a``: SIGNOFF PASS for its
+partition and top (partition +29.8 ps setup and +8.5 ps hold, top +91.7 ps and +4.1 ps), flat
+timing +29.2 ps and +3.9 ps with the port skew, static drop 0.289% in the partition and 1.949% at
+the top over the traffic window (estimates), every SRAM clock edge on an access in four bench
+runs, 28 chains shifting, DRC and LVS. Its outline, pins, abstract and top are those of release
+2.1.
+
 The following were not checked:
 
 - The layout check on the final database of the 1.0 top. CI runs it on the placed top, and

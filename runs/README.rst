@@ -457,3 +457,13 @@ a run, named by date and subject.
      - 0
      - 0
      - 13,728 (no cell added, 12 nets rerouted)
+   * - `2026-12-24-release-2.2 <2026-12-24-release-2.2.rst>`_
+     - both, every release
+     - clean ``make signoff`` at ``db7e63a``: every configuration as released, both 2.2
+       configurations SIGNOFF PASS; hand-offs of 1.0 to 4.0 and 2.2 by hash
+     - +91.7 (2.2 top)
+     - 0
+     - +4.1 (2.2 top)
+     - 0
+     - 0
+     - as released

@@ -32,7 +32,8 @@ at which every configuration but the 2.1 top passed and that top is SIGNOFF OPEN
 the tool (see Status): it is released with that item open, not signed off. Release 3.0 is named
 by the commit of its clean run, at which both 3.0 configurations and every configuration of 2.0
 and before passed and the 2.1 top stayed OPEN as released. Release 4.0 likewise, with both
-derivative configurations.
+derivative configurations. Release 2.2 likewise, with both 2.2
+configurations and every configuration of 4.0 and before as released.
 
 | release | commit | what changed | verdicts |
 |---|---|---|---|
@@ -44,14 +45,15 @@ derivative configurations.
 | 2.1 | `7f7bf0f` | metal-only functional ECO on the routed 2.0 top from five spare cells: the ignored-strobe count in STATUS[15:8] saturates at 255 and ID reads 0x4450_4402; no cell added, removed, moved or resized, 11 nets rerouted, M2 to M5 and V1 to V4 changed, no base layer; RTL and bench changes as patches in [eco/count_saturate](eco/count_saturate); partition as 2.0 | SIGNOFF PASS for every configuration of 2.0 and before; **SIGNOFF OPEN** for the 2.1 top (29 checks pass, the goal `cells_added` open on a pending row with a 'tool:' reason, the mask layer check standing in); own checks pass on the 2.1 top, hand-off built, CI pass ([record](runs/2026-12-22-release-2.1.rst)) |
 | 3.0 | `76e6a73` | 1.1 GHz speed grade (`clk` 909 ps, `axi_clk` 1,818 ps, still half of `clk`): the partition laid out again from its RTL at 909 ps in the 2.0 outline, pins and spare plan; the routed 2.1 top unchanged (DEF hash), streamed and timed with it; function as 2.1 | SIGNOFF PASS for every configuration of 2.0 and before and for both 3.0 configurations (partition 29 checks, top 30 checks); the 2.1 top SIGNOFF OPEN as released; own checks pass on the 3.0 top, hand-off built, CI pass ([record](runs/2026-12-22-release-3.0.rst)) |
 | 4.0 | `1028d89` | 32-set derivative: 32 weight sets in each bank selected by `frame_pa_state[4:0]`, ADDR at 8 bits mod 256, ID 0x4450_5302, two `fakeram7_256x256` per partition; both levels laid out anew on new outlines (partition 120.15 um square, top 579.8 x 256.5 um) with their own bumps; RTL and bench changes as patches in [derivative/sets32](derivative/sets32) after those of 2.1 (design review H1 to H3, K1 to K9) | SIGNOFF PASS for both 4.0 configurations (partition 28 checks, top 29 checks) and for every configuration of 3.0 and before as released (the 2.1 top OPEN on its tool row); own checks pass on the 4.0 top, hand-off built, CI pass ([record](runs/2026-12-23-release-4.0.rst)) |
+| 2.2 | `db7e63a` | SRAM clock gates: each partition's weight SRAMs clocked only in the cycles that access them, from the 2.1 RTL with the patches in [eco/low_power](eco/low_power); the partition laid out again in the 2.0 outline, pins and spare plan with an abstract equal to 2.0's byte for byte; the routed 2.1 top unchanged (DEF hash); power and drop signed off over the traffic window, 22.091 mW less than 2.1 at sustained traffic | SIGNOFF PASS for both 2.2 configurations (partition 30 checks, top 31 checks) and for every configuration of 4.0 and before as released (the 2.1 top OPEN on its tool row); own checks pass on the 2.2 top, hand-offs of 1.0 to 4.0 equal by hash, 2.2 hand-off built, CI pass ([record](runs/2026-12-24-release-2.2.rst)) |
 
 Earlier releases stay buildable: the RTL and bench of 1.0 are frozen, the 1.1 and 2.1 patches
 and the released constraints are unchanged, the released partitions and tops rebuild byte for
 byte, `make signoff` still rebuilds and signs off every earlier top, and `make handoff` (3.0), `make handoff-2.1`,
-`make handoff-2.0`, `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1` and `make
+`make handoff-2.2`, `make handoff-2.0`, `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1` and `make
 handoff-1.0` build their views, equal by hash to those built at the release commits (SPEF date
 lines aside), which [runs/handoff.sha256](runs/handoff.sha256) lists (`make
-check-handoff-hashes`). Release 2.1 stays the part for 1.0 GHz with eight sets, release 3.0 is the part
+check-handoff-hashes`). Release 2.2 is the part for 1.0 GHz with eight sets (2.1 stays buildable), release 3.0 is the part
 for 1.1 GHz, and release 4.0 is the 1.0 GHz part with 32 sets, with its own hand-off (`make
 handoff-sets32`).
 
@@ -70,13 +72,14 @@ run (record [2026-12-24-eco-axi-reset](runs/2026-12-24-eco-axi-reset.rst)); the 
 and 4.1 is in that record. The AXI reset port's crossing is listed with its reason and printed
 as not verified, since its first synchronizer stage now also gates the outputs.
 
-**Release 2.2, SRAM clock gates, is built and both its configurations give SIGNOFF PASS in
-development runs at commit `c3139af`; it is not released.** Its clean run was started on a
-replaced machine, on which it would have run past the session, and was stopped after six of its
-fifteen sign-off runs, all passing, with every rebuilt layout equal to its release by DEF hash
-(run record [2026-12-23-clean-run-2.2](runs/2026-12-23-clean-run-2.2.rst)). The hand-offs of
-releases 1.0 to 4.0 are now listed by hash in [runs/handoff.sha256](runs/handoff.sha256), so the
-next clean run checks them without a second clone. The 2.2 partition
+**Release 2.2, SRAM clock gates, is signed off: SIGNOFF PASS for its partition and its top.**
+One clean `make signoff` from a fresh clone (empty `build/`, empty `HOME`) at commit `db7e63a`
+rebuilt every released level byte for byte and gave SIGNOFF PASS for both 2.2 configurations
+and every configuration of 4.0 and before as released, the 2.1 top OPEN on its tool row. Every
+hand-off view of 1.0 to 4.0 equals its listed hash, `make handoff-2.2` built the 2.2 views, and
+the list now holds them; four reports of the 1.x hand-offs differed from it only in a flat-check
+column that the old list's build lacked, and were listed again (record
+[2026-12-24-release-2.2](runs/2026-12-24-release-2.2.rst)). The 2.2 partition
 (variant `low_power`) is laid out from the 2.1 RTL with the patches in
 [eco/low_power](eco/low_power), in the outline, pins and spare plan of release 2.0 with an
 abstract equal to 2.0's byte for byte, and the routed 2.1 top is kept unchanged (DEF hash) and
@@ -160,11 +163,8 @@ Still open, as the run records list them:
 - Releases 2.3, 3.1 and 4.1 need a clean `make signoff` from a fresh clone, which now runs their
   configurations, and hand-offs; until then the 1.0 GHz part, the grade and the derivative keep
   the response fault of 2.2, 3.0 and 4.0 at a short AXI reset.
-- Release 2.2 is not released until one clean `make signoff` from a fresh clone gives SIGNOFF
-  PASS for both 2.2 configurations and every released configuration as released, `make
-  check-handoff-hashes` passes after the hand-off targets and `make handoff-2.2` builds its
-  views. The clean run of this attempt was stopped (above).
-- CI takes 27 minutes on the current machine (1,637 s at `aaf174b`), over its 20 (see Using it).
+- CI takes 27 minutes on the current machine (1,637 s at `aaf174b` alone; 2,943 s at `81017d8`
+  beside three sign-off runs), over its 20 (see Using it).
 - The 2.1 top's goal `cells_added` (above), the one row of [signoff/pending](signoff/pending).
   Tried again on 2026-12-23 with the sign-off command 1.6d: it still reads 1.
 - The 2.2 saving rests almost whole on the SRAM view's clock energy (2.732 of 2.761 mW per
@@ -217,7 +217,7 @@ the partition of release 2.0, which release 2.1 keeps, with release 1.3's figure
 and the top of release 2.1, with release 2.0's figure in brackets, where the two are compared,
 release 3.0's partition and top at 1.1 GHz from the clean run at commit `76e6a73`, and the 4.0
 derivative's partition and top from the clean run at commit `1028d89`, and release 2.2's partition
-and top from their sign-off runs at commit `c3139af`, with the traffic-window figures of the
+and top from the clean run at commit `db7e63a`, with the traffic-window figures of the
 released levels measured on their released databases (`make measure-power`). The last column names the check that measured
 each figure; the project's own checks are described in [doc/verification.rst](doc/verification.rst).
 Power and IR drop rest on the SRAM's typical-only view and are estimates.
@@ -283,7 +283,7 @@ verdict is the project's sign-off.
 | `make measure-hold-budget` | the earliest arrival at every partition input on the routed 1.2 top, and the released partition's hold buffers by place (after `make signoff`) |
 | `make handoff` | the release 3.0 hand-off (the grade's partition with the 2.1 top): GDS, LEF, Liberty at SS, TT and FF written from the sign-off runs' layouts and parasitics, netlist, the sign-off's SPEF at SS and FF, and a stand-alone SDC per mode with the grade's clocks and the port skew, of the top and the partition, their timing, IR and cell-list reports, and a fresh-session timing of the views held within 1 ps of the flat check, in `build/handoff/` (after `make signoff`) |
 | `make handoff-2.1`, `make handoff-2.0` | the same for releases 2.1 and 2.0, with the Liberty views from the flow's extraction, in `build/handoff-2.1/` and `build/handoff-2.0/` |
-| `make check-handoff-hashes` | every file of the hand-offs of releases 1.0 to 4.0 against its hash in `runs/handoff.sha256`, as built at the 4.0 release commit (after the hand-off targets); `make check-handoff-hashes-checks` shows the check failing on its bad inputs |
+| `make check-handoff-hashes` | every file of the hand-offs of releases 1.0 to 4.0 and 2.2 against its hash in `runs/handoff.sha256`, as built at the 2.2 release commit (after the hand-off targets); `make check-handoff-hashes-checks` shows the check failing on its bad inputs |
 | `make check-handoff-speed-grade` | the 3.0 hand-off's clocks (909 ps, `axi_clk` half of `clk`) and AXI delays against the 2.1 hand-off, and its bad input (after both hand-offs) |
 | `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | the same for the earlier releases, with the flow's SPEF and the released SDC, in `build/handoff-1.3/` and the like |
 | `make pictures`, `make runs-pictures` | layout pictures shaded by unit and drop maps, and their copies in `runs/pictures/` |

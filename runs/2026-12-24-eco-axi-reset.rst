@@ -111,8 +111,23 @@ The 4.1 configuration (the ECO of the 4.0 top with the 4.0 partitions) ran once,
    PASS  goals      12 of 12 items passed (power_mw 143.44, at most 147.0)
    SIGNOFF PASS dpd_top_axi_reset_sets32: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+Sign-off of release 3.1 (development run)
+----------------------------------------
+
+The 3.1 configuration (the 2.3 top with the 3.0 partitions, ``clk`` at 909 ps) ran once, with
+``--record``, beside the clean clone's own checks:
+
+.. code-block:: none
+
+   PASS  frozen     cells_added 0, nets_rerouted 12
+   PASS  slack      setup +19.8 ps at 909 ps, hold +4.4 ps
+   PASS  ir         drop 2.025 % (at most 2.5), at 1.1 GHz
+   PASS  goals      period_ns 0.909, bench_gsps 1.1001, power_mw 152.80 (at most 153.0)
+   SIGNOFF PASS dpd_top_axi_reset_speed_grade: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 Flat timing across both levels with the port skew passed on the sign-off runs' netlists and
-parasitics: 2.3 setup +29.2 ps (SS) and hold +4.6 ps (FF), 4.1 setup +35.0 ps and hold +7.4 ps.
+parasitics: 2.3 setup +29.2 ps (SS) and hold +4.6 ps (FF), 3.1 +19.6 ps and +4.6 ps at 909 ps,
+4.1 +35.0 ps and +7.4 ps.
 
 Own checks on the development build: four-state reset check on the three patched RTLs (long and
 one-edge resets, the 2.2 gate harness included), scan shift through all 28 chains of both ECO
@@ -124,8 +139,6 @@ Not run
 
 - No clean ``make signoff`` has run with these configurations, so 2.3, 3.1 and 4.1 are not
   released, and no hand-off of them was built.
-- The 3.1 configuration (the 2.3 top with the 3.0 partitions at 909 ps) had its first run started
-  last in the session; its outcome is in the README, or the run did not finish in it.
-- The own checks of 3.1 and the partition input budget, crossing skew and port-skew figures of
-  all three were not run.
+- The partition input budget check, crossing skew and port-skew figures of 2.3, 3.1 and 4.1
+  were not run, nor the mask layer check of the two ECO tops.
 - The design review of the plan was not repeated for this change.

@@ -130,6 +130,21 @@ dpd_top_axi_reset_sets32,setup_slack_ns,0.066609
 dpd_top_axi_reset_sets32,synth_cells,7649
 dpd_top_axi_reset_sets32,timed_endpoints,14500
 dpd_top_axi_reset_sets32,wire_length_um,509226
+dpd_top_axi_reset_speed_grade,bench_gsps,1.1001
+dpd_top_axi_reset_speed_grade,bench_latency_cycles,30
+dpd_top_axi_reset_speed_grade,cell_area_um2,1864.94
+dpd_top_axi_reset_speed_grade,core_area_um2,100979
+dpd_top_axi_reset_speed_grade,die_area_um2,103997
+dpd_top_axi_reset_speed_grade,excepted_endpoints,8
+dpd_top_axi_reset_speed_grade,exceptions,6
+dpd_top_axi_reset_speed_grade,hold_slack_ns,0.004371
+dpd_top_axi_reset_speed_grade,max_delays_ns,1.909
+dpd_top_axi_reset_speed_grade,period_ns,0.909
+dpd_top_axi_reset_speed_grade,power_mw,152.797
+dpd_top_axi_reset_speed_grade,setup_slack_ns,0.019817
+dpd_top_axi_reset_speed_grade,synth_cells,7654
+dpd_top_axi_reset_speed_grade,timed_endpoints,14340
+dpd_top_axi_reset_speed_grade,wire_length_um,443792
 dpd_top_count_saturate,bench_gsps,1
 dpd_top_count_saturate,bench_latency_cycles,30
 dpd_top_count_saturate,cell_area_um2,1864.94

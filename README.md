@@ -67,9 +67,9 @@ sampled low until the synchronized reset has cleared them, and the bench's proto
 AXI resets that fail on the 2.1 and 4.0 RTL and pass with the patch (in CI). The change is made
 in metal from four spare cells on the routed 2.1 top, which 2.3 (with the 2.2 partitions) and
 3.1 (with the 3.0 partitions) share, and on the routed 4.0 top: no cell added, removed, moved or
-resized, twelve nets rerouted on each. The 2.3 configuration gave SIGNOFF PASS in a development
-run (record [2026-12-24-eco-axi-reset](runs/2026-12-24-eco-axi-reset.rst)); the state of 3.1
-and 4.1 is in that record. The AXI reset port's crossing is listed with its reason and printed
+resized, twelve nets rerouted on each. The 2.3, 3.1 and 4.1 configurations each gave SIGNOFF
+PASS in a development run, and their flat timing, four-state, scan shift, count and spare checks
+passed (record [2026-12-24-eco-axi-reset](runs/2026-12-24-eco-axi-reset.rst)). The AXI reset port's crossing is listed with its reason and printed
 as not verified, since its first synchronizer stage now also gates the outputs.
 
 **Release 2.2, SRAM clock gates, is signed off: SIGNOFF PASS for its partition and its top.**

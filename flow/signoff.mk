@@ -11,12 +11,13 @@ SIM_MODELS := sim/ICGx1_ASAP7_75t_R.v sim/fakeram7_64x256.v
 # failing step does not stop the later ones, so that one run reports all of them.
 # The sign-off runs go in two waves, each with SIGNOFF_JOBS runs side by side on THREADS cores
 # each: the partitions, whose reports the tops read, and then the tops. The port-skew ECO starts
-# from the result-reset top's sign-off run, so that top's run comes first and the ECO is made
-# inside the port-skew top's rule. Runs side by side do not write runs/signoff.csv, so the
+# from the result-reset top's sign-off run, and the hold-budget top's GDS from that ECO, so the
+# result-reset top's run comes alone between the waves (its verdict then stands in the second),
+# and the ECO is made inside the port-skew top's rule. Runs side by side do not write runs/signoff.csv, so the
 # record check compares each run's figures with the committed ones. SIGNOFF_JOBS=1
 # SIGNOFF_ARGS=--record runs them one at a time and writes their figures instead.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 3
 SIGNOFF_PARTITIONS := dpd_partition dpd_partition_hold_budget dpd_partition_spares dpd_partition_speed_grade \
   dpd_partition_sets32 dpd_partition_low_power
 SIGNOFF_TOPS := dpd_top dpd_top_result_reset dpd_top_port_skew dpd_top_hold_budget dpd_top_spares \
@@ -44,6 +45,7 @@ signoff:
 	  $(call axr_build,speed_grade)/grade_design.json
 	@rm -rf $(VERDICTS); mkdir -p $(VERDICTS) $(CHECKS)/logs; failed=; \
 	$(MAKE) -k -j $(SIGNOFF_JOBS) $(call verdict_files,$(SIGNOFF_PARTITIONS)) || failed="$$failed partitions"; \
+	$(MAKE) $(VERDICTS)/dpd_top_result_reset.txt || failed="$$failed tops"; \
 	$(MAKE) PARTITION_VIEWS=$(VIEWS) $(BUDGET_BUILD)/final.gds || failed="$$failed hold-budget-gds"; \
 	$(MAKE) -k -j $(SIGNOFF_JOBS) $(call verdict_files,$(SIGNOFF_TOPS)) || failed="$$failed tops"; \
 	for level in $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS); do \

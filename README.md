@@ -275,7 +275,7 @@ verdict is the project's sign-off.
 | `make ci` | the test command that CI runs (below) |
 | `make place-partition`, `make place-top` | each level from RTL through placement, into `build/` |
 | `make backend-partition` | partition clock tree, routing, fill, GDS and timing views |
-| `make signoff` | both levels from a clean checkout to GDS, the partitions of releases 1.3, 2.0, 2.2 and 3.0, the two ECOs on the routed 1.0 and 1.1 tops, the top of release 2.0 and its metal-only ECO of release 2.1, the 2.2 and 3.0 tops, both levels of the 4.0 derivative, the metal-only ECOs of releases 2.3, 3.1 and 4.1, the sign-off command on the six partitions and then the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 2.2, 2.3, 3.0, 3.1, 4.0 and 4.1 tops, two runs side by side (`SIGNOFF_JOBS`), each run's figures compared with `runs/signoff.csv` (`SIGNOFF_JOBS=1 SIGNOFF_ARGS=--record` writes them instead), and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, the partitions of releases 1.3, 2.0, 2.2 and 3.0, the two ECOs on the routed 1.0 and 1.1 tops, the top of release 2.0 and its metal-only ECO of release 2.1, the 2.2 and 3.0 tops, both levels of the 4.0 derivative, the metal-only ECOs of releases 2.3, 3.1 and 4.1, the sign-off command on the six partitions and then the 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 2.2, 2.3, 3.0, 3.1, 4.0 and 4.1 tops, three runs side by side (`SIGNOFF_JOBS`, about 12 GB each for a top; the 1.1 top alone between the waves, since the 1.3 top's GDS needs it), each run's figures compared with `runs/signoff.csv` (`SIGNOFF_JOBS=1 SIGNOFF_ARGS=--record` writes them instead), and the project's own checks |
 | `make eco-result-reset` | the ECO of release 1.1 on the routed 1.0 top (after the 1.0 top is built), into `build/eco/result_reset/` |
 | `make eco-port-skew` | the ECO of release 1.2 on the routed 1.1 top (after the 1.1 top's sign-off), into `build/eco/port_skew/` |
 | `make measure-port-skew`, `make port-skew-figures` | the 1.1 top timed with the port skew, and the crossing slack of the 1.2 top with `axi_clk` 25 ps early, on time and late |

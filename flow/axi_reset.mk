@@ -278,6 +278,96 @@ final-counts-axi-reset-$(1):
 endef
 $(foreach variant,$(AXR_VARIANTS),$(eval $(call axr_own_checks,$(variant))))
 
+# The checks that each released top had, on the ECO tops: every partition input no earlier than
+# the 1.3 budgets, counted from the release's partition mean register clock arrival, in both
+# modes at every corner; clock skew at the port and crossing registers; the layout check of
+# the top; the bump list against its grid; the crossing slack with axi_clk 25 ps early, on time
+# and late at its port; and the layers whose shapes differ from the released top, cell by cell,
+# where no base layer may differ and no cell may be placed, removed or moved.
+axr_views_low_power := $(LOWP_VIEWS)
+axr_views_speed_grade := $(GRADE_VIEWS)
+axr_views_sets32 := $(SETS_VIEWS)
+axr_env_sets32 := TOP_VARIANT=$(SETS_VARIANT) PARTITION_VARIANT=$(SETS_VARIANT)
+axr_top_variant_low_power := $(SPARE_VARIANT)
+axr_top_variant_speed_grade := $(SPARE_VARIANT)
+axr_top_variant_sets32 := $(SETS_VARIANT)
+axr_means_low_power := $(LOWP_CHECKS)/arrival
+axr_means_speed_grade := $(GRADE_CHECKS)/arrival
+axr_means_sets32 := $(SETS_CHECKS)/arrival
+axr_released_low_power := $(LOWP_TOP)
+axr_released_speed_grade := $(GRADE_TOP)
+axr_released_sets32 := $(SETS_TOP)
+axr_bumps_low_power := $(BUMP_SOURCES)
+axr_bumps_speed_grade := $(BUMP_SOURCES)
+axr_bumps_sets32 := $(SETS_BUMPS)
+axr_arrivals = $(foreach mode,func shift,$(foreach corner,$(BUDGET_CORNERS),$(call axr_checks,$(1))/arrival/arrival_$(mode)_$(corner).tsv))
+axr_skew_runs = $(foreach corner,SS FF,clock-skew-axi-reset-$(1)-$(corner))
+axr_figure_runs = $(foreach corner,SS TT FF,port-skew-figures-axi-reset-$(1)-$(corner))
+
+define axr_more_checks
+.PHONY: budget-check-axi-reset-$(1) clock-skew-axi-reset-$(1) $(call axr_skew_runs,$(1)) check-layout-axi-reset-$(1) \
+        check-bump-sources-axi-reset-$(1) port-skew-figures-axi-reset-$(1) $(call axr_figure_runs,$(1)) \
+        mask-layers-axi-reset-$(1)
+own-checks-axi-reset-$(1): budget-check-axi-reset-$(1) clock-skew-axi-reset-$(1) check-layout-axi-reset-$(1) \
+                           check-bump-sources-axi-reset-$(1) port-skew-figures-axi-reset-$(1) mask-layers-axi-reset-$(1)
+
+budget-check-axi-reset-$(1): $(call axr_arrivals,$(1))
+	@$$(PYTHON) scripts/arrival_table.py --budget-sdc $$(BUDGET_SDC) $$^
+
+$(call axr_checks,$(1))/arrival/arrival_%.tsv: $(foreach corner,$(BUDGET_CORNERS),$(axr_means_$(1))/partition_clock_$(corner).txt) \
+                                             $(call axr_signoff,$(1))/report.json scripts/partition_arrival.tcl $$(PORT_SDC)
+	@mkdir -p $$(@D)
+	$$(call logged,$(axr_env_$(1)) PARTITION_VIEWS=$(axr_views_$(1)) \
+	  ARRIVAL_MODE=$$(call budget_arrival_part,1) ARRIVAL_CORNER=$$(call budget_arrival_part,2) \
+	  ARRIVAL_SDC=$$(call axr_mode_sdc_$(1),$$(call budget_arrival_part,1)) \
+	  ARRIVAL_NETLIST=$(call axr_signoff,$(1))/layout/final.v \
+	  ARRIVAL_SPEF=$(call axr_signoff,$(1))/parasitics/$$(call budget_arrival_part,2).spef \
+	  ARRIVAL_PARTITION_MEAN=$(axr_means_$(1))/partition_clock_$$(call budget_arrival_part,2).txt ARRIVAL_OUT=$$@ \
+	  $$(call place_and_route,scripts/partition_arrival.tcl),$(call axr_checks,$(1))/logs/arrival_$$*.log)
+	@grep -h '^partition_arrival' $(call axr_checks,$(1))/logs/arrival_$$*.log
+
+clock-skew-axi-reset-$(1): $(call axr_skew_runs,$(1))
+
+$(call axr_skew_runs,$(1)): clock-skew-axi-reset-$(1)-%:
+	$$(call logged,$(axr_env_$(1)) PARTITION_VIEWS=$(axr_views_$(1)) SKEW_CORNER=$$* \
+	  SKEW_SDC=$$(call axr_mode_sdc_$(1),func) SKEW_DB=$(call axr_signoff,$(1))/layout/final.v \
+	  SKEW_SPEF=$(call axr_signoff,$(1))/parasitics/$$*.spef SKEW_REPORTS=$(call axr_checks,$(1))/timing \
+	  $$(call place_and_route,scripts/clock_skew.tcl),$(call axr_checks,$(1))/logs/skew_$$*.log)
+	@cat $(call axr_checks,$(1))/timing/skew_$$*.txt
+	@grep -h '^clock_skew' $(call axr_checks,$(1))/logs/skew_$$*.log
+
+check-layout-axi-reset-$(1):
+	$$(call logged,$(axr_env_$(1)) TOP_VARIANT=$(axr_top_variant_$(1)) PARTITION_VIEWS=$(axr_views_$(1)) \
+	  CHECK_DESIGN=top CHECK_STAGE=final CHECK_DB=$(call axr_top_dir,$(1))/final.odb \
+	  $$(call place_and_route,scripts/check_layout.tcl),$(call axr_checks,$(1))/logs/check_layout.log)
+	@grep '^check_layout' $(call axr_checks,$(1))/logs/check_layout.log
+
+check-bump-sources-axi-reset-$(1):
+	@mkdir -p $(call axr_checks,$(1))
+	@$$(PYTHON) scripts/bump_sources.py --def $(call axr_top_dir,$(1))/final.def $$(BUMP_ARGS) \
+	  --out $(call axr_checks,$(1))/bumps.toml
+	@cmp -s $(call axr_checks,$(1))/bumps.toml $(axr_bumps_$(1)) || \
+	  { echo "bump-sources: $(axr_bumps_$(1)) does not match the grid of $(call axr_top_dir,$(1))"; exit 1; }
+	@echo "bump-sources: $(axr_bumps_$(1)) matches the grid of $(call axr_top_dir,$(1))"
+
+port-skew-figures-axi-reset-$(1): $(call axr_figure_runs,$(1))
+	@cat $(foreach corner,SS TT FF,$(call axr_checks,$(1))/figures/skew_$(corner).txt)
+
+$(call axr_figure_runs,$(1)): port-skew-figures-axi-reset-$(1)-%:
+	$$(call logged,$(axr_env_$(1)) PARTITION_VIEWS=$(axr_views_$(1)) SKEW_CORNER=$$* \
+	  SKEW_SDC=$$(call axr_mode_sdc_$(1),func) SKEW_NETLIST=$(call axr_signoff,$(1))/layout/final.v \
+	  SKEW_SPEF=$(call axr_signoff,$(1))/parasitics/$$*.spef SKEW_VALUES="-25 0 25" \
+	  SKEW_OUT=$(call axr_checks,$(1))/figures/skew_$$*.txt \
+	  $$(call place_and_route,scripts/port_skew_slack.tcl),$(call axr_checks,$(1))/logs/figures_$$*.log)
+	@grep -h '^port_skew_slack' $(call axr_checks,$(1))/logs/figures_$$*.log
+
+mask-layers-axi-reset-$(1):
+	$$(call logged,$$(MASK_LAYERS) --out $(call axr_checks,$(1))/mask_layers.txt $(axr_released_$(1))/final.gds \
+	  $(call axr_top_dir,$(1))/final.gds,$(call axr_checks,$(1))/logs/mask_layers.log)
+	@grep -h '^mask_layers' $(call axr_checks,$(1))/logs/mask_layers.log
+endef
+$(foreach variant,$(AXR_VARIANTS),$(eval $(call axr_more_checks,$(variant))))
+
 # Spares left on each ECO top, with those in use from the start and the ECO.
 .PHONY: spare-check-axi-reset
 own-checks-axi-reset: spare-check-axi-reset
@@ -315,3 +405,68 @@ $(AXR_PICTURES)/axi_reset_spares.png: $(AXR_TOP)/final.def scripts/eco_picture.t
 runs-pictures-axi-reset: pictures-axi-reset
 	@mkdir -p runs/pictures
 	cp $(AXR_PICTURES)/axi_reset_spares.png $(AXR_PICTURES)/axi_reset_top.png runs/pictures/
+
+# HAND-OFF OF RELEASES 2.3, 3.1 AND 4.1
+# Each is handed off as the release that it changes: 2.3 as 2.2, 3.1 as 3.0 and 4.1 as 4.0, with
+# the ECO top, its sign-off run and its flat check in place of the released top's. The cell
+# count is that of the ECO top's netlist.
+.PHONY: handoff-2.3 handoff-3.1 handoff-4.1 check-handoff-3.1
+
+$(foreach variant,$(AXR_VARIANTS),$(eval $(call axr_top_dir,$(variant))/reports/final_count.rpt: \
+  $(call axr_top_dir,$(variant))/final.odb ; \
+  @mkdir -p $$(@D) && $$(CELL_COUNT) $(axr_count_lib_$(variant)) --lib $(axr_part_$(variant))/views/dpd_partition_SS.lib \
+    --top dpd_top $(call axr_top_dir,$(variant))/final.v > $$@.new || { cat $$@.new; exit 1; } ; \
+  @mv $$@.new $$@ && cat $$@))
+
+handoff-2.3 handoff-3.1 handoff-4.1: export HANDOFF_SIGNOFF_VIEWS := 1
+handoff-2.3 handoff-3.1 handoff-4.1: export HANDOFF_SPEF_CORNERS := SS FF
+handoff-2.3 handoff-3.1 handoff-4.1: export HANDOFF_TOP_EXTRA_SDC := $(PORT_SDC)
+handoff-2.3 handoff-3.1 handoff-4.1: export HANDOFF_GAP_LIMIT := 1
+
+handoff-2.3: export HANDOFF := build/handoff-2.3
+handoff-2.3: export HANDOFF_WORK := build/h_handoff-2.3
+handoff-2.3: export HANDOFF_TOP := $(call axr_top_dir,low_power)
+handoff-2.3: export HANDOFF_TOP_SIGNOFF := $(call axr_signoff,low_power)
+handoff-2.3: export HANDOFF_FLAT := $(call axr_checks,low_power)/timing
+handoff-2.3: export HANDOFF_PART_SIGNOFF := $(LOWP_PART_SIGNOFF)
+handoff-2.3:
+	$(MAKE) --no-print-directory PARTITION_VARIANT=$(LOWP_VARIANT) handoff-release
+
+handoff-3.1: export HANDOFF := build/handoff-3.1
+handoff-3.1: export HANDOFF_WORK := build/h_handoff-3.1
+handoff-3.1: export HANDOFF_TOP := $(call axr_top_dir,speed_grade)
+handoff-3.1: export HANDOFF_TOP_SIGNOFF := $(call axr_signoff,speed_grade)
+handoff-3.1: export HANDOFF_FLAT := $(call axr_checks,speed_grade)/timing
+handoff-3.1: export HANDOFF_PART_SIGNOFF := $(GRADE_PART_SIGNOFF)
+handoff-3.1: export HANDOFF_TOP_FUNC_SDC := $(GRADE_TOP_SDC)
+handoff-3.1:
+	$(MAKE) --no-print-directory PARTITION_VARIANT=$(GRADE_VARIANT) handoff-release
+
+handoff-4.1: export HANDOFF := build/handoff-4.1
+handoff-4.1: export HANDOFF_WORK := build/h_handoff-4.1
+handoff-4.1: export HANDOFF_TOP := $(call axr_top_dir,sets32)
+handoff-4.1: export HANDOFF_TOP_SIGNOFF := $(call axr_signoff,sets32)
+handoff-4.1: export HANDOFF_FLAT := $(call axr_checks,sets32)/timing
+handoff-4.1: export HANDOFF_PART_SIGNOFF := $(SETS_PART_SIGNOFF)
+handoff-4.1: export HANDOFF_TOP_FUNC_SDC := constraints/dpd_top.$(SETS_VARIANT).func.sdc
+handoff-4.1: export HANDOFF_MODE_VARIANT := $(SETS_VARIANT)
+handoff-4.1:
+	$(MAKE) --no-print-directory PARTITION_VARIANT=$(SETS_VARIANT) TOP_VARIANT=$(SETS_VARIANT) handoff-release
+
+# The 3.1 hand-off must ask for clk at 909 ps with axi_clk divided by two from it and keep the
+# AXI port delays of the 2.3 hand-off, which resolves the same budgets on the same top; the 2.3
+# hand-off, at 1.0 GHz, must fail. The top from the 3.1 hand-off with the partition's Liberty
+# view of the corner must stand within 1 ps of the flat check, setup at SS and hold at FF.
+axr_liberty_timing = LIBERTY_MODE=func LIBERTY_CORNER=$(1) LIBERTY_NETLIST=build/handoff-3.1/dpd_top/dpd_top.v \
+                     LIBERTY_SPEF=build/handoff-3.1/dpd_top/dpd_top_$(1).spef \
+                     LIBERTY_PARTITION=build/handoff-3.1/dpd_partition/dpd_partition_$(1).lib \
+                     LIBERTY_SDC=build/handoff-3.1/dpd_top/dpd_top.func.sdc LIBERTY_FLAT=$(2) \
+                     LIBERTY_GAP_LIMIT=1 $(call place_and_route,scripts/liberty_timing.tcl)
+
+check-handoff-3.1:
+	$(PYTHON) scripts/handoff_clock_check.py --sdc build/handoff-3.1/dpd_top/dpd_top.func.sdc --period 909 \
+	  --axi-from build/handoff-2.3/dpd_top/dpd_top.func.sdc
+	$(call expect_failure,$(PYTHON) scripts/handoff_clock_check.py --sdc build/handoff-2.3/dpd_top/dpd_top.func.sdc \
+	  --period 909 --axi-from build/handoff-2.3/dpd_top/dpd_top.func.sdc,handoff_clock_check_3.1,^handoff_clock_check FAIL .*period 1000,1)
+	$(foreach corner,SS FF,$(call axr_liberty_timing,$(corner),$(call axr_checks,speed_grade)/timing/flat_func_$(corner).txt) &&) true
+	@echo "check-handoff-3.1: the 3.1 hand-off asks for the grade's clocks and its views agree with the flat check, and the 2.3 hand-off failed"

@@ -412,11 +412,15 @@ runs-pictures-axi-reset: pictures-axi-reset
 # count is that of the ECO top's netlist.
 .PHONY: handoff-2.3 handoff-3.1 handoff-4.1 check-handoff-3.1
 
-$(foreach variant,$(AXR_VARIANTS),$(eval $(call axr_top_dir,$(variant))/reports/final_count.rpt: \
-  $(call axr_top_dir,$(variant))/final.odb ; \
-  @mkdir -p $$(@D) && $$(CELL_COUNT) $(axr_count_lib_$(variant)) --lib $(axr_part_$(variant))/views/dpd_partition_SS.lib \
-    --top dpd_top $(call axr_top_dir,$(variant))/final.v > $$@.new || { cat $$@.new; exit 1; } ; \
-  @mv $$@.new $$@ && cat $$@))
+define axr_top_count
+$(call axr_top_dir,$(1))/reports/final_count.rpt: $(call axr_top_dir,$(1))/final.odb
+	@mkdir -p $$(@D)
+	@$$(CELL_COUNT) $(axr_count_lib_$(1)) --lib $(axr_part_$(1))/views/dpd_partition_SS.lib --top dpd_top \
+	  $(call axr_top_dir,$(1))/final.v > $$@.new || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@cat $$@
+endef
+$(foreach variant,$(AXR_VARIANTS),$(eval $(call axr_top_count,$(variant))))
 
 handoff-2.3 handoff-3.1 handoff-4.1: export HANDOFF_SIGNOFF_VIEWS := 1
 handoff-2.3 handoff-3.1 handoff-4.1: export HANDOFF_SPEF_CORNERS := SS FF

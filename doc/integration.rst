@@ -9,6 +9,19 @@ pocket at the southwest corner and the merge stage in a pocket at the northeast 
 of the interface specification (*Fafe-DPD interface*), which stays the reference for behaviour
 at the ports.
 
+Releases 2.3, 3.1 and 4.1 are the blocks to integrate: 2.3 at 1.0 GHz, 3.1 the 1.1 GHz grade and
+4.1 the 32-set derivative. Each is release 2.2, 3.0 or 4.0 with its routed top changed in metal
+and vias alone, from four spare cells, so that ``BVALID`` and ``RVALID`` are low from the edge
+after the first one that samples ``axi_rst_n`` low and no response from before an AXI reset is
+offered after it (see Resets). No cell is added, moved or resized, the base layers, outline,
+pins and partitions are those of the release that each changes, and the ID register reads as
+there, so software cannot tell 2.3 from 2.2, 3.1 from 3.0 or 4.1 from 4.0. Their views are
+collected by ``make handoff-2.3``, ``make handoff-3.1`` and ``make handoff-4.1`` and replace those
+of 2.2, 3.0 and 4.0 without a change on the chip's side. The chip's scan patterns must be
+generated on the 2.3 top netlist (with the 2.2 partition netlist), the 3.1 top netlist (with the
+3.0 partition's) or the 4.1 netlists. The paragraphs below describe the releases that these
+change.
+
 Release 2.2 is the 1.0 GHz part with each weight SRAM clocked only in the cycles that access
 it. It keeps the ports, pins, outline, abstract and routed top of release 2.1 and draws 22 mW
 less at sustained traffic, and its power and drop are stated for the block in service, not as
@@ -19,10 +32,10 @@ Release 3.0 is the 1.1 GHz speed grade of the block, for transmitters whose DAC 
 runs at 1.1 GS/s. It takes ``clk`` at 909 ps and ``axi_clk`` at 1,818 ps, half of ``clk``, with the
 function, register map, latency and ports of release 2.1. Its top is the routed 2.1 top
 unchanged, with the partition laid out again for the shorter period in the same outline and
-pins (run record *Speed grade: 1.1 GHz*). At 1.0 GHz, release 2.1 stays the block to
-integrate, and its views are collected by ``make handoff-2.1``.
+pins (run record *Speed grade: 1.1 GHz*). The views of release 2.1 are collected by ``make
+handoff-2.1``.
 
-Release 2.1 is the block to integrate at 1.0 GHz. It is the routed top of release 2.0 changed in metal
+Release 2.1 is the routed top of release 2.0 changed in metal
 and vias alone, from five of its spare cells: the ignored-strobe count in STATUS[15:8] stops at
 255, and the ID reads 0x4450_4402 (run record *ECO count_saturate*). No cell is added, moved or
 resized, the base layers are those of 2.0, and the partition is that of 2.0. Release 2.0 laid
@@ -1110,6 +1123,16 @@ timing +29.2 ps and +3.9 ps with the port skew, static drop 0.289% in the partit
 the top over the traffic window (estimates), every SRAM clock edge on an access in four bench
 runs, 28 chains shifting, DRC and LVS. Its outline, pins, abstract and top are those of release
 2.1.
+
+Releases 2.3, 3.1 and 4.1 passed the same list in the clean run at commit ``9a25752``, with
+their partitions as in 2.2, 3.0 and 4.0: SIGNOFF PASS for the three tops (2.3 +92.8 ps setup and
++4.4 ps hold, 3.1 +19.8 ps and +4.4 ps at 909 ps, 4.1 +66.6 ps and +6.5 ps), flat timing with the
+port skew +29.2 ps and +4.6 ps, +19.6 ps and +4.6 ps, and +35.0 ps and +7.4 ps, the inputs
+delivered at or after their budgets as in 2.2, 3.0 and 4.0, crossing skew 24.0 and 22.6 ps (2.3,
+3.1) and 21.5 and 19.5 ps (4.1), static drop at the top 1.949%, 2.025% and 1.373% (estimates), 28
+chains shifting, the spare checks, DRC and LVS, and no base layer changed against the released
+top. At fixed port skews the 2.3 and 3.1 tops take ``axi_clk`` up to 29.6 ps early and 41.0 ps
+late at FF (4.6 ps of crossing hold slack at 25 ps early), and the 4.1 top 32.4 ps and 38.7 ps.
 
 The following were not checked:
 

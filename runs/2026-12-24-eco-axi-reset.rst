@@ -142,3 +142,6 @@ Not run
 - The partition input budget check, crossing skew and port-skew figures of 2.3, 3.1 and 4.1
   were not run, nor the mask layer check of the two ECO tops.
 - The design review of the plan was not repeated for this change.
+
+The clean run, the hand-offs and the checks of the second item ran later, at commit ``9a25752``
+(run record *Releases 2.3, 3.1 and 4.1*).

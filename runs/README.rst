@@ -467,3 +467,13 @@ a run, named by date and subject.
      - 0
      - 0
      - as released
+   * - `2026-12-24-release-2.3 <2026-12-24-release-2.3.rst>`_
+     - both, every release
+     - clean ``make signoff`` at ``9a25752``: every configuration as released, the 2.3, 3.1 and
+       4.1 tops SIGNOFF PASS; hand-offs of 1.0 to 4.1 by hash
+     - +92.8 (2.3), +19.8 (3.1, 909 ps), +66.6 (4.1)
+     - 0
+     - +4.4 (2.3, 3.1), +6.5 (4.1)
+     - 0
+     - 0
+     - as released; 13,728 (2.3, 3.1), 14,474 (4.1)

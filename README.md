@@ -11,9 +11,10 @@ and swapped in by a frame-timer strobe. Release 3.0 is a 1.1 GHz speed grade of 
 one sample per 909 ps cycle. Release 4.0 is a derivative with 32 weight sets in each bank,
 selected by a 5-bit PA state, on 256x256 SRAMs and new outlines for both levels. Release 2.2 is
 the 1.0 GHz part with each weight SRAM clocked only in the cycles that access it, which takes
-22 mW off the block at sustained traffic. Releases 2.3, 3.1 and 4.1, not yet released, are 2.2,
-3.0 and 4.0 with a metal-only change of their routed tops that holds `BVALID` and `RVALID` low
-from the edge after the AXI reset port is first sampled low.
+22 mW off the block at sustained traffic. Releases 2.3, 3.1 and 4.1 are 2.2, 3.0 and 4.0 with a
+metal-only change of their routed tops that holds `BVALID` and `RVALID` low from the edge after
+the AXI reset port is first sampled low, so that no response from before an AXI reset is
+offered after it; they are the blocks to integrate.
 
 ![the routed top of releases 2.1 and 3.0, the spares in use in red and the rerouted nets in yellow](runs/pictures/eco_top.png)
 
@@ -33,7 +34,9 @@ the tool (see Status): it is released with that item open, not signed off. Relea
 by the commit of its clean run, at which both 3.0 configurations and every configuration of 2.0
 and before passed and the 2.1 top stayed OPEN as released. Release 4.0 likewise, with both
 derivative configurations. Release 2.2 likewise, with both 2.2
-configurations and every configuration of 4.0 and before as released.
+configurations and every configuration of 4.0 and before as released. Releases 2.3, 3.1 and 4.1
+are named by one commit likewise, with their three top configurations and every configuration
+of 2.2 and before as released.
 
 | release | commit | what changed | verdicts |
 |---|---|---|---|
@@ -46,31 +49,46 @@ configurations and every configuration of 4.0 and before as released.
 | 3.0 | `76e6a73` | 1.1 GHz speed grade (`clk` 909 ps, `axi_clk` 1,818 ps, still half of `clk`): the partition laid out again from its RTL at 909 ps in the 2.0 outline, pins and spare plan; the routed 2.1 top unchanged (DEF hash), streamed and timed with it; function as 2.1 | SIGNOFF PASS for every configuration of 2.0 and before and for both 3.0 configurations (partition 29 checks, top 30 checks); the 2.1 top SIGNOFF OPEN as released; own checks pass on the 3.0 top, hand-off built, CI pass ([record](runs/2026-12-22-release-3.0.rst)) |
 | 4.0 | `1028d89` | 32-set derivative: 32 weight sets in each bank selected by `frame_pa_state[4:0]`, ADDR at 8 bits mod 256, ID 0x4450_5302, two `fakeram7_256x256` per partition; both levels laid out anew on new outlines (partition 120.15 um square, top 579.8 x 256.5 um) with their own bumps; RTL and bench changes as patches in [derivative/sets32](derivative/sets32) after those of 2.1 (design review H1 to H3, K1 to K9) | SIGNOFF PASS for both 4.0 configurations (partition 28 checks, top 29 checks) and for every configuration of 3.0 and before as released (the 2.1 top OPEN on its tool row); own checks pass on the 4.0 top, hand-off built, CI pass ([record](runs/2026-12-23-release-4.0.rst)) |
 | 2.2 | `db7e63a` | SRAM clock gates: each partition's weight SRAMs clocked only in the cycles that access them, from the 2.1 RTL with the patches in [eco/low_power](eco/low_power); the partition laid out again in the 2.0 outline, pins and spare plan with an abstract equal to 2.0's byte for byte; the routed 2.1 top unchanged (DEF hash); power and drop signed off over the traffic window, 22.091 mW less than 2.1 at sustained traffic | SIGNOFF PASS for both 2.2 configurations (partition 30 checks, top 31 checks) and for every configuration of 4.0 and before as released (the 2.1 top OPEN on its tool row); own checks pass on the 2.2 top, hand-offs of 1.0 to 4.0 equal by hash, 2.2 hand-off built, CI pass ([record](runs/2026-12-24-release-2.2.rst)) |
+| 2.3 | `9a25752` | metal-only functional ECO on the routed 2.1 top from four spare cells: `BVALID` and `RVALID` low from the edge after the first one that samples `axi_rst_n` low until the synchronized reset has cleared them, so no response from before an AXI reset is offered after it; no cell added, removed, moved or resized, 12 nets rerouted, M2 to M7 and V1 to V6 changed, no base layer; RTL and bench changes as patches in [eco/axi_reset](eco/axi_reset) after those of 2.2; partition as 2.2 | SIGNOFF PASS for the 2.3 top (31 checks) and for every configuration of 2.2 and before as released (the 2.1 top OPEN on its tool row); own checks pass on the 2.3 top, hand-off built, CI pass ([record](runs/2026-12-24-release-2.3.rst)) |
+| 3.1 | `9a25752` | the 3.0 speed grade with the 2.3 top: the routed 2.3 top with the 3.0 partitions at 909 ps; function as 2.3 | SIGNOFF PASS for the 3.1 top at 909 ps (31 checks); own checks pass at the grade's clocks, hand-off built, CI pass ([record](runs/2026-12-24-release-2.3.rst)) |
+| 4.1 | `9a25752` | the same metal-only ECO on the routed 4.0 top from four spare cells, 12 nets rerouted, no base layer; patches in [eco/axi_reset](eco/axi_reset) after those of 4.0; partition as 4.0 | SIGNOFF PASS for the 4.1 top (31 checks); own checks pass, hand-off built, CI pass ([record](runs/2026-12-24-release-2.3.rst)) |
 
 Earlier releases stay buildable: the RTL and bench of 1.0 are frozen, the 1.1 and 2.1 patches
 and the released constraints are unchanged, the released partitions and tops rebuild byte for
-byte, `make signoff` still rebuilds and signs off every earlier top, and `make handoff` (3.0), `make handoff-2.1`,
-`make handoff-2.2`, `make handoff-2.0`, `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1` and `make
-handoff-1.0` build their views, equal by hash to those built at the release commits (SPEF date
-lines aside), which [runs/handoff.sha256](runs/handoff.sha256) lists (`make
-check-handoff-hashes`). Release 2.2 is the part for 1.0 GHz with eight sets (2.1 stays buildable), release 3.0 is the part
-for 1.1 GHz, and release 4.0 is the 1.0 GHz part with 32 sets, with its own hand-off (`make
-handoff-sets32`).
+byte, `make signoff` still rebuilds and signs off every earlier top, and `make handoff` (3.0),
+`make handoff-sets32` (4.0), `make handoff-2.2`, `make handoff-2.1`, `make handoff-2.0`, `make
+handoff-1.3`, `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` build their views,
+equal by hash to those built at the release commits (SPEF date lines aside), which
+[runs/handoff.sha256](runs/handoff.sha256) lists with those of `make handoff-2.3`, `make
+handoff-3.1` and `make handoff-4.1` (`make check-handoff-hashes`). Release 2.3 is the part for
+1.0 GHz with eight sets, release 3.1 the part for 1.1 GHz and release 4.1 the 1.0 GHz part with
+32 sets; 2.2, 3.0 and 4.0 stay buildable and keep the response fault at a short AXI reset.
 
 ## Status
 
-**Releases 2.3, 3.1 and 4.1 (AXI reset responses) are built and not released.** A response
-waiting at an AXI reset, or one that the core side gave to a request sent just before it, was
-offered to the master after a reset of one or two edges. The RTL patch in
-[eco/axi_reset](eco/axi_reset) hides both response valids from the edge after the port is first
-sampled low until the synchronized reset has cleared them, and the bench's protocol run adds 24
-AXI resets that fail on the 2.1 and 4.0 RTL and pass with the patch (in CI). The change is made
-in metal from four spare cells on the routed 2.1 top, which 2.3 (with the 2.2 partitions) and
-3.1 (with the 3.0 partitions) share, and on the routed 4.0 top: no cell added, removed, moved or
-resized, twelve nets rerouted on each. The 2.3, 3.1 and 4.1 configurations each gave SIGNOFF
-PASS in a development run, and their flat timing, four-state, scan shift, count and spare checks
-passed (record [2026-12-24-eco-axi-reset](runs/2026-12-24-eco-axi-reset.rst)). The AXI reset port's crossing is listed with its reason and printed
-as not verified, since its first synchronizer stage now also gates the outputs.
+**Releases 2.3, 3.1 and 4.1, AXI reset responses, are signed off: SIGNOFF PASS for their three
+tops.** A response waiting at an AXI reset, or one that the core side gave to a request sent
+just before it, was offered to the master after a reset of one or two edges in 2.2, 3.0 and 4.0.
+The RTL patch in [eco/axi_reset](eco/axi_reset) hides both response valids from the edge after
+the port is first sampled low until the synchronized reset has cleared them, and the bench's
+protocol run adds 24 AXI resets that fail on the 2.1 and 4.0 RTL and pass with the patch (in
+CI). The change is made in metal from four spare cells on the routed 2.1 top, which 2.3 (with
+the 2.2 partitions) and 3.1 (with the 3.0 partitions) share, and on the routed 4.0 top: no cell
+added, removed, moved or resized, twelve nets rerouted on each, M2 to M7 and V1 to V6 changed
+and no base layer. One clean `make signoff` from a fresh clone (empty `build/`, empty `HOME`)
+at commit `9a25752` rebuilt every released level byte for byte and gave SIGNOFF PASS for the
+2.3, 3.1 and 4.1 tops and every configuration of 2.2 and before as released, the 2.1 top OPEN on
+its tool row. Two top runs that the machine's memory stopped, with five runs side by side, were
+made again by their own targets in the same clone and passed. Every own check passed on the
+three ECO tops: flat timing across both levels with the port skew, the partition input budgets,
+scan shift, the four-state checks, crossing skew, counts, the layout check, the bump sources,
+the crossing slack at fixed port skews, the mask layers against the released top and the spare
+checks; `make handoff-2.3`, `make handoff-3.1` and `make handoff-4.1` built their views, and the
+hand-offs of 1.0 to 4.0 and 2.2 equal their listed hashes (record
+[2026-12-24-release-2.3](runs/2026-12-24-release-2.3.rst), development record
+[2026-12-24-eco-axi-reset](runs/2026-12-24-eco-axi-reset.rst)). The AXI reset port's crossing
+is listed with its reason and printed as not verified, since its first synchronizer stage now
+also gates the outputs.
 
 **Release 2.2, SRAM clock gates, is signed off: SIGNOFF PASS for its partition and its top.**
 One clean `make signoff` from a fresh clone (empty `build/`, empty `HOME`) at commit `db7e63a`
@@ -160,11 +178,11 @@ signed off as it was.
 
 Still open, as the run records list them:
 
-- Releases 2.3, 3.1 and 4.1 need a clean `make signoff` from a fresh clone, which now runs their
-  configurations, and hand-offs; until then the 1.0 GHz part, the grade and the derivative keep
-  the response fault of 2.2, 3.0 and 4.0 at a short AXI reset.
-- CI takes 27 minutes on the current machine (1,637 s at `aaf174b` alone; 2,943 s at `81017d8`
-  beside three sign-off runs), over its 20 (see Using it).
+- CI takes 27 to 38 minutes on the current machine (1,637 s at `aaf174b` alone; 1,963 s at
+  `fc55c85`; 2,258 s at `fc55c85` beside three sign-off runs), over its 20 (see Using it).
+- No check prints the worst paths through the nets that the AXI reset ECO changed (as `make
+  eco-paths-count-saturate` does for 2.1); the sign-off runs and the flat check time them with
+  the rest.
 - The 2.1 top's goal `cells_added` (above), the one row of [signoff/pending](signoff/pending).
   Tried again on 2026-12-23 with the sign-off command 1.6d: it still reads 1.
 - The 2.2 saving rests almost whole on the SRAM view's clock energy (2.732 of 2.761 mW per
@@ -262,6 +280,24 @@ at 24 and the planned sizes are 11,000 and 7,500 (*Fafe-DPD design plan*, Area a
 | power saving at sustained traffic (release 2.2) | partition 2.4 mW, top 19 mW below 2.0 and 2.1 |  |  |  |  | partition 2.761 mW (2.732 of it the SRAM view's clock), top 22.091 mW | signoff power (estimates) |
 | metal-only change (release 2.1) | no cell added, removed, moved or resized; base layers equal |  | none added, removed, moved or resized (`cells_added` reads 1, tool row); 11 nets rerouted (goal 11); M2 to M5 and V1 to V4 differ, no base layer | top unchanged from 2.1 (DEF hash) | not applicable (laid out anew) | top unchanged from 2.1 (DEF hash) | signoff frozen and goals, `scripts/mask_layers.py` |
 
+Releases 2.3, 3.1 and 4.1 keep the partitions of 2.2, 3.0 and 4.0 and change twelve nets of the
+routed top, so every partition figure above stands for them. Their tops against the targets, from
+the clean run at commit `9a25752` (power and drop are estimates):
+
+| target | required | 2.3 top (1.0 GHz) | 3.1 top (909 ps) | 4.1 top (32 sets) | run |
+|---|---|---|---|---|---|
+| setup at SS, hold at FF | slack >= 0 | +92.8 ps, +4.4 ps (2.2: +91.7, +4.1) | +19.8 ps, +4.4 ps (3.0: +19.9, +4.1) | +66.6 ps, +6.5 ps (4.0: +66.6, +6.4) | signoff slack |
+| flat timing across both levels, with the port skew | slack >= 0 | +29.2 ps (SS), +4.6 ps (FF) | +19.6 ps, +4.6 ps | +35.0 ps, +7.4 ps | `scripts/flat_timing.tcl` |
+| partition input hold budgets at FF | weights 30, samples 45, reset 75 ps | 30.6, 53.2, 86.6 ps | 32.3, 55.7, 88.7 ps | 38.0, 50.4, 93.1 ps | `scripts/partition_arrival.tcl`, `scripts/arrival_table.py` |
+| clk to axi_clk skew at crossing registers | <= 30 ps | 24.0 ps (SS), 22.6 ps (FF) | 24.0 ps, 22.6 ps | 21.5 ps, 19.5 ps | `scripts/clock_skew.tcl` |
+| skew between the clock ports | 25 ps either way | timed in; at fixed skews up to 29.6 ps early and 41.0 ps late at FF | as 2.3 | up to 32.4 ps early and 38.7 ps late at FF | signoff slack, port-skew figures |
+| metal-only change | no cell added, removed, moved or resized; base layers equal | none; 12 nets rerouted; M2 to M7, V1 to V6 differ, no base layer | as 2.3 | none; 12 nets rerouted; M2 to M7, V1 to V6 differ, no base layer | signoff frozen, `scripts/mask_layers.py` |
+| BVALID, RVALID at an AXI reset of one, two and three edges | low from the edge after the first low sample; no old response after it | bench `protocol`: 24 resets pass | as 2.3 | bench `protocol`: 24 resets pass | signoff bench |
+| power, IR drop | 2.5% at the top | 150.61 mW, 1.949% over the traffic window | 152.80 mW, 2.025% at 1.1 GHz | 143.44 mW, 1.373% at its own bumps | signoff power, ir (estimates) |
+| cells, SLVT share, banned cells | <= 28%, 0 | 13,728, 9.2%, 0 | 13,728, 9.2%, 0 | 14,474, 8.4%, 0 | `scripts/cell_count.py` |
+| spare cells | planned reach, restricted list | 9 in use (5 from 2.1), 168 left in 12 groups, reach 44.8 um | as 2.3 | 4 in use, 285 left in 20 groups, reach 52.4 um | `scripts/spare_check.tcl` |
+| DRC, LVS, coverage, mutants | no error beyond a stock block's; 90% lines and branches | pass, pass; 99.6% lines, 99.5% branches; mutants all caught, control 18 of 20 with the two survivors of 2.2 (the sequencer's lines 39 and 158, reasoned) | as 2.3 | as 2.3 | signoff |
+
 ## Using it
 
 Needed on the machine: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), the
@@ -283,7 +319,7 @@ verdict is the project's sign-off.
 | `make measure-hold-budget` | the earliest arrival at every partition input on the routed 1.2 top, and the released partition's hold buffers by place (after `make signoff`) |
 | `make handoff` | the release 3.0 hand-off (the grade's partition with the 2.1 top): GDS, LEF, Liberty at SS, TT and FF written from the sign-off runs' layouts and parasitics, netlist, the sign-off's SPEF at SS and FF, and a stand-alone SDC per mode with the grade's clocks and the port skew, of the top and the partition, their timing, IR and cell-list reports, and a fresh-session timing of the views held within 1 ps of the flat check, in `build/handoff/` (after `make signoff`) |
 | `make handoff-2.1`, `make handoff-2.0` | the same for releases 2.1 and 2.0, with the Liberty views from the flow's extraction, in `build/handoff-2.1/` and `build/handoff-2.0/` |
-| `make check-handoff-hashes` | every file of the hand-offs of releases 1.0 to 4.0 and 2.2 against its hash in `runs/handoff.sha256`, as built at the 2.2 release commit (after the hand-off targets); `make check-handoff-hashes-checks` shows the check failing on its bad inputs |
+| `make check-handoff-hashes` | every file of the hand-offs of releases 1.0 to 4.1 against its hash in `runs/handoff.sha256`, as built in the clean run of releases 2.3, 3.1 and 4.1 (after the hand-off targets); `make check-handoff-hashes-checks` shows the check failing on its bad inputs |
 | `make check-handoff-speed-grade` | the 3.0 hand-off's clocks (909 ps, `axi_clk` half of `clk`) and AXI delays against the 2.1 hand-off, and its bad input (after both hand-offs) |
 | `make handoff-1.3`, `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | the same for the earlier releases, with the flow's SPEF and the released SDC, in `build/handoff-1.3/` and the like |
 | `make pictures`, `make runs-pictures` | layout pictures shaded by unit and drop maps, and their copies in `runs/pictures/` |
@@ -315,7 +351,8 @@ verdict is the project's sign-off.
 | `make eco-source-axi-reset`, `make function-axi-reset` | the patched sources of releases 2.3, 3.1 and 4.1 in `build/eco/axi_reset_*/`, and their benches (in CI) |
 | `make eco-axi-reset`, `make eco-axi-reset-sets32` | the metal-only ECO on the routed 2.1 and 4.0 tops, into `build/eco/axi_reset/` |
 | `make top-axi-reset-low_power`, `-speed_grade`, `-sets32`, `make synth-axi-reset` | the tops of 2.3, 3.1 and 4.1 streamed with their partitions, and the synthesis of the patched RTL that sign-off compares with |
-| `make signoff-axi-reset-low_power` (and the like), `make own-checks-axi-reset` | their sign-off runs and own checks (after the sign-off runs) |
+| `make signoff-axi-reset-low_power` (and the like), `make own-checks-axi-reset` | their sign-off runs, and the own checks of each ECO top: flat timing, partition input budgets, scan shift, four-state reset check, clock skew, cell counts, layout check, bump list, crossing slack at fixed port skews, mask layers against the released top, and the spare check (after the sign-off runs) |
+| `make handoff-2.3`, `make handoff-3.1`, `make handoff-4.1` | the hand-offs of releases 2.3, 3.1 and 4.1, as those of 2.2, 3.0 and 4.0 with the ECO top, in `build/handoff-2.3/` and the like (after `make signoff`); `make check-handoff-3.1` checks the 3.1 hand-off's clocks and AXI delays against the 2.3 hand-off, and its Liberty timing against the flat check |
 | `make runs-pictures-axi-reset` | the routed 2.3 top and the spares in use, into `runs/pictures/` |
 | `make bump-sources` | the bump array of the top's IR analysis, written from the final grid into `signoff/dpd_top.bumps.toml` |
 
@@ -352,6 +389,7 @@ signoff` lays both out. Releases 2.3, 3.1 and 4.1 change the top's function, so 
 their patches and runs `signoff run --only lock,design,bench` under the 2.3 and 4.1
 configurations (3.1 has the RTL of 2.3). CI took 1,003 s (17 minutes) at commit `1028d89` on the machine of
 release 4.0. On the current, slower machine it took 1,637 s (27 minutes) at commit `aaf174b` with
-nothing else running, over the 20 minutes that it must keep; this is open.
+nothing else running and 1,963 s (33 minutes) at commit `fc55c85`, over the 20 minutes that it
+must keep; this is open.
 The ECOs and the 2.0, 2.1, 3.0, 4.0 and later tops need the routed 1.0 top, which CI does not build, so
 CI runs no early check on them.

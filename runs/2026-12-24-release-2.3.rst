@@ -192,7 +192,9 @@ CI
 
 CI (``.ci/run`` from a fresh clone with an empty ``HOME``) passed at ``fc55c85``, which holds
 ``9a25752``: 1,963 s in the run that landed that commit, and 2,258 s in a run on this machine
-beside three sign-off runs. Both are over the 20 minutes that CI must keep.
+beside three sign-off runs. It passed again at ``48233e7``, the commit of this record's first
+version (documents and the hand-off list only), in 2,461 s with nothing else running and an
+otherwise empty environment. All are over the 20 minutes that CI must keep.
 
 Not run
 -------

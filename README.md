@@ -178,8 +178,9 @@ signed off as it was.
 
 Still open, as the run records list them:
 
-- CI takes 27 to 38 minutes on the current machine (1,637 s at `aaf174b` alone; 1,963 s at
-  `fc55c85`; 2,258 s at `fc55c85` beside three sign-off runs), over its 20 (see Using it).
+- CI takes 27 to 41 minutes on the current machine (1,637 s at `aaf174b` alone; 1,963 s at
+  `fc55c85`; 2,461 s at `48233e7` alone, with an empty environment), over its 20 (see Using
+  it).
 - No check prints the worst paths through the nets that the AXI reset ECO changed (as `make
   eco-paths-count-saturate` does for 2.1); the sign-off runs and the flat check time them with
   the rest.
@@ -389,7 +390,7 @@ signoff` lays both out. Releases 2.3, 3.1 and 4.1 change the top's function, so 
 their patches and runs `signoff run --only lock,design,bench` under the 2.3 and 4.1
 configurations (3.1 has the RTL of 2.3). CI took 1,003 s (17 minutes) at commit `1028d89` on the machine of
 release 4.0. On the current, slower machine it took 1,637 s (27 minutes) at commit `aaf174b` with
-nothing else running and 1,963 s (33 minutes) at commit `fc55c85`, over the 20 minutes that it
-must keep; this is open.
+nothing else running, 1,963 s (33 minutes) at commit `fc55c85` and 2,461 s (41 minutes) at
+commit `48233e7`, also alone, over the 20 minutes that it must keep; this is open.
 The ECOs and the 2.0, 2.1, 3.0, 4.0 and later tops need the routed 1.0 top, which CI does not build, so
 CI runs no early check on them.
